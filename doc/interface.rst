@@ -204,8 +204,10 @@ classes share one pool.
    beats (shared pool)    8
    =====================  =======
 
-A TLP of class c with n beats may start only while the controller holds a
-header credit of class c and n beat credits. A credit is returned when the
+A TLP of class c may start only while the controller holds a header
+credit of class c, and every beat, the first included, may be sent only
+while the controller holds a beat credit. A TLP of more than eight beats
+is therefore sent with gaps whenever the credits run out. A credit is returned when the
 beat leaves the receive FIFO: ``rx_cr_ph``, ``rx_cr_nph`` or
 ``rx_cr_cplh`` is high for one cycle when a TLP's last beat leaves, and
 ``rx_cr_pd``, ``rx_cr_npd`` or ``rx_cr_cpld`` is high for one cycle for

@@ -1,0 +1,195 @@
+.. ===========================================================================
+.. design_review.rst : review findings of the Thasos-SEG plan
+.. ===========================================================================
+
+========================
+Thasos-SEG design review
+========================
+
+The plan of Thasos-SEG was reviewed against its requirements before any
+design work. The review worked concrete cases through the plan step by
+step: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Only faults that could be shown with a failing case were kept.
+Every finding was fixed in the plan, and the fixes stand in *Thasos-SEG
+design specification* and *Thasos-SEG ports, formats and registers*.
+
+1 Findings
+==========
+
+Findings R1 to R18 come from the review of the plan. R19 is a later change
+of the architecture, the return of credits from the receive FIFO, which
+got the same review. The covering tests are named as the testbench and the
+flow run them, and their results are kept in the run records. The findings
+are as follows.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 14 34 9 28 15
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1 crossbar handshake loses a cycle per cell
+     - Beat 0 with ``cell_valid`` at cycle t, the registered ``cell_ready``
+       at t+1, beats at t+1 to t+4. The next beat 0 appears at t+5 and is
+       taken at t+6. Five cycles a cell is 0.8 beat per cycle (230 Gb/s),
+       and every plane idles a cycle per cell.
+     - serious
+     - ``cell_pending`` from the partition. The top arbitrates the next
+       connection during the current cell's third beat, and a plane is free
+       from its connection's fourth beat.
+     - ``+test=workload`` (``rx_beats_per_cycle``), ``+test=fabric``
+       back-to-back cells
+   * - R2 context write-back after the next read loses updates
+     - Tags 3 and 4, two-beat completions back to back. The bypass register
+       takes {3, 64} at the end of cycle 2 and is overwritten by tag 4
+       before it is written back, so tag 3 never retires.
+     - serious
+     - The new tag is read in its header cycle, and every completion writes
+       its updated context through to the SRAM in the next cycle.
+     - ``make model`` (pipeline), ``+test=completions`` alternating-tag
+       completions
+   * - R3 residue reads and writes collide
+     - A0 B0 A1 B1, two beats each, 64-byte RCB. A0's residue write of
+       macros 0 and 1 lands in the cycle of A1's read, so A1 merges stale
+       bytes 32 to 63, or the engine stalls at every tag change.
+     - serious
+     - A two-entry residue write buffer writes all four macros in one
+       cycle, yields to reads and forwards by tag. Only a completion that
+       starts at block offset 64 reads the residue.
+     - ``make model`` (pipeline), ``+test=completions`` interleaved RCB
+       completions
+   * - R4 shared realigner and write port without a buffer, paths of
+       unequal length
+     - A two-beat completion reaches the realigner at cycles 5 and 6 behind
+       a two-cycle context read, and a posted write behind it at cycles 5
+       to 8. Two beats meet in one cycle with no ready to stop ``rx_*``. An
+       unaligned 64-byte write makes three beat slots from two beats.
+     - serious
+     - One receive FIFO for every class, stalled by the realigner and the
+       cell-buffer write port. The context read moves into the decode
+       stage, so both paths are equally long.
+     - ``+test=completions`` completions then unaligned writes,
+       ``+test=latency``
+   * - R5 bypass register stale on tag reuse
+     - Tag 5 retires leaving {5, 0, destination A} in the bypass register,
+       and its new context {B, 256} goes to the SRAM. The first completion
+       hits the bypass and is sent to A with its count wrapped, or a later
+       tag change writes the stale copy over the new context.
+     - serious
+     - A context write compares its tag with the bypass register and the
+       residue write buffer and updates or clears them. A tag retires when
+       its count reaches zero.
+     - ``make model`` (pipeline), ``+test=completions`` tag reuse
+   * - R6 line-rate condition wrong
+     - Aligned 64-byte writes give 0.5 beat per cycle, and a 256-byte write
+       at offset 0x20 gives 0.67, because a cell always takes four output
+       beats.
+     - moderate
+     - Line rate is stated for payload in whole 128-byte-aligned blocks,
+       the cell rate is stated otherwise, and the sustained workload uses
+       full cells.
+     - ``+test=workload``, ``+test=short_writes``
+   * - R7 tag contexts overload the configuration link
+     - Six ports at line rate with 256-byte reads need 0.75 two-word
+       context writes per cycle against 0.5. Each write also needs a
+       context-SRAM cycle that alternating-tag completions already use, and
+       ``cfg_*`` has no ready, so writes are lost.
+     - serious
+     - A tag-context port ``rx_tag_*`` with valid and ready, a four-entry
+       write queue, and writes only in free SRAM cycles.
+     - ``+test=completions`` context writes with backpressure
+   * - R8 configuration responses collide at the top
+     - A delayed partition response returns in the same cycle as another
+       partition's, and the top only multiplexes them.
+     - moderate
+     - One access at a time, a fixed partition read latency, a four-packet
+       queue with a stated packet spacing and an overflow counter.
+     - ``+test=config`` configuration reads
+   * - R9 completion channel taken from the context
+     - A TC0 write on channel 0, then a TC0 completion whose context named
+       channel 2. The completion passes the write.
+     - moderate
+     - Every TLP's channel comes from its own traffic class.
+     - ``make model`` (ordering)
+   * - R10 one ID compare passes a younger write of the same ID
+     - Posted P1 (ID A), then P2 (ID B), then a completion with ID-based
+       ordering and ID B. The compare against P1 releases it past both.
+     - moderate
+     - Release only when the oldest posted write is the last posted TLP
+       ahead of the completion, using a last-cell flag in each descriptor.
+     - ``make model`` (ordering, ECO variant), the first ECO's bench case
+   * - R11 first ECO over 2% of cells
+     - With the requester ID only in the shared header table, four 16-bit
+       16:1 selects and compares take about 700 cells against 480.
+     - serious
+     - Each posted descriptor carries its requester ID, and the head
+       descriptor sits in a fixed place.
+     - the first ECO run's count of added cells
+   * - R12 widest crossbar cut halved in the budget
+     - Partitions 0 to 2 sending to planes 3 to 5 and the reverse put
+       6 x 322 wires across the centre, with about 280 configuration wires,
+       about 75% of an 80 um band's M4 and M6 tracks.
+     - serious
+     - A bit-sliced crossbar with the fabric pins interleaved by bit, which
+       halves the cut, in a band of about 90 um.
+     - the top's global-route overflow and congestion map in the flow's
+       runs, ``scripts/check_floorplan.py``
+   * - R13 flop, area and hold-buffer estimates too low
+     - The named structures alone need about 7,000 flops, and about 10,000
+       with the rest. 3,600 um2 of cells cannot hold them. About 1,200
+       macro inputs would each need some five hold buffers.
+     - moderate
+     - About 10,000 flops and 5,000 um2, an outline of about 116 x 231 um
+       until the first synthesis sets it, and SRAM clocks about 50 ps early.
+     - the first synthesis count and the placed hold-buffer count in the
+       flow's runs, ``scripts/check_floorplan.py``
+   * - R14 a core reset alone breaks the fabric and configuration links
+     - A plane holding 5 cells sees its counter reload to 8 and is overrun
+       by 5. A cell cut by the reset misframes the plane. A configuration
+       data word after the reset is taken as a header.
+     - serious
+     - Plane counters start at zero and the planes return their credit
+       after reset. Controllers, tag ports and planes reset with the
+       cluster. ``fab<j>_sop`` and ``cfg_*_sop`` frame cells and packets,
+       and each port's first accepting cycle is stated.
+     - ``+test=resets``
+   * - R15 a queue depth of 2 limits throughput through the credit loop
+     - With credits tied to descriptor space, 8 beats per 13-cycle loop
+       give 0.62 beat per cycle.
+     - serious
+     - Credits no longer depend on queue space, and a full queue stalls the
+       pipeline. They were first returned at queue entry, and are now
+       returned from the receive FIFO (R19).
+     - ``+test=workload`` at ``DESCRIPTOR_DEPTH`` 2 and 8 by
+       ``scripts/depth_sweep.py``
+   * - R16 a malformed split completion overflows the residue
+     - A non-final 80-byte completion ends at block offset 80, so bytes 64
+       to 79 are lost while the byte counts still agree.
+     - moderate
+     - Such a completion is dropped and counted.
+     - ``+test=errors``
+   * - R17 an activity toggle into ``aux_clk`` loses events
+     - Two events one core cycle apart cancel unless an aux edge falls
+       between them.
+     - minor
+     - An activity level held for at least three aux periods.
+     - ``+test=idle``
+   * - R18 M6 cannot cross the residue row
+     - M6 is horizontal in the kit.
+     - minor
+     - The datapath crosses the row on M5.
+     - ``scripts/check_floorplan.py`` (routing layers), the flow's runs
+   * - R19 per-class credits cannot fit the receive FIFO (later change)
+     - Credits per class, returned at descriptor enqueue, need about 18
+       beats across the three classes to cover the loop. With a queue full,
+       the controller can have 18 beats in flight against an 8-entry
+       receive FIFO, which overflows.
+     - serious
+     - One shared pool of 8 beat credits, returned as each beat leaves the
+       receive FIFO, and header credits per class. The loop is at most six
+       cycles, so 8 credits sustain one beat per cycle.
+     - ``+test=workload``, ``scripts/depth_sweep.py``

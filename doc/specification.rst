@@ -1,0 +1,814 @@
+.. ===========================================================================
+.. specification.rst : Thasos-SEG design specification
+.. ===========================================================================
+
+===============================
+Thasos-SEG design specification
+===============================
+
+Thasos-SEG is the PCIe-to-fabric cell segmenter cluster of a disaggregated
+I/O switch. One cluster serves six PCIe Gen5 x8 ports, and a chip carries
+four clusters for its 24 ports. The cluster is built in ASAP7 as six
+placements of one hardened port partition, ``seg_port``, and a shared top,
+``seg_cluster``. It runs at 1.125 GHz (889 ps) and holds about 160,000
+placed cells and 54 SRAM macros.
+
+Each partition takes its controller's transaction-layer receive stream and
+turns every TLP into 128-byte fabric cells. The top sprays the cells of all
+six partitions over six fabric planes through a credit-arbitrated crossbar,
+and decodes in-band configuration packets from a 64-bit fabric link.
+
+What is seen at the ports and in the registers, to the cycle, is given in
+*Thasos-SEG ports, formats and registers* (the interface specification).
+
+1 Function
+==========
+
+A partition accepts one 256-bit beat per cycle and issues one cell every
+four cycles, which is 288 Gb/s at 1.125 GHz. A cell is four payload beats
+with a 64-bit cell header beside each beat. Beat 0 carries the routing word,
+beats 1 and 2 carry a TLP header adjusted to the cell, and beat 3 carries
+zero. Every cell is therefore a complete TLP of at most 128 bytes that lies
+within one 128-byte-aligned block. The cell format is given in section 5 of
+the interface specification.
+
+TLPs are sorted into memory writes, completions and other requests. Memory
+writes are split at every 128-byte-aligned boundary, which includes every
+4 KB boundary. Completions are placed on their requester's 128-byte grid,
+and the lower half of a block that a 64-byte read completion boundary
+leaves unfinished is parked until the next completion for the tag finishes
+it. Other requests pass as single cells. Completions without relaxed
+ordering are held behind earlier posted writes of their channel.
+
+The rate of one beat per cycle holds for payload that fills whole
+128-byte-aligned blocks. A cell always takes four output cycles, so a TLP
+of b receive beats that makes c cells is accepted at no more than
+b / (4c) beats per cycle. The following examples show the rate for short
+or unaligned writes.
+
+.. table:: Receive rate by write size
+
+   ==============================  =====  =====  ====================
+   write                           beats  cells  beats per cycle
+   ==============================  =====  =====  ====================
+   128 bytes, aligned              4      1      1.0
+   64 bytes, aligned               2      1      0.5
+   256 bytes at offset 0x20        8      3      0.67
+   32 bytes or less, one block     1      1      0.25
+   ==============================  =====  =====  ====================
+
+2 Levels and names
+==================
+
+The names below are fixed, and the sign-off configurations use them.
+
+.. table:: Levels and names
+
+   ==============================  ==========================================
+   item                            name
+   ==============================  ==========================================
+   partition module                ``seg_port``
+   partition configuration         ``signoff/seg_port.toml``
+   top module                      ``seg_cluster``
+   top configuration               ``signoff/seg_cluster.toml``
+   partition instances             ``u_port_0`` to ``u_port_5``, west to east
+   core clock, 1.125 GHz           ``core_clk``
+   aux clock, 100 MHz              ``aux_clk``, asynchronous to ``core_clk``
+   resets, active low              ``core_rst_n``, ``aux_rst_n``
+   modes                           ``func``, ``shift``
+   sizing parameter                ``DESCRIPTOR_DEPTH`` (section 14)
+   ==============================  ==========================================
+
+The estimates of size are as follows. They are the trial figures that the
+first synthesis replaces.
+
+.. table:: Size estimates
+
+   ===================  ===========  =======  ==============
+   level                cells        flops    cell area
+   ===================  ===========  =======  ==============
+   ``seg_port``         24,000       10,000   5,000 um2
+   ``seg_cluster`` own  16,000       2,500
+   unique               40,000
+   placed               160,000
+   ===================  ===========  =======  ==============
+
+3 Partition microarchitecture
+=============================
+
+The partition is a pipeline from the receive port on its south edge to the
+cell port on its north edge. Its units are described below in data-flow
+order. Every data register loads only when its stage's valid is set, so
+that synthesis puts it behind a clock gate.
+
+3.1 Receive stage
+-----------------
+
+The receive inputs ``rx_*`` are registered at the pins. Beats then enter
+one receive FIFO of eight entries that serves every class. An entry holds
+the 387 bits of the receive inputs (data, header and framing). The FIFO is
+drained by the header decoder and is stalled by the realigner and by the
+cell-buffer write port, which are shared by the posted and completion
+paths.
+
+Header credits and one shared pool of beat credits are returned as each
+beat leaves the FIFO, by the rules of section 3.3 of the interface
+specification. Because credits are tied to the FIFO and not to queue
+space, a full queue stops the pipeline, the FIFO stops draining, and credit
+return stops with it. The credit loop is derived in section 11.2.
+
+3.2 Tag port
+------------
+
+The port's transmit path writes each tag's context on ``rx_tag_*`` before
+its read request leaves. Writes are taken into a four-entry write queue,
+and ``rx_tag_ready`` falls while the queue is full. The queue drains into
+the context SRAM only in cycles in which the completion engine does not
+use it.
+
+3.3 Header decoder
+------------------
+
+The decoder sorts each TLP by Fmt and Type into a memory write, a
+completion or another request. It finds every TLP's channel from the TLP's
+own traffic class through the eight-entry TC map, completions included. It
+finds the destination of a write, memory read or I/O request from the
+eight-window address map. For a completion, the decoder starts the context
+read and, where needed, the residue read in the decode stage. Both paths
+therefore reach the realigner after the same number of stages.
+
+3.4 Posted-write segmenter
+--------------------------
+
+The segmenter splits a memory write at each 128-byte-aligned boundary of
+its address and writes each cell's TLP header. Other requests pass as
+single cells, header-only when they carry no data.
+
+3.5 Realigner
+-------------
+
+The realigner is shared by both paths. In two register stages it rotates
+the payload by doubleword into the cell's 128-byte grid and carries the
+remainder into the next beat. A 64-byte write that is not aligned makes
+three beat slots from two beats, which is one of the cases that stall the
+receive FIFO.
+
+3.6 Completion engine
+---------------------
+
+A completion carries its tag, byte count, lower address and data. The
+engine reads the tag's context (fabric destination, remaining byte count,
+lower address, attributes, requester ID and a valid bit) from the 256x64
+context SRAM, and builds cells that lie on the requester's 128-byte grid.
+With a read completion boundary of 64 bytes, a completion can end halfway
+through a block. The unfinished part is at most 64 bytes and is always the
+lower half of its block. It is parked in the four 256x128 residue SRAMs,
+which hold 64 bytes for each of the 256 tags (macro k holds bytes 16k to
+16k+15). The next completion for the tag reads the residue back and emits
+it as beats 0 and 1 of the finished cell.
+
+The context SRAM and the residue SRAMs are single-ported. Their use is
+fixed as follows, where a header is a completion's first beat and the
+same tag means the tag of the completion before it. Each completion makes
+at most one read and one write in each.
+
+.. table:: SRAM use of the completion engine
+
+   =============================  ===============================  ===============================
+   event                          context SRAM                     residue SRAMs
+   =============================  ===============================  ===============================
+   header of the same tag         no read, the bypass register     no read, the residue write
+                                  supplies the context             buffer supplies the residue
+   header of another tag          read the new tag in the          read only if the completion
+                                  header cycle                     starts at block offset 64
+   every completion               write the updated context        none
+                                  through in the next cycle
+   completion leaving a residue   none                             write all four macros in one
+                                                                   cycle from the two-entry
+                                                                   residue write buffer
+   context write (``rx_tag_*``)   written in a cycle with no       none
+                                  engine access
+   =============================  ===============================  ===============================
+
+The residue write buffer yields to reads and forwards its data by tag. A
+completion that starts at block offset 64 is the only kind that finishes a
+parked residue, so it is the only kind that reads the residue SRAMs.
+
+The update of a tag's remaining byte count is a one-cycle loop. The next
+count is the count from the bypass register or the SRAM, selected by a
+same-tag compare, less this completion's bytes. It is written into the
+bypass register and through to the SRAM. A tag retires when its count
+reaches zero, which clears its valid bit. A context write from
+``rx_tag_*`` compares its tag with the bypass register and with both
+entries of the residue write buffer, and updates or clears a matching
+entry, so a reused tag never sees a stale copy.
+
+Two-beat completions for alternating tags use both cycles of the context
+SRAM, so context writes wait in their queue and ``rx_tag_ready`` falls
+once the queue is full. Single-beat completions for alternating tags take
+two cycles each and stall the receive FIFO. Each such completion makes one
+cell, so the cell rate limits it to one every four cycles in any case.
+
+A completion for a tag that is not valid is dropped and counted, and so is
+a completion that leaves bytes outstanding but does not end at the middle
+or end of a block, because the residue store holds only the lower half of
+a block. The rules and counters are given in section 5.4 of the interface
+specification.
+
+3.7 Cell buffer
+---------------
+
+The cell buffer holds 16 cells in four two-port 64x64 SRAMs placed side by
+side. A word is 256 bits across the four macros, and a cell is four
+consecutive words, so the 64 words hold 16 cells. A free list of 16 slots
+hands out cell slots at the write port and takes them back when a cell's
+last beat is read.
+
+3.8 Ordering queues
+-------------------
+
+Each of the four channels has a posted queue and a completion queue of
+``DESCRIPTOR_DEPTH`` descriptors. A descriptor names its cell's slot in the
+cell buffer. A posted descriptor also carries its TLP's requester ID and a
+flag that marks the TLP's last cell. A 16-entry TLP header table holds the
+rest of each TLP's header. Non-posted and message requests travel in the
+posted queue of their channel, so they stay in order with posted writes.
+
+Each channel keeps a posted-enqueue count and a posted-issue count of
+cells, both 8 bits wide and wrapping. A completion cell is stamped with its
+channel's posted-enqueue count when it is enqueued. The issue decision of a
+channel is a one-cycle loop. The head completion may issue when its tag's
+context has relaxed ordering set, or when the posted-issue count has
+reached its stamp, which means that every earlier posted cell of the
+channel has issued. Otherwise the posted head issues. Issuing a posted cell
+increments the posted-issue count in the same cycle. The stamps are
+compared modulo 256, which is safe because a channel never holds more than
+the 16 cells of the cell buffer. The order seen at the ports is stated in
+section 6 of the interface specification.
+
+3.9 Issue and output
+--------------------
+
+A round-robin arbiter picks one channel with an issuable cell for each cell
+slot of four cycles. The chosen cell is read from the cell buffer and
+leaves through the output registers on ``cell_*``. The partition raises
+``cell_pending`` while another issued cell waits behind the cell in
+transfer, which lets the top arbitrate the next connection early (section
+5.1).
+
+3.10 Configuration and status
+-----------------------------
+
+The register file on ``cfg_*`` answers reads with a fixed latency of two
+cycles. It holds the TC map, the address map, the default destination, the
+idle limit, the partition status word and the drop counters. The status
+word has a spare field, bits 63:56, that reads zero in the base revision
+and is kept for the second ECO (section 12). The registers are listed in
+section 9 of the interface specification.
+
+3.11 Idle control
+-----------------
+
+The idle control has an aux-domain idle timer, a core-domain clock-gate
+controller and the synchronizers between them. It is described in
+section 9.
+
+4 Memories
+==========
+
+The design uses 54 SRAM macros, nine in each partition and none in the top.
+All are the kit's fakeram views, which have a typical timing view only.
+They are timed with a 10% derate, and figures that rest on them are
+estimates. Their simulation models are the project's own and are reached
+through wrappers (``seg_sram_context``, ``seg_sram_residue`` and
+``seg_sram_cell``). The macros of one partition are as follows, with the
+powers set for IR-drop analysis.
+
+.. table:: SRAM macros of one partition
+
+   ============================  ======================  =====  ==============  =========  ======
+   use                           macro                   count  size (um)       area       IR
+                                                                                (um2)      power
+   ============================  ======================  =====  ==============  =========  ======
+   tag context, 256 x 64         ``fakeram_256x64``      1      16.72 x 42.00   702.24     3 mW
+   completion residue, 256x128   ``fakeram_256x128``     4      16.72 x 84.00   5,617.92   20 mW
+   cell buffer, 64 x 64 2-port   ``fakeregfile_64x64``   4      8.36 x 28.00    936.32     8 mW
+   partition total                                       9                      7,256.48   31 mW
+   cluster total                                         54                     43,538.88  186 mW
+   ============================  ======================  =====  ==============  =========  ======
+
+Every macro has its signal pins on its west edge on M4 and blocks M1 to M4.
+A macro placed with its pins toward the east is mirrored (MY). The macro
+inputs of one partition number 1,194: 74 on the context SRAM, 138 on each
+residue SRAM and 142 on each cell-buffer SRAM (write mask included). The
+views give a clock-to-output of 218 ps, about 240 ps with the derate, and
+setup and hold of 50 ps at every input.
+
+5 Cluster top
+=============
+
+The top holds the crossbar, the plane registers, the configuration decoder
+and the distribution of clocks, resets and scan. It has no SRAM.
+
+5.1 Crossbar
+------------
+
+The crossbar switches whole cells. A partition presents ``cell_valid`` with
+beat 0 and holds it until ``cell_ready``, which comes from a top register.
+When the partition raises ``cell_pending``, the top arbitrates that
+partition's next connection during the third beat of the current cell, and
+a plane is free for a new grant from its connection's fourth beat.
+Back-to-back cells from one partition therefore leave one every four
+cycles, without a lost cycle between them.
+
+Each plane has a cell credit counter, zero after reset, that counts
+``fab<j>_credit`` pulses and falls by one for every cell granted to the
+plane. Every cycle, one request-grant-accept round matches waiting
+partitions to free planes that have credit, with a rotating priority on
+both sides, so the cells of every partition spread over all planes. A
+grant holds the connection for four beats, and ``fab<j>_sop`` marks
+beat 0.
+
+The crossbar is bit-sliced. Bit k of every plane's output is multiplexed in
+one slice, and the fabric pins are interleaved by bit along the north
+edge, so each slice sits under its six pins. Every partition's 322-bit cell
+bus (256 data, 64 header, valid and pending) fans out along the band to
+the slices. The data path is the partition's output register, one 6:1
+multiplexer and the plane's output register, so the top adds two cycles
+when there is no contention.
+
+5.2 Configuration decoder
+-------------------------
+
+The decoder takes packets of 64-bit words from ``cfg_rx_*`` and serves one
+access at a time over a registered configuration bus with a select for
+each partition. Partition reads have the fixed latency of section 3.10, so
+responses never overlap. Packets that arrive during an access wait in a
+four-packet queue. The packet format, the spacing that the link partner
+keeps, and the overflow and discard counters are given in section 12 of
+the interface specification.
+
+6 Floorplans
+============
+
+6.1 Partition outline
+---------------------
+
+The partition is tall, so that data flows from the receive pins on the
+south edge to the cell pins on the north edge. Its outline follows from the
+estimated areas at a starting utilization of 46% (cells and macros over the
+core) and a shape near 2:1. The first synthesis replaces the cell area,
+the floorplan rounds the outline up to whole rows and sites, and the
+outline is fixed at RTL freeze. The derivation is as follows.
+
+.. table:: Partition outline
+
+   =======================================  ===================
+   item                                     value
+   =======================================  ===================
+   standard cells (estimate)                5,000 um2
+   macros (section 4)                       7,256 um2
+   total                                    12,256 um2
+   core area at 46%                         26,645 um2
+   2:1 rectangle of that area               115.4 x 230.8 um
+   outline                                  116 x 231 um
+   outline area                             26,796 um2
+   utilization of the outline               45.7%
+   =======================================  ===================
+
+6.2 Partition macros
+--------------------
+
+The four residue macros stand side by side across the middle of the
+partition, 84 um high, as two mirrored pairs whose pins face two channels.
+Their widths take 4 x 16.72 = 66.88 um of the 116 um, which leaves two
+channels of (116 - 66.88) / 2 = 24.56 um. The row leaves bands of
+(231 - 84) / 2 = 73.5 um to the south and north. The merge logic of each
+pair sits in its channel, and the realigner sits just south of the row.
+Macros that touch a core edge are placed flush with it, and all are placed
+by script from their instance names. The placement for the 116 um outline
+is as follows, with x measured from the west core edge.
+
+.. table:: Partition macro placement
+
+   ====================  ===========  ======  ============  ====================================
+   macro                 x (um)       orient  pins face     place
+   ====================  ===========  ======  ============  ====================================
+   residue 0             0.00         MY      east          west edge, channel A
+   residue 1             41.28        R0      west          channel A
+   residue 2             58.00        MY      east          back to back with residue 1, channel B
+   residue 3             99.28        R0      west          east edge, channel B
+   context               0.00         MY      east          west edge, centred in the south
+                                                            band, toward the header decoder
+   cell buffer 0         16.72        R0      west          north of the row, channel A
+   cell buffer 1         32.92        MY      east          north of the row, channel A
+   cell buffer 2         74.72        R0      west          north of the row, channel B
+   cell buffer 3         90.92        MY      east          north of the row, channel B
+   ====================  ===========  ======  ============  ====================================
+
+The residue row starts about 73.5 um above the south core edge. The two
+cell-buffer macros over a channel stand flush with its sides with their
+pins facing outward, and take 2 x 8.36 = 16.72 um of its 24.56 um, which
+leaves 7.84 um between them. The ordering queues and output registers
+fill the north band, and the receive stage and header decoder the south
+band.
+
+The datapath crosses the residue row on M5, which is vertical and free over
+the macros (M6 is horizontal). The row offers 116 / 0.048 = 2,416 M5
+tracks, of which the 256-bit realigned beat uses 11%.
+
+6.3 Partition pins
+------------------
+
+The north and south edges carry their pins on M5, the partition's highest
+vertical layer, and the west and east edges carry theirs on M4. At a
+spacing of two tracks (96 nm on both layers) the pins need the following
+share of each edge.
+
+.. table:: Partition pins by edge
+
+   =====  ==================================================  =====  =====  ========  =====
+   edge   ports                                               pins   layer  span      share
+   =====  ==================================================  =====  =====  ========  =====
+   south  receive 387 in, 6 credit out, tag 73 in, 1 out      467    M5     44.8 um   39%
+   north  cell 322 out, 1 in, configuration 78 in, 65 out,    475    M5     45.6 um   39%
+          clocks and resets 4, ``port_id`` 3, scan control 2
+   west   ``scan_in``                                         9      M4     0.9 um    0.4%
+   east   ``scan_out``                                        9      M4     0.9 um    0.4%
+   total                                                      960
+   =====  ==================================================  =====  =====  ========  =====
+
+The clock and reset pins stand at the centre of the north edge, where the
+top's trunk taps them.
+
+6.4 Top outline
+---------------
+
+The top places the six partitions in one row along its south edge, all in
+R0, with a plain channel of 12 um between neighbours, the widest that the
+specification allows. An 8 um strip south of the partitions
+holds the receive port buffers. Above the partitions lies a band of 90 um
+for the crossbar slices, the plane registers and the configuration
+decoder. The margins at the west, east and north edges hold those edges'
+pin buffers. The outline is an estimate until the partition outline is
+fixed, and it adds up as follows.
+
+.. table:: Top outline
+
+   =====================================  ======  ========
+   item                                   width   height
+   =====================================  ======  ========
+   six partitions                         696 um  231 um
+   five channels of 12 um                 60 um
+   west and east margins of 10 um         20 um
+   receive strip                                  8 um
+   crossbar band                                  90 um
+   north margin                                   16 um
+   top outline                            776 um  345 um
+   =====================================  ======  ========
+
+The outline is 267,720 um2, of which the partitions take 160,776 um2. At the
+partition's density of about 0.21 um2 per cell, the top's own 16,000 cells
+take about 3,300 um2, so the band is sized by its routing tracks and not by
+its cells. The top routes only on M7 over the partitions, and M7 is
+vertical, so every horizontal top wire runs in the band or in the strip.
+
+6.5 Crossbar band
+-----------------
+
+The widest vertical cut through the band lies between partitions 2 and 3.
+With the pins interleaved by bit, about half of every partition's bits go
+to slices on the far side of the cut, so about half of the 6 x 322 source
+wires cross it. The band's horizontal layers for long wires
+are M4 (48 nm pitch) and M6 (64 nm pitch). The cut's use of their tracks
+is as follows.
+
+.. table:: Widest cut of the crossbar band
+
+   ================================================  ========
+   item                                              value
+   ================================================  ========
+   crossbar source wires, 6 x 322 / 2                966
+   configuration wires                               280
+   wires across the cut                              1,246
+   M4 tracks in 90 um                                1,875
+   M6 tracks in 90 um                                1,406
+   share of the M4 and M6 tracks                     38%
+   ================================================  ========
+
+A crossbar with whole buses, as first planned, put all 1,932 source wires
+and the configuration wires across the centre of an 80 um band, which is
+76% of its M4 and M6 tracks. Slicing by bit halves the crossbar's share
+(*Thasos-SEG design review*, R12).
+
+6.6 Top pins
+------------
+
+The top's pins follow the edges of the specification. The receive streams
+lie on the south edge in the controllers' port order, each partition's pins
+under that partition. The fabric links lie on the north edge, interleaved
+by bit over the planes, with the configuration link in the middle. Clocks,
+resets and scan inputs lie on the west edge and scan outputs on the east.
+The pins of each edge are as follows, with the span worked at two M7
+tracks (128 nm), the widest vertical pitch that the top may use for its
+north and south pins.
+
+.. table:: Top pins by edge
+
+   =====  ===================================================  =====  =========  =====
+   edge   ports                                                pins   span       share
+   =====  ===================================================  =====  =========  =====
+   south  receive and tag ports, 6 x 467                       2,802  358.7 um   46%
+   north  fabric 6 x 323, configuration 66 in and 66 out       2,070  265.0 um   34%
+   west   clocks and resets 4, scan control 2, ``scan_in`` 9   15     1.9 um     0.6%
+   east   ``scan_out``                                         9      1.2 um     0.3%
+   total                                                       4,896
+   =====  ===================================================  =====  =========  =====
+
+Under one partition, 467 receive pins take 59.8 um of its 116 um at that
+pitch.
+
+7 Clocking
+==========
+
+The design has the following clocks.
+
+.. table:: Clocks
+
+   ============  =========  ==========  ===========================================
+   clock         mode       period      use
+   ============  =========  ==========  ===========================================
+   ``core_clk``  ``func``   889 ps      every port and all datapath logic
+   ``aux_clk``   ``func``   10 ns       idle timers, asynchronous to ``core_clk``
+   both ports    ``shift``  10 ns       scan shift
+   ============  =========  ==========  ===========================================
+
+Timing is checked at SS, 0.63 V and 100 C with 5% OCV for setup, and at SS
+and FF for hold. The uncertainty is 27 ps for setup and 10 ps for hold, so a
+``core_clk`` stage has 862 ps less OCV at the slow corner, about 12 to 15
+levels of logic.
+
+``core_clk`` enters the top on the west edge at the band's height. The
+top's tree runs a trunk along the band and taps the partitions' clock pins
+at the centres of their north edges, as well as the band's registers. The
+top's interface registers are balanced against the partitions' insertion
+delay, taken from the partitions' timing views.
+
+Inside a partition, the SRAM clock pins are taken off the tree about 50 ps
+ahead of the registers that drive the macros. The macros' 50 ps input hold
+is then met by skew, instead of by some five hold buffers on each of the
+1,194 macro inputs. The early clock also gives a read path 50 ps more, and
+the 50 ps comes out of the paths into the macros, which start at
+registers.
+
+``aux_clk`` is used only by the idle timers inside the partitions. The top
+carries it from the west edge to each partition. The signals that cross
+between the domains are as follows.
+
+.. table:: Clock-domain crossings
+
+   ============================  ===========  ==========================================
+   signal                        direction    crossing
+   ============================  ===========  ==========================================
+   activity level                core to aux  two-flop synchronizer, level held for at
+                                              least three aux periods (34 core cycles)
+   idle level                    aux to core  two-flop synchronizer
+   ``IDLE_LIMIT`` request        core to aux  toggle through a two-flop synchronizer
+   ``IDLE_LIMIT`` value          core to aux  16-bit hold register, stable while the
+                                              request is open
+   ``IDLE_LIMIT`` acknowledge    aux to core  toggle through a two-flop synchronizer
+   ============================  ===========  ==========================================
+
+The activity is sent as a level, not a toggle, because two events one core
+cycle apart would cancel unless an aux edge fell between them. The level
+resets to active, so the timer starts again from zero after a core reset.
+The limit crosses by handshake. The core side loads the hold register and
+flips the request, the aux side takes the value when the synchronized
+request differs from its acknowledge, and the core side loads a new value
+only after the acknowledge has come back. The hold register is therefore
+never sampled while it changes.
+
+In ``shift`` mode both clock ports carry 100 MHz shift clocks and
+``scan_en`` is high.
+
+8 Resets
+========
+
+Each domain has its own reset, ``core_rst_n`` and ``aux_rst_n``. A reset is
+asserted asynchronously and released through a two-flop synchronizer in
+each domain, in the top and in every partition. Every other flop uses a
+synchronous reset taken from its domain's synchronizer, because the kit's
+scan flop has no asynchronous reset. Only the synchronizer flops see the
+raw reset, and they are kept out of the scan chains.
+
+A reset of ``core_rst_n`` alone clears the core domain. It clears the
+receive FIFO and pipeline, every tag's valid bit, the context write queue,
+the bypass register, the residue write buffer, the cell buffer's free list,
+the queues, sequence numbers, counters and registers, and in the top the
+crossbar, the plane credit counters and the configuration queue. SRAM
+contents are not cleared. None is read before it is written again, because
+every tag is invalid and every cell slot free after the reset. The
+neighbours that are reset with the cluster, and what they do afterwards,
+are given in *Thasos-SEG integration notes*, section 2.
+
+A reset of ``aux_rst_n`` alone clears the idle timer and drops the idle
+level, so the partition stays awake and core traffic goes on without loss.
+
+What each port does during and after each reset, and the first cycle in
+which it accepts a transfer, are given in section 1 of the interface
+specification.
+
+9 Clock gating and idle
+=======================
+
+Every pipeline data register loads only when its stage's valid is set, so
+synthesis maps it behind a clock gate, and at least 92% of flops are gated.
+Each unit also has a unit-level gate that closes in idle. ``test_mode``
+opens every gate.
+
+The idle timer counts quiet time in ``aux_clk`` cycles up to
+``IDLE_LIMIT``. The core side sends it an activity level, which is high
+for at least three aux periods after any beat, context write, cell in the
+pipeline or configuration access, and the timer returns an idle level. The
+gate enables are computed one stage ahead of the data, so the first beat
+after idle is accepted and carried without a lost cycle. The idle
+standard-cell power, with all ports trained but quiet, must be at most
+15% of the full-load standard-cell power, clock tree included.
+
+10 Test
+=======
+
+Each partition has eight ``core_clk`` chains and one ``aux_clk`` chain,
+stitched by location after placement. The top has its own eight plus one
+chain segments. Chain k runs from ``scan_in[k]`` through the top's segment
+and partitions 0 to 5 to ``scan_out[k]``. The scan ports stand in the RTL,
+with ``scan_out`` tied low until insertion.
+
+With about 10,000 flops in a partition and 2,500 in the top, a core chain
+holds about 6 x 1,250 + 310, about 7,800 flops, and one load takes about
+78 us at 100 MHz. These figures follow from the estimates of section 2.
+
+11 Budgets
+==========
+
+11.1 Latency
+------------
+
+Latency is counted from a TLP's first beat on ``rx_*`` to its first cell
+beat on a fabric link, for a TLP that finishes a cell and without
+contention. It is budgeted as follows, and the same budget holds for the
+posted and completion paths because the context read sits in the decode
+stage.
+
+.. table:: Latency budget
+
+   ====================================================================  ======
+   stage                                                                 cycles
+   ====================================================================  ======
+   receive register, receive FIFO, decode with context read, segment     4
+   realigner, two stages                                                 2
+   cell buffer write of the whole cell (store and forward)               4
+   descriptor enqueue, issue decision, cell buffer read                  3
+   output register                                                       1
+   top grant and plane register                                          2
+   total                                                                 16
+   specification limit                                                   22
+   ====================================================================  ======
+
+11.2 Credit loop
+----------------
+
+Beat credits come from one shared pool of eight, and a credit returns when
+its beat leaves the receive FIFO. The loop from a beat on ``rx_*`` to its
+credit back at the controller is at most six cycles while the pipeline
+runs (section 3.3 of the interface specification), so one beat per cycle
+needs six credits and the pool holds two more.
+The loop does not pass through the queues, so ``DESCRIPTOR_DEPTH`` does not
+limit the rate. It sets only how many cells a stalled plane can absorb.
+
+When a queue is full, the controller can have at most eight beats
+outstanding, and the receive FIFO holds eight, so it never overflows.
+Header credits, eight for each class, never limit the rate, because every
+TLP also takes at least one beat credit.
+
+Per-class credits returned at descriptor enqueue, as first planned, would
+have needed about 18 beats of credit across the three classes to cover a
+loop of about 14 cycles, and a full queue would then have left more beats
+in flight than the eight-entry FIFO can hold (*Thasos-SEG design review*,
+R19).
+
+11.3 Partition port budgets
+---------------------------
+
+At the top's pins, the time spent outside the cluster is 360 ps for the
+PCIe receive inputs and credit-return outputs, because the controllers
+abut, and 445 ps for the fabric cell outputs and credit inputs, because the
+planes sit across the die. The configuration link has 400 ps each way.
+The outside figure below is the part of the 889 ps cycle spent outside
+the partition, and the inside figure is the rest, from which the 27 ps
+setup uncertainty is still taken. The partition's port budgets follow
+from the top's as follows.
+
+.. table:: Partition port budgets
+
+   ==================================  =======  =======  =============================================
+   ports                               outside  inside   reason
+   ==================================  =======  =======  =============================================
+   ``rx_*``, ``rx_tag_*`` inputs       400 ps   489 ps   360 ps at the top pins and 40 ps of top
+                                                         buffering in the receive strip
+   ``rx_cr_*``, ``rx_tag_ready``       400 ps   489 ps   as above, in the other direction
+   ``cell_*`` outputs                  650 ps   239 ps   the top's multiplexer and band wire into the
+                                                         plane register
+   ``cell_ready``                      500 ps   389 ps   a top register and band wire
+   ``cfg_*`` inputs                    500 ps   389 ps   the configuration bus register and band wire
+   ``cfg_*`` outputs                   500 ps   389 ps   band wire into the decoder's register
+   ==================================  =======  =======  =============================================
+
+The cell outputs leave the output register directly, so 239 ps holds a
+clock-to-output and a pin buffer. ``port_id`` is tied and carries no
+timing.
+
+11.4 IR drop
+------------
+
+Static IR drop is at most 3% per rail in total. The partition and top drops
+add, so the limit is shared between the levels. The top takes the larger
+share because it carries the current of all six partitions from its
+sources to the partition pins. The shares are as follows.
+
+.. table:: IR-drop shares
+
+   ===============  =====  ======================================  ============
+   level            share  measured from                           macro power
+   ===============  =====  ======================================  ============
+   ``seg_port``     1.0%   its M6 supply pins                      31 mW
+   ``seg_cluster``  2.0%   its sources to the partition pins       186 mW
+   total            3.0%
+   ===============  =====  ======================================  ============
+
+11.5 Threshold voltage
+----------------------
+
+Cells are LVT, with SLVT on at most 35% of the cells of each level. At the
+estimates of section 2 this is at most 8,400 SLVT cells in a partition and
+5,600 in the top.
+
+12 ECO provisions
+=================
+
+Two functional changes follow the netlist freeze as ECOs on the routed
+partition, and the one changed partition serves all six placements. The
+clock tree, macros, pins and outline stay frozen. Each ECO adds or moves at
+most 2% of the partition's cells (about 480 cells, or 100 um2, at the
+estimates of section 2), and new flops join existing clock leaves and scan
+chains. The base revision holds what both changes need.
+
+The first change lets a completion with ID-based ordering pass a posted
+write from a different requester. Each posted descriptor already carries
+its requester ID and a last-cell flag, each completion descriptor carries
+the ID from its tag's context and its ID-based ordering attribute, and the
+head descriptors sit in fixed places. The change therefore adds to each
+channel's issue decision one 16-bit compare between the head completion's
+ID and the ID of the oldest pending posted write. The compare releases the
+completion only when that write is the last posted TLP ahead of it, that
+is when the stamp less the posted-issue count is no more than the cells
+left in that write, because a younger posted write may carry the same ID.
+The base revision ships without this change, and the next stepping
+carries it.
+
+Note that the PCI Express ordering rules compare a completion's Completer
+ID with the posted request's Requester ID. The context's ID field, which
+the interface specification calls the requester ID, must therefore hold
+the ID of the expected completer for the first change to follow those
+rules. This is an open point of the first change.
+
+The second change drops a completion whose byte count exceeds what its tag
+still expects, and sets a sticky bit in the spare field of the partition
+status word. The context already keeps each tag's remaining byte count, so
+the change adds one compare, the drop and the sticky bit.
+
+The partition's density leaves room for both changes. The partition starts
+at 45.7%, and 2% of its cells take 0.4% of its core.
+
+13 Protocol models
+==================
+
+The ordering rules and the completion engine's context and residue pipeline
+are model-checked in Murphi, and ``make model`` runs the models. The
+ordering model checks the issue rule of section 3.8 with its ID-based
+variant. The pipeline model follows the engine cycle by cycle with the
+tables of section 3.6 and only the stalls and bypasses stated there. What
+the models find, what was decided in writing them and what they leave out
+are recorded in this section from their runs.
+
+14 Sizing parameter
+===================
+
+``DESCRIPTOR_DEPTH`` sets the number of descriptors in each queue, so a
+partition has 8 x ``DESCRIPTOR_DEPTH`` descriptors. The area of a partition
+moves most with it. The planned value is 4 and the allowed range is 2 to 8.
+Throughput holds at one beat per cycle across that range, and fewer entries
+only shorten the bursts that a stalled plane can absorb. The value of the
+design is set from the first synthesis, as the one whose partition cell
+count comes nearest the estimate of 24,000 cells, and is recorded here with
+that run.

@@ -17,9 +17,9 @@ design specification* and *Thasos-SEG ports, formats and registers*.
 1 Findings
 ==========
 
-Findings R1 to R18 come from the review of the plan. R19 is a later change
-of the architecture, the return of credits from the receive FIFO, which
-got the same review. The covering tests are named as the testbench and the
+Findings R1 to R18 come from the review of the plan. R19 to R21 come from
+the same kind of review of a later change of the architecture, the return
+of credits from the receive FIFO. The covering tests are named as the testbench and the
 flow run them, and their results are kept in the run records. The findings
 are as follows.
 
@@ -187,9 +187,27 @@ are as follows.
      - Credits per class, returned at descriptor enqueue, need about 18
        beats across the three classes to cover the loop. With a queue full,
        the controller can have 18 beats in flight against an 8-entry
-       receive FIFO, which overflows.
+       receive FIFO, which overflows. This replaces the fix of R15, whose
+       depth runs still apply.
      - serious
      - One shared pool of 8 beat credits, returned as each beat leaves the
-       receive FIFO, and header credits per class. The loop is at most six
-       cycles, so 8 credits sustain one beat per cycle.
+       receive FIFO, and header credits per class.
      - ``+test=workload``, ``scripts/depth_sweep.py``
+   * - R20 the first wording of R19 never sends a long TLP
+     - "Start a TLP with n beat credits" can never start a 9-beat TLP from a
+       pool of 8, so a 512-byte write or a 4 KB write hangs the port; 8-beat
+       TLPs back to back get 0.62 beat per cycle.
+     - serious
+     - A beat credit is checked for every beat, and a controller that
+       checks whole TLPs or keeps per-class data counters is excluded by
+       stated obligations (interface section 3.3).
+     - long-write runs of the bench (16 and 128 beats, with a stall in the
+       middle of the TLP)
+   * - R21 the credit loop was stated as a single bound
+     - A controller that registers the credit pin and its send decision
+       reuses a credit after 9 cycles, which gives 8/9 beat per cycle.
+     - moderate
+     - The loop is split: at most 4 cycles in the partition, at most 8 in
+       all (interface section 3.3).
+     - ``+test=workload`` with the controller model at the worst allowed
+       delay

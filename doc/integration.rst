@@ -44,9 +44,13 @@ specification.
    neighbour                   rule                                            section
    ==========================  ==============================================  ========
    PCIe controller             starts from the initial credits after every     3.3
-                               reset, and starts a TLP only while it holds a
-                               header credit of its class and a beat credit
-                               for each of its beats
+                               reset, starts a TLP only while it holds a
+                               header credit of its class, and sends each
+                               beat only while it holds a beat credit
+   PCIe controller             keeps one beat pool for all three classes,      3.3
+                               counts one credit per 32-byte beat, checks
+                               it beat by beat, and can use a returned
+                               credit within 4 cycles
    PCIe controller             sends the beats of one TLP in order and never   3.1
                                interleaves TLPs
    transmit path               writes a tag's context before the tag's read    4

@@ -204,17 +204,28 @@ classes share one pool.
    beats (shared pool)    8
    =====================  =======
 
-A TLP of class c may start only while the controller holds a header
+The pool is one counter at the controller, shared by the three classes,
+and one beat credit stands for one beat of up to 32 bytes whatever the
+class. A TLP of class c may start only while the controller holds a header
 credit of class c, and every beat, the first included, may be sent only
-while the controller holds a beat credit. A TLP of more than eight beats
-is therefore sent with gaps whenever the credits run out. A credit is returned when the
-beat leaves the receive FIFO: ``rx_cr_ph``, ``rx_cr_nph`` or
-``rx_cr_cplh`` is high for one cycle when a TLP's last beat leaves, and
-``rx_cr_pd``, ``rx_cr_npd`` or ``rx_cr_cpld`` is high for one cycle for
-every beat that leaves (these three are never high together). The credit
-outputs come from registers. The loop from a beat on ``rx_*`` to its
-credit back at the controller is at most six cycles while the pipeline
-does not stall, so eight beat credits sustain one beat per cycle.
+while the controller holds a beat credit. The controller checks this beat
+by beat, so a TLP longer than the pool (a 512-byte write is 16 beats, a
+4 KB write 128) is sent whole, with gaps only where credits run out.
+
+A credit is returned when the beat leaves the receive FIFO: ``rx_cr_ph``,
+``rx_cr_nph`` or ``rx_cr_cplh`` is high for one cycle when a TLP's last
+beat leaves, and ``rx_cr_pd``, ``rx_cr_npd`` or ``rx_cr_cpld`` is high for
+one cycle for every beat that leaves. The three data outputs name the
+class only for the controller's own accounting, are never high together,
+and each returns one credit to the shared pool. The credit outputs come
+from registers.
+
+The credit loop is at most eight cycles, split between the two ends. A
+beat sampled at edge N, with the pipeline not stalled, returns its credit
+on ``rx_cr_*`` no later than the cycle that follows edge N+3. The
+controller must be able to send a beat on that credit so that it is
+sampled no later than edge N+8. Eight beat credits then sustain one beat
+per cycle.
 
 When a queue or the cell buffer is full, the pipeline behind the FIFO
 stops, the FIFO stops draining and credit return stops with it.

@@ -1,0 +1,989 @@
+// ===========================================================================
+// seg_cluster_tb.sv : self-checking testbench of seg_cluster
+// ===========================================================================
+`timescale 1ns / 1ps
+
+module seg_cluster_tb;
+
+    import seg_tb_pkg::*;
+
+    // -----------------------------------------------------------------------
+    // Clocks and resets
+    // -----------------------------------------------------------------------
+    real          period_ns;
+    real          core_high_ns;
+    real          core_low_ns;
+    logic         core_clk;
+    logic         aux_clk;
+    logic         core_rst_n;
+    logic         aux_rst_n;
+    int           cycle;
+    int           aux_edges;
+
+    initial begin
+        $timeformat(-9, 1, " ns", 0);
+        if (!$value$plusargs("period_ns=%f", period_ns)) begin
+            period_ns = 0.889;
+        end
+        core_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+        core_low_ns = period_ns - core_high_ns;
+        core_clk = 1'b0;
+        aux_clk = 1'b0;
+        cycle = 0;
+        aux_edges = 0;
+        fork
+            forever begin
+                #(core_low_ns) core_clk = 1'b1;
+                #(core_high_ns) core_clk = 1'b0;
+            end
+            begin
+                #3.3;
+                forever begin
+                    #5.0 aux_clk = ~aux_clk;
+                end
+            end
+        join_none
+    end
+
+    always @(posedge core_clk) begin
+        cycle <= cycle + 1;
+    end
+
+    always @(posedge aux_clk) begin
+        aux_edges <= aux_edges + 1;
+    end
+
+    // -----------------------------------------------------------------------
+    // Design under test
+    // -----------------------------------------------------------------------
+    logic [255:0] rx_data [6];
+    logic [127:0] rx_hdr [6];
+    logic         rx_valid [6];
+    logic         rx_sop [6];
+    logic         rx_eop [6];
+    logic         rx_cr_ph [6];
+    logic         rx_cr_pd [6];
+    logic         rx_cr_nph [6];
+    logic         rx_cr_npd [6];
+    logic         rx_cr_cplh [6];
+    logic         rx_cr_cpld [6];
+    logic         rx_tag_valid [6];
+    logic [7:0]   rx_tag_id [6];
+    logic [63:0]  rx_tag_context [6];
+    logic         rx_tag_ready [6];
+    logic [255:0] fab_data [6];
+    logic [63:0]  fab_hdr [6];
+    logic         fab_valid [6];
+    logic         fab_sop [6];
+    logic         fab_credit [6];
+    logic [63:0]  cfg_rx_data;
+    logic         cfg_rx_valid;
+    logic         cfg_rx_sop;
+    logic [63:0]  cfg_tx_data;
+    logic         cfg_tx_valid;
+    logic         cfg_tx_sop;
+    logic         scan_en;
+    logic         test_mode;
+    logic [8:0]   scan_in;
+    logic [8:0]   scan_out;
+
+    assign scan_en = 1'b0;
+    assign scan_in = '0;
+
+    seg_cluster dut (
+        .core_clk          (core_clk),
+        .aux_clk           (aux_clk),
+        .core_rst_n        (core_rst_n),
+        .aux_rst_n         (aux_rst_n),
+        .rx0_data          (rx_data[0]),
+        .rx0_hdr           (rx_hdr[0]),
+        .rx0_valid         (rx_valid[0]),
+        .rx0_sop           (rx_sop[0]),
+        .rx0_eop           (rx_eop[0]),
+        .rx0_cr_ph         (rx_cr_ph[0]),
+        .rx0_cr_pd         (rx_cr_pd[0]),
+        .rx0_cr_nph        (rx_cr_nph[0]),
+        .rx0_cr_npd        (rx_cr_npd[0]),
+        .rx0_cr_cplh       (rx_cr_cplh[0]),
+        .rx0_cr_cpld       (rx_cr_cpld[0]),
+        .rx0_tag_valid     (rx_tag_valid[0]),
+        .rx0_tag_id        (rx_tag_id[0]),
+        .rx0_tag_context   (rx_tag_context[0]),
+        .rx0_tag_ready     (rx_tag_ready[0]),
+        .rx1_data          (rx_data[1]),
+        .rx1_hdr           (rx_hdr[1]),
+        .rx1_valid         (rx_valid[1]),
+        .rx1_sop           (rx_sop[1]),
+        .rx1_eop           (rx_eop[1]),
+        .rx1_cr_ph         (rx_cr_ph[1]),
+        .rx1_cr_pd         (rx_cr_pd[1]),
+        .rx1_cr_nph        (rx_cr_nph[1]),
+        .rx1_cr_npd        (rx_cr_npd[1]),
+        .rx1_cr_cplh       (rx_cr_cplh[1]),
+        .rx1_cr_cpld       (rx_cr_cpld[1]),
+        .rx1_tag_valid     (rx_tag_valid[1]),
+        .rx1_tag_id        (rx_tag_id[1]),
+        .rx1_tag_context   (rx_tag_context[1]),
+        .rx1_tag_ready     (rx_tag_ready[1]),
+        .rx2_data          (rx_data[2]),
+        .rx2_hdr           (rx_hdr[2]),
+        .rx2_valid         (rx_valid[2]),
+        .rx2_sop           (rx_sop[2]),
+        .rx2_eop           (rx_eop[2]),
+        .rx2_cr_ph         (rx_cr_ph[2]),
+        .rx2_cr_pd         (rx_cr_pd[2]),
+        .rx2_cr_nph        (rx_cr_nph[2]),
+        .rx2_cr_npd        (rx_cr_npd[2]),
+        .rx2_cr_cplh       (rx_cr_cplh[2]),
+        .rx2_cr_cpld       (rx_cr_cpld[2]),
+        .rx2_tag_valid     (rx_tag_valid[2]),
+        .rx2_tag_id        (rx_tag_id[2]),
+        .rx2_tag_context   (rx_tag_context[2]),
+        .rx2_tag_ready     (rx_tag_ready[2]),
+        .rx3_data          (rx_data[3]),
+        .rx3_hdr           (rx_hdr[3]),
+        .rx3_valid         (rx_valid[3]),
+        .rx3_sop           (rx_sop[3]),
+        .rx3_eop           (rx_eop[3]),
+        .rx3_cr_ph         (rx_cr_ph[3]),
+        .rx3_cr_pd         (rx_cr_pd[3]),
+        .rx3_cr_nph        (rx_cr_nph[3]),
+        .rx3_cr_npd        (rx_cr_npd[3]),
+        .rx3_cr_cplh       (rx_cr_cplh[3]),
+        .rx3_cr_cpld       (rx_cr_cpld[3]),
+        .rx3_tag_valid     (rx_tag_valid[3]),
+        .rx3_tag_id        (rx_tag_id[3]),
+        .rx3_tag_context   (rx_tag_context[3]),
+        .rx3_tag_ready     (rx_tag_ready[3]),
+        .rx4_data          (rx_data[4]),
+        .rx4_hdr           (rx_hdr[4]),
+        .rx4_valid         (rx_valid[4]),
+        .rx4_sop           (rx_sop[4]),
+        .rx4_eop           (rx_eop[4]),
+        .rx4_cr_ph         (rx_cr_ph[4]),
+        .rx4_cr_pd         (rx_cr_pd[4]),
+        .rx4_cr_nph        (rx_cr_nph[4]),
+        .rx4_cr_npd        (rx_cr_npd[4]),
+        .rx4_cr_cplh       (rx_cr_cplh[4]),
+        .rx4_cr_cpld       (rx_cr_cpld[4]),
+        .rx4_tag_valid     (rx_tag_valid[4]),
+        .rx4_tag_id        (rx_tag_id[4]),
+        .rx4_tag_context   (rx_tag_context[4]),
+        .rx4_tag_ready     (rx_tag_ready[4]),
+        .rx5_data          (rx_data[5]),
+        .rx5_hdr           (rx_hdr[5]),
+        .rx5_valid         (rx_valid[5]),
+        .rx5_sop           (rx_sop[5]),
+        .rx5_eop           (rx_eop[5]),
+        .rx5_cr_ph         (rx_cr_ph[5]),
+        .rx5_cr_pd         (rx_cr_pd[5]),
+        .rx5_cr_nph        (rx_cr_nph[5]),
+        .rx5_cr_npd        (rx_cr_npd[5]),
+        .rx5_cr_cplh       (rx_cr_cplh[5]),
+        .rx5_cr_cpld       (rx_cr_cpld[5]),
+        .rx5_tag_valid     (rx_tag_valid[5]),
+        .rx5_tag_id        (rx_tag_id[5]),
+        .rx5_tag_context   (rx_tag_context[5]),
+        .rx5_tag_ready     (rx_tag_ready[5]),
+        .fab0_data         (fab_data[0]),
+        .fab0_hdr          (fab_hdr[0]),
+        .fab0_valid        (fab_valid[0]),
+        .fab0_sop          (fab_sop[0]),
+        .fab0_credit       (fab_credit[0]),
+        .fab1_data         (fab_data[1]),
+        .fab1_hdr          (fab_hdr[1]),
+        .fab1_valid        (fab_valid[1]),
+        .fab1_sop          (fab_sop[1]),
+        .fab1_credit       (fab_credit[1]),
+        .fab2_data         (fab_data[2]),
+        .fab2_hdr          (fab_hdr[2]),
+        .fab2_valid        (fab_valid[2]),
+        .fab2_sop          (fab_sop[2]),
+        .fab2_credit       (fab_credit[2]),
+        .fab3_data         (fab_data[3]),
+        .fab3_hdr          (fab_hdr[3]),
+        .fab3_valid        (fab_valid[3]),
+        .fab3_sop          (fab_sop[3]),
+        .fab3_credit       (fab_credit[3]),
+        .fab4_data         (fab_data[4]),
+        .fab4_hdr          (fab_hdr[4]),
+        .fab4_valid        (fab_valid[4]),
+        .fab4_sop          (fab_sop[4]),
+        .fab4_credit       (fab_credit[4]),
+        .fab5_data         (fab_data[5]),
+        .fab5_hdr          (fab_hdr[5]),
+        .fab5_valid        (fab_valid[5]),
+        .fab5_sop          (fab_sop[5]),
+        .fab5_credit       (fab_credit[5]),
+        .cfg_rx_data       (cfg_rx_data),
+        .cfg_rx_valid      (cfg_rx_valid),
+        .cfg_rx_sop        (cfg_rx_sop),
+        .cfg_tx_data       (cfg_tx_data),
+        .cfg_tx_valid      (cfg_tx_valid),
+        .cfg_tx_sop        (cfg_tx_sop),
+        .scan_en           (scan_en),
+        .test_mode         (test_mode),
+        .scan_in           (scan_in),
+        .scan_out          (scan_out)
+    );
+
+    // -----------------------------------------------------------------------
+    // Controllers and planes
+    // -----------------------------------------------------------------------
+    logic [31:0]   seed;
+    int            released_phase;
+    logic          sop_valid [6];
+    int            sop_tlp [6];
+    int            sop_cycle [6];
+    logic          port_quiet [6];
+    int            tag_stalls [6];
+    int            beats_sent [6];
+    int            credit_loop [6];
+    int            plane_credits [6];
+    int            plane_delay [6];
+    logic          cell_done [6];
+    logic [1023:0] cell_data [6];
+    logic [255:0]  cell_hdr [6];
+    int            cell_cycle [6];
+    logic          plane_quiet [6];
+
+    for (genvar i = 0; i < 6; i++) begin : g_port
+        seg_tb_port #(.PORT(i)) u_port (
+            .core_clk       (core_clk),
+            .core_rst_n     (core_rst_n),
+            .cycle          (cycle),
+            .released_phase (released_phase),
+            .seed           (seed),
+            .rx_data        (rx_data[i]),
+            .rx_hdr         (rx_hdr[i]),
+            .rx_valid       (rx_valid[i]),
+            .rx_sop         (rx_sop[i]),
+            .rx_eop         (rx_eop[i]),
+            .rx_cr_ph       (rx_cr_ph[i]),
+            .rx_cr_pd       (rx_cr_pd[i]),
+            .rx_cr_nph      (rx_cr_nph[i]),
+            .rx_cr_npd      (rx_cr_npd[i]),
+            .rx_cr_cplh     (rx_cr_cplh[i]),
+            .rx_cr_cpld     (rx_cr_cpld[i]),
+            .rx_tag_valid   (rx_tag_valid[i]),
+            .rx_tag_id      (rx_tag_id[i]),
+            .rx_tag_context (rx_tag_context[i]),
+            .rx_tag_ready   (rx_tag_ready[i]),
+            .sop_valid      (sop_valid[i]),
+            .sop_tlp        (sop_tlp[i]),
+            .sop_cycle      (sop_cycle[i]),
+            .quiet          (port_quiet[i]),
+            .tag_stalls     (tag_stalls[i]),
+            .beats_sent     (beats_sent[i]),
+            .credit_loop    (credit_loop[i])
+        );
+    end
+
+    for (genvar j = 0; j < 6; j++) begin : g_plane
+        seg_tb_plane #(.PLANE(j)) u_plane (
+            .core_clk   (core_clk),
+            .core_rst_n (core_rst_n),
+            .cycle      (cycle),
+            .credits    (plane_credits[j]),
+            .delay_max  (plane_delay[j]),
+            .seed       (seed),
+            .fab_data   (fab_data[j]),
+            .fab_hdr    (fab_hdr[j]),
+            .fab_valid  (fab_valid[j]),
+            .fab_sop    (fab_sop[j]),
+            .fab_credit (fab_credit[j]),
+            .done       (cell_done[j]),
+            .cell_data  (cell_data[j]),
+            .cell_hdr   (cell_hdr[j]),
+            .cell_cycle (cell_cycle[j]),
+            .quiet      (plane_quiet[j])
+        );
+    end
+
+    // -----------------------------------------------------------------------
+    // Stimulus and expected cells
+    // -----------------------------------------------------------------------
+    string        test;
+    logic [255:0] records [MAX_RECORDS];
+    logic [383:0] cells [MAX_CELLS];
+    int           record_count;
+    int           cell_count;
+    int           queue_cells [48][MAX_QUEUE];
+    int           queue_size [48];
+    int           queue_next [48];
+    int           cell_seen [MAX_CELLS];
+    int           tlp_sop [MAX_TLPS];
+    int           latency [MAX_TLPS];
+    int           seq_next [6][4];
+    int           posted_seen [6][4];
+    int           cells_checked;
+    int           flushed_cells;
+
+    initial begin
+        if (!$value$plusargs("test=%s", test)) begin
+            test = "workload";
+        end
+        seed = seed_value();
+        $readmemh(stim_file(), records);
+        $readmemh({"tests/cases/", test, "_cells.hex"}, cells);
+        record_count = int'(records[0]);
+        cell_count = int'(cells[0]);
+        if (record_count <= 0 || record_count >= MAX_RECORDS || cell_count < 0 || cell_count >= MAX_CELLS) begin
+            $display("ERROR: cannot read the case files of test %s", test);
+            $display("BENCH FAIL");
+            $finish;
+        end
+        for (int q = 0; q < 48; q++) begin
+            queue_size[q] = 0;
+            queue_next[q] = 0;
+        end
+        for (int index = 1; index <= cell_count; index++) begin
+            int q;
+            q = queue_of(index);
+            queue_cells[q][queue_size[q]] = index;
+            queue_size[q]++;
+            cell_seen[index] = -1;
+        end
+        for (int t = 0; t < MAX_TLPS; t++) begin
+            tlp_sop[t] = -1;
+            latency[t] = -1;
+        end
+        reset_order();
+        cells_checked = 0;
+        flushed_cells = 0;
+    end
+
+    function automatic int queue_of(int index);
+        return 8 * int'(cells[index][383:376]) + 2 * int'(cells[index][375:368]) + int'(cells[index][367:360]);
+    endfunction
+
+    function automatic int cell_phase(int index);
+        return int'(cells[index][359:344]);
+    endfunction
+
+    function automatic void reset_order();
+        for (int p = 0; p < 6; p++) begin
+            for (int c = 0; c < 4; c++) begin
+                seq_next[p][c] = 0;
+                posted_seen[p][c] = 0;
+            end
+        end
+    endfunction
+
+    // cells of phases cut by a core reset may be missing from their end
+    function automatic void flush_before(int phase);
+        for (int q = 0; q < 48; q++) begin
+            while (queue_next[q] < queue_size[q] && cell_phase(queue_cells[q][queue_next[q]]) < phase) begin
+                queue_next[q]++;
+                flushed_cells++;
+            end
+        end
+        reset_order();
+    endfunction
+
+    function automatic int cells_outstanding();
+        int count;
+        count = 0;
+        for (int q = 0; q < 48; q++) begin
+            for (int k = queue_next[q]; k < queue_size[q]; k++) begin
+                if (cell_phase(queue_cells[q][k]) <= released_phase) begin
+                    count++;
+                end
+            end
+        end
+        return count;
+    endfunction
+
+    function automatic logic [1023:0] expected_data(int index);
+        logic [1023:0] data;
+        logic [55:0]   segment;
+        int            tlp;
+        int            source;
+        int            block;
+        int            count;
+        data = '0;
+        for (int s = 0; s < 2; s++) begin
+            segment = cells[index][56*(1-s) +: 56];
+            tlp = int'(segment[55:40]);
+            source = int'(segment[39:24]);
+            block = int'(segment[23:16]);
+            count = int'(segment[15:8]);
+            for (int k = 0; k < count; k++) begin
+                data[32*(block+k) +: 32] = dword(seed, tlp, source + k);
+            end
+        end
+        return data;
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Scoreboard
+    // -----------------------------------------------------------------------
+    always @(posedge core_clk) begin
+        for (int p = 0; p < 6; p++) begin
+            if (sop_valid[p]) begin
+                tlp_sop[sop_tlp[p]] = sop_cycle[p];
+            end
+        end
+        for (int j = 0; j < 6; j++) begin
+            if (cell_done[j]) begin
+                check_cell(j);
+            end
+        end
+    end
+
+    function automatic void check_cell(int plane);
+        logic [63:0]   routing;
+        logic [63:0]   expected_routing;
+        logic [127:0]  expected_header;
+        logic [1023:0] expected;
+        int            port;
+        int            channel;
+        int            queue;
+        int            index;
+        int            prereq;
+        int            tlp;
+        string         where;
+
+        routing = cell_hdr[plane][63:0];
+        port = int'(routing[10:8]);
+        channel = int'(routing[12:11]);
+        where = $sformatf("plane %0d cell at cycle %0d port %0d channel %0d class %0d seq %0d",
+                          plane, cell_cycle[plane], port, channel, routing[13], routing[27:16]);
+        if (port > 5) begin
+            fail({where, ": no such port"});
+            return;
+        end
+
+        // sequence numbers per partition and channel
+        if (int'(routing[27:16]) != seq_next[port][channel]) begin
+            fail($sformatf("%s: seq expected %0d", where, seq_next[port][channel]));
+        end
+        seq_next[port][channel] = (int'(routing[27:16]) + 1) % 4096;
+
+        // next expected cell of the queue
+        queue = 8 * port + 2 * channel + int'(routing[13]);
+        if (queue_next[queue] >= queue_size[queue]
+            || cell_phase(queue_cells[queue][queue_next[queue]]) > released_phase) begin
+            fail({where, ": cell not expected"});
+            return;
+        end
+        index = queue_cells[queue][queue_next[queue]];
+        queue_next[queue]++;
+        cell_seen[index] = cell_cycle[plane];
+        cells_checked++;
+
+        expected_routing = cells[index][303:240];
+        expected_header = cells[index][239:112];
+        if ((routing & ~(64'hFFF << 16)) != expected_routing) begin
+            fail($sformatf("%s: routing word %016h expected %016h (seq ignored)", where,
+                           routing, expected_routing));
+        end
+        if (cell_hdr[plane][127:64] != expected_header[63:0] || cell_hdr[plane][191:128] != expected_header[127:64]) begin
+            fail($sformatf("%s: header %016h_%016h expected %016h_%016h", where,
+                           cell_hdr[plane][191:128], cell_hdr[plane][127:64],
+                           expected_header[127:64], expected_header[63:0]));
+        end
+        if (cell_hdr[plane][255:192] != '0) begin
+            fail({where, ": beat 3 header not zero"});
+        end
+        expected = expected_data(index);
+        if (cell_data[plane] != expected) begin
+            for (int d = 0; d < 32; d++) begin
+                if (cell_data[plane][32*d +: 32] != expected[32*d +: 32]) begin
+                    fail($sformatf("%s: data dword %0d is %08h expected %08h", where, d,
+                                   cell_data[plane][32*d +: 32], expected[32*d +: 32]));
+                    break;
+                end
+            end
+        end
+
+        // completions without RO stay behind earlier posted cells
+        prereq = int'(cells[index][327:312]);
+        if (prereq != NONE && posted_seen[port][channel] < prereq) begin
+            fail($sformatf("%s: completion passed posted cells (%0d of %0d issued)", where,
+                           posted_seen[port][channel], prereq));
+        end
+        if (routing[13] == 1'b0) begin
+            posted_seen[port][channel]++;
+        end
+
+        // latency from the TLP's first beat
+        if (cells[index][304]) begin
+            tlp = int'(cells[index][343:328]);
+            if (tlp_sop[tlp] < 0) begin
+                fail($sformatf("%s: cell of TLP %0d before its first beat", where, tlp));
+            end else begin
+                latency[tlp] = cell_cycle[plane] - tlp_sop[tlp];
+            end
+        end
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Configuration link monitor
+    // -----------------------------------------------------------------------
+    logic [63:0]  read_word [$];
+    logic [63:0]  read_expect [$];
+    logic [63:0]  read_mask [$];
+    int           read_flags [$];
+    int           read_cycle [$];
+    bit           read_timed [$];
+    int           reads_lost;
+    int           last_response;
+    int           cfg_low_edges;
+    bit           second_word;
+    logic [63:0]  response_expect;
+    logic [63:0]  response_mask;
+    logic [63:0]  response_request;
+    int           responses;
+
+    initial begin
+        reads_lost = 0;
+        last_response = 0;
+        cfg_low_edges = 0;
+        second_word = 0;
+        responses = 0;
+    end
+
+    function automatic void drop_read();
+        void'(read_word.pop_front());
+        void'(read_expect.pop_front());
+        void'(read_mask.pop_front());
+        void'(read_flags.pop_front());
+        void'(read_cycle.pop_front());
+        void'(read_timed.pop_front());
+    endfunction
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            cfg_low_edges++;
+            if (cfg_low_edges >= 3 && cfg_tx_valid) begin
+                fail("configuration response in reset");
+            end
+            while (read_word.size() != 0) begin
+                drop_read();
+            end
+            second_word = 0;
+        end else begin
+            cfg_low_edges = 0;
+            if (cfg_tx_valid && cfg_tx_sop) begin
+                logic [63:0] word;
+                word = cfg_tx_data;
+                if (second_word) begin
+                    fail("response header before the data word");
+                end
+                while (read_word.size() != 0 && (read_flags[0] & READ_OPTIONAL) != 0
+                       && read_word[0][63:56] != word[63:56]) begin
+                    reads_lost++;
+                    drop_read();
+                end
+                if (read_word.size() == 0) begin
+                    fail($sformatf("configuration response %016h not expected", word));
+                end else begin
+                    logic [63:0] request;
+                    request = read_word[0];
+                    request[51:48] = 4'd3;
+                    if (word != request) begin
+                        fail($sformatf("configuration response header %016h expected %016h", word, request));
+                    end
+                    if (read_timed[0] && cycle - read_cycle[0] > 12) begin
+                        fail($sformatf("configuration response after %0d cycles", cycle - read_cycle[0]));
+                    end
+                    response_expect = read_expect[0];
+                    if ((read_flags[0] & READ_EXPECT_LOST) != 0) begin
+                        response_expect = response_expect | 64'(reads_lost);
+                    end
+                    response_mask = read_mask[0];
+                    response_request = read_word[0];
+                    drop_read();
+                    second_word = 1;
+                end
+                last_response = cycle;
+            end else if (cfg_tx_valid) begin
+                if (!second_word) begin
+                    fail($sformatf("configuration data word %016h without a header", cfg_tx_data));
+                end else if ((cfg_tx_data & response_mask) != response_expect) begin
+                    fail($sformatf("configuration read data %016h expected %016h under mask %016h",
+                                   cfg_tx_data, response_expect, response_mask));
+                end
+                if (response_request[55:52] < 4'd6 && response_request[51:48] == 4'd1 && response_request[11:3] == 9'd0) begin
+                    $display("INFO port %0d DESCRIPTOR_DEPTH %0d", response_request[55:52], cfg_tx_data[15:12]);
+                end
+                second_word = 0;
+                responses++;
+                last_response = cycle;
+            end
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Control sequence
+    // -----------------------------------------------------------------------
+    int           since;
+    int           last_packet;
+    int           measure_start;
+    int           measure_beats [6];
+    bit           finished = 0;
+
+    // The sequence drives its signals just after an edge, so that no
+    // scheduling order between processes can move a transfer by a cycle.
+    task automatic tick();
+        @(posedge core_clk);
+        #0.05;
+        if (core_rst_n) begin
+            since++;
+        end else begin
+            since = 0;
+        end
+    endtask
+
+    task automatic send_packet(logic [63:0] word0, bit two_words, logic [63:0] word1, bit sop, int gap);
+        while (since < 2 || cycle - last_packet < gap) begin
+            tick();
+        end
+        last_packet = cycle;
+        cfg_rx_valid = 1'b1;
+        cfg_rx_sop = sop;
+        cfg_rx_data = word0;
+        tick();
+        if (two_words) begin
+            cfg_rx_valid = 1'b1;
+            cfg_rx_sop = 1'b0;
+            cfg_rx_data = word1;
+            tick();
+        end
+        cfg_rx_valid = 1'b0;
+        cfg_rx_sop = 1'b0;
+        cfg_rx_data = '0;
+    endtask
+
+    task automatic send_read(int index);
+        logic [255:0] record;
+        int           flags;
+        bit           timed;
+        record = records[index];
+        flags = int'(record[247:240]);
+        while (since < 2 || cycle - last_packet < int'(record[223:208])) begin
+            tick();
+        end
+        timed = read_word.size() == 0 && cycle - last_packet >= 16;
+        if ((flags & READ_NO_RESPONSE) == 0) begin
+            read_word.push_back(record[191:128]);
+            read_expect.push_back(record[127:64]);
+            read_mask.push_back(record[63:0]);
+            read_flags.push_back(flags);
+            read_cycle.push_back(cycle);
+            read_timed.push_back(timed);
+        end
+        send_packet(record[191:128], 0, '0, 1, 0);
+    endtask
+
+    function automatic bit all_quiet();
+        for (int k = 0; k < 6; k++) begin
+            if (!port_quiet[k] || !plane_quiet[k]) begin
+                return 0;
+            end
+        end
+        return read_word.size() == 0 && !second_word && cells_outstanding() == 0;
+    endfunction
+
+    task automatic wait_cfg();
+        int start;
+        start = cycle;
+        while (read_word.size() != 0 || second_word) begin
+            bit optional_only;
+            optional_only = 1;
+            foreach (read_flags[k]) begin
+                if ((read_flags[k] & READ_OPTIONAL) == 0) begin
+                    optional_only = 0;
+                end
+            end
+            if (optional_only && !second_word && cycle - last_response > 60 && cycle - last_packet > 60) begin
+                while (read_word.size() != 0) begin
+                    reads_lost++;
+                    drop_read();
+                end
+            end
+            if (cycle - start > 5000) begin
+                fail($sformatf("%0d configuration responses missing", read_word.size()));
+                finish_run();
+                return;
+            end
+            tick();
+        end
+    endtask
+
+    task automatic wait_quiet(int extra);
+        int start;
+        start = cycle;
+        wait_cfg();
+        while (!all_quiet()) begin
+            if (cycle - start > 8000) begin
+                report_missing();
+                finish_run();
+                return;
+            end
+            tick();
+        end
+        repeat (extra) tick();
+    endtask
+
+    function automatic void report_missing();
+        fail($sformatf("no quiet after 8000 cycles: %0d cells missing", cells_outstanding()));
+        for (int q = 0; q < 48; q++) begin
+            if (queue_next[q] < queue_size[q] && cell_phase(queue_cells[q][queue_next[q]]) <= released_phase) begin
+                $display("  port %0d channel %0d class %0d: next expected cell %0d (TLP %0d)", q / 8, (q / 2) % 4,
+                         q % 2, queue_cells[q][queue_next[q]], cells[queue_cells[q][queue_next[q]]][343:328]);
+            end
+        end
+        for (int k = 0; k < 6; k++) begin
+            $display("  port %0d quiet %0d, plane %0d quiet %0d", k, port_quiet[k], k, plane_quiet[k]);
+        end
+    endfunction
+
+    task automatic finish_run();
+        if (errors == 0 && cells_checked + flushed_cells < cell_count) begin
+            fail($sformatf("%0d of %0d expected cells were never checked", cell_count - cells_checked - flushed_cells,
+                           cell_count));
+        end
+        $display("INFO test %s seed %0d: %0d cells checked, %0d responses", test, seed, cells_checked, responses);
+        $display("FIGURE cycles %0d", cycle);
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("%0d errors", errors);
+            $display("BENCH FAIL");
+        end
+        finished = 1;
+        $finish;
+    endtask
+
+    function automatic void check_rate(int port, int phase, int interval);
+        int times [$];
+        int worst;
+        for (int index = 1; index <= cell_count; index++) begin
+            if (int'(cells[index][383:376]) == port && cell_phase(index) == phase && cell_seen[index] >= 0) begin
+                times.push_back(cell_seen[index]);
+            end
+        end
+        times.sort();
+        worst = 0;
+        for (int k = 4; k + 3 < times.size(); k++) begin
+            if (times[k] - times[k-1] > worst) begin
+                worst = times[k] - times[k-1];
+            end
+        end
+        $display("INFO port %0d phase %0d: %0d cells, steady cell interval at most %0d cycles", port, phase,
+                 times.size(), worst);
+        if (times.size() < 10 || worst > interval) begin
+            fail($sformatf("port %0d: cell interval %0d cycles, expected %0d", port, worst, interval));
+        end
+    endfunction
+
+    initial begin
+        int index;
+        int kind;
+        logic [255:0] record;
+
+        core_rst_n = 1'b0;
+        aux_rst_n = 1'b0;
+        cfg_rx_valid = 1'b0;
+        cfg_rx_sop = 1'b0;
+        cfg_rx_data = '0;
+        released_phase = 0;
+        test_mode = 1'b0;
+        since = 0;
+        last_packet = -100;
+        for (int j = 0; j < 6; j++) begin
+            plane_credits[j] = 8;
+            plane_delay[j] = 0;
+        end
+        #0.1;
+        index = 1;
+        // plane credits and test mode are set before reset
+        while (index <= record_count && (int'(records[index][255:248]) == REC_PLANES
+                                         || int'(records[index][255:248]) == REC_TEST_MODE)) begin
+            if (int'(records[index][255:248]) == REC_TEST_MODE) begin
+                test_mode = records[index][240];
+            end else begin
+                for (int j = 0; j < 6; j++) begin
+                    plane_credits[j] = int'(records[index][128 + 8*j +: 8]);
+                    plane_delay[j] = int'(records[index][64 + 8*j +: 8]);
+                end
+            end
+            index++;
+        end
+
+        // power-on reset
+        repeat (6) tick();
+        @(posedge aux_clk);
+        #0.05;
+        aux_rst_n = 1'b1;
+        repeat (4) tick();
+        core_rst_n = 1'b1;
+        tick();
+
+        for (; index <= record_count && !finished; index++) begin
+            record = records[index];
+            kind = int'(record[255:248]);
+            case (kind)
+                REC_TLP, REC_TAG: begin
+                end
+                REC_CFG_WRITE: begin
+                    send_packet(record[191:128], 1, record[127:64], 1, int'(record[223:208]));
+                end
+                REC_CFG_READ: begin
+                    send_read(index);
+                end
+                REC_CFG_RAW: begin
+                    send_packet(record[191:128], 0, '0, record[241], int'(record[223:208]));
+                end
+                REC_RELEASE: begin
+                    released_phase = int'(record[239:224]);
+                end
+                REC_WAIT_QUIET: begin
+                    wait_quiet(int'(record[223:208]));
+                end
+                REC_WAIT_CFG: begin
+                    wait_cfg();
+                end
+                REC_WAIT: begin
+                    repeat (int'(record[223:208])) tick();
+                end
+                REC_CORE_RESET: begin
+                    released_phase = int'(record[239:224]);
+                    core_rst_n = 1'b0;
+                    repeat (int'(record[223:208])) tick();
+                    core_rst_n = 1'b1;
+                    flush_before(released_phase);
+                    $display("INFO core reset released at cycle %0d, %0d cells of the cut phases dropped", cycle,
+                             flushed_cells);
+                    tick();
+                end
+                REC_AUX_RESET: begin
+                    int edges;
+                    aux_rst_n = 1'b0;
+                    edges = aux_edges;
+                    while (aux_edges - edges < int'(record[223:208])) begin
+                        tick();
+                    end
+                    aux_rst_n = 1'b1;
+                    $display("INFO aux reset released at cycle %0d", cycle);
+                    tick();
+                end
+                REC_PLANES, REC_TEST_MODE: begin
+                    fail("plane or test mode setting after reset");
+                end
+                REC_CHECK_RATE: begin
+                    check_rate(int'(record[247:240]), int'(record[239:224]), int'(record[223:208]));
+                end
+                REC_MEASURE: begin
+                    if (record[240] == 1'b0) begin
+                        $display("FIGURE steady_from_ns %0.1f", $realtime);
+                        measure_start = cycle;
+                        for (int p = 0; p < 6; p++) begin
+                            measure_beats[p] = beats_sent[p];
+                        end
+                    end else begin
+                        real lowest;
+                        real rate;
+                        lowest = 1.0e9;
+                        for (int p = 0; p < 6; p++) begin
+                            rate = real'(beats_sent[p] - measure_beats[p]) / real'(cycle - measure_start);
+                            $display("INFO port %0d: %0d beats in %0d cycles", p, beats_sent[p] - measure_beats[p],
+                                     cycle - measure_start);
+                            if (rate < lowest) begin
+                                lowest = rate;
+                            end
+                        end
+                        $display("FIGURE rx_beats_per_cycle %0.3f", lowest);
+                        $display("FIGURE steady_to_ns %0.1f", $realtime);
+                    end
+                end
+                REC_LATENCY: begin
+                    int worst;
+                    int count;
+                    worst = 0;
+                    count = 0;
+                    for (int t = 0; t < MAX_TLPS; t++) begin
+                        if (latency[t] >= 0) begin
+                            count++;
+                            if (latency[t] > worst) begin
+                                worst = latency[t];
+                            end
+                        end
+                    end
+                    if (record[240]) begin
+                        $display("INFO latency_cycles %0d over %0d TLPs", worst, count);
+                    end else begin
+                        $display("FIGURE latency_cycles %0d", worst);
+                    end
+                    if (count == 0 || worst > int'(record[223:208])) begin
+                        fail($sformatf("latency %0d cycles over %0d TLPs, limit %0d", worst, count,
+                                       int'(record[223:208])));
+                    end
+                end
+                REC_SAME_LATENCY: begin
+                    int awake;
+                    int woken;
+                    awake = int'(record[223:208]);
+                    woken = int'(record[207:192]);
+                    if (latency[awake] < 0 || latency[woken] != latency[awake]) begin
+                        fail($sformatf("TLP %0d after idle took %0d cycles, awake TLP %0d took %0d", woken,
+                                       latency[woken], awake, latency[awake]));
+                    end
+                end
+                REC_CREDIT_LOOP: begin
+                    int worst;
+                    worst = 0;
+                    for (int p = 0; p < 6; p++) begin
+                        if (credit_loop[p] > worst) begin
+                            worst = credit_loop[p];
+                        end
+                    end
+                    $display("INFO credit loop at most %0d cycles from a beat to its data credit", worst);
+                    if (worst > int'(record[223:208])) begin
+                        fail($sformatf("credit loop %0d cycles, limit %0d", worst, int'(record[223:208])));
+                    end
+                end
+                REC_MARK: begin
+                    if (record[240]) begin
+                        $display("FIGURE quiet_to_ns %0.1f", $realtime);
+                    end else begin
+                        $display("FIGURE quiet_from_ns %0.1f", $realtime);
+                    end
+                end
+                REC_TAG_STALLS: begin
+                    for (int p = 0; p < 6; p++) begin
+                        $display("INFO port %0d: %0d cycles of context writes held by rx_tag_ready", p, tag_stalls[p]);
+                    end
+                end
+                REC_END: begin
+                    if (cells_outstanding() != 0 || read_word.size() != 0) begin
+                        report_missing();
+                    end
+                    finish_run();
+                end
+                default: begin
+                    fail($sformatf("unknown record %0d kind %02h", index, kind));
+                end
+            endcase
+        end
+        if (!finished) begin
+            fail("stimulus ended without an end record");
+            finish_run();
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Watchdog
+    // -----------------------------------------------------------------------
+    always @(posedge core_clk) begin
+        if (cycle > 40000) begin
+            fail("watchdog: run longer than 40000 cycles");
+            report_missing();
+            $display("BENCH FAIL");
+            $finish;
+        end
+    end
+
+endmodule

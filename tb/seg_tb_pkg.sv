@@ -1,0 +1,84 @@
+// ===========================================================================
+// seg_tb_pkg.sv : shared testbench constants, checks and data
+// ===========================================================================
+`timescale 1ns / 1ps
+
+package seg_tb_pkg;
+
+    // sizes
+    localparam int MAX_RECORDS = 16384;
+    localparam int MAX_CELLS   = 8192;
+    localparam int MAX_TLPS    = 4096;
+    localparam int MAX_QUEUE   = 2048;
+    localparam int NONE        = 'hFFFF;
+
+    // stimulus record kinds
+    localparam int REC_TLP          = 'h01;
+    localparam int REC_TAG          = 'h02;
+    localparam int REC_CFG_WRITE    = 'h10;
+    localparam int REC_CFG_READ     = 'h11;
+    localparam int REC_CFG_RAW      = 'h12;
+    localparam int REC_RELEASE      = 'h20;
+    localparam int REC_WAIT_QUIET   = 'h21;
+    localparam int REC_WAIT         = 'h22;
+    localparam int REC_CORE_RESET   = 'h23;
+    localparam int REC_AUX_RESET    = 'h24;
+    localparam int REC_PLANES       = 'h25;
+    localparam int REC_CHECK_RATE   = 'h26;
+    localparam int REC_MEASURE      = 'h27;
+    localparam int REC_LATENCY      = 'h28;
+    localparam int REC_SAME_LATENCY = 'h29;
+    localparam int REC_WAIT_CFG     = 'h2A;
+    localparam int REC_TAG_STALLS   = 'h2B;
+    localparam int REC_MARK         = 'h2C;
+    localparam int REC_CREDIT_LOOP  = 'h2D;
+    localparam int REC_TEST_MODE    = 'h2E;
+    localparam int REC_END          = 'h2F;
+
+    // read flags
+    localparam int READ_NO_RESPONSE = 1;
+    localparam int READ_OPTIONAL    = 4;
+    localparam int READ_EXPECT_LOST = 8;
+
+    // initial receive credits
+    localparam int HEADER_CREDITS = 8;
+    localparam int BEAT_CREDITS   = 8;
+
+    int errors = 0;
+
+    function automatic void fail(string message);
+        errors = errors + 1;
+        if (errors <= 40) begin
+            $display("ERROR at %0t: %s", $realtime, message);
+        end
+    endfunction
+
+    // payload doubleword, same hash as model/seg_model.py
+    function automatic logic [31:0] dword(logic [31:0] seed, logic [31:0] tlp, logic [31:0] index);
+        logic [31:0] x;
+        x = seed * 32'h9E3779B1 + tlp * 32'h85EBCA77 + index * 32'hC2B2AE3D + 32'h27D4EB2F;
+        x = x ^ (x >> 15);
+        x = x * 32'h2C1B3C6D;
+        x = x ^ (x >> 12);
+        x = x * 32'h297A2D39;
+        x = x ^ (x >> 15);
+        return x;
+    endfunction
+
+    function automatic string stim_file();
+        string test;
+        if (!$value$plusargs("test=%s", test)) begin
+            test = "workload";
+        end
+        return {"tests/cases/", test, "_stim.hex"};
+    endfunction
+
+    function automatic logic [31:0] seed_value();
+        int seed;
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+        return seed;
+    endfunction
+
+endpackage

@@ -1,0 +1,365 @@
+// ===========================================================================
+// seg_tb_port.sv : controller receive side and tag-context writer
+// ===========================================================================
+`timescale 1ns / 1ps
+
+module seg_tb_port #(
+    parameter int PORT = 0
+) (
+    input  logic         core_clk,
+    input  logic         core_rst_n,
+    input  int           cycle,
+    input  int           released_phase,
+    input  logic [31:0]  seed,
+    output logic [255:0] rx_data,
+    output logic [127:0] rx_hdr,
+    output logic         rx_valid,
+    output logic         rx_sop,
+    output logic         rx_eop,
+    input  logic         rx_cr_ph,
+    input  logic         rx_cr_pd,
+    input  logic         rx_cr_nph,
+    input  logic         rx_cr_npd,
+    input  logic         rx_cr_cplh,
+    input  logic         rx_cr_cpld,
+    output logic         rx_tag_valid,
+    output logic [7:0]   rx_tag_id,
+    output logic [63:0]  rx_tag_context,
+    input  logic         rx_tag_ready,
+    output logic         sop_valid,
+    output int           sop_tlp,
+    output int           sop_cycle,
+    output logic         quiet,
+    output int           tag_stalls,
+    output int           beats_sent,
+    output int           credit_loop
+);
+
+    import seg_tb_pkg::*;
+
+    logic [255:0] records [MAX_RECORDS];
+    int           tlp_list [$];
+    int           tag_list [$];
+    int           tlp_next;
+    int           tag_next;
+    bit           tag_accepted [MAX_RECORDS];
+    bit           sop_seen [MAX_TLPS];
+
+    // credits held by the controller
+    int           header_credits [3];
+    int           beat_credits;
+    int           beat_class [$];
+    bit           beat_last [$];
+    int           beat_cycle [$];
+
+    // transmit state
+    int           since;
+    int           low_edges;
+    bit           busy;
+    int           beat;
+    int           current;
+    int           driven_tlp;
+    int           gap_count;
+    int           beat_gap_count;
+    int           tag_gap_count;
+
+    // record fields
+    function automatic int phase_of(int index);
+        return int'(records[index][239:224]);
+    endfunction
+
+    function automatic int tlp_of(int index);
+        return int'(records[index][223:208]);
+    endfunction
+
+    function automatic int dep_of(int index);
+        return int'(records[index][207:192]);
+    endfunction
+
+    function automatic int gap_of(int index);
+        return int'(records[index][191:180]);
+    endfunction
+
+    function automatic int class_of(int index);
+        return int'(records[index][179:176]);
+    endfunction
+
+    function automatic int beats_of(int index);
+        return int'(records[index][175:168]);
+    endfunction
+
+    function automatic int dws_of(int index);
+        return int'(records[index][159:144]);
+    endfunction
+
+    function automatic int beat_gap_of(int index);
+        return int'(records[index][143:128]);
+    endfunction
+
+    function automatic logic [255:0] beat_data(int index, int number);
+        logic [255:0] data;
+        int           position;
+        for (int slot = 0; slot < 8; slot++) begin
+            position = 8 * number + slot;
+            if (position < dws_of(index)) begin
+                data[32*slot +: 32] = dword(seed, tlp_of(index), position);
+            end else begin
+                data[32*slot +: 32] = dword(~seed, tlp_of(index), position);
+            end
+        end
+        return data;
+    endfunction
+
+    function automatic logic [255:0] junk(int salt);
+        logic [255:0] data;
+        for (int slot = 0; slot < 8; slot++) begin
+            data[32*slot +: 32] = dword(seed ^ 32'h0BAD_F00D, salt, slot);
+        end
+        return data;
+    endfunction
+
+    function automatic bit released(int index);
+        return phase_of(index) <= released_phase;
+    endfunction
+
+    // stimulus
+    initial begin
+        int count;
+        $readmemh(stim_file(), records);
+        count = int'(records[0]);
+        for (int index = 1; index <= count; index++) begin
+            if (records[index][247:240] == 8'(PORT)) begin
+                if (records[index][255:248] == 8'(REC_TLP)) begin
+                    tlp_list.push_back(index);
+                end else if (records[index][255:248] == 8'(REC_TAG)) begin
+                    tag_list.push_back(index);
+                end
+            end
+        end
+        for (int index = 0; index < MAX_RECORDS; index++) begin
+            tag_accepted[index] = 0;
+        end
+        for (int tlp = 0; tlp < MAX_TLPS; tlp++) begin
+            sop_seen[tlp] = 0;
+        end
+        tlp_next = 0;
+        tag_next = 0;
+        tag_stalls = 0;
+        beats_sent = 0;
+        credit_loop = 0;
+        since = 0;
+        low_edges = 0;
+        rx_valid = 1'b0;
+        rx_sop = 1'b0;
+        rx_eop = 1'b0;
+        rx_data = '0;
+        rx_hdr = '0;
+        rx_tag_valid = 1'b0;
+        rx_tag_id = '0;
+        rx_tag_context = '0;
+        sop_valid = 1'b0;
+        quiet = 1'b0;
+    end
+
+    always @(posedge core_clk) begin
+        logic [2:0] data_return;
+        logic [2:0] header_return;
+        int         returned;
+        bit         accepted;
+        logic [255:0] filler;
+
+        data_return = {rx_cr_cpld, rx_cr_npd, rx_cr_pd};
+        header_return = {rx_cr_cplh, rx_cr_nph, rx_cr_ph};
+        sop_valid <= 1'b0;
+
+        if (!core_rst_n) begin
+            low_edges++;
+            since = 0;
+            if (low_edges >= 3 && (data_return != 0 || header_return != 0)) begin
+                fail($sformatf("port %0d: credit returned in reset", PORT));
+            end
+            if (low_edges >= 3 && rx_tag_ready) begin
+                fail($sformatf("port %0d: rx_tag_ready high in reset", PORT));
+            end
+            rx_valid <= 1'b0;
+            rx_sop <= 1'b0;
+            rx_eop <= 1'b0;
+            rx_tag_valid <= 1'b0;
+            busy = 0;
+            gap_count = 0;
+            tag_gap_count = 0;
+            beat_gap_count = 0;
+            beat_class.delete();
+            beat_last.delete();
+            beat_cycle.delete();
+            for (int c = 0; c < 3; c++) begin
+                header_credits[c] = HEADER_CREDITS;
+            end
+            beat_credits = BEAT_CREDITS;
+
+            // a cut TLP or context write is discarded at both ends
+            while (tlp_next < tlp_list.size() && phase_of(tlp_list[tlp_next]) < released_phase) begin
+                tlp_next++;
+            end
+            while (tag_next < tag_list.size() && phase_of(tag_list[tag_next]) < released_phase) begin
+                tag_next++;
+            end
+            quiet <= 1'b0;
+        end else begin
+            low_edges = 0;
+            if (since < 1000000) begin
+                since++;
+            end
+
+            // first accepting cycle
+            if (since <= 2 && rx_tag_ready) begin
+                fail($sformatf("port %0d: rx_tag_ready high at E%0d", PORT, since));
+            end
+
+            // tag context write sampled at this edge
+            accepted = 0;
+            if (rx_tag_valid) begin
+                if (rx_tag_ready) begin
+                    tag_accepted[int'(records[tag_list[tag_next]][223:208])] = 1;
+                    tag_next++;
+                    accepted = 1;
+                end else begin
+                    tag_stalls++;
+                    if (since == 3) begin
+                        fail($sformatf("port %0d: context write refused at E3", PORT));
+                    end
+                end
+            end
+
+            // beat sampled at this edge
+            if (rx_valid) begin
+                beats_sent++;
+                if (rx_sop) begin
+                    sop_seen[driven_tlp] = 1;
+                    sop_valid <= 1'b1;
+                    sop_tlp <= driven_tlp;
+                    sop_cycle <= cycle;
+                end
+            end
+
+            // credit returns
+            returned = int'(data_return[0]) + int'(data_return[1]) + int'(data_return[2]);
+            if (returned > 1) begin
+                fail($sformatf("port %0d: two data credits in one cycle", PORT));
+            end
+            for (int c = 0; c < 3; c++) begin
+                bit header_due;
+                header_due = 0;
+                if (data_return[c]) begin
+                    if (beat_class.size() == 0) begin
+                        fail($sformatf("port %0d: data credit with no beat outstanding", PORT));
+                    end else begin
+                        if (beat_class[0] != c) begin
+                            fail($sformatf("port %0d: data credit of class %0d for a beat of class %0d",
+                                           PORT, c, beat_class[0]));
+                        end
+                        header_due = beat_last[0];
+                        if (cycle - beat_cycle[0] > credit_loop) begin
+                            credit_loop = cycle - beat_cycle[0];
+                        end
+                        void'(beat_class.pop_front());
+                        void'(beat_last.pop_front());
+                        void'(beat_cycle.pop_front());
+                        beat_credits++;
+                    end
+                end
+                if (header_return[c] != header_due) begin
+                    fail($sformatf("port %0d: header credit of class %0d %s", PORT, c,
+                                   header_due ? "missing with the last beat" : "without a last beat"));
+                end
+                if (header_return[c]) begin
+                    header_credits[c]++;
+                end
+                if (header_credits[c] > HEADER_CREDITS || beat_credits > BEAT_CREDITS) begin
+                    fail($sformatf("port %0d: more credits returned than granted", PORT));
+                end
+            end
+
+            // receive stream for the next edge
+            rx_valid <= 1'b0;
+            rx_sop <= 1'b0;
+            rx_eop <= 1'b0;
+            filler = junk(cycle);
+            rx_data <= filler;
+            rx_hdr <= filler[255:128];
+            if (since >= 2) begin
+                if (!busy && tlp_next < tlp_list.size()) begin
+                    int index;
+                    index = tlp_list[tlp_next];
+                    if (released(index) && (dep_of(index) == NONE || tag_accepted[dep_of(index)])) begin
+                        if (gap_count < gap_of(index)) begin
+                            gap_count++;
+                        end else if (header_credits[class_of(index)] > 0 && beat_credits >= beats_of(index)) begin
+                            header_credits[class_of(index)]--;
+                            beat_credits -= beats_of(index);
+                            busy = 1;
+                            beat = 0;
+                            current = index;
+                            gap_count = 0;
+                            beat_gap_count = 0;
+                        end
+                    end
+                end
+                if (busy) begin
+                    if (beat_gap_count > 0) begin
+                        beat_gap_count--;
+                    end else begin
+                        rx_valid <= 1'b1;
+                        rx_sop <= beat == 0;
+                        rx_eop <= beat == beats_of(current) - 1;
+                        rx_data <= beat_data(current, beat);
+                        if (beat == 0) begin
+                            rx_hdr <= records[current][127:0];
+                            driven_tlp = tlp_of(current);
+                        end
+                        beat_class.push_back(class_of(current));
+                        beat_last.push_back(beat == beats_of(current) - 1);
+                        beat_cycle.push_back(cycle + 1);
+                        beat++;
+                        beat_gap_count = beat_gap_of(current);
+                        if (beat == beats_of(current)) begin
+                            busy = 0;
+                            tlp_next++;
+                        end
+                    end
+                end
+            end
+
+            // context writes for the next edge
+            if (!rx_tag_valid || accepted) begin
+                rx_tag_valid <= 1'b0;
+                rx_tag_id <= filler[7:0];
+                rx_tag_context <= filler[127:64];
+                if (since >= 2 && tag_next < tag_list.size()) begin
+                    int index;
+                    index = tag_list[tag_next];
+                    if (released(index) && (dep_of(index) == NONE || sop_seen[dep_of(index)])) begin
+                        if (tag_gap_count < gap_of(index)) begin
+                            tag_gap_count++;
+                        end else begin
+                            tag_gap_count = 0;
+                            rx_tag_valid <= 1'b1;
+                            rx_tag_id <= records[index][71:64];
+                            rx_tag_context <= records[index][63:0];
+                        end
+                    end
+                end
+            end
+
+            quiet <= !busy
+                     && (tlp_next >= tlp_list.size() || !released(tlp_list[tlp_next]))
+                     && (tag_next >= tag_list.size() || !released(tag_list[tag_next]))
+                     && beat_class.size() == 0
+                     && header_credits[0] == HEADER_CREDITS
+                     && header_credits[1] == HEADER_CREDITS
+                     && header_credits[2] == HEADER_CREDITS
+                     && beat_credits == BEAT_CREDITS;
+        end
+    end
+
+endmodule

@@ -1,0 +1,126 @@
+// ===========================================================================
+// seg_idle_ctrl.sv : core-side idle state and clock-gate enable
+// ===========================================================================
+module seg_idle_ctrl (
+    input  logic        clk,
+    input  logic        reset,
+
+    input  logic        rx_valid,
+    input  logic        rx_tag_valid,
+    input  logic        cfg_valid,
+    input  logic        ingress_busy,
+    input  logic        egress_busy,
+    input  logic [15:0] idle_limit,
+
+    output logic        activity,
+    input  logic        idle_level,
+    output logic        limit_toggle,
+    output logic [15:0] limit_hold,
+    input  logic        limit_ack,
+
+    output logic        idle,
+    output logic        ingress_enable,
+    output logic        egress_enable,
+    output logic        config_enable
+);
+
+    // ------------------------------------------------------------------
+    // Activity level to the aux timer
+    // ------------------------------------------------------------------
+    // The level is held for 63 core cycles (56 ns) after the last event,
+    // more than three aux periods, so that the timer always sees it.
+    localparam logic [5:0] HOLD_CYCLES = 6'd63;
+
+    logic       event_now;
+    logic [5:0] hold_count;
+    logic       quiet;
+
+    assign event_now = rx_valid | rx_tag_valid | cfg_valid;
+    assign quiet     = ~event_now & ~ingress_busy & ~egress_busy & (hold_count == 6'd0);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            hold_count <= HOLD_CYCLES;
+        end else if (event_now || ingress_busy || egress_busy) begin
+            hold_count <= HOLD_CYCLES;
+        end else if (hold_count != 6'd0) begin
+            hold_count <= hold_count - 6'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            activity <= 1'b1;
+        end else begin
+            activity <= ~quiet;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Idle level from the aux timer
+    // ------------------------------------------------------------------
+    logic idle_synced;
+    logic idle_synced_last;
+
+    seg_sync u_idle_sync (
+        .clk      (clk),
+        .reset    (reset),
+        .data_in  (idle_level),
+        .data_out (idle_synced)
+    );
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            idle_synced_last <= 1'b0;
+        end else begin
+            idle_synced_last <= idle_synced;
+        end
+    end
+
+    // Idle is entered only on a rising idle level, and left at once on any
+    // event. A level that is still high from before the event would
+    // otherwise close the gates again before the timer has seen the event.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            idle <= 1'b0;
+        end else begin
+            idle <= idle_synced & quiet & (idle | ~idle_synced_last);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Unit clock-gate enables
+    // ------------------------------------------------------------------
+    // The ingress and register gates open in the cycle of the event, one
+    // stage ahead of the first register that takes it, so no beat waits for
+    // the wake. The egress gets its first cell write cycles after idle has
+    // already fallen.
+    assign ingress_enable = ~idle | rx_valid | rx_tag_valid | reset;
+    assign egress_enable  = ~idle | reset;
+    assign config_enable  = ~idle | cfg_valid | reset;
+
+    // ------------------------------------------------------------------
+    // IDLE_LIMIT to the aux domain
+    // ------------------------------------------------------------------
+    // limit_hold changes only after the aux side has acknowledged the
+    // last toggle, so it is stable whenever the aux side takes it.
+    logic ack_synced;
+
+    seg_sync u_ack_sync (
+        .clk      (clk),
+        .reset    (reset),
+        .data_in  (limit_ack),
+        .data_out (ack_synced)
+    );
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            limit_toggle <= 1'b0;
+            limit_hold   <= 16'd64;
+        end else if (ack_synced == limit_toggle) begin
+            limit_toggle <= ~limit_toggle;
+            limit_hold   <= idle_limit;
+        end
+    end
+
+endmodule

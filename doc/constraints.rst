@@ -32,17 +32,18 @@ their drivers and loads, and the clock-domain crossings.
 ==================
 
 Both levels have the same two clocks on the same ports. ``aux_clk`` is
-asynchronous to ``core_clk`` in both modes, because the two shift clocks
-drive separate chains. The clocks are as follows.
+asynchronous to ``core_clk``. The two shift clocks stay unrelated too,
+because no chain passes from one clock to the other. The clocks are as
+follows.
 
 .. table:: Clocks
 
-   ========  ===========  ============  =============  ============
-   clock     func period  shift period  setup margin   hold margin
-   ========  ===========  ============  =============  ============
-   core_clk  889 ps       10,000 ps     27 ps          10 ps
-   aux_clk   10,000 ps    10,000 ps     27 ps          10 ps
-   ========  ===========  ============  =============  ============
+   ========  ===========  ============  ==================  =================
+   clock     func period  shift period  setup uncertainty   hold uncertainty
+   ========  ===========  ============  ==================  =================
+   core_clk  889 ps       10,000 ps     27 ps               10 ps
+   aux_clk   10,000 ps    10,000 ps     27 ps               10 ps
+   ========  ===========  ============  ==================  =================
 
 ``scan_en`` and ``test_mode`` are held by case analysis: both at 0 in
 ``func``, so that the clock gates follow their enables and the scan
@@ -102,7 +103,7 @@ the 5% derate. A register's clock-to-output is about 90 ps with the derate.
 These are estimates, to be replaced by the top's routed timing.
 
 The time inside the partition is the period less the outside budget and the
-27 ps setup margin. The budgets are as follows.
+27 ps setup uncertainty. The budgets are as follows.
 
 .. table:: Partition port budgets
 
@@ -122,9 +123,8 @@ The receive budget adds the top's 40 ps of buffering in the south strip to
 the top's 360 ps. A receive pin lies at most about 60 um from the partition
 pin that it feeds, which one ``BUFx4_ASAP7_75t_L`` crosses in about 40 ps,
 so the top's own receive path (40 ps plus the partition's 462 ps) fits its
-502 ps. The cell outputs have the widest margin, about 180 ps, because they
-cross the whole band and their wires must detour around the crossbar's
-widest cut. The margin also covers the difference between a partition's
+502 ps. The cell outputs keep about 180 ps of margin for detours around
+the crossbar's widest cut and for the difference between a partition's
 clock arrival and that of the plane registers. The configuration bus is
 measured from the decoder in the middle of the band to the outer
 partitions.
@@ -204,19 +204,21 @@ its hold check.
 ========================
 
 The partition's idle control is the only logic that crosses between the
-clocks. Each crossing is listed in ``signoff/seg_port.timing.toml`` as
-follows.
+clocks. Its source registers go by the names that synthesis gives them,
+which are those of the partition's own nets between ``u_idle_ctrl`` and
+``u_idle_timer``. Each crossing is listed in
+``signoff/seg_port.timing.toml`` as follows.
 
 .. table:: Crossings of seg_port
 
    ================================  ====================  =============  ============================================
    source                            destination           scheme         reason
    ================================  ====================  =============  ============================================
-   ``u_idle_ctrl.activity``          ``aux_clk``           synchronizer   activity level, held over three aux periods
-   ``u_idle_ctrl.limit_toggle``      ``aux_clk``           synchronizer   IDLE_LIMIT request toggle
-   ``u_idle_timer.idle_level``       ``core_clk``          synchronizer   idle level
-   ``u_idle_timer.limit_ack``        ``core_clk``          synchronizer   IDLE_LIMIT acknowledge
-   ``u_idle_ctrl.limit_hold``        ``aux_clk``           qualified      still from toggle to acknowledge, loaded on
+   ``activity``                      ``aux_clk``           synchronizer   activity level, held over three aux periods
+   ``limit_toggle``                  ``aux_clk``           synchronizer   IDLE_LIMIT request toggle
+   ``idle_level``                    ``core_clk``          synchronizer   idle level
+   ``limit_ack``                     ``core_clk``          synchronizer   IDLE_LIMIT acknowledge
+   ``limit_hold``                    ``aux_clk``           qualified      still from toggle to acknowledge, loaded on
                                                                           the synchronized toggle
    ``core_rst_n``, ``aux_rst_n``     reset synchronizers   reset          asserted asynchronously
    ``port_id``                       ``core_clk``          static         tied at the top
@@ -230,13 +232,15 @@ partitions' reset pins.
 =================
 
 The flow reads the mode file of its level. Before clock tree synthesis the
-port delays count from the clock itself (``-clock``). The flow sources the same file
-again after the tree is built, with the global ``clock_tree_built`` set to
-1, and the port delays then count from the register nearest the mean clock
-arrival at every corner (``at_mean_arrival``), as sign-off measures them.
+port delays count from the clock itself (``-clock``). The flow sources the
+same file again after the tree is built, with the global
+``clock_tree_built`` set to 1, and the port delays then count from the
+register nearest the mean clock arrival at every corner
+(``at_mean_arrival``), as sign-off measures them.
 
 A flow SDC that wants hold repair on the shift paths sets ``scan_enable``
-and ``test_enable`` to an empty string and sources the common file. Both pins are then left free, and the functional clocks
-also time the chains. Note that OpenSTA leaves registers behind a clock
-gate untimed when the gate's test enable is held at 1, so the ``shift``
-mode is judged by sign-off and not by the flow's own reports.
+and ``test_enable`` to an empty string and sources the common file. Both
+pins are then free, with 400 ps outside against ``core_clk``, and the
+functional clocks also time the chains. Note that OpenSTA leaves registers
+behind a clock gate untimed when the gate's test enable is held at 1, so
+the ``shift`` mode is judged by sign-off and not by the flow's own reports.

@@ -80,7 +80,8 @@
       "+test=errors +seed=5",
       "+test=reset +seed=2",
       "+test=idle",
-      "+test=ordering +seed=4"
+      "+test=ordering +seed=4",
+      "+test=long"
     ],
     "instance": "dut.u_port_0"
   },

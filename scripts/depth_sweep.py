@@ -29,6 +29,12 @@ def design():
             with open(path) as handle:
                 data = json.load(handle)
             files = list(data["files"])
+
+            # kit macros named without a model use the ones in sim/
+            for macro in data.get("macros") or []:
+                model = macro.get("model") if isinstance(macro, dict) else "sim/%s.sv" % macro
+                if model and os.path.exists(model) and model not in files:
+                    files.append(model)
             return files, list(data.get("inc") or [])
     return sorted(glob.glob("rtl/*.sv")) + sorted(glob.glob("sim/*.sv")), []
 

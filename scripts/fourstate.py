@@ -18,6 +18,19 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
+def macro_models(design):
+    """Simulation models of the kit macros that the design names."""
+    models = []
+    for macro in design.get("macros") or []:
+        if isinstance(macro, dict):
+            model = macro.get("model")
+        else:
+            model = os.path.join("sim", macro + ".sv")
+        if model and os.path.exists(model) and model not in design["files"] + models:
+            models.append(model)
+    return models
+
+
 def design_files():
     path = os.path.join(ROOT, "designs", "seg_cluster.json")
     if not os.path.exists(path):
@@ -25,12 +38,7 @@ def design_files():
     if os.path.exists(path):
         with open(path) as handle:
             design = json.load(handle)
-        files = list(design["files"])
-        for macro in design.get("macros") or []:
-            model = macro.get("model") if isinstance(macro, dict) else None
-            if model and model not in files:
-                files.append(model)
-        return files
+        return list(design["files"]) + macro_models(design)
     return sorted(glob.glob("rtl/*.sv")) + sorted(glob.glob("sim/*.sv"))
 
 

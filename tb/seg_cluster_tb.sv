@@ -239,6 +239,15 @@ module seg_cluster_tb;
     int            tag_stalls [6];
     int            beats_sent [6];
     int            credit_loop [6];
+    int            strict_loop [6];
+    int            late_beats [6];
+    int            credit_delay [6];
+    logic          report_valid [6];
+    int            report_tlp [6];
+    int            report_gap [6];
+    int            report_wait [6];
+    int            hold_until;
+    logic          plane_hold;
     int            plane_credits [6];
     int            plane_delay [6];
     logic          cell_done [6];
@@ -254,6 +263,7 @@ module seg_cluster_tb;
             .cycle          (cycle),
             .released_phase (released_phase),
             .seed           (seed),
+            .credit_delay   (credit_delay[i]),
             .rx_data        (rx_data[i]),
             .rx_hdr         (rx_hdr[i]),
             .rx_valid       (rx_valid[i]),
@@ -275,7 +285,13 @@ module seg_cluster_tb;
             .quiet          (port_quiet[i]),
             .tag_stalls     (tag_stalls[i]),
             .beats_sent     (beats_sent[i]),
-            .credit_loop    (credit_loop[i])
+            .credit_loop    (credit_loop[i]),
+            .strict_loop    (strict_loop[i]),
+            .late_beats     (late_beats[i]),
+            .report_valid   (report_valid[i]),
+            .report_tlp     (report_tlp[i]),
+            .report_gap     (report_gap[i]),
+            .report_wait    (report_wait[i])
         );
     end
 
@@ -286,6 +302,7 @@ module seg_cluster_tb;
             .cycle      (cycle),
             .credits    (plane_credits[j]),
             .delay_max  (plane_delay[j]),
+            .hold       (plane_hold),
             .seed       (seed),
             .fab_data   (fab_data[j]),
             .fab_hdr    (fab_hdr[j]),
@@ -318,6 +335,10 @@ module seg_cluster_tb;
     int           posted_seen [6][4];
     int           cells_checked;
     int           flushed_cells;
+    int           tlp_gap [MAX_TLPS];
+    int           tlp_wait [MAX_TLPS];
+
+    assign plane_hold = cycle < hold_until;
 
     initial begin
         if (!$value$plusargs("test=%s", test)) begin
@@ -347,6 +368,8 @@ module seg_cluster_tb;
         for (int t = 0; t < MAX_TLPS; t++) begin
             tlp_sop[t] = -1;
             latency[t] = -1;
+            tlp_gap[t] = -1;
+            tlp_wait[t] = -1;
         end
         reset_order();
         cells_checked = 0;
@@ -423,6 +446,10 @@ module seg_cluster_tb;
             if (sop_valid[p]) begin
                 tlp_sop[sop_tlp[p]] = sop_cycle[p];
             end
+            if (report_valid[p]) begin
+                tlp_gap[report_tlp[p]] = report_gap[p];
+                tlp_wait[report_tlp[p]] = report_wait[p];
+            end
         end
         for (int j = 0; j < 6; j++) begin
             if (cell_done[j]) begin
@@ -445,6 +472,13 @@ module seg_cluster_tb;
         string         where;
 
         routing = cell_hdr[plane][63:0];
+
+        // every real cell sets first, last or a doubleword count
+        if (routing == '0) begin
+            fail($sformatf("plane %0d cell at cycle %0d: beat 0 header is zero, beat 1 header %016h, beat 2 header %016h",
+                           plane, cell_cycle[plane], cell_hdr[plane][127:64], cell_hdr[plane][191:128]));
+            return;
+        end
         port = int'(routing[10:8]);
         channel = int'(routing[12:11]);
         where = $sformatf("plane %0d cell at cycle %0d port %0d channel %0d class %0d seq %0d",
@@ -745,6 +779,23 @@ module seg_cluster_tb;
             fail($sformatf("%0d of %0d expected cells were never checked", cell_count - cells_checked - flushed_cells,
                            cell_count));
         end
+        begin
+            int loop;
+            int strict;
+            loop = 0;
+            strict = 0;
+            for (int p = 0; p < 6; p++) begin
+                loop = credit_loop[p] > loop ? credit_loop[p] : loop;
+                strict = strict_loop[p] > strict ? strict_loop[p] : strict;
+            end
+            $display("INFO credit return at most %0d edges after the beat, %0d for beats held to %0d", loop,
+                     strict, RETURN_EDGES);
+            for (int p = 0; p < 6; p++) begin
+                if (late_beats[p] != 0) begin
+                    $display("INFO port %0d: %0d held beats returned their credit late", p, late_beats[p]);
+                end
+            end
+        end
         $display("INFO test %s seed %0d: %0d cells checked, %0d responses", test, seed, cells_checked, responses);
         $display("FIGURE cycles %0d", cycle);
         if (errors == 0) begin
@@ -793,17 +844,27 @@ module seg_cluster_tb;
         test_mode = 1'b0;
         since = 0;
         last_packet = -100;
+        hold_until = 0;
         for (int j = 0; j < 6; j++) begin
             plane_credits[j] = 8;
             plane_delay[j] = 0;
+            credit_delay[j] = 1;
         end
         #0.1;
         index = 1;
-        // plane credits and test mode are set before reset
+        // plane credits, controller delays and test mode are set before reset
         while (index <= record_count && (int'(records[index][255:248]) == REC_PLANES
+                                         || int'(records[index][255:248]) == REC_CONTROLLER
                                          || int'(records[index][255:248]) == REC_TEST_MODE)) begin
             if (int'(records[index][255:248]) == REC_TEST_MODE) begin
                 test_mode = records[index][240];
+            end else if (int'(records[index][255:248]) == REC_CONTROLLER) begin
+                for (int p = 0; p < 6; p++) begin
+                    credit_delay[p] = int'(records[index][128 + 8*p +: 8]);
+                    if (credit_delay[p] < 1 || credit_delay[p] > REUSE_EDGES) begin
+                        fail($sformatf("controller %0d: credit reuse delay %0d out of range", p, credit_delay[p]));
+                    end
+                end
             end else begin
                 for (int j = 0; j < 6; j++) begin
                     plane_credits[j] = int'(records[index][128 + 8*j +: 8]);
@@ -870,8 +931,34 @@ module seg_cluster_tb;
                     $display("INFO aux reset released at cycle %0d", cycle);
                     tick();
                 end
-                REC_PLANES, REC_TEST_MODE: begin
-                    fail("plane or test mode setting after reset");
+                REC_PLANES, REC_CONTROLLER, REC_TEST_MODE: begin
+                    fail("plane, controller or test mode setting after reset");
+                end
+                REC_PLANE_HOLD: begin
+                    hold_until = cycle + int'(record[223:208]);
+                    $display("INFO planes hold their cell credits from cycle %0d to %0d", cycle, hold_until);
+                end
+                REC_STALL_CHECK: begin
+                    int longest;
+                    int count;
+                    longest = -1;
+                    count = 0;
+                    for (int k = 1; k <= record_count; k++) begin
+                        if (int'(records[k][255:248]) == REC_TLP && int'(records[k][FLAG_GROUP +: 4]) == int'(record[223:208])) begin
+                            int tlp;
+                            tlp = int'(records[k][223:208]);
+                            count++;
+                            $display("INFO port %0d TLP %0d (%0d beats): credit return paused %0d cycles inside the TLP, controller waited %0d",
+                                     int'(records[k][247:240]), tlp, int'(records[k][175:168]), tlp_gap[tlp], tlp_wait[tlp]);
+                            if (tlp_gap[tlp] > longest) begin
+                                longest = tlp_gap[tlp];
+                            end
+                        end
+                    end
+                    if (count == 0 || longest < int'(record[207:192])) begin
+                        fail($sformatf("stall group %0d: no TLP of %0d stopped inside for %0d cycles (longest %0d)",
+                                       int'(record[223:208]), count, int'(record[207:192]), longest), 1);
+                    end
                 end
                 REC_CHECK_RATE: begin
                     check_rate(int'(record[247:240]), int'(record[239:224]), int'(record[223:208]));
@@ -897,6 +984,10 @@ module seg_cluster_tb;
                         end
                         $display("FIGURE rx_beats_per_cycle %0.3f", lowest);
                         $display("FIGURE steady_to_ns %0.1f", $realtime);
+                        if (lowest * 1000.0 < real'(int'(record[223:208])) - 0.001) begin
+                            fail($sformatf("sustained rate %0.3f beats per cycle, expected at least %0.3f", lowest,
+                                           real'(int'(record[223:208])) / 1000.0), 1);
+                        end
                     end
                 end
                 REC_LATENCY: begin
@@ -919,7 +1010,7 @@ module seg_cluster_tb;
                     end
                     if (count == 0 || worst > int'(record[223:208])) begin
                         fail($sformatf("latency %0d cycles over %0d TLPs, limit %0d", worst, count,
-                                       int'(record[223:208])));
+                                       int'(record[223:208])), 1);
                     end
                 end
                 REC_SAME_LATENCY: begin
@@ -942,7 +1033,7 @@ module seg_cluster_tb;
                     end
                     $display("INFO credit loop at most %0d cycles from a beat to its data credit", worst);
                     if (worst > int'(record[223:208])) begin
-                        fail($sformatf("credit loop %0d cycles, limit %0d", worst, int'(record[223:208])));
+                        fail($sformatf("credit loop %0d cycles, limit %0d", worst, int'(record[223:208])), 1);
                     end
                 end
                 REC_MARK: begin

@@ -34,6 +34,14 @@ package seg_tb_pkg;
     localparam int REC_CREDIT_LOOP  = 'h2D;
     localparam int REC_TEST_MODE    = 'h2E;
     localparam int REC_END          = 'h2F;
+    localparam int REC_CONTROLLER   = 'h30;
+    localparam int REC_PLANE_HOLD   = 'h31;
+    localparam int REC_STALL_CHECK  = 'h32;
+
+    // TLP record flags
+    localparam int FLAG_STRICT      = 160;
+    localparam int FLAG_FIRST       = 161;
+    localparam int FLAG_GROUP       = 164;
 
     // read flags
     localparam int READ_NO_RESPONSE = 1;
@@ -44,11 +52,16 @@ package seg_tb_pkg;
     localparam int HEADER_CREDITS = 8;
     localparam int BEAT_CREDITS   = 8;
 
+    // credit loop: partition part and controller part, in edges
+    localparam int RETURN_EDGES   = 4;
+    localparam int REUSE_EDGES    = 4;
+
     int errors = 0;
 
-    function automatic void fail(string message);
+    // Summary checks print even after the first 40 errors.
+    function automatic void fail(string message, bit summary = 0);
         errors = errors + 1;
-        if (errors <= 40) begin
+        if (errors <= 40 || summary) begin
             $display("ERROR at %0t: %s", $realtime, message);
         end
     endfunction
@@ -71,6 +84,18 @@ package seg_tb_pkg;
             test = "workload";
         end
         return {"tests/cases/", test, "_stim.hex"};
+    endfunction
+
+    function automatic bit tracing(int cycle);
+        int from;
+        int to;
+        if (!$value$plusargs("trace_from=%d", from)) begin
+            return 0;
+        end
+        if (!$value$plusargs("trace_to=%d", to)) begin
+            to = from + 200;
+        end
+        return cycle >= from && cycle <= to;
     endfunction
 
     function automatic logic [31:0] seed_value();

@@ -11,6 +11,7 @@ module seg_tb_plane #(
     input  int            cycle,
     input  int            credits,
     input  int            delay_max,
+    input  logic          hold,
     input  logic [31:0]   seed,
     input  logic [255:0]  fab_data,
     input  logic [63:0]   fab_hdr,
@@ -121,10 +122,14 @@ module seg_tb_plane #(
                 if (initial_left > 0) begin
                     initial_left--;
                     fab_credit <= 1'b1;
-                end else if (due.size() != 0 && due[0] <= cycle) begin
+                end else if (!hold && due.size() != 0 && due[0] <= cycle) begin
                     void'(due.pop_front());
                     fab_credit <= 1'b1;
                 end
+            end
+            if (tracing(cycle) && (fab_valid || fab_credit)) begin
+                $display("TRACE %0d plane %0d: valid %0d sop %0d routing %016h, credit %0d, %0d held",
+                         cycle, PLANE, fab_valid, fab_sop, fab_hdr, fab_credit, held);
             end
             quiet <= beat == 0 && initial_left == 0 && due.size() == 0;
         end

@@ -11,6 +11,7 @@ module seg_tb_port #(
     input  int           cycle,
     input  int           released_phase,
     input  logic [31:0]  seed,
+    input  int           credit_delay,
     output logic [255:0] rx_data,
     output logic [127:0] rx_hdr,
     output logic         rx_valid,
@@ -32,7 +33,13 @@ module seg_tb_port #(
     output logic         quiet,
     output int           tag_stalls,
     output int           beats_sent,
-    output int           credit_loop
+    output int           credit_loop,
+    output int           strict_loop,
+    output int           late_beats,
+    output logic         report_valid,
+    output int           report_tlp,
+    output int           report_gap,
+    output int           report_wait
 );
 
     import seg_tb_pkg::*;
@@ -48,9 +55,19 @@ module seg_tb_port #(
     // credits held by the controller
     int           header_credits [3];
     int           beat_credits;
+    int           pending_due [$];
+    int           pending_class [$];
+
+    // beats whose credit is outstanding
     int           beat_class [$];
     bit           beat_last [$];
+    bit           beat_first [$];
     int           beat_cycle [$];
+    bit           beat_strict [$];
+    int           beat_tlp [$];
+    int           last_return;
+    int           return_gap;
+    int           tlp_wait [MAX_TLPS];
 
     // transmit state
     int           since;
@@ -62,6 +79,8 @@ module seg_tb_port #(
     int           gap_count;
     int           beat_gap_count;
     int           tag_gap_count;
+    int           wait_run;
+    int           wait_longest;
 
     // record fields
     function automatic int phase_of(int index);
@@ -94,6 +113,10 @@ module seg_tb_port #(
 
     function automatic int beat_gap_of(int index);
         return int'(records[index][143:128]);
+    endfunction
+
+    function automatic bit strict_of(int index);
+        return records[index][FLAG_STRICT];
     endfunction
 
     function automatic logic [255:0] beat_data(int index, int number);
@@ -147,6 +170,15 @@ module seg_tb_port #(
         tag_stalls = 0;
         beats_sent = 0;
         credit_loop = 0;
+        strict_loop = 0;
+        late_beats = 0;
+        report_valid = 1'b0;
+        report_tlp = 0;
+        report_gap = 0;
+        report_wait = 0;
+        for (int tlp = 0; tlp < MAX_TLPS; tlp++) begin
+            tlp_wait[tlp] = 0;
+        end
         since = 0;
         low_edges = 0;
         rx_valid = 1'b0;
@@ -171,6 +203,7 @@ module seg_tb_port #(
         data_return = {rx_cr_cpld, rx_cr_npd, rx_cr_pd};
         header_return = {rx_cr_cplh, rx_cr_nph, rx_cr_ph};
         sop_valid <= 1'b0;
+        report_valid <= 1'b0;
 
         if (!core_rst_n) begin
             low_edges++;
@@ -189,9 +222,15 @@ module seg_tb_port #(
             gap_count = 0;
             tag_gap_count = 0;
             beat_gap_count = 0;
+            wait_run = 0;
             beat_class.delete();
             beat_last.delete();
+            beat_first.delete();
             beat_cycle.delete();
+            beat_strict.delete();
+            beat_tlp.delete();
+            pending_due.delete();
+            pending_class.delete();
             for (int c = 0; c < 3; c++) begin
                 header_credits[c] = HEADER_CREDITS;
             end
@@ -242,7 +281,7 @@ module seg_tb_port #(
                 end
             end
 
-            // credit returns
+            // credit returns, checked beat by beat in FIFO order
             returned = int'(data_return[0]) + int'(data_return[1]) + int'(data_return[2]);
             if (returned > 1) begin
                 fail($sformatf("port %0d: two data credits in one cycle", PORT));
@@ -254,18 +293,46 @@ module seg_tb_port #(
                     if (beat_class.size() == 0) begin
                         fail($sformatf("port %0d: data credit with no beat outstanding", PORT));
                     end else begin
+                        int loop;
+                        loop = cycle - beat_cycle[0];
                         if (beat_class[0] != c) begin
                             fail($sformatf("port %0d: data credit of class %0d for a beat of class %0d",
                                            PORT, c, beat_class[0]));
                         end
                         header_due = beat_last[0];
-                        if (cycle - beat_cycle[0] > credit_loop) begin
-                            credit_loop = cycle - beat_cycle[0];
+                        if (loop > credit_loop) begin
+                            credit_loop = loop;
+                        end
+                        if (beat_strict[0]) begin
+                            if (loop > strict_loop) begin
+                                strict_loop = loop;
+                            end
+                            if (loop > RETURN_EDGES) begin
+                                late_beats++;
+                                fail($sformatf("port %0d: credit of a beat of TLP %0d sampled at cycle %0d came %0d edges later, limit %0d",
+                                               PORT, beat_tlp[0], beat_cycle[0], loop, RETURN_EDGES));
+                            end
+                        end
+                        if (beat_first[0]) begin
+                            return_gap = 0;
+                        end else if (cycle - last_return > return_gap) begin
+                            return_gap = cycle - last_return;
+                        end
+                        last_return = cycle;
+                        if (beat_last[0]) begin
+                            report_valid <= 1'b1;
+                            report_tlp <= beat_tlp[0];
+                            report_gap <= return_gap;
+                            report_wait <= tlp_wait[beat_tlp[0]];
                         end
                         void'(beat_class.pop_front());
                         void'(beat_last.pop_front());
+                        void'(beat_first.pop_front());
                         void'(beat_cycle.pop_front());
-                        beat_credits++;
+                        void'(beat_strict.pop_front());
+                        void'(beat_tlp.pop_front());
+                        pending_due.push_back(cycle + credit_delay - 1);
+                        pending_class.push_back(3);
                     end
                 end
                 if (header_return[c] != header_due) begin
@@ -273,10 +340,28 @@ module seg_tb_port #(
                                    header_due ? "missing with the last beat" : "without a last beat"));
                 end
                 if (header_return[c]) begin
-                    header_credits[c]++;
+                    pending_due.push_back(cycle + credit_delay - 1);
+                    pending_class.push_back(c);
                 end
-                if (header_credits[c] > HEADER_CREDITS || beat_credits > BEAT_CREDITS) begin
-                    fail($sformatf("port %0d: more credits returned than granted", PORT));
+            end
+
+            // A credit sampled at edge E serves a beat sampled at edge
+            // E + credit_delay, and 4 is the latest the controller may use.
+            while (pending_due.size() != 0 && pending_due[0] <= cycle) begin
+                if (pending_class[0] == 3) begin
+                    beat_credits++;
+                end else begin
+                    header_credits[pending_class[0]]++;
+                end
+                void'(pending_due.pop_front());
+                void'(pending_class.pop_front());
+            end
+            if (beat_credits + beat_class.size() > BEAT_CREDITS) begin
+                fail($sformatf("port %0d: more beat credits returned than granted", PORT));
+            end
+            for (int c = 0; c < 3; c++) begin
+                if (header_credits[c] > HEADER_CREDITS) begin
+                    fail($sformatf("port %0d: more header credits of class %0d returned than granted", PORT, c));
                 end
             end
 
@@ -294,21 +379,31 @@ module seg_tb_port #(
                     if (released(index) && (dep_of(index) == NONE || tag_accepted[dep_of(index)])) begin
                         if (gap_count < gap_of(index)) begin
                             gap_count++;
-                        end else if (header_credits[class_of(index)] > 0 && beat_credits >= beats_of(index)) begin
+                        end else if (header_credits[class_of(index)] > 0 && beat_credits > 0) begin
                             header_credits[class_of(index)]--;
-                            beat_credits -= beats_of(index);
                             busy = 1;
                             beat = 0;
                             current = index;
                             gap_count = 0;
                             beat_gap_count = 0;
+                            wait_run = 0;
+                            wait_longest = 0;
                         end
                     end
                 end
+
+                // one beat credit for every beat, taken as the beat is sent
                 if (busy) begin
                     if (beat_gap_count > 0) begin
                         beat_gap_count--;
+                    end else if (beat_credits == 0) begin
+                        wait_run++;
+                        if (wait_run > wait_longest) begin
+                            wait_longest = wait_run;
+                        end
                     end else begin
+                        beat_credits--;
+                        wait_run = 0;
                         rx_valid <= 1'b1;
                         rx_sop <= beat == 0;
                         rx_eop <= beat == beats_of(current) - 1;
@@ -319,10 +414,14 @@ module seg_tb_port #(
                         end
                         beat_class.push_back(class_of(current));
                         beat_last.push_back(beat == beats_of(current) - 1);
+                        beat_first.push_back(beat == 0);
                         beat_cycle.push_back(cycle + 1);
+                        beat_strict.push_back(strict_of(current) || (beat == 0 && records[current][FLAG_FIRST]));
+                        beat_tlp.push_back(tlp_of(current));
                         beat++;
                         beat_gap_count = beat_gap_of(current);
                         if (beat == beats_of(current)) begin
+                            tlp_wait[tlp_of(current)] = wait_longest;
                             busy = 0;
                             tlp_next++;
                         end
@@ -351,10 +450,16 @@ module seg_tb_port #(
                 end
             end
 
+            if (tracing(cycle) && (rx_valid || data_return != 0 || header_return != 0 || accepted)) begin
+                $display("TRACE %0d port %0d: beat %0d sop %0d eop %0d, credits cpld/npd/pd %b cplh/nph/ph %b, %0d beat credits, context write %0d",
+                         cycle, PORT, rx_valid, rx_sop, rx_eop, data_return, header_return, beat_credits, accepted);
+            end
+
             quiet <= !busy
                      && (tlp_next >= tlp_list.size() || !released(tlp_list[tlp_next]))
                      && (tag_next >= tag_list.size() || !released(tag_list[tag_next]))
                      && beat_class.size() == 0
+                     && pending_due.size() == 0
                      && header_credits[0] == HEADER_CREDITS
                      && header_credits[1] == HEADER_CREDITS
                      && header_credits[2] == HEADER_CREDITS

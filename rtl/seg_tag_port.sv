@@ -1,0 +1,126 @@
+// ===========================================================================
+// seg_tag_port.sv : tag context write queue
+// ===========================================================================
+module seg_tag_port (
+    input  logic        clk,
+    input  logic        reset,
+    input  logic        rx_tag_valid,
+    input  logic [7:0]  rx_tag_id,
+    input  logic [46:0] rx_tag_context,
+    output logic        rx_tag_ready,
+    input  logic        sop_arrival,
+    input  logic        sop_decoded,
+    input  logic [7:0]  lookup_tag,
+    output logic        lookup_pending,
+    output logic        lookup_pending_tail,
+    output logic        head_ready,
+    output logic [7:0]  head_id,
+    output logic [46:0] head_context,
+    input  logic        head_drain,
+    output logic        busy
+);
+
+    // Each entry counts the TLPs that arrived before it and have not yet
+    // left the decode stage. It may be written only when that count is zero,
+    // so that an earlier completion still sees the old context.
+    logic [3:0]       entry_valid;
+    logic [3:0][7:0]  entry_id;
+    logic [3:0][46:0] entry_context;
+    logic [3:0][3:0]  entry_ahead;
+    logic [2:0]       fill;
+    logic [3:0]       in_flight;
+    logic             accept;
+    logic [3:0]       ahead_now;
+    logic [3:0]       next_valid;
+    logic [3:0][7:0]  next_id;
+    logic [3:0][46:0] next_context;
+    logic [3:0][3:0]  next_ahead;
+    logic [1:0]       slot;
+
+    assign rx_tag_ready = !reset && (fill != 3'd4);
+    assign accept       = rx_tag_valid && rx_tag_ready;
+    assign ahead_now    = in_flight + {3'd0, sop_arrival} - {3'd0, sop_decoded};
+
+    // ------------------------------------------------------------------------
+    // TLPs between the receive register and decode
+    // ------------------------------------------------------------------------
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            in_flight <= '0;
+        end else begin
+            in_flight <= ahead_now;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Queue, shifted toward entry 0
+    // ------------------------------------------------------------------------
+    always_comb begin
+        next_valid   = entry_valid;
+        next_id      = entry_id;
+        next_context = entry_context;
+        next_ahead   = entry_ahead;
+        for (int e = 0; e < 4; e++) begin
+            if (sop_decoded && (next_ahead[e] != 4'd0)) begin
+                next_ahead[e] = next_ahead[e] - 4'd1;
+            end
+        end
+        if (head_drain) begin
+            for (int e = 0; e < 3; e++) begin
+                next_valid[e]   = next_valid[e + 1];
+                next_id[e]      = next_id[e + 1];
+                next_context[e] = next_context[e + 1];
+                next_ahead[e]   = next_ahead[e + 1];
+            end
+            next_valid[3] = 1'b0;
+        end
+        slot = fill[1:0] - {1'b0, head_drain};
+        if (accept) begin
+            next_valid[slot]   = 1'b1;
+            next_id[slot]      = rx_tag_id;
+            next_context[slot] = rx_tag_context;
+            next_ahead[slot]   = ahead_now;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            entry_valid <= '0;
+            fill        <= '0;
+        end else begin
+            entry_valid <= next_valid;
+            fill        <= fill + {2'd0, accept} - {2'd0, head_drain};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (accept || head_drain || (sop_decoded && (fill != 3'd0))) begin
+            entry_id      <= next_id;
+            entry_context <= next_context;
+            entry_ahead   <= next_ahead;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Head and tag lookup
+    // ------------------------------------------------------------------------
+    assign head_ready   = entry_valid[0] && (entry_ahead[0] == 4'd0);
+    assign head_id      = entry_id[0];
+    assign head_context = entry_context[0];
+
+    always_comb begin
+        lookup_pending      = 1'b0;
+        lookup_pending_tail = 1'b0;
+        for (int e = 0; e < 4; e++) begin
+            if (entry_valid[e] && (entry_ahead[e] == 4'd0) && (entry_id[e] == lookup_tag)) begin
+                lookup_pending = 1'b1;
+                if (e != 0) begin
+                    lookup_pending_tail = 1'b1;
+                end
+            end
+        end
+    end
+
+    assign busy = entry_valid[0];
+
+endmodule

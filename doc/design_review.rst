@@ -19,9 +19,13 @@ design specification* and *Thasos-SEG ports, formats and registers*.
 
 Findings R1 to R18 come from the review of the plan. R19 to R21 come from
 the same kind of review of a later change of the architecture, the return
-of credits from the receive FIFO. The covering tests are named as the testbench and the
-flow run them, and their results are kept in the run records. The findings
-are as follows.
+of credits from the receive FIFO. The covering runs are named as the
+testbench, the models and the flow call them: a testbench run by its
+``+test`` plusarg, the depth runs by ``scripts/depth_sweep.py``, the
+Murphi models by ``make model``, and the flow by its stage and
+``scripts/check_floorplan.py``. Their results are kept in the run records.
+Where no run covers a finding yet, the table says so. The findings are as
+follows.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -38,11 +42,13 @@ are as follows.
        taken at t+6. Five cycles a cell is 0.8 beat per cycle (230 Gb/s),
        and every plane idles a cycle per cell.
      - serious
-     - ``cell_pending`` from the partition. The top arbitrates the next
-       connection during the current cell's third beat, and a plane is free
-       from its connection's fourth beat.
-     - ``+test=workload`` (``rx_beats_per_cycle``), ``+test=fabric``
-       back-to-back cells
+     - ``cell_pending`` from the partition. The round for the partition's
+       next cell runs in the cycle of beat 3, its connection's fourth beat,
+       in which a plane is also free, and ``cell_ready`` rises in the next
+       cycle.
+     - ``+test=cell_rate`` (back-to-back full cells from one partition and
+       from all six, one every four cycles), ``+test=workload``
+       (``rx_beats_per_cycle``)
    * - R2 context write-back after the next read loses updates
      - Tags 3 and 4, two-beat completions back to back. The bypass register
        takes {3, 64} at the end of cycle 2 and is overwritten by tag 4
@@ -50,8 +56,8 @@ are as follows.
      - serious
      - The new tag is read in its header cycle, and every completion writes
        its updated context through to the SRAM in the next cycle.
-     - ``make model`` (pipeline), ``+test=completions`` alternating-tag
-       completions
+     - ``make model`` (pipeline), ``+test=completion`` (alternating tags,
+       two-beat and single-beat)
    * - R3 residue reads and writes collide
      - A0 B0 A1 B1, two beats each, 64-byte RCB. A0's residue write of
        macros 0 and 1 lands in the cycle of A1's read, so A1 merges stale
@@ -60,8 +66,8 @@ are as follows.
      - A two-entry residue write buffer writes all four macros in one
        cycle, yields to reads and forwards by tag. Only a completion that
        starts at block offset 64 reads the residue.
-     - ``make model`` (pipeline), ``+test=completions`` interleaved RCB
-       completions
+     - ``make model`` (pipeline), ``+test=completion`` (interleaved 64-byte
+       RCB completions A0 B0 A1 B1)
    * - R4 shared realigner and write port without a buffer, paths of
        unequal length
      - A two-beat completion reaches the realigner at cycles 5 and 6 behind
@@ -72,7 +78,7 @@ are as follows.
      - One receive FIFO for every class, stalled by the realigner and the
        cell-buffer write port. The context read moves into the decode
        stage, so both paths are equally long.
-     - ``+test=completions`` completions then unaligned writes,
+     - ``+test=completion`` (completions, then unaligned writes),
        ``+test=latency``
    * - R5 bypass register stale on tag reuse
      - Tag 5 retires leaving {5, 0, destination A} in the bypass register,
@@ -83,7 +89,8 @@ are as follows.
      - A context write compares its tag with the bypass register and the
        residue write buffer and updates or clears them. A tag retires when
        its count reaches zero.
-     - ``make model`` (pipeline), ``+test=completions`` tag reuse
+     - ``make model`` (pipeline), ``+test=completion`` (a tag written
+       again straight after its last completion)
    * - R6 line-rate condition wrong
      - Aligned 64-byte writes give 0.5 beat per cycle, and a 256-byte write
        at offset 0x20 gives 0.67, because a cell always takes four output
@@ -92,7 +99,8 @@ are as follows.
      - Line rate is stated for payload in whole 128-byte-aligned blocks,
        the cell rate is stated otherwise, and the sustained workload uses
        full cells.
-     - ``+test=workload``, ``+test=short_writes``
+     - ``+test=cell_rate`` (64-byte writes, 256-byte writes at offset
+       0x20), ``+test=workload`` (full cells)
    * - R7 tag contexts overload the configuration link
      - Six ports at line rate with 256-byte reads need 0.75 two-word
        context writes per cycle against 0.5. Each write also needs a
@@ -101,34 +109,41 @@ are as follows.
      - serious
      - A tag-context port ``rx_tag_*`` with valid and ready, a four-entry
        write queue, and writes only in free SRAM cycles.
-     - ``+test=completions`` context writes with backpressure
+     - ``make model`` (pipeline), ``+test=tag_stress`` (context writes
+       against completions on all six ports, with the cycles held by
+       ``rx_tag_ready`` reported but not bounded)
    * - R8 configuration responses collide at the top
      - A delayed partition response returns in the same cycle as another
        partition's, and the top only multiplexes them.
      - moderate
      - One access at a time, a fixed partition read latency, a four-packet
        queue with a stated packet spacing and an overflow counter.
-     - ``+test=config`` configuration reads
+     - ``+test=config`` (back-to-back and queued reads, queue overflow,
+       unknown targets and ops)
    * - R9 completion channel taken from the context
      - A TC0 write on channel 0, then a TC0 completion whose context named
        channel 2. The completion passes the write.
      - moderate
      - Every TLP's channel comes from its own traffic class.
-     - ``make model`` (ordering)
+     - ``+test=ordering`` (a changed TC map on one partition). This rests
+       on the testbench, because the ordering model takes each TLP's
+       channel as given.
    * - R10 one ID compare passes a younger write of the same ID
      - Posted P1 (ID A), then P2 (ID B), then a completion with ID-based
        ordering and ID B. The compare against P1 releases it past both.
      - moderate
      - Release only when the oldest posted write is the last posted TLP
        ahead of the completion, using a last-cell flag in each descriptor.
-     - ``make model`` (ordering, ECO variant), the first ECO's bench case
+     - ``make model`` (``ordering_ido`` passes,
+       ``ordering_ido_single_compare`` fails as expected). No testbench
+       run yet, because the first ECO and its case are not written.
    * - R11 first ECO over 2% of cells
      - With the requester ID only in the shared header table, four 16-bit
        16:1 selects and compares take about 700 cells against 480.
      - serious
      - Each posted descriptor carries its requester ID, and the head
        descriptor sits in a fixed place.
-     - the first ECO run's count of added cells
+     - No run yet. The first ECO's count of added cells will cover it.
    * - R12 widest crossbar cut halved in the budget
      - Partitions 0 to 2 sending to planes 3 to 5 and the reverse put
        6 x 322 wires across the centre, with about 280 configuration wires,
@@ -136,8 +151,9 @@ are as follows.
      - serious
      - A bit-sliced crossbar with the fabric pins interleaved by bit, which
        halves the cut, in a band of about 90 um.
-     - the top's global-route overflow and congestion map in the flow's
-       runs, ``scripts/check_floorplan.py``
+     - ``scripts/check_floorplan.py`` (pin sides) and the top's
+       global-route overflow and congestion map. The top has no placed run
+       yet, so neither has run on it.
    * - R13 flop, area and hold-buffer estimates too low
      - The named structures alone need about 7,000 flops, and about 10,000
        with the rest. 3,600 um2 of cells cannot hold them. About 1,200
@@ -145,8 +161,9 @@ are as follows.
      - moderate
      - About 10,000 flops and 5,000 um2, an outline of about 116 x 231 um
        until the first synthesis sets it, and SRAM clocks about 50 ps early.
-     - the first synthesis count and the placed hold-buffer count in the
-       flow's runs, ``scripts/check_floorplan.py``
+     - ``make seg_port-synth`` at depth 4 (51,931 cells and 12,495 flops,
+       above these estimates too), ``scripts/check_floorplan.py``
+       (utilization). The hold-buffer count has no run yet.
    * - R14 a core reset alone breaks the fabric and configuration links
      - A plane holding 5 cells sees its counter reload to 8 and is overrun
        by 5. A cell cut by the reset misframes the plane. A configuration
@@ -156,7 +173,8 @@ are as follows.
        after reset. Controllers, tag ports and planes reset with the
        cluster. ``fab<j>_sop`` and ``cfg_*_sop`` frame cells and packets,
        and each port's first accepting cycle is stated.
-     - ``+test=resets``
+     - ``+test=reset`` (each reset alone in mid-traffic, and an access in
+       the first accepting cycle)
    * - R15 a queue depth of 2 limits throughput through the credit loop
      - With credits tied to descriptor space, 8 beats per 13-cycle loop
        give 0.62 beat per cycle.
@@ -164,25 +182,27 @@ are as follows.
      - Credits no longer depend on queue space, and a full queue stalls the
        pipeline. They were first returned at queue entry, and are now
        returned from the receive FIFO (R19).
-     - ``+test=workload`` at ``DESCRIPTOR_DEPTH`` 2 and 8 by
-       ``scripts/depth_sweep.py``
+     - ``scripts/depth_sweep.py`` (``+test=workload`` at
+       ``DESCRIPTOR_DEPTH`` 2 and 8)
    * - R16 a malformed split completion overflows the residue
      - A non-final 80-byte completion ends at block offset 80, so bytes 64
        to 79 are lost while the byte counts still agree.
      - moderate
      - Such a completion is dropped and counted.
-     - ``+test=errors``
+     - ``+test=errors`` (malformed split completion)
    * - R17 an activity toggle into ``aux_clk`` loses events
      - Two events one core cycle apart cancel unless an aux edge falls
        between them.
      - minor
-     - An activity level held for at least three aux periods.
+     - An activity level held for 63 core cycles after the last event,
+       more than five aux periods.
      - ``+test=idle``
    * - R18 M6 cannot cross the residue row
      - M6 is horizontal in the kit.
      - minor
      - The datapath crosses the row on M5.
-     - ``scripts/check_floorplan.py`` (routing layers), the flow's runs
+     - ``scripts/check_floorplan.py`` (routing layers) on the placed
+       partition
    * - R19 per-class credits cannot fit the receive FIFO (later change)
      - Credits per class, returned at descriptor enqueue, need about 18
        beats across the three classes to cover the loop. With a queue full,
@@ -192,7 +212,7 @@ are as follows.
      - serious
      - One shared pool of 8 beat credits, returned as each beat leaves the
        receive FIFO, and header credits per class.
-     - ``+test=workload``, ``scripts/depth_sweep.py``
+     - ``+test=workload``, ``+test=long``, ``scripts/depth_sweep.py``
    * - R20 the first wording of R19 never sends a long TLP
      - "Start a TLP with n beat credits" can never start a 9-beat TLP from a
        pool of 8, so a 512-byte write or a 4 KB write hangs the port; 8-beat
@@ -200,14 +220,24 @@ are as follows.
      - serious
      - A beat credit is checked for every beat, and a controller that
        checks whole TLPs or keeps per-class data counters is excluded by
-       stated obligations (interface section 3.3).
-     - long-write runs of the bench (16 and 128 beats, with a stall in the
-       middle of the TLP)
+       stated obligations (*Thasos-SEG ports, formats and
+       registers*, section 3.3).
+     - ``+test=long`` (TLPs of up to 128 beats, stalled by a plane at
+       their start and in their middle)
    * - R21 the credit loop was stated as a single bound
      - A controller that registers the credit pin and its send decision
        reuses a credit after 9 cycles, which gives 8/9 beat per cycle.
      - moderate
      - The loop is split: at most 4 cycles in the partition, at most 8 in
-       all (interface section 3.3).
-     - ``+test=workload`` with the controller model at the worst allowed
-       delay
+       all (*Thasos-SEG ports, formats and registers*,
+       section 3.3).
+     - ``+test=workload`` (every controller model reuses a credit 4
+       cycles after its return, the worst that is allowed)
+
+The two faults that the protocol models found in the completion engine,
+C1 and C2, are kept with their traces in *Thasos-SEG protocol models*,
+section 4, and their fixes in *Thasos-SEG design specification*, section
+3.6. The changes made while the RTL was written (decode ahead of the
+receive FIFO with 442-bit entries, the context write fence, the residue
+wait, the ten-slice crossbar and the round in beat 3) have not had a review
+of their own.

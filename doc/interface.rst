@@ -417,8 +417,10 @@ The partition presents beat 0 of a cell with ``cell_valid`` high and holds
 it, with its data and header, until a cycle in which ``cell_ready`` is
 high. Beats 1, 2 and 3 follow in the next three cycles with ``cell_valid``
 low. The next cell's beat 0 can be presented in the cycle after beat 3.
-``cell_pending`` is high during beats 1 to 3 of a cell when another issued
-cell waits behind it. ``cell_ready`` is read only in cycles in which
+``cell_pending`` is high during beats 1 to 3 of a cell only when the next
+cell's beat 0 will be presented in the cycle after beat 3. A cell issued
+later is presented after a gap of at least one cycle, with
+``cell_pending`` low. ``cell_ready`` is read only in cycles in which
 ``cell_valid`` is high.
 
 8 Configuration bus of the partition
@@ -546,8 +548,11 @@ write two.
 Word 1 of a write is the write data. A read gets a response of two words
 on ``cfg_tx_data`` with ``cfg_tx_valid``: word 0 is the request's word 0
 with op 3 and ``cfg_tx_sop`` high, and word 1 is the read data. A write
-gets no response. A read or write with another op or target is discarded;
-a read of an unknown target is answered with data zero.
+gets no response. A word 0 with another op is discarded without a count,
+and a write to another target is discarded with its data word. A read of
+another target is answered with data zero. A word 0 that arrives while a
+write waits for its data word drops that write. CFG_OVERFLOW and
+CFG_DISCARD are 16 bits and wrap.
 
 Accesses are served one at a time in arrival order. Packets that arrive
 while an access is served wait in a four-packet queue. The link partner
@@ -574,9 +579,13 @@ A read and a write to one register are served in arrival order.
 =======
 
 The partition counts quiet time in ``aux_clk`` cycles. It becomes idle
-after ``IDLE_LIMIT`` aux cycles without a beat on ``rx_*``, a context
-write, a cell in the pipeline or a configuration access, and then closes
-the unit-level clock gates. STATUS bit 0 reads 1 while it is idle. Idle
+once ``IDLE_LIMIT`` aux cycles have passed without a beat on ``rx_*``, a
+context write, a cell in the pipeline or a configuration access, and then
+closes the unit-level clock gates. The activity level is held for 63 core
+cycles after the last event and crosses two synchronizers each way, so
+idle starts up to ten aux cycles later than ``IDLE_LIMIT`` alone gives. A
+configuration access is activity too, so STATUS bit 0 reads 1 when the
+partition was idle up to the access. Idle
 changes no behaviour at the ports: a beat that arrives in idle is accepted
 in the same cycle, and the first cell after idle leaves with the same
 latency as any other.

@@ -116,9 +116,9 @@ writes have one or two cells and a requester ID. Completions have one cell,
 relaxed ordering (RO) on or off, and, in the ECO runs, ID-based ordering
 (IDO) on or off and a requester ID. Each channel keeps a posted-enqueue
 count and a posted-issue count, and stamps each completion with the
-enqueue count. The issue rule of each channel is that of section 6, and the
-arbiter may pick any channel that can issue, which includes every
-round-robin order.
+enqueue count. The issue rule of each channel is that of *Thasos-SEG
+ports, formats and registers*, section 6, and the arbiter may pick any
+channel that can issue, which includes every round-robin order.
 
 The constant ``IDO_RULE`` selects the issue rule of a completion with IDO
 set. The rules are as follows.
@@ -215,7 +215,8 @@ The model keeps the following tables and registers.
                                    offset and length of the completion
    ==============================  ===========================================
 
-The SRAM use follows section 3.6 of the specification. A header of another
+The SRAM use follows the table of *Thasos-SEG design specification*,
+section 3.6, as it stood before the fixes of section 4. A header of another
 tag reads the context SRAM in its decode cycle, and every header writes its
 updated context through to the SRAM and the bypass register in its update
 cycle. A header of the same tag as the completion before it takes the
@@ -286,9 +287,10 @@ receive register ahead of the FIFO. Tags are written as T.
 -----------------------------------------------------------------
 
 A context write drains in any free context SRAM cycle, so it can overtake
-a completion of its tag that arrived before it. Interface section 4 fixes
-the order by arrival, and the transmit path may write a tag again as soon
-as the tag's last completion has arrived. The trace is as follows.
+a completion of its tag that arrived before it. *Thasos-SEG ports,
+formats and registers*, section 4, fixes the order by arrival, and the
+transmit path may write a tag again as soon as the tag's last completion
+has arrived. The trace is as follows.
 
 .. table:: C1 trace
 
@@ -446,7 +448,7 @@ rules that the RTL must follow are marked as such.
    1     The transmit path may write a tag again from the cycle after the
          last beat of the tag's final completion is on ``rx_*``. This is
          the earliest reading of "after the previous request has retired"
-         in interface section 4.
+         in *Thasos-SEG ports, formats and registers*, section 4.
    2     The same tag means the tag of the completion just ahead, in the
          decode or update stage or, when both are empty, in the bypass
          register.
@@ -463,7 +465,8 @@ rules that the RTL must follow are marked as such.
          buffer writes its oldest entry in each cycle without a residue
          read.
    6     (RTL) The write fence of section 4.1 and the residue read of
-         section 4.2.
+         section 4.2, in the forms of *Thasos-SEG design specification*,
+         sections 3.2 and 3.6.
    7     Stalls from the realigner and cell buffer are modelled as a hold
          of the FIFO head in any cycle.
    8     The ordering arbiter may pick any channel that can issue. Other

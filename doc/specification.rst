@@ -93,6 +93,23 @@ first synthesis replaces.
    placed               160,000
    ===================  ===========  =======  ==============
 
+The first synthesis of ``seg_port`` at a ``DESCRIPTOR_DEPTH`` of 4
+(``make seg_port-synth``) gave the figures below, from its statistics
+report. The partition is about twice the trial estimate of 24,000 cells.
+The floorplans of section 6 and the SLVT limits of section 11.5 still rest
+on the trial estimates, and are derived again once the depth of section 14
+is set.
+
+.. table:: First synthesis of seg_port
+
+   ==============================  ===========
+   item                            value
+   ==============================  ===========
+   cells, macros included          51,931
+   flops                           12,495
+   area, macros included           14,208 um2
+   ==============================  ===========
+
 3 Partition microarchitecture
 =============================
 
@@ -105,8 +122,14 @@ that synthesis puts it behind a clock gate.
 -----------------
 
 The receive inputs ``rx_*`` are registered at the pins. Beats then enter
-one receive FIFO of eight entries that serves every class. An entry holds
-the 387 bits of the receive inputs (data, header and framing). The FIFO is
+one receive FIFO of eight entries that serves every class. The header is
+decoded on the receive register (section 3.3), so an entry holds 442 bits:
+the 256 data bits, the TLP's 128-bit header, start and end of packet, the
+2-bit credit class and 54 bits of decode results. Decoding after the
+FIFO's read multiplexer did not fit the cycle. The start flag, kind, tag
+and block-offset-64 flag of the head entry are also kept in a 12-bit
+register beside the FIFO, because the decode stage starts its SRAM reads
+from them. The FIFO is
 drained by the header decoder and is stalled by the realigner and by the
 cell-buffer write port, which are shared by the posted and completion
 paths.
@@ -124,7 +147,15 @@ The port's transmit path writes each tag's context on ``rx_tag_*`` before
 its read request leaves. Writes are taken into a four-entry write queue,
 and ``rx_tag_ready`` falls while the queue is full. The queue drains into
 the context SRAM only in cycles in which the completion engine does not
-use it.
+use it (section 3.6).
+
+A write must not reach the SRAM ahead of a completion of its tag that
+arrived before it, because that completion must still see the old context
+(interface specification, section 4). Each queued write therefore counts
+the TLPs that had reached the receive register when it was taken and have
+not yet left the decode stage, and it may drain only when its count is
+zero. A completion that arrives after a write of its tag waits in decode
+until that write has drained.
 
 3.3 Header decoder
 ------------------
@@ -133,9 +164,11 @@ The decoder sorts each TLP by Fmt and Type into a memory write, a
 completion or another request. It finds every TLP's channel from the TLP's
 own traffic class through the eight-entry TC map, completions included. It
 finds the destination of a write, memory read or I/O request from the
-eight-window address map. For a completion, the decoder starts the context
-read and, where needed, the residue read in the decode stage. Both paths
-therefore reach the realigner after the same number of stages.
+eight-window address map. The sort, the window match and the length and
+offset arithmetic are made on the receive register and carried in the FIFO
+entry (section 3.1). For a completion, the decode stage starts the context
+read and, where needed, the residue read. Both paths therefore reach the
+realigner after the same number of stages.
 
 3.4 Posted-write segmenter
 --------------------------
@@ -157,51 +190,92 @@ receive FIFO.
 ---------------------
 
 A completion carries its tag, byte count, lower address and data. The
-engine reads the tag's context (fabric destination, remaining byte count,
-lower address, attributes, requester ID and a valid bit) from the 256x64
-context SRAM, and builds cells that lie on the requester's 128-byte grid.
+engine reads the tag's context from the 256x64 context SRAM and builds
+cells that lie on the requester's 128-byte grid. A valid bit for each tag
+is kept in flops beside the SRAM. The context word is laid out as follows.
+Bits 46:0 are written from ``rx_tag_context`` (interface specification,
+section 4), and bits 54:47 belong to the engine.
+
+.. table:: Context SRAM word
+
+   =======  ===========  ====================================================
+   bits     field        contents
+   =======  ===========  ====================================================
+   [7:0]    dest         fabric destination of the completion cells
+   [20:8]   remaining    bytes still expected, 1 to 4096
+   [27:21]  addr         address bits 6:0 of the first requested byte
+   [30:28]  attr         request attributes {IDO, RO, NS}
+   [46:31]  reqid        requester ID
+   [47]     parked       a residue of the tag is parked
+   [53:48]  park offset  block offset of the first parked byte
+   [54]     park first   the parked part starts at that offset, not at 0
+   [63:55]  --           zero
+   =======  ===========  ====================================================
+
 With a read completion boundary of 64 bytes, a completion can end halfway
 through a block. The unfinished part is at most 64 bytes and is always the
 lower half of its block. It is parked in the four 256x128 residue SRAMs,
 which hold 64 bytes for each of the 256 tags (macro k holds bytes 16k to
-16k+15). The next completion for the tag reads the residue back and emits
-it as beats 0 and 1 of the finished cell.
+16k+15), and the parked bit is set. The next completion for the tag starts
+at block offset 64, merges the residue when the parked bit is set, and
+emits it as beats 0 and 1 of the finished cell. Every completion rewrites
+the bit, setting it only when it parks, and a context write clears it. A
+completion that starts at offset 64 with the bit clear is the request's
+first completion, and its residue read is not used.
 
 The context SRAM and the residue SRAMs are single-ported. Their use is
-fixed as follows, where a header is a completion's first beat and the
-same tag means the tag of the completion before it. Each completion makes
-at most one read and one write in each.
+fixed as follows, where a header is a completion's first beat in the
+decode stage and the same tag means the tag held in the bypass register.
+The rows of each SRAM are listed in order of priority.
 
 .. table:: SRAM use of the completion engine
 
-   =============================  ===============================  ===============================
-   event                          context SRAM                     residue SRAMs
-   =============================  ===============================  ===============================
-   header of the same tag         no read, the bypass register     no read, the residue write
-                                  supplies the context             buffer supplies the residue
-   header of another tag          read the new tag in the          read only if the completion
-                                  header cycle                     starts at block offset 64
-   every completion               write the updated context        none
-                                  through in the next cycle
-   completion leaving a residue   none                             write all four macros in one
-                                                                   cycle from the two-entry
-                                                                   residue write buffer
-   context write (``rx_tag_*``)   written in a cycle with no       none
-                                  engine access
-   =============================  ===============================  ===============================
+   ===================================  ===================================  ===================================
+   event                                context SRAM                         residue SRAMs
+   ===================================  ===================================  ===================================
+   completion in its first engine       write the updated context, and       none
+   cycle                                load the bypass register
+   completion dropped                   write the old context back in the    none
+                                        next cycle, and empty the bypass
+                                        register
+   header of the same tag               no read, the bypass register         none
+                                        supplies the context
+   header of another tag                read the tag                         none
+   header at block offset 64            as above                             read, unless the residue write
+                                                                             buffer holds the tag's residue
+   context write (``rx_tag_*``)         write in a cycle with none of the    none
+                                        above, and load the bypass register
+   residue write buffer                 none                                 write one entry to all four
+                                                                             macros in a cycle without a read
+   ===================================  ===================================  ===================================
 
-The residue write buffer yields to reads and forwards its data by tag. A
-completion that starts at block offset 64 is the only kind that finishes a
-parked residue, so it is the only kind that reads the residue SRAMs.
+A header is read while it waits in decode, whether or not the stage ahead
+lets it move on, and reads have priority over context-write drains, so a
+stalled completion also holds the drains back. In a cycle in which a write
+of another tag is ready to drain, a header of the same tag reads the SRAM
+instead of taking the bypass register, because a drain reloads the
+register. No header leaves decode in the first engine cycle of the
+completion ahead of it, so the bypass register is settled whenever it is
+chosen. Because every drain loads the bypass register, a completion that waits in decode for a write of its own tag
+leaves decode in the cycle of the drain and takes the new context from the
+bypass register without a read. A context write also removes a residue of
+its tag from the write buffer, so a reused tag never sees a stale copy.
+
+A completion at block offset 64 waits in decode until any park of its tag
+ahead of it, in the engine stage or the two realigner stages, has reached
+the residue write buffer. It then takes the tag's entry from the buffer or
+reads the residue SRAMs, and the read data are captured into a buffer
+entry. That entry is held for the completion until it has merged or passed
+by, so the residue cannot move between the decision and the merge. The
+buffer has two entries and writes back only entries that no completion
+holds.
 
 The update of a tag's remaining byte count is a one-cycle loop. The next
-count is the count from the bypass register or the SRAM, selected by a
-same-tag compare, less this completion's bytes. It is written into the
-bypass register and through to the SRAM. A tag retires when its count
-reaches zero, which clears its valid bit. A context write from
-``rx_tag_*`` compares its tag with the bypass register and with both
-entries of the residue write buffer, and updates or clears a matching
-entry, so a reused tag never sees a stale copy.
+count is the count from the bypass register or the SRAM, selected by the
+same-tag decision made in decode, less this completion's bytes. It is
+written into the bypass register and through to the SRAM. A tag retires
+when its count reaches zero, and its valid bit is cleared in the next
+cycle.
 
 Two-beat completions for alternating tags use both cycles of the context
 SRAM, so context writes wait in their queue and ``rx_tag_ready`` falls
@@ -214,6 +288,9 @@ a completion that leaves bytes outstanding but does not end at the middle
 or end of a block, because the residue store holds only the lower half of
 a block. The rules and counters are given in section 5.4 of the interface
 specification.
+
+The write fence of section 3.2 and the wait for a park ahead are the fixes
+of the two faults that the protocol models found (section 13).
 
 3.7 Cell buffer
 ---------------
@@ -230,8 +307,12 @@ last beat is read.
 Each of the four channels has a posted queue and a completion queue of
 ``DESCRIPTOR_DEPTH`` descriptors. A descriptor names its cell's slot in the
 cell buffer. A posted descriptor also carries its TLP's requester ID and a
-flag that marks the TLP's last cell. A 16-entry TLP header table holds the
-rest of each TLP's header. Non-posted and message requests travel in the
+flag that marks the TLP's last cell, and a completion descriptor carries
+the IDO bit and the requester ID of its tag's context. The base revision
+reads none of these fields. They are kept for the first ECO (section 12)
+by a keep attribute on the queue entries, so that synthesis does not
+remove them. A 16-entry TLP header table holds the rest of each TLP's
+header. Non-posted and message requests travel in the
 posted queue of their channel, so they stay in order with posted writes.
 
 Each channel keeps a posted-enqueue count and a posted-issue count of
@@ -251,10 +332,13 @@ section 6 of the interface specification.
 
 A round-robin arbiter picks one channel with an issuable cell for each cell
 slot of four cycles. The chosen cell is read from the cell buffer and
-leaves through the output registers on ``cell_*``. The partition raises
-``cell_pending`` while another issued cell waits behind the cell in
-transfer, which lets the top arbitrate the next connection early (section
-5.1).
+leaves through the output registers on ``cell_*``. ``cell_pending`` is a
+promise that the next cell's beat 0 follows beat 3 of the cell in transfer
+in the next cycle. It is raised only for a cell that was issued early
+enough to keep that promise, and it lets the top arbitrate the next
+connection early (section 5.1). A cell issued
+later is presented with a one-cycle gap after beat 3, with
+``cell_pending`` low.
 
 3.10 Configuration and status
 -----------------------------
@@ -315,11 +399,13 @@ and the distribution of clocks, resets and scan. It has no SRAM.
 
 The crossbar switches whole cells. A partition presents ``cell_valid`` with
 beat 0 and holds it until ``cell_ready``, which comes from a top register.
-When the partition raises ``cell_pending``, the top arbitrates that
-partition's next connection during the third beat of the current cell, and
-a plane is free for a new grant from its connection's fourth beat.
-Back-to-back cells from one partition therefore leave one every four
-cycles, without a lost cycle between them.
+A partition and a plane are both free for a new round in their
+connection's fourth beat. When the partition has ``cell_pending`` high in
+the cycle of beat 3 on ``cell_*``, the round for its next cell runs in that
+cycle, and ``cell_ready`` rises in the next cycle, in which the next beat 0
+is presented. Back-to-back cells from one partition therefore leave one
+every four cycles, without a lost cycle between them. Otherwise the
+partition takes part in the round after it has raised ``cell_valid``.
 
 Each plane has a cell credit counter, zero after reset, that counts
 ``fab<j>_credit`` pulses and falls by one for every cell granted to the
@@ -329,13 +415,17 @@ both sides, so the cells of every partition spread over all planes. A
 grant holds the connection for four beats, and ``fab<j>_sop`` marks
 beat 0.
 
-The crossbar is bit-sliced. Bit k of every plane's output is multiplexed in
-one slice, and the fabric pins are interleaved by bit along the north
-edge, so each slice sits under its six pins. Every partition's 322-bit cell
-bus (256 data, 64 header, valid and pending) fans out along the band to
-the slices. The data path is the partition's output register, one 6:1
-multiplexer and the plane's output register, so the top adds two cycles
-when there is no contention.
+The crossbar is cut into ten slices of 32 bits. Slice s multiplexes bits
+32s to 32s+31 of the 320-bit cell (256 data and 64 header bits) for every
+plane, and the fabric pins are interleaved by bit along the north edge, so
+each slice sits under the pins of its bits. Every partition's 320 data and
+header bits fan out along the band to the slices, and its valid and
+pending go to the matcher. The matcher sends one 36-bit bundle of next
+plane selects to all slices, and every slice keeps its own registered
+copy of the selects, so the fanout of the selects to the multiplexers
+stays inside the slice. The data path is the partition's output register,
+one 6:1 multiplexer and the plane's output register, so the top adds two
+cycles when there is no contention.
 
 5.2 Configuration decoder
 -------------------------
@@ -347,6 +437,16 @@ responses never overlap. Packets that arrive during an access wait in a
 four-packet queue. The packet format, the spacing that the link partner
 keeps, and the overflow and discard counters are given in section 12 of
 the interface specification.
+
+The decoder handles packets that it cannot serve as follows. A word 0
+with an op other than read or write is dropped and not counted. Its
+length is unknown, so a following word without ``cfg_rx_sop`` is counted
+in ``CFG_DISCARD``. A write to an unknown target is dropped with its data
+word, and a read of an unknown target selects no partition and is
+answered with data zero. A word 0 that arrives while a write waits for its
+data word starts a new packet, and the waiting write is dropped.
+``CFG_OVERFLOW`` and ``CFG_DISCARD`` are 16-bit counters that are cleared
+by reset and wrap.
 
 6 Floorplans
 ============
@@ -570,23 +670,27 @@ between the domains are as follows.
    ============================  ===========  ==========================================
    signal                        direction    crossing
    ============================  ===========  ==========================================
-   activity level                core to aux  two-flop synchronizer, level held for at
-                                              least three aux periods (34 core cycles)
+   activity level                core to aux  two-flop synchronizer, level held for 63
+                                              core cycles (56 ns) after the last event
    idle level                    aux to core  two-flop synchronizer
    ``IDLE_LIMIT`` request        core to aux  toggle through a two-flop synchronizer
-   ``IDLE_LIMIT`` value          core to aux  16-bit hold register, stable while the
-                                              request is open
+   ``IDLE_LIMIT`` value          core to aux  16-bit hold register
+                                              (``u_idle_ctrl.limit_hold``), taken only
+                                              when the synchronized request has
+                                              toggled
    ``IDLE_LIMIT`` acknowledge    aux to core  toggle through a two-flop synchronizer
    ============================  ===========  ==========================================
 
 The activity is sent as a level, not a toggle, because two events one core
-cycle apart would cancel unless an aux edge fell between them. The level
-resets to active, so the timer starts again from zero after a core reset.
-The limit crosses by handshake. The core side loads the hold register and
-flips the request, the aux side takes the value when the synchronized
-request differs from its acknowledge, and the core side loads a new value
-only after the acknowledge has come back. The hold register is therefore
-never sampled while it changes.
+cycle apart would cancel unless an aux edge fell between them. It is held
+for 63 core cycles, more than five aux periods, so the timer always sees
+it. The level resets to active, so the timer starts again from zero after
+a core reset. The limit crosses by handshake. Whenever the synchronized
+acknowledge equals the request, the core side loads ``IDLE_LIMIT`` into the
+hold register and flips the request. The aux side takes the hold register
+when the synchronized request differs from its acknowledge, and returns
+the new acknowledge. The hold register is therefore never sampled while
+it changes, and a written limit reaches the timer within two round trips.
 
 In ``shift`` mode both clock ports carry 100 MHz shift clocks and
 ``scan_en`` is high.
@@ -623,17 +727,38 @@ specification.
 
 Every pipeline data register loads only when its stage's valid is set, so
 synthesis maps it behind a clock gate, and at least 92% of flops are gated.
-Each unit also has a unit-level gate that closes in idle. ``test_mode``
-opens every gate.
+The first synthesis puts 12,423 of its 12,495 flops (99.4%) behind 90
+clock gates (section 2). Each unit also has a unit-level gate that closes
+in idle. ``test_mode`` opens every gate.
 
 The idle timer counts quiet time in ``aux_clk`` cycles up to
-``IDLE_LIMIT``. The core side sends it an activity level, which is high
-for at least three aux periods after any beat, context write, cell in the
-pipeline or configuration access, and the timer returns an idle level. The
-gate enables are computed one stage ahead of the data, so the first beat
-after idle is accepted and carried without a lost cycle. The idle
-standard-cell power, with all ports trained but quiet, must be at most
-15% of the full-load standard-cell power, clock tree included.
+``IDLE_LIMIT``. The core side sends it an activity level, which is held
+high for 63 core cycles after any beat on ``rx_*``, context write or
+configuration access and while a cell is in the pipeline, and the timer
+returns an idle level. A configuration access therefore counts as activity
+and wakes the partition. Idle is entered only on a rising idle level and
+left in the cycle after any event. The unit gate enables are as follows.
+
+.. table:: Unit clock-gate enables
+
+   ===========================================  ==========================================
+   units                                        enable
+   ===========================================  ==========================================
+   receive stage, tag port, completion engine,  ``~idle | rx_valid | rx_tag_valid | reset``
+   segmenter and realigner (the ingress)
+   configuration registers                      ``~idle | cfg_valid | reset``
+   cell buffer, header table, ordering queues   ``~idle | reset``
+   and issue
+   ===========================================  ==========================================
+
+The ingress and register enables take the event itself, so their gates
+open in the cycle of the event, one stage ahead of the first register that
+takes it, and the first beat after idle is accepted and carried without a
+lost cycle. The egress units receive their first cell several cycles after
+idle has fallen. Reset opens every gate so that the synchronous reset
+reaches every flop. The idle standard-cell power, with all ports trained
+but quiet, must be at most 15% of the full-load standard-cell power, clock
+tree included.
 
 10 Test
 =======
@@ -644,9 +769,10 @@ chain segments. Chain k runs from ``scan_in[k]`` through the top's segment
 and partitions 0 to 5 to ``scan_out[k]``. The scan ports stand in the RTL,
 with ``scan_out`` tied low until insertion.
 
-With about 10,000 flops in a partition and 2,500 in the top, a core chain
-holds about 6 x 1,250 + 310, about 7,800 flops, and one load takes about
-78 us at 100 MHz. These figures follow from the estimates of section 2.
+With the 12,495 flops of the first synthesis in a partition (section 2)
+and the estimate of 2,500 in the top, a core chain holds about
+6 x 1,560 + 310, about 9,700 flops, and one load takes about 97 us at
+100 MHz. The figures move with ``DESCRIPTOR_DEPTH``.
 
 11 Budgets
 ==========
@@ -759,47 +885,92 @@ estimates of section 2 this is at most 8,400 SLVT cells in a partition and
 Two functional changes follow the netlist freeze as ECOs on the routed
 partition, and the one changed partition serves all six placements. The
 clock tree, macros, pins and outline stay frozen. Each ECO adds or moves at
-most 2% of the partition's cells (about 480 cells, or 100 um2, at the
-estimates of section 2), and new flops join existing clock leaves and scan
+most 2% of the partition's cells (about 1,040 cells at the first
+synthesis of section 2), and new flops join existing clock leaves and scan
 chains. The base revision holds what both changes need.
 
 The first change lets a completion with ID-based ordering pass a posted
-write from a different requester. Each posted descriptor already carries
-its requester ID and a last-cell flag, each completion descriptor carries
-the ID from its tag's context and its ID-based ordering attribute, and the
-head descriptors sit in fixed places. The change therefore adds to each
-channel's issue decision one 16-bit compare between the head completion's
-ID and the ID of the oldest pending posted write. The compare releases the
-completion only when that write is the last posted TLP ahead of it, that
-is when the stamp less the posted-issue count is no more than the cells
-left in that write, because a younger posted write may carry the same ID.
-The base revision ships without this change, and the next stepping
-carries it.
+write from a different requester. Following the PCI Express ordering rules
+for ID-based ordering, the compare is between the completion's Completer
+ID and the posted write's Requester ID. Each posted descriptor already
+carries its Requester ID and a last-cell flag, each completion descriptor
+carries a 16-bit ID and its ID-based ordering attribute, and the head
+descriptors sit in fixed places (section 3.8). The change therefore adds
+to each channel's issue decision one 16-bit compare between the head
+completion's ID and the ID of the oldest pending posted write. The compare
+releases the completion only when that write is the last posted TLP ahead
+of it, that is when the stamp less the posted-issue count is no more than
+the cells left in that write, because a younger posted write may carry the
+same ID. The base revision ships without this change, and the next
+stepping carries it.
 
-Note that the PCI Express ordering rules compare a completion's Completer
-ID with the posted request's Requester ID. The context's ID field, which
-the interface specification calls the requester ID, must therefore hold
-the ID of the expected completer for the first change to follow those
-rules. This is an open point of the first change.
+The base revision fills the completion descriptor's ID field with the
+requester ID of the tag's context, not with the Completer ID. The first
+ECO must therefore take the Completer ID from the completion's header,
+where it stands in the field that holds a write's Requester ID, and its
+own RTL patch makes that change in the segmenter. This is an open point of
+the first change until that patch is written and run.
 
 The second change drops a completion whose byte count exceeds what its tag
 still expects, and sets a sticky bit in the spare field of the partition
 status word. The context already keeps each tag's remaining byte count, so
 the change adds one compare, the drop and the sticky bit.
 
-The partition's density leaves room for both changes. The partition starts
-at 45.7%, and 2% of its cells take 0.4% of its core.
+The partition's density leaves room for both changes, because 2% of its
+cells add less than 1% to a starting utilization of 46%.
 
 13 Protocol models
 ==================
 
-The ordering rules and the completion engine's context and residue pipeline
-are model-checked in Murphi, and ``make model`` runs the models. The
-ordering model checks the issue rule of section 3.8 with its ID-based
-variant. The pipeline model follows the engine cycle by cycle with the
-tables of section 3.6 and only the stalls and bypasses stated there. What
-the models find, what was decided in writing them and what they leave out
-are recorded in this section from their runs.
+The ordering rules of section 3.8 and the context and residue pipeline of
+section 3.6 are model-checked in Murphi, and ``make model`` runs the models
+outside CI. The models, their runs, their checks and what they leave out
+are given in *Thasos-SEG protocol models*. Their results for the design
+are as follows.
+
+The ordering model passes the base issue rule and the ID-based rule of the
+first ECO, and fails as expected with a single ID compare (review finding
+R10, *Thasos-SEG protocol models*, section 4.3). It takes each TLP's
+channel as given, so the channel taken from the TLP's own traffic class
+(review finding R9) rests on the testbench.
+
+The pipeline model found two faults in the plan, which the RTL fixes as
+follows.
+
+.. table:: Pipeline model findings
+
+   ====  ============================================  ==========================================
+   case  fault (section of the protocol models)        fix in the RTL
+   ====  ============================================  ==========================================
+   C1    a context write overtakes an older            each queued write counts the TLPs ahead
+         completion of its tag (4.1)                   of it and drains when all have left
+                                                       decode, a later completion of the tag
+                                                       waits in decode (sections 3.2 and 3.6)
+   C2    a completion of the same tag misses its       a completion at block offset 64 waits
+         parked residue (4.2)                          for any park of its tag ahead of it and
+                                                       then takes the residue from the buffer
+                                                       or from a read captured into the buffer
+                                                       (section 3.6)
+   ====  ============================================  ==========================================
+
+The RTL also follows the decisions of *Thasos-SEG protocol models*,
+section 5, that are marked for it, such as the parked bit of the context
+word. Its forms of the two fixes differ from the model's. The fence counts
+TLPs until they leave decode, where the model counts beats until they
+leave the update stage. This is enough because a completion writes its
+context through in its first engine cycle, in which no drain can take
+place. A waiting completion is held in decode, not at the FIFO head. The
+residue is taken only after the park ahead has reached the write buffer,
+and is held in a buffer entry until the merge, where the model reads in
+the header cycle and takes a buffered entry in the update cycle. The
+models were not run again on these forms.
+
+Each counterexample has a testbench case in *Thasos-SEG protocol models*,
+section 4. These cases are not yet written into the testbench as they
+stand. The completion run (``+test=completion``) has cases of the shape of
+C2 and C5 (same-tag completions across a 64-byte boundary, and a tag
+written again straight after its last completion), and no run has a case
+written for the C1 trace.
 
 14 Sizing parameter
 ===================
@@ -808,7 +979,7 @@ are recorded in this section from their runs.
 partition has 8 x ``DESCRIPTOR_DEPTH`` descriptors. The area of a partition
 moves most with it. The planned value is 4 and the allowed range is 2 to 8.
 Throughput holds at one beat per cycle across that range, and fewer entries
-only shorten the bursts that a stalled plane can absorb. The value of the
-design is set from the first synthesis, as the one whose partition cell
-count comes nearest the estimate of 24,000 cells, and is recorded here with
-that run.
+only shorten the bursts that a stalled plane can absorb. The first
+synthesis at a depth of 4 gave about twice the estimate of 24,000 cells
+(section 2). The depth is set to the value nearest the estimate, which
+section N of the run records gives.

@@ -28,7 +28,9 @@ import seg_model as m  # noqa: E402
 #              [159:144] payload doublewords   [143:128] gap between beats
 #              [127:0]   header
 #   context    [223:208] write id   [207:192] TLP whose first beat comes first
-#              [191:180] idle gap   [71:64] tag   [63:0] context
+#              [191:180] idle gap   [72] that TLP must still be in the receive
+#              FIFO when the write is taken   [71:64] tag   [63:0] context
+#   case       [247:240] port   [191:0] name, ASCII, first character on top
 #   control    [223:208] argument   [207:192] second argument
 #              [191:128] A   [127:64] B   [63:0] C
 # Expected cells, 384 bits a line, line 0 the count:
@@ -65,6 +67,7 @@ REC_END = 0x2F
 REC_CONTROLLER = 0x30
 REC_PLANE_HOLD = 0x31
 REC_STALL_CHECK = 0x32
+REC_CASE = 0x33
 
 READ_NO_RESPONSE = 1
 READ_OPTIONAL = 4
@@ -138,7 +141,7 @@ class Test:
             return 1
         return 2 if gap >= QUIET_GAP else 0
 
-    def tag(self, port, tag, context, gap=0, tlp_dep=None):
+    def tag(self, port, tag, context, gap=0, tlp_dep=None, held=False):
         index = self.next_tag_write[port]
         self.next_tag_write[port] += 1
         if tlp_dep is None:
@@ -146,9 +149,16 @@ class Test:
         self.last_tag_write[(port, tag)] = index
         self.cluster.ports[port].tag_write(tag, context)
         word = (REC_TAG << 248) | (port << 240) | (self.phase << 224) | (index << 208)
-        word |= (tlp_dep << 192) | ((gap & 0xFFF) << 180) | (tag << 64) | context
+        word |= (tlp_dep << 192) | ((gap & 0xFFF) << 180) | (int(held) << 72) | (tag << 64)
+        word |= context
         self.records.append(word)
         return index
+
+    def case(self, name, port):
+        text = int.from_bytes(name.encode("ascii").ljust(24, b"\0"), "big")
+        assert text >> 192 == 0
+        self.control(REC_CASE, flags=port, a=text >> 128, b=(text >> 64) & MASK64,
+                     c=text & MASK64)
 
     # configuration link
     def cfg_write(self, target, address, data, gap=16):
@@ -627,6 +637,7 @@ def test_completion():
     read_counters(t)
     read_status(t)
     t.wait_quiet()
+    engine_cases(t)
     t.end()
     return t
 
@@ -947,6 +958,7 @@ def test_ordering():
     t.release(phase)
     t.wait_quiet()
     read_counters(t)
+    posted_wrap_case(t)
     t.wait_quiet()
     t.end()
     return t
@@ -1031,6 +1043,166 @@ def test_long():
     t.wait_quiet()
     t.end()
     return t
+
+
+# ---------------------------------------------------------------------------
+# Counterexamples of the protocol models
+# ---------------------------------------------------------------------------
+# Each case starts on a quiet cluster and ends with reads of the drop
+# counters, which must still be zero.
+C1_TAG = 0x21
+C2_TAG = 0x42
+C5_TAG = 0x63
+STALL_FILLERS = 60
+STALL_HOLD = 300
+
+
+def start_case(t, name, port):
+    t.wait_quiet()
+    t.case(name, port)
+    return t.new_phase()
+
+
+def end_case(t, port, phase):
+    t.release(phase)
+    t.wait_quiet()
+    partition = t.cluster.ports[port]
+    assert partition.drop_tag == 0 and partition.drop_split == 0
+    t.cfg_read(port, m.REG_DROP_TAG)
+    t.cfg_read(port, m.REG_DROP_SPLIT)
+
+
+def case_context(port, dest, count, address):
+    return m.context_word(dest, count, address, 0, 0x0100 + port)
+
+
+def case_completion(t, port, tag, lower, byte_count, size, gap=0):
+    hdr = m.completion_header(tag, lower, byte_count, size // 4, reqid=0x0100 + port,
+                              completer=0x0300 + port)
+    return t.tlp(port, hdr, gap=gap)
+
+
+def c1_case(t, name, port, delay, stalled):
+    """A 96-byte request answered as 64 and 32 bytes, and the tag written
+    again delay cycles after the last beat, while the stalled variant holds
+    both completions in the receive FIFO behind one-doubleword writes."""
+    phase = start_case(t, name, port)
+    if stalled:
+        t.plane_hold(STALL_HOLD)
+        for n in range(STALL_FILLERS):
+            t.tlp(port, m.write_header(0x7000 + 4 * n, 1, tc=0, reqid=0x0100 + port, last_be=0))
+    t.tag(port, C1_TAG, case_context(port, 0x80 + delay, 96, 0))
+    case_completion(t, port, C1_TAG, 0x00, 96, 64)
+    second = case_completion(t, port, C1_TAG, 0x40, 32, 32)
+    t.tag(port, C1_TAG, case_context(port, 0xC0 + delay, 32, 0), gap=delay - 1, tlp_dep=second,
+          held=stalled)
+    case_completion(t, port, C1_TAG, 0x00, 32, 32)
+    end_case(t, port, phase)
+
+
+def c1_busy_case(t, name, port):
+    """A context write taken while completions of alternating tags keep the
+    context SRAM busy, and a completion of its tag right behind it."""
+    phase = start_case(t, name, port)
+    others = range(0x30, 0x3C)
+    t.tag(port, C1_TAG, case_context(port, 0xD0, 32, 0))
+    for k, tag in enumerate(others):
+        t.tag(port, tag, case_context(port, 0xE0 + k, 32, 0))
+    case_completion(t, port, C1_TAG, 0x00, 32, 32)
+    t.release(phase)
+    t.wait_quiet()
+    phase = t.new_phase()
+    for tag in others[:6]:
+        last = case_completion(t, port, tag, 0x00, 32, 32)
+    t.tag(port, C1_TAG, case_context(port, 0xD1, 32, 0), tlp_dep=last)
+    case_completion(t, port, C1_TAG, 0x00, 32, 32)
+    for tag in others[6:]:
+        case_completion(t, port, tag, 0x00, 32, 32)
+    end_case(t, port, phase)
+
+
+def c2_case(t, name, port, gap, second):
+    """The lower half parked by a 64-byte completion and merged with the
+    next one after gap idle cycles."""
+    phase = start_case(t, name, port)
+    count = 64 + second
+    t.tag(port, C2_TAG, case_context(port, 0x90 + gap, count, 0))
+    case_completion(t, port, C2_TAG, 0x00, count, 64)
+    case_completion(t, port, C2_TAG, 0x40, second, second, gap=gap)
+    end_case(t, port, phase)
+
+
+def c2_stale_case(t, name, port, drained):
+    """A request that starts at block offset 64 on a tag whose earlier
+    request parked and merged a residue, so the residue SRAM entry (or the
+    write buffer, when not drained) still holds its bytes."""
+    phase = start_case(t, name, port)
+    t.tag(port, C2_TAG, case_context(port, 0xA0, 96, 0))
+    case_completion(t, port, C2_TAG, 0x00, 96, 64)
+    last = case_completion(t, port, C2_TAG, 0x40, 32, 32)
+    if drained:
+        t.release(phase)
+        t.wait_quiet(40)
+        phase = t.new_phase()
+    t.tag(port, C2_TAG, case_context(port, 0xA1, 64, 0x40), tlp_dep=last)
+    case_completion(t, port, C2_TAG, 0x40, 64, 64)
+    end_case(t, port, phase)
+
+
+def c5_case(t, name, port, delay):
+    """One-beat request retired and the tag written again delay cycles after
+    its beat, with the next completion in the cycle after the write."""
+    phase = start_case(t, name, port)
+    t.tag(port, C5_TAG, case_context(port, 0xB0, 32, 0))
+    first = case_completion(t, port, C5_TAG, 0x00, 32, 32)
+    t.tag(port, C5_TAG, case_context(port, 0xB8 + delay, 32, 0), gap=delay - 1, tlp_dep=first)
+    case_completion(t, port, C5_TAG, 0x00, 32, 32)
+    end_case(t, port, phase)
+
+
+def engine_cases(t):
+    for delay in range(1, 13):
+        c1_case(t, "c1_rewrite_d%02d" % delay, delay % 6, delay, False)
+    for delay in range(1, 13):
+        c1_case(t, "c1_stalled_d%02d" % delay, (delay + 3) % 6, delay, True)
+    c1_busy_case(t, "c1_busy_sram", 5)
+    for gap in range(9):
+        c2_case(t, "c2_residue_gap%d" % gap, gap % 6, gap, 32)
+    for gap in range(9):
+        c2_case(t, "c2_halves_gap%d" % gap, (gap + 2) % 6, gap, 64)
+    c2_stale_case(t, "c2_stale_sram", 1, True)
+    c2_stale_case(t, "c2_stale_buffer", 4, False)
+    for delay in range(1, 5):
+        c5_case(t, "c5_reuse_d%d" % delay, delay, delay)
+    t.wait_quiet()
+
+
+def posted_wrap_case(t, ports=(0, 3), writes=540):
+    """128-byte writes on channel 0 with a completion without RO after every
+    one to four of them, past two wraps of the posted counts. Writes arrive
+    faster than the port issues cells, so the posted queue stays full and
+    the port issues a cell every four cycles, apart from waits for a
+    plane credit."""
+    phase = start_case(t, "c4_posted_wrap", ports[0])
+    for p in ports:
+        requests = Requests(t, p, range(256))
+        address = 0x10000
+        sent = 0
+        while sent < writes:
+            for _ in range(t.rng.randint(1, 4)):
+                t.tlp(p, m.write_header(address, 32, tc=0, reqid=0x0100 + p))
+                address += 128
+                sent += 1
+            request = requests.open_request(count=32, offset=0, rcb=128,
+                                            attr=t.rng.choice([0, 1]),
+                                            dest=sent & 0xFF, tc=0)
+            requests.complete(request, chunks=1)
+    t.release(phase)
+    t.wait_quiet()
+    for p in ports:
+        t.control(REC_CHECK_RATE, flags=p, phase=phase, arg=12)
+        assert t.cluster.ports[p].drop_tag == 0
+        t.cfg_read(p, m.REG_DROP_TAG)
 
 
 TESTS = [test_workload, test_latency, test_cell_rate, test_completion, test_tag_stress,

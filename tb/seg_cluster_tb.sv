@@ -658,6 +658,78 @@ module seg_cluster_tb;
     int           measure_beats [6];
     bit           finished = 0;
 
+    // -----------------------------------------------------------------------
+    // Named cases
+    // -----------------------------------------------------------------------
+    string        case_name;
+    int           case_port;
+    int           case_start;
+    int           case_errors;
+    int           case_cells;
+    int           case_posted [6][4];
+    int           cases_passed = 0;
+    string        cases_failed [$];
+
+    function automatic string record_text(logic [191:0] text);
+        string name;
+        name = "";
+        for (int k = 23; k >= 0; k--) begin
+            if (text[8*k +: 8] != 8'h00) begin
+                name = {name, string'(text[8*k +: 8])};
+            end
+        end
+        return name;
+    endfunction
+
+    function automatic void open_case(string name, int port);
+        case_name = name;
+        case_port = port;
+        case_start = cycle;
+        case_errors = errors;
+        case_cells = cells_checked;
+        for (int p = 0; p < 6; p++) begin
+            for (int c = 0; c < 4; c++) begin
+                case_posted[p][c] = posted_seen[p][c];
+            end
+        end
+        $display("INFO case %s on port %0d from cycle %0d", name, port, cycle);
+    endfunction
+
+    function automatic void close_case();
+        if (case_name == "") begin
+            return;
+        end
+        for (int p = 0; p < 6; p++) begin
+            for (int c = 0; c < 4; c++) begin
+                if (posted_seen[p][c] - case_posted[p][c] >= 256) begin
+                    $display("INFO case %s: port %0d channel %0d issued %0d posted cells, from count %0d to %0d",
+                             case_name, p, c, posted_seen[p][c] - case_posted[p][c], case_posted[p][c] % 256,
+                             posted_seen[p][c] % 256);
+                end
+            end
+        end
+        if (errors == case_errors) begin
+            cases_passed++;
+            $display("INFO case %s on port %0d, cycles %0d to %0d: %0d cells checked, passed", case_name,
+                     case_port, case_start, cycle, cells_checked - case_cells);
+        end else begin
+            cases_failed.push_back(case_name);
+            $display("INFO case %s on port %0d, cycles %0d to %0d: %0d cells checked, %0d errors", case_name,
+                     case_port, case_start, cycle, cells_checked - case_cells, errors - case_errors);
+        end
+        case_name = "";
+    endfunction
+
+    function automatic void case_summary();
+        close_case();
+        if (cases_passed != 0 || cases_failed.size() != 0) begin
+            $display("INFO %0d named cases passed, %0d failed", cases_passed, cases_failed.size());
+            foreach (cases_failed[k]) begin
+                $display("INFO case %s failed", cases_failed[k]);
+            end
+        end
+    endfunction
+
     // The sequence drives its signals just after an edge, so that no
     // scheduling order between processes can move a transfer by a cycle.
     task automatic tick();
@@ -775,6 +847,7 @@ module seg_cluster_tb;
     endfunction
 
     task automatic finish_run();
+        case_summary();
         if (errors == 0 && cells_checked + flushed_cells < cell_count) begin
             fail($sformatf("%0d of %0d expected cells were never checked", cell_count - cells_checked - flushed_cells,
                            cell_count));
@@ -1047,6 +1120,10 @@ module seg_cluster_tb;
                     for (int p = 0; p < 6; p++) begin
                         $display("INFO port %0d: %0d cycles of context writes held by rx_tag_ready", p, tag_stalls[p]);
                     end
+                end
+                REC_CASE: begin
+                    close_case();
+                    open_case(record_text(record[191:0]), int'(record[247:240]));
                 end
                 REC_END: begin
                     if (cells_outstanding() != 0 || read_word.size() != 0) begin

@@ -37,11 +37,15 @@ package seg_tb_pkg;
     localparam int REC_CONTROLLER   = 'h30;
     localparam int REC_PLANE_HOLD   = 'h31;
     localparam int REC_STALL_CHECK  = 'h32;
+    localparam int REC_CASE         = 'h33;
 
     // TLP record flags
     localparam int FLAG_STRICT      = 160;
     localparam int FLAG_FIRST       = 161;
     localparam int FLAG_GROUP       = 164;
+
+    // context write flag
+    localparam int FLAG_HELD        = 72;
 
     // read flags
     localparam int READ_NO_RESPONSE = 1;

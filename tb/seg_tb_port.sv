@@ -145,6 +145,24 @@ module seg_tb_port #(
         return phase_of(index) <= released_phase;
     endfunction
 
+    // A write that must race completions still in the receive FIFO checks
+    // that its TLP's beats have not all returned their credits.
+    function automatic void check_held(int index);
+        int waiting;
+        waiting = 0;
+        foreach (beat_tlp[k]) begin
+            if (beat_tlp[k] == dep_of(index)) begin
+                waiting++;
+            end
+        end
+        $display("INFO port %0d cycle %0d: context write %0d taken with %0d beats in the receive FIFO, %0d of TLP %0d",
+                 PORT, cycle, int'(records[index][223:208]), beat_tlp.size(), waiting, dep_of(index));
+        if (waiting == 0) begin
+            fail($sformatf("port %0d: context write %0d taken after TLP %0d left the receive FIFO, so it races nothing",
+                           PORT, int'(records[index][223:208]), dep_of(index)));
+        end
+    endfunction
+
     // stimulus
     initial begin
         int count;
@@ -259,6 +277,9 @@ module seg_tb_port #(
             accepted = 0;
             if (rx_tag_valid) begin
                 if (rx_tag_ready) begin
+                    if (records[tag_list[tag_next]][FLAG_HELD]) begin
+                        check_held(tag_list[tag_next]);
+                    end
                     tag_accepted[int'(records[tag_list[tag_next]][223:208])] = 1;
                     tag_next++;
                     accepted = 1;

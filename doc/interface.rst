@@ -115,7 +115,9 @@ edge.
 
 The partition has one parameter, ``DESCRIPTOR_DEPTH``, the number of
 descriptors in each queue (each channel has a posted and a completion
-queue). The design uses 4. Allowed values are 2 to 8.
+queue). The design uses 2, the allowed value
+nearest the cell estimate (Thasos-SEG design specification, section 14).
+Allowed values are 2 to 8.
 
 3 Receive interface
 ===================

@@ -2,7 +2,7 @@
 // seg_port.sv : port partition, PCIe receive stream to fabric cells
 // ===========================================================================
 module seg_port #(
-    parameter int DESCRIPTOR_DEPTH = 4
+    parameter int DESCRIPTOR_DEPTH = 2
 ) (
     input  logic         core_clk,
     input  logic         aux_clk,

@@ -102,18 +102,15 @@ foreach {pin value} [list scan_en $scan_enable test_mode $test_enable] {
 }
 
 # ===========================================================================
-# Asynchronous inputs
+# Resets
 # ===========================================================================
 
-set async_bound 889
-
-# core_rst_n asserts asynchronously and reaches only the top's two-flop
-# reset synchronizer and the partitions' reset pins. Bound that wiring to one
-# core period and drop the removal check.
-set_max_delay -ignore_clock_latency $async_bound -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
-
-# Each partition synchronizes both resets itself. Bound the wiring to its
-# reset pins to one core period and drop the removal check.
-set_max_delay -ignore_clock_latency $async_bound -to [get_pins {u_port_*/core_rst_n u_port_*/aux_rst_n}]
-set_false_path -hold -to [get_pins {u_port_*/core_rst_n u_port_*/aux_rst_n}]
+# Both resets assert asynchronously but are released in step with their own
+# clock by the chip's reset controller, so that the top's synchronizer and the
+# six partitions' synchronizers all leave reset at the same edge. The release
+# is timed as a synchronous input, with recovery and removal checks at the
+# synchronizers and at the partitions' reset pins.
+set_input_delay {*}$core_outside -max 300 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min   0 [get_ports core_rst_n]
+set_input_delay {*}$aux_outside  -max 300 [get_ports aux_rst_n]
+set_input_delay {*}$aux_outside  -min   0 [get_ports aux_rst_n]

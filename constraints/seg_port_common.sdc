@@ -122,11 +122,15 @@ foreach {pin value} [list scan_en $scan_enable test_mode $test_enable] {
 
 set async_bound 889
 
-# Both resets assert asynchronously and reach only their domains' two-flop
-# reset synchronizers, which time the release. Bound the reset wiring to one
-# core period and drop the removal check.
-set_max_delay -ignore_clock_latency $async_bound -from [get_ports {core_rst_n aux_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n aux_rst_n}]
+# Both resets assert asynchronously but are released in step with their own
+# clock at the cluster's pins, so that every synchronizer of a domain leaves
+# reset at the same edge. The release is timed as a synchronous input, which
+# gives recovery and removal checks at the synchronizers. The top's reset
+# wiring takes up to 500 ps of the core period.
+set_input_delay {*}$core_outside -max 500 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min   0 [get_ports core_rst_n]
+set_input_delay {*}$aux_outside  -max 500 [get_ports aux_rst_n]
+set_input_delay {*}$aux_outside  -min   0 [get_ports aux_rst_n]
 
 # port_id is tied to the partition number at the top and never changes
 # while the clocks run. Keep a loose bound and no hold check.

@@ -133,6 +133,14 @@ Every minimum is 0, as at the top. The scan ports use 400 ps in both modes,
 so that a chain's last flop and the next partition's first flop stay close
 to their edges.
 
+The resets assert asynchronously but are released in step with their own
+clock by the chip's reset controller, so that the top's synchronizer and
+the six partitions' synchronizers leave reset at the same edge. Their
+release is timed like a synchronous input, with recovery and removal
+checks at the synchronizers: 300 ps outside the top, and 500 ps outside
+each partition for the top's reset wiring of up to 700 um at about 0.5 ps
+per um.
+
 5 Drivers and loads
 ===================
 
@@ -182,11 +190,6 @@ repeats above it.
    ===================================  ==========  =======================================================
    case analysis on ``scan_en``,        both        fixes the mode: 0 and 0 in ``func``, 1 and 1 in
    ``test_mode``                                    ``shift``
-   max delay 889 ps and no hold from    both        the resets assert asynchronously and reach only the
-   ``core_rst_n``, ``aux_rst_n``                    two-flop reset synchronizers, which time the release
-   max delay 889 ps and no hold to      top         each partition synchronizes both resets itself
-   ``u_port_*/core_rst_n``,
-   ``u_port_*/aux_rst_n``
    max delay 889 ps and no hold from    partition   tied to the partition number at the top, it never
    ``port_id``                                      changes while the clocks run
    max delay 889 ps and no hold         partition   asynchronous clocks, crossed only as listed in
@@ -195,7 +198,7 @@ repeats above it.
    ===================================  ==========  =======================================================
 
 Every bound is set with ``-ignore_clock_latency`` and is one core period in
-both modes, so a reset release, a synchronized level or a bit of the held
+both modes, so a synchronized level or a bit of the held
 IDLE_LIMIT word reaches its first register within one core cycle. The hold
 check is dropped only on these asynchronous paths. Every clocked port keeps
 its hold check.

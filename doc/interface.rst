@@ -36,8 +36,12 @@ synchronous reset taken from its domain's synchronizer.
 1.1 First accepting cycle
 -------------------------
 
-Let E1 be the first rising edge of ``core_clk`` at which ``core_rst_n`` is
-sampled high, and E2, E3 the edges after it. Every port of the core domain
+Both resets are released in step with their own clock at the cluster's
+pins, and the release is timed to every reset synchronizer like any
+synchronous input (300 ps after the edge at the cluster's pins), so that
+the top and all six partitions leave reset at the same edge. Let E1 be the
+first rising edge of ``core_clk`` at which ``core_rst_n`` is sampled high,
+and E2, E3 the edges after it. Every port of the core domain
 accepts a transfer sampled at E3 or later. A transfer sampled at E1 or E2
 is not allowed, and ``rx_tag_ready`` and ``cell_valid`` are low at E1 and
 E2. The same holds for ``aux_clk`` and ``aux_rst_n``, although no port is

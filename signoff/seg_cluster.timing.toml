@@ -54,8 +54,9 @@ name   = "*_clk"
 driver = "BUFx8_ASAP7_75t_L"
 
 [[timing.port]]
-name   = "*_rst_n"
-driver = "BUFx4_ASAP7_75t_L"
+name     = "*_rst_n"
+input_ns = [0.0, 0.300]
+driver   = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name   = "scan_en"
@@ -72,4 +73,4 @@ driver = "BUFx4_ASAP7_75t_L"
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "aux_rst_n"]
-reason = "asserted asynchronously, released through the two-flop reset synchronizers of the top and the partitions"
+reason = "asserted asynchronously, released in step with the clock and timed to the two-flop reset synchronizers of the top and the partitions"

@@ -55,8 +55,9 @@ name   = "*_clk"
 driver = "BUFx8_ASAP7_75t_L"
 
 [[timing.port]]
-name   = "*_rst_n"
-driver = "BUFx4_ASAP7_75t_L"
+name     = "*_rst_n"
+input_ns = [0.0, 0.500]
+driver   = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name   = "port_id"
@@ -77,7 +78,7 @@ driver = "BUFx4_ASAP7_75t_L"
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "aux_rst_n"]
-reason = "asserted asynchronously, released through each domain's two-flop reset synchronizer"
+reason = "asserted asynchronously, released in step with the clock and timed to each domain's two-flop reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

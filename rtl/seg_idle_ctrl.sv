@@ -77,9 +77,12 @@ module seg_idle_ctrl (
         end
     end
 
-    // Idle is entered only on a rising idle level, and left at once on any
-    // event. A level that is still high from before the event would
-    // otherwise close the gates again before the timer has seen the event.
+    // Idle is entered only on a rising idle level while the core is quiet,
+    // and left on any event or a falling level. A rise from a count that
+    // ended before the timer saw new activity arrives at most about 40
+    // cycles after the activity level rose, inside the 63-cycle hold, so
+    // quiet masks it. A level still high from before an event never
+    // re-enters idle, because only a rise does.
     always_ff @(posedge clk) begin
         if (reset) begin
             idle <= 1'b0;

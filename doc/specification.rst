@@ -736,8 +736,12 @@ The idle timer counts quiet time in ``aux_clk`` cycles up to
 high for 63 core cycles after any beat on ``rx_*``, context write or
 configuration access and while a cell is in the pipeline, and the timer
 returns an idle level. A configuration access therefore counts as activity
-and wakes the partition. Idle is entered only on a rising idle level and
-left in the cycle after any event. The unit gate enables are as follows.
+and wakes the partition. Idle is entered only on a rising idle level while
+the core is quiet (no event, no busy unit and the 63-cycle hold run out),
+and is left in the cycle after any event or when the idle level falls. A
+stale rise, from a count that ended before the timer saw new activity,
+reaches the core within about 40 cycles of the activity and so always
+falls inside the hold. The unit gate enables are as follows.
 
 .. table:: Unit clock-gate enables
 

@@ -6,22 +6,25 @@
 Thasos-SEG protocol models
 ===========================
 
-Two protocols of the partition are model-checked in Murphi before their
-RTL is final. The ordering model covers the issue rules of the channel
-queues in *Thasos-SEG ports, formats and registers*, section 6, with the
-ID-based ordering of the first ECO. The pipeline model follows the
-completion engine of *Thasos-SEG design specification*, section 3.6, cycle
-by cycle with its context SRAM, bypass register, residue SRAMs, residue
-write buffer and context write queue. Both models are at the smallest size
-at which requests collide. Each model is checked with the rumur checker,
-and ``make model`` runs every check (outside CI).
+Two protocols of the partition are model-checked in Murphi. The ordering
+model covers the issue rules of the channel queues in *Thasos-SEG ports,
+formats and registers*, section 6, with the ID-based ordering of the first
+ECO. Two pipeline models follow the completion engine of *Thasos-SEG design
+specification*, section 3.6, cycle by cycle with its context SRAM, bypass
+register, residue SRAMs, residue write buffer and context write queue. The
+plan model takes the rules as the plan first wrote them, and the RTL model
+takes the rules as the RTL is built (sections 3.2 and 3.6 of the design
+specification). Every model is at the smallest size at which requests
+collide. Each model is checked with the rumur checker, and ``make model``
+runs every check (outside CI).
 
-The pipeline model found two faults in the plan. A context write can
-overtake an older completion of its tag, and a completion of the same tag
-as the one before it can miss its parked residue. The models carry the
-fixed rules, which pass. The base ordering rules and the ID-based ordering
-rule of the first ECO pass, and the single ID compare of review finding R10
-fails as expected.
+The plan model found two faults. A context write can overtake an older
+completion of its tag (C1), and a completion of the same tag as the one
+before it can miss its parked residue (C2). Its runs with the plan's rules
+keep both as expected counterexamples. The RTL fixes both in its own way,
+and the RTL model passes every check with two tags and with three. The base
+ordering rules and the ID-based ordering rule of the first ECO pass, and
+the single ID compare of review finding R10 fails as expected.
 
 1 Runs
 ======
@@ -35,28 +38,33 @@ assertion in its log. Constants are overridden in a copy of the model under
 fails when rumur is not installed.
 
 The runs and their results are as follows. The figures are from one
-``make model`` with rumur 2025.02.02 on 2 threads, which took 6 min 6 s
-in all, with compilation and the mutants of the next table. A run that
-stops at a counterexample has no state count.
+``make model`` with rumur 2025.02.02 on 2 threads, which took 10 min 38 s in
+all, with compilation and the mutants of the next table. A run that stops
+at a counterexample has no state count. The plan model is run only for
+its counterexamples, and the RTL model is the passing pipeline model.
 
 .. table:: Model runs
 
    ==============================  ===============================  ============================================  =========  ======
    run                             settings                         result                                        states     time
    ==============================  ===============================  ============================================  =========  ======
-   ordering                        base revision, 6 TLPs            pass                                          614,248    32 s
+   ordering                        base revision, 6 TLPs            pass                                          614,248    30 s
    ordering_ido                    ``IDO_RULE=2``, 4 TLPs           pass                                          271,505    10 s
    ordering_ido_single_compare     ``IDO_RULE=1``, 4 TLPs           fails: completion passes an earlier posted               0 s
                                                                     TLP (C3)
    ordering_narrow_count           ``COUNT_MOD=2``                  fails: completion passes an earlier posted               0 s
                                                                     TLP (C4)
-   cpl_pipeline                    fixed rules                      pass                                          289,478    101 s
-   cpl_pipeline_no_fence           ``WRITE_FENCE=false``            fails: completion used another request's                 1 s
+   cpl_rtl                         RTL rules, 2 tags                pass                                          1,350,381  140 s
+   cpl_rtl_three_tags              ``TAGS=3 SHAPES=1``              pass                                          248,932    37 s
+   cpl_rtl_drain_take              ``TAGS=3 SHAPES=1``,             stops as expected: completion left decode                0 s
+                                   ``CELL_STALLS=false``,           in the drain of its context
+                                   ``SHOW_DRAIN_TAKE=true``
+   cpl_pipeline_no_fence           plan, ``WRITE_FENCE=false``      fails: completion used another request's                 0 s
                                                                     context (C1)
-   cpl_pipeline_same_tag_residue   ``RESIDUE_READ_ALWAYS=false``    fails: no residue source for a merging                   2 s
-                                                                    completion (C2)
-   cpl_pipeline_stale_bypass       ``WRITE_UPDATES_BYPASS=false``   fails: completion of an open request                     5 s
-                                                                    dropped (C5)
+   cpl_pipeline_same_tag_residue   plan,                            fails: no residue source for a merging                   0 s
+                                   ``RESIDUE_READ_ALWAYS=false``    completion (C2)
+   cpl_pipeline_stale_bypass       plan,                            fails: completion of an open request                     1 s
+                                   ``WRITE_UPDATES_BYPASS=false``   dropped (C5)
    ==============================  ===============================  ============================================  =========  ======
 
 Each check is also seen to fail on a broken model. ``make model`` applies
@@ -79,29 +87,41 @@ checks that catch them are as follows.
    ordering_ido_head_cells          cells left in the head TLP counted one high  completion passes an earlier posted TLP
    cpl_count_kept                   remaining count not reduced                  remaining byte count wrong
    cpl_no_park                      residue never parked                         residue merge decision wrong
-   cpl_early_retire                 tag retires one beat early                   tag retired before its last completion
-   cpl_late_retire                  tag retires one beat late                    tag not retired by its last completion
+   cpl_early_retire                 tag retires one beat early                   tag retired at the wrong completion
+   cpl_fence_zero                   context write counts no TLPs ahead (C1)      completion used another request's context
+   cpl_no_tag_hold                  completion after a write does not wait       completion of an open request dropped
+   cpl_drain_in_fresh               drain in the engine's first cycle            completion of an open request dropped
    cpl_no_write_through             context not written through (R2)             bypass register matches the context SRAM
-   cpl_no_forward                   write buffer does not forward                cell carries stale residue
-   cpl_previous_tag                 every header treated as the same tag         bypass register holds another tag
-   cpl_queue_stuck                  context write queue never drains             deadlock
+   cpl_bypass_any_tag               bypass register taken for any tag            bypass register holds another tag
+   cpl_no_park_wait                 no wait for a park ahead (C2)                cell carries stale residue
+   cpl_no_forward                   dirty entry never found by decode            cell carries stale residue
+   cpl_no_capture                   residue read not captured                    cell carries stale residue
+   cpl_writeback_pinned             pinned entry written back and freed          no residue source for a merging completion
+   cpl_forward_other_slot           decode pins the entry it did not find        merged residue of another tag
+   cpl_no_release                   pin never released                           deadlock
    cpl_fifo_credit                  one beat sent beyond the credits             receive FIFO overflow
    ===============================  ===========================================  ==========================================
 
-Four checks are not seen to fail. The far end's "cell not expected"
-assertions are reached only through a duplicate, which the lost-or-
-duplicated invariant catches first. The residue write buffer cannot
-overflow at two tags (section 3.3). The two liveness properties are
-shadowed by rumur's deadlock check, which trips first in both stuck
-mutants.
+Some checks are not seen to fail. The far end's "cell not expected"
+assertions of the ordering model are reached only through a duplicate,
+which the lost-or-duplicated invariant catches first. The ordering
+model's liveness property is shadowed by rumur's deadlock check, which
+trips first in the stuck mutant. In the RTL model, no run reaches a park
+that waits for a free residue buffer entry, so the buffer overflow check
+has no mutant. A mutant that lets a second completion pin an entry found
+no second pin within 300 s, so "one residue pinned at most" is not seen
+to fail either. The checks on the halves of a park and on a fetch into a
+used entry have no mutant.
 
 Each model also carries cover points for the cases it is meant to reach (a
 completion that passes a posted cell, a count that wraps, a full queue, a
 header that waits for the context SRAM or for an older context write, a
-tag written again while its last completion is in the pipeline, a residue
-forwarded from the buffer or read from the SRAM). A cover point that is
-never reached fails the run, and every one of them is reached in the
-passing runs.
+context read ahead of a ready drain, a drain that reloads the bypass
+register, a completion at offset 64 that waits for a park ahead, both
+residue buffer entries in use, a tag written again while its last
+completion is in the pipeline, a residue forwarded from the buffer or read
+from the SRAM). A cover point that is never reached fails the run, and
+every one of them is reached in the passing runs.
 
 2 Ordering model
 ================
@@ -187,13 +207,15 @@ posted TLPs. With IDO, 5 TLPs per run took 229 s. The base revision with
 3,000,000 states left at some 2,700 a second. The runs therefore stop at 4
 and 6 TLPs.
 
-3 Completion pipeline model
-===========================
+3 Completion pipeline models
+============================
 
 3.1 What is modelled
 --------------------
 
-One rule is one clock cycle. In each cycle the controller may send one
+Both pipeline models take one rule as one clock cycle. This section and
+the next two describe the plan model (``cpl_pipeline``), and sections 3.4
+to 3.6 the RTL model (``cpl_rtl``). In each cycle the controller may send one
 beat on ``rx_*``, the transmit path may write one context on ``rx_tag_*``,
 and the realigner or cell buffer may hold the FIFO. Beats enter a FIFO and
 pass to the decode stage (the header cycle) and then to the update stage.
@@ -269,10 +291,131 @@ completion makes at most one cell. Data is followed as labels, so the
 realigner, byte enables and the cell TLP header are not checked. No stray
 completion is sent, so ``DROP_TAG`` and ``DROP_SPLIT`` are not reached, and
 the byte-count check of the second ECO is not modelled. Reset is not
-modelled. At two tags the residue write buffer never holds two entries,
-so its second entry is not exercised. A run with three tags was stopped
-after 75 s with its state queue still growing, and is not part of
-``make model``.
+modelled. At two tags the residue write buffer never holds two entries.
+The run with the model's own forms of the fixes (290 thousand states) is
+no longer part of ``make model``, because the RTL model checks the forms
+that are built.
+
+3.4 Rules as built
+------------------
+
+The RTL model follows ``seg_tag_port``, ``seg_cpl_engine``,
+``seg_residue_buffer`` and the completion path of ``seg_segmenter`` and
+``seg_realigner`` signal by signal. Every beat on ``rx_*`` spends one cycle
+in the receive register and then enters the FIFO, whose head is the decode
+stage. A header leaves decode into the engine stage, where it stays until
+its cell positions are sent, and each position passes through the two
+realigner stages. The model keeps the following tables and registers.
+
+.. table:: RTL model state
+
+   ==============================  ===========================================
+   item                            contents
+   ==============================  ===========================================
+   receive register and FIFO       beats with tag, first and last flags,
+                                   offset and length of the completion
+   context write queue             two entries of tag, context and the count
+                                   of TLPs ahead
+   context SRAM                    per tag: remaining beats, parked bit and
+                                   request label (for dest, attr and ID)
+   tag valid bits                  per tag, cleared one cycle after retire
+   bypass register                 valid, tag and context
+   engine stage                    tag, offset, length, bypass choice, read
+                                   context, position, beat register, park
+                                   and merge results
+   realigner                       two stages of park, merge, beat parity
+                                   and tag
+   residue write buffer            two entries: used, filling, dirty, pinned,
+                                   fetched, capture, tag and residue label
+   residue SRAM                    per tag: residue label, and the read
+                                   output
+   ==============================  ===========================================
+
+The rules are those of *Thasos-SEG design specification*, sections 3.2
+and 3.6, as follows.
+
+- A context write takes the count of TLP headers in the receive register
+  and FIFO, less a header that leaves decode in the same cycle. The count
+  falls as each header leaves decode, and the write drains only at zero.
+- A completion waits in decode while a queued write of its tag has a count
+  of zero, unless that write is at the head of the queue, drains in this
+  cycle and is the only such write. It then leaves decode in the drain
+  cycle and takes the new context from the bypass register.
+- The engine's first cycle writes the updated context to the SRAM and the
+  bypass register. A context read of a waiting header comes before a drain,
+  and no drain takes place in the engine's first cycle. Every drain loads
+  the bypass register, sets the tag's valid bit and removes an unpinned
+  residue of its tag from the write buffer.
+- A header takes the bypass register when its tag matches and no drain is
+  ready, and otherwise reads the SRAM.
+- A completion at block offset 64 waits in decode while a completion of its
+  tag is in the engine stage, a park beat of its tag is in a realigner
+  stage, its tag's entry is filling, any entry is pinned, or it misses and
+  no entry is free for a fetch. It then pins the tag's dirty entry or reads
+  the residue SRAMs into a fetched entry, which captures the read data in
+  the next cycle. The pin is released in the cycle after the engine's first
+  cycle when the parked bit is clear, and consumed when the second merged
+  beat leaves the first realigner stage.
+- A park takes the lowest free entry and replaces an unpinned dirty entry
+  of its tag. The lowest unpinned dirty entry that decode has not found is
+  written back in each cycle without a residue read.
+
+3.5 Checks and size
+-------------------
+
+The RTL model makes the checks of section 3.2 on the context that the
+engine uses in its first cycle. A merged beat must take its residue from
+exactly one pinned entry, of its own tag, captured and holding the parked
+residue of its own request. At most one entry may be pinned, a park's
+upper beat must find the filling entry of its tag, a park or a fetch must
+take a free entry, and the bypass register must agree with the context
+SRAM. Rumur's deadlock check finds a state from which every cycle leads
+back to itself, such as a pin that is never released. The plan model's
+liveness property, that the pipeline can always drain, is left out here,
+because rumur's liveness pass on the two-tag run was still proving 1.3
+million constraints at some 750 a second when the 300 s limit ran out. A
+cycle through several states that never drains is therefore not caught.
+The model's size is as follows.
+
+.. table:: RTL model size
+
+   ==========================  ==============================  ===============
+   item                        model                           design
+   ==========================  ==============================  ===============
+   tags                        2 (3 with one request shape)    256
+   request                     3 or 4 beats or 1 beat at       up to 4096 bytes
+                               offset 0, 1 beat at offset 64
+   completion                  1 to 4 beats                    up to 4096 bytes
+   receive register and FIFO   2 beats                         1 + 8 beats
+   context write queue         2 entries                       4 entries
+   residue write buffer        2 entries                       2 entries
+   realigner                   2 stages                        2 stages
+   ==========================  ==============================  ===============
+
+The run with three tags has only the request of 3 beats from offset 0,
+which parks and merges. The case in which a completion leaves decode in
+the cycle of its own drain needs three tags with a FIFO of two beats,
+because the engine must finish a park of another tag in that cycle. The
+run ``cpl_rtl_drain_take`` stops at its first occurrence, which shows that
+it is reached.
+
+3.6 What the RTL model leaves out
+---------------------------------
+
+Posted writes and other requests are not sent. They count in the write
+fence and hold the engine stage like a completion, so the cases in which a
+completion waits behind them in decode rest on the testbench. No stray
+completion is sent, so drops, the restore of the old context and
+``DROP_TAG`` and ``DROP_SPLIT`` are not reached. Every request lies in one
+block and starts on a beat, so the realigner never rotates or adds a beat
+slot. A credit returns in the cycle after its beat leaves the FIFO, which
+allows every sender that the design's credit return allows. Data is
+followed as labels, and reset is not modelled. A run with three tags and
+two request shapes had explored about 3.2 million states, with some
+270,000 still queued, when the 300 s limit stopped it. A run with two tags
+and a FIFO of three beats had explored about 5.6 million, with some
+650,000 queued. Neither is part of ``make model``. In no run did a park wait for a free residue buffer
+entry, so the buffer overflow check is not seen to fail (section 1).
 
 4 Findings
 ==========
@@ -320,6 +463,9 @@ header waits at the FIFO head while the queue holds an older write of its
 tag. The header's wait frees the context SRAM, so the write drains at once.
 The second rule also keeps a completion that arrives after a write from
 reading the old context while alternating-tag completions hold the SRAM.
+The RTL counts TLP headers until they leave decode and holds the waiting
+completion in decode (section 3.4), and the RTL model passes with that
+form.
 
 Testbench case: write the context of tag T (``count`` 96, ``addr`` 0,
 destination D1). Send a 64-byte completion for T (Lower Address 0x00, Byte
@@ -363,7 +509,10 @@ The fix in the model (``RESIDUE_READ_ALWAYS``) reads the residue SRAMs in
 the header cycle of every completion that starts at block offset 64, and
 takes the buffered entry of the tag instead when the buffer holds one in
 the update cycle. The buffer yields to the read, so the read and the
-buffer together always hold the residue.
+buffer together always hold the residue. The RTL instead holds the
+completion in decode until the park ahead has reached the buffer and pins
+the residue in a buffer entry until the merge (section 3.4), and the RTL
+model passes with that form.
 
 Testbench case: write the context of tag T (``count`` 96, ``addr`` 0).
 Send a 64-byte completion for T (Lower Address 0x00, Byte Count 96), one
@@ -449,26 +598,28 @@ rules that the RTL must follow are marked as such.
          last beat of the tag's final completion is on ``rx_*``. This is
          the earliest reading of "after the previous request has retired"
          in *Thasos-SEG ports, formats and registers*, section 4.
-   2     The same tag means the tag of the completion just ahead, in the
-         decode or update stage or, when both are empty, in the bypass
+   2     In the plan model, the same tag means the tag of the completion
+         just ahead, in the decode or update stage or, when both are empty,
+         in the bypass register. In the RTL it is the tag in the bypass
          register.
-   3     (RTL) A context write that matches the bypass register updates it
-         with the new context, and removes a buffered residue of its tag.
+   3     (RTL) A context write loads the bypass register with the new
+         context, and removes an unpinned buffered residue of its tag.
    4     (RTL) The context word holds a parked bit in its unused bits, set
          by a completion that parks a residue and cleared by the completion
-         that merges it and by a context write. A completion at block offset 64 merges only
-         when the bit is set, because the first completion of a request at
-         offset 64 also reads the residue SRAMs.
-   5     (RTL) A residue is parked when the completion's last beat is in
-         the update stage. A park for a tag that the buffer already holds
-         replaces that entry, so the buffer holds one entry per tag. The
-         buffer writes its oldest entry in each cycle without a residue
-         read.
-   6     (RTL) The write fence of section 4.1 and the residue read of
-         section 4.2, in the forms of *Thasos-SEG design specification*,
-         sections 3.2 and 3.6.
-   7     Stalls from the realigner and cell buffer are modelled as a hold
-         of the FIFO head in any cycle.
+         that merges it and by a context write. A completion at block
+         offset 64 merges only when the bit is set, because the first
+         completion of a request at offset 64 also takes a residue.
+   5     (RTL) A residue is parked as its two beats leave the second
+         realigner stage. A park for a tag that the buffer already holds
+         replaces that entry. The buffer writes back its lowest unpinned
+         dirty entry in each cycle without a residue read.
+   6     (RTL) The fixes of sections 4.1 and 4.2 in the forms of
+         *Thasos-SEG design specification*, sections 3.2 and 3.6, which
+         the RTL model checks.
+   7     In the plan model, stalls from the realigner and cell buffer are
+         a hold of the FIFO head in any cycle. In the RTL model, the cell
+         buffer may hold the second realigner stage in any cycle, and the
+         realigner and engine stall behind it.
    8     The ordering arbiter may pick any channel that can issue. Other
          requests travel as posted TLPs with a requester ID.
    9     For the first ECO, the far end lets a completion with IDO pass a

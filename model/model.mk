@@ -54,7 +54,9 @@ $(eval $(call model_run,ordering,ordering,,pass))
 $(eval $(call model_run,ordering_ido,ordering,IDO_RULE=2 TLP_LIMIT=4,pass))
 $(eval $(call model_run,ordering_ido_single_compare,ordering,IDO_RULE=1 TLP_LIMIT=4,completion passes an earlier posted TLP))
 $(eval $(call model_run,ordering_narrow_count,ordering,COUNT_MOD=2,completion passes an earlier posted TLP))
-$(eval $(call model_run,cpl_pipeline,cpl_pipeline,,pass))
+$(eval $(call model_run,cpl_rtl,cpl_rtl,,pass))
+$(eval $(call model_run,cpl_rtl_three_tags,cpl_rtl,TAGS=3 SHAPES=1,pass))
+$(eval $(call model_run,cpl_rtl_drain_take,cpl_rtl,TAGS=3 SHAPES=1 CELL_STALLS=false SHOW_DRAIN_TAKE=true,completion left decode in the drain of its context))
 $(eval $(call model_run,cpl_pipeline_no_fence,cpl_pipeline,WRITE_FENCE=false,completion used another request's context))
 $(eval $(call model_run,cpl_pipeline_same_tag_residue,cpl_pipeline,RESIDUE_READ_ALWAYS=false,no residue source for a merging completion))
 $(eval $(call model_run,cpl_pipeline_stale_bypass,cpl_pipeline,WRITE_UPDATES_BYPASS=false,completion of an open request dropped))
@@ -66,7 +68,7 @@ $(eval $(call model_run,cpl_pipeline_stale_bypass,cpl_pipeline,WRITE_UPDATES_BYP
 # Every mutant of mutants.list must fail with its own check, so that each
 # check is seen to fail once.
 MODEL_RUNS += model-mutants
-model-mutants: $(MODEL_SOURCE)/mutants.list $(MODEL_SOURCE)/ordering.m $(MODEL_SOURCE)/cpl_pipeline.m
+model-mutants: $(MODEL_SOURCE)/mutants.list $(MODEL_SOURCE)/ordering.m $(MODEL_SOURCE)/cpl_rtl.m
 	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found, install the rumur package"; exit 1; }
 	@mkdir -p $(MODEL_BUILD)/mutants
 	@trim() { printf '%s' "$$1" | sed 's/^ *//; s/ *$$//'; }; \

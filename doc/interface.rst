@@ -423,8 +423,9 @@ The partition presents beat 0 of a cell with ``cell_valid`` high and holds
 it, with its data and header, until a cycle in which ``cell_ready`` is
 high. Beats 1, 2 and 3 follow in the next three cycles with ``cell_valid``
 low. The next cell's beat 0 can be presented in the cycle after beat 3.
-``cell_pending`` is high during beats 1 to 3 of a cell only when the next
-cell's beat 0 will be presented in the cycle after beat 3. A cell issued
+``cell_pending`` is high during beats 2 and 3 of a cell exactly when the
+next cell's beat 0 will be presented in the cycle after beat 3 (it may
+also be high in beat 1), and low otherwise. A cell issued
 later is presented after a gap of at least one cycle, with
 ``cell_pending`` low. ``cell_ready`` is read only in cycles in which
 ``cell_valid`` is high.
@@ -529,8 +530,11 @@ partition's beats unchanged. Outside a cell, ``fab<j>_valid`` and
 ``fab<j>_sop`` are low and ``fab<j>_data`` and ``fab<j>_hdr`` are zero.
 Which plane a cell takes is free, and so is the order of cells on
 different planes; cells of one partition leave in the order in which the
-partition issued them. Without contention a cell's beat 0 is on
-``fab<j>_*`` two cycles after it is on ``cell_*``.
+partition issued them. Beat 0 of a cell is on ``fab<j>_*`` in the cycle
+after the one in which ``cell_valid`` and ``cell_ready`` are both high.
+Without contention, a cell presented after a gap reaches ``fab<j>_*``
+three cycles after it is first on ``cell_*``, and a cell presented right
+after beat 3 with ``cell_pending`` reaches it one cycle after.
 
 12 Configuration link
 =====================

@@ -399,13 +399,22 @@ and the distribution of clocks, resets and scan. It has no SRAM.
 
 The crossbar switches whole cells. A partition presents ``cell_valid`` with
 beat 0 and holds it until ``cell_ready``, which comes from a top register.
+The matcher registers every partition's ``cell_valid`` and
+``cell_pending`` on arrival and runs its rounds from those registers, so
+that no path runs from a partition pin through a round and across the band.
 A partition and a plane are both free for a new round in their
-connection's fourth beat. When the partition has ``cell_pending`` high in
-the cycle of beat 3 on ``cell_*``, the round for its next cell runs in that
-cycle, and ``cell_ready`` rises in the next cycle, in which the next beat 0
+connection's fourth beat. ``cell_pending`` is sampled in beat 2, and when
+it is high the round for the partition's next cell runs in the cycle of
+beat 3, and ``cell_ready`` rises in the next cycle, in which the next beat 0
 is presented. Back-to-back cells from one partition therefore leave one
-every four cycles, without a lost cycle between them. Otherwise the
-partition takes part in the round after it has raised ``cell_valid``.
+every four cycles, without a lost cycle between them. A partition that
+loses that round keeps its request for the next cycle. Otherwise the
+partition takes part in the round in the cycle after its registered
+``cell_valid`` rises, so a cell presented after a gap reaches the fabric
+three cycles after it is first presented. A plane's grant pointer and a
+partition's accept pointer move only on an accepted grant; pointers that
+moved on every grant would give 0.67 cell per four cycles with six
+partitions backlogged on six planes.
 
 Each plane has a cell credit counter, zero after reset, that counts
 ``fab<j>_credit`` pulses and falls by one for every cell granted to the
@@ -800,8 +809,8 @@ stage.
    cell buffer write of the whole cell (store and forward)               4
    descriptor enqueue, issue decision, cell buffer read                  3
    output register                                                       1
-   top grant and plane register                                          2
-   total                                                                 16
+   top input register, grant and plane register                          3
+   total                                                                 17
    specification limit                                                   22
    ====================================================================  ======
 
@@ -810,9 +819,10 @@ stage.
 
 Beat credits come from one shared pool of eight, and a credit returns when
 its beat leaves the receive FIFO. The loop from a beat on ``rx_*`` to its
-credit back at the controller is at most six cycles while the pipeline
-runs (section 3.3 of the interface specification), so one beat per cycle
-needs six credits and the pool holds two more.
+credit back at the controller is at most eight cycles while the pipeline
+runs, four in the partition and four at the controller (Thasos-SEG ports,
+formats and registers, section 3.3), so the pool of eight sustains one
+beat per cycle.
 The loop does not pass through the queues, so ``DESCRIPTOR_DEPTH`` does not
 limit the rate. It sets only how many cells a stalled plane can absorb.
 

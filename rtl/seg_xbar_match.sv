@@ -40,6 +40,26 @@ module seg_xbar_match (
     endfunction
 
     // -----------------------------------------------------------------------
+    // Partition pin registers
+    // -----------------------------------------------------------------------
+    // The round runs from these registers, because cell_valid and
+    // cell_pending arrive from the far end of the band. A new cell therefore
+    // meets the round a cycle after it is presented, and cell_pending is
+    // sampled in beat 2 for the round in beat 3.
+    logic [5:0] valid_sampled;
+    logic [5:0] pending_sampled;
+    logic       sample_load;
+
+    assign sample_load = |{cell_valid, cell_pending, valid_sampled, pending_sampled};
+
+    always_ff @(posedge clk) begin
+        if (reset || sample_load) begin
+            valid_sampled   <= reset ? '0 : cell_valid;
+            pending_sampled <= reset ? '0 : cell_pending;
+        end
+    end
+
+    // -----------------------------------------------------------------------
     // Connection state
     // -----------------------------------------------------------------------
     // A connection lasts four cycles, counted by beat 0 to 3 of the cell on
@@ -74,9 +94,14 @@ module seg_xbar_match (
     logic [5:0]      port_matched;
     logic [5:0]      plane_matched;
 
-    // A partition with cell_pending in beat 3 presents its next cell in the
-    // following cycle, so it competes a cycle early and meets cell_ready there
-    assign port_request = (~port_busy & cell_valid) | (port_last & cell_pending);
+    // A partition with cell_pending in beat 2 presents its next cell right
+    // after beat 3, so it competes in beat 3 and meets cell_ready with the
+    // new beat 0. If it loses that round, its beat 0 is on cell_* in the next
+    // cycle while valid_sampled still holds beat 3, so port_missed keeps the
+    // request for that one cycle.
+    logic [5:0] port_missed;
+
+    assign port_request = (~port_busy & (valid_sampled | port_missed)) | (port_last & pending_sampled);
     assign plane_open   = (~plane_busy | plane_last) & plane_has_credit;
 
     always_comb begin
@@ -162,7 +187,16 @@ module seg_xbar_match (
         end
     end
 
-    // Pointers move one past the matched partner only on an accepted grant
+    always_ff @(posedge clk) begin
+        if (reset || |port_last || |port_missed) begin
+            port_missed <= reset ? '0 : port_last & pending_sampled & ~port_matched;
+        end
+    end
+
+    // Pointers move one past the matched partner only on an accepted grant.
+    // Moving a plane's pointer on a refused grant as well lets backlogged
+    // partitions that start on different cycles settle at two thirds of the
+    // cell rate.
     always_ff @(posedge clk) begin
         if (reset) begin
             for (int index = 0; index < 6; index++) begin

@@ -1,0 +1,59 @@
+# ===========================================================================
+# seg_cluster.tcl : flow settings of the cluster top
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# synthesis
+# ---------------------------------------------------------------------------
+set synth_top             seg_cluster
+set synth_parameters      {}
+set synth_blackboxes      {seg_port}
+set synth_vt              {L}
+set synth_clockgate_min   4
+set synth_period_ps       889
+set abstract_blocks       {seg_port}
+
+# ---------------------------------------------------------------------------
+# floorplan
+# ---------------------------------------------------------------------------
+# Six partitions of 133.056 x 261.36 um stand in a row with 12.096 um
+# channels, over an 8.64 um strip for the receive buffers and under a
+# 90.72 um band for the crossbar. Every size is a multiple of 0.432 um in x
+# and 2.16 um in y, so partition pins land on the top's tracks.
+set partition_count       6
+set partition_width       133.056
+set partition_height      261.36
+set partition_channel     12.096
+set receive_strip         8.64
+set crossbar_band         90.72
+set core_width            858.816
+set core_height           360.72
+set core_margin           2.16
+set macro_halo            1.0
+set tap_distance          25
+set pin_layer_horizontal  M4
+set pin_layer_vertical    M5
+set scan_chains_core      8
+set scan_chains_aux       1
+set macro_partitions      {u_port_0 R0 u_port_1 R0 u_port_2 R0 u_port_3 R0 u_port_4 R0 u_port_5 R0}
+
+# ---------------------------------------------------------------------------
+# power grid
+# ---------------------------------------------------------------------------
+set pdn_pin_layer         M7
+set pdn_strap_pitch       5.4
+set pdn_top_layers        {M7}
+set pdn_top_pitch         10.8
+
+# ---------------------------------------------------------------------------
+# placement
+# ---------------------------------------------------------------------------
+# The top's chain segment runs ahead of the partitions: its tail feeds
+# partition 0, and partition 5 returns to the chain outputs.
+set route_layers          {M2 M7}
+set clock_layers          {M4 M7}
+set place_density         0.55
+set place_routability     0
+set setup_margin_ps       0
+set scan_segment_tail     {u_port_0 scan_in}
+set scan_segment_return   {u_port_5 scan_out}

@@ -110,7 +110,7 @@ foreach {pin value} [list scan_en $scan_enable test_mode $test_enable] {
 # six partitions' synchronizers all leave reset at the same edge. The release
 # is timed as a synchronous input, with recovery and removal checks at the
 # synchronizers and at the partitions' reset pins.
-set_input_delay {*}$core_outside -max 300 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -max 150 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min   0 [get_ports core_rst_n]
-set_input_delay {*}$aux_outside  -max 300 [get_ports aux_rst_n]
+set_input_delay {*}$aux_outside  -max 150 [get_ports aux_rst_n]
 set_input_delay {*}$aux_outside  -min   0 [get_ports aux_rst_n]

@@ -126,10 +126,10 @@ set async_bound 889
 # clock at the cluster's pins, so that every synchronizer of a domain leaves
 # reset at the same edge. The release is timed as a synchronous input, which
 # gives recovery and removal checks at the synchronizers. The top's reset
-# wiring takes up to 500 ps of the core period.
-set_input_delay {*}$core_outside -max 500 [get_ports core_rst_n]
+# wiring takes up to 650 ps of the core period.
+set_input_delay {*}$core_outside -max 650 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min   0 [get_ports core_rst_n]
-set_input_delay {*}$aux_outside  -max 500 [get_ports aux_rst_n]
+set_input_delay {*}$aux_outside  -max 650 [get_ports aux_rst_n]
 set_input_delay {*}$aux_outside  -min   0 [get_ports aux_rst_n]
 
 # port_id is tied to the partition number at the top and never changes

@@ -137,9 +137,11 @@ The resets assert asynchronously but are released in step with their own
 clock by the chip's reset controller, so that the top's synchronizer and
 the six partitions' synchronizers leave reset at the same edge. Their
 release is timed like a synchronous input, with recovery and removal
-checks at the synchronizers: 300 ps outside the top, and 500 ps outside
-each partition for the top's reset wiring of up to 700 um at about 0.5 ps
-per um.
+checks at the synchronizers: 150 ps outside the top, for a register of
+the chip's reset controller beside the west edge, and 650 ps outside each
+partition, for that and the top's reset wiring of up to 860 um at about
+0.5 ps per um. That leaves 212 ps inside the partition from its reset pins,
+at the centre of the north edge, to the synchronizers.
 
 5 Drivers and loads
 ===================

@@ -38,7 +38,7 @@ synchronous reset taken from its domain's synchronizer.
 
 Both resets are released in step with their own clock at the cluster's
 pins, and the release is timed to every reset synchronizer like any
-synchronous input (300 ps after the edge at the cluster's pins), so that
+synchronous input (150 ps after the edge at the cluster's pins), so that
 the top and all six partitions leave reset at the same edge. Let E1 be the
 first rising edge of ``core_clk`` at which ``core_rst_n`` is sampled high,
 and E2, E3 the edges after it. Every port of the core domain

@@ -55,7 +55,7 @@ driver = "BUFx8_ASAP7_75t_L"
 
 [[timing.port]]
 name     = "*_rst_n"
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.150]
 driver   = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]

@@ -56,7 +56,7 @@ driver = "BUFx8_ASAP7_75t_L"
 
 [[timing.port]]
 name     = "*_rst_n"
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.650]
 driver   = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]

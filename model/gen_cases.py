@@ -681,6 +681,8 @@ def test_config():
     for j in range(6):
         t.cfg_read(8, m.TOP_CREDIT + 8 * j)
 
+    awake_status_case(t)
+
     # back-to-back reads to different partitions
     for k in range(14):
         target = [0, 3, 5, 1, 8, 4, 2][k % 7]
@@ -816,6 +818,7 @@ def test_errors():
     t.wait_quiet()
     read_counters(t)
     read_status(t)
+    window_base_case(t)
     t.wait_quiet()
     t.end()
     return t
@@ -998,8 +1001,8 @@ def test_long():
 
     # A plane stall stops the pipeline and the receive FIFO inside a long
     # TLP. Single-beat TLPs ahead of it first take the six plane credits
-    # and then fill its queue to k cells. The depth of 4 is the design's,
-    # and k from 0 to 5 moves the stop across the first cells of the TLP.
+    # and then k more cells, so that k from 0 to 5 moves the stop across
+    # the first cells of the TLP.
     for k in range(6):
         phase = t.new_phase()
         t.plane_hold(160)
@@ -1040,6 +1043,8 @@ def test_long():
     t.stall_check(4)
     read_counters(t)
     read_status(t)
+    cell_buffer_case(t, "cell_buffer_full", requests, 4, 320, posted_first=False)
+    cell_buffer_case(t, "cell_buffer_posted", requests, 3, 200, posted_first=True)
     t.wait_quiet()
     t.end()
     return t
@@ -1175,6 +1180,7 @@ def engine_cases(t):
     for delay in range(1, 5):
         c5_case(t, "c5_reuse_d%d" % delay, delay, delay)
     t.wait_quiet()
+    residue_cases(t)
 
 
 def posted_wrap_case(t, ports=(0, 3), writes=540):
@@ -1203,6 +1209,150 @@ def posted_wrap_case(t, ports=(0, 3), writes=540):
         t.control(REC_CHECK_RATE, flags=p, phase=phase, arg=12)
         assert t.cluster.ports[p].drop_tag == 0
         t.cfg_read(p, m.REG_DROP_TAG)
+
+
+# ---------------------------------------------------------------------------
+# Storage and address map cases
+# ---------------------------------------------------------------------------
+# These run on every partition at once, each with its own tags, and end
+# with reads of every partition's drop counters.
+PAIR_TAGS = 0x80
+READ_TAGS = 0xC0
+RESIDUE_SETTLE = 24
+
+
+def end_storage_case(t, phase):
+    t.release(phase)
+    t.wait_quiet()
+    read_counters(t)
+
+
+def park(t, port, tag, size, gap=0, dest=0):
+    """Writes the context of a request of size + 32 bytes that ends at
+    block offset 95 and sends its first completion, which parks the lower
+    half of the block (size bytes ending at offset 63)."""
+    t.tag(port, tag, case_context(port, dest, size + 32, 64 - size))
+    case_completion(t, port, tag, 64 - size, size + 32, size, gap=gap)
+
+
+def merge(t, port, tag, gap=0):
+    """Sends the last 32 bytes, which take the parked half of the block."""
+    case_completion(t, port, tag, 0x40, 32, 32, gap=gap)
+
+
+def residue_pair_case(t, name, sizes, order):
+    """Two tags that differ in bit 0 park their lower halves back to back,
+    so that both sit in the residue write buffer, and the merging
+    completion of the tag named by order follows after 0 to 3 idle cycles.
+    The pattern repeats with the tags' parities swapped."""
+    phase = start_case(t, name, 5)
+    for p in range(6):
+        for swap in range(2):
+            for gap in range(4):
+                base = PAIR_TAGS + 8 * gap + 32 * swap
+                first, second = base + swap, base + 1 - swap
+                park(t, p, first, sizes[0], gap=RESIDUE_SETTLE, dest=first)
+                park(t, p, second, sizes[1], dest=second)
+                if order == "second":
+                    merge(t, p, second, gap=gap)
+                    merge(t, p, first)
+                else:
+                    merge(t, p, first, gap=gap)
+                    merge(t, p, second)
+    end_storage_case(t, phase)
+
+
+def residue_read_case(t, name, count, order):
+    """count tags park their lower halves, the write buffer drains to the
+    residue SRAM, and the merging completions follow back to back, each
+    reading the residue SRAM for another tag."""
+    phase = start_case(t, name, 1)
+    for p in range(6):
+        tags = [READ_TAGS + 3 * k for k in range(count)]
+        for k, tag in enumerate(tags):
+            park(t, p, tag, [32, 64][k % 2], dest=0x40 + tag)
+        for k, tag in enumerate(order(tags)):
+            merge(t, p, tag, gap=RESIDUE_SETTLE if k == 0 else 0)
+    end_storage_case(t, phase)
+
+
+def residue_cases(t):
+    for sizes in ((64, 64), (32, 32), (64, 32), (32, 64)):
+        for order in ("second", "first"):
+            residue_pair_case(t, "residue_pair_%d_%d_%s" % (sizes[0], sizes[1], order[:3]), sizes,
+                              order)
+    residue_read_case(t, "residue_reads_2", 2, lambda tags: tags)
+    residue_read_case(t, "residue_reads_4", 4, lambda tags: tags)
+    residue_read_case(t, "residue_reads_6_rev", 6, lambda tags: tags[::-1])
+    t.wait_quiet()
+
+
+def cell_buffer_case(t, name, requests, rounds, hold, posted_first):
+    """With the planes holding their credits, one-beat writes and
+    completions on all four channels fill every queue of every partition,
+    so that all sixteen cell-buffer slots are in use, and more cells wait
+    behind them. Each cell carries eight doublewords at its own offset."""
+    phase = start_case(t, name, 4)
+    t.plane_hold(hold)
+    for p in range(6):
+        for r in range(rounds):
+            for c in range(4):
+                offset = 32 * ((r + c + p) % 4)
+                address = 0x50000 + 0x1000 * p + 0x200 * r + 0x80 * c + offset
+                write = m.write_header(address, 8, tc=c, reqid=0x0100 + p)
+                request = requests[p].open_request(count=32, offset=32 * ((r + c) % 4), rcb=128,
+                                                   attr=0, dest=0x10 * r + c, tc=c)
+                if posted_first:
+                    t.tlp(p, write)
+                    whole_completion(t, requests[p], request)
+                else:
+                    whole_completion(t, requests[p], request)
+                    t.tlp(p, write)
+    end_storage_case(t, phase)
+
+
+WINDOW_LOW = 0x4_0000_0000
+WINDOW_STEP = 0x1000_0000
+WINDOW_LAST = 0x4_7FFF_F000
+
+
+def window_base(w):
+    return WINDOW_LOW + (7 - w) * WINDOW_STEP
+
+
+def window_base_case(t):
+    """Eight nested windows share their last page, and window w starts one
+    step above window w + 1. An address in the step below window w's base
+    must take window w + 1, and one below window 7's base hits no window,
+    so every window is seen to hold back an address below its base."""
+    phase = start_case(t, "window_below_base", 3)
+    for p in range(6):
+        for w in range(8):
+            t.cfg_write(p, m.REG_WIN_BASE + 16 * w, window_base(w) | 1)
+            t.cfg_write(p, m.REG_WIN_LIMIT + 16 * w, WINDOW_LAST | (0x80 + 0x10 * w + p))
+    t.wait(24)
+    for p in range(6):
+        for w in range(8):
+            below = window_base(w) - WINDOW_STEP // 2 - 0x1000 * w
+            t.tlp(p, m.write_header(below + 0x40 * w, 8, reqid=0x0100 + p))
+            t.tlp(p, m.write_header(window_base(w) + 0x80, 4, reqid=0x0100 + p))
+        t.tlp(p, m.write_header(window_base(7) - 0x1000, 8, reqid=0x0100 + p))
+        t.tlp(p, m.write_header(WINDOW_LAST + 0xFC0, 16, reqid=0x0100 + p))
+        t.tlp(p, m.write_header(WINDOW_LAST + 0x1000, 8, reqid=0x0100 + p))
+        other_request(t, p, "read64", address=window_base(7) - 0x800)
+        other_request(t, p, "read64", address=window_base(3) - 0x800)
+        other_request(t, p, "message_data", length=40)
+    end_storage_case(t, phase)
+
+
+def awake_status_case(t):
+    """Each partition is read 300 cycles (34 aux cycles) after an access of
+    its own, well inside the reset IDLE_LIMIT of 64, so it must read awake."""
+    phase = start_case(t, "status_awake", 5)
+    for p in range(6):
+        t.cfg_read(p, m.REG_ID)
+        t.cfg_read(p, m.REG_STATUS, gap=300, expect=m.STATUS_IDLE_FREE, mask=MASK64)
+    end_storage_case(t, phase)
 
 
 TESTS = [test_workload, test_latency, test_cell_rate, test_completion, test_tag_stress,

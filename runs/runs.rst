@@ -1,0 +1,31 @@
+.. ===========================================================================
+.. runs.rst : table of flow runs
+.. ===========================================================================
+
+==========
+Flow runs
+==========
+
+Each row is one run that decided something, with its record. Slack is at
+the SS corner with 5% OCV and ideal clocks before the clock tree; hold is
+at the FF corner. A dash marks a figure that the run's stage does not give
+yet (no global route means no overflow, no routing means no DRC count).
+
+.. table:: Runs
+
+   ==========  ==========  ===========  ================  ========  ========  =========  ========  =====  =========  ==================================
+   date        commit      level        stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    area um2   record
+   ==========  ==========  ===========  ================  ========  ========  =========  ========  =====  =========  ==================================
+   2026-12-19  a21c2cd     seg_port     synthesis         --        --        --         --        --     6,670      2026-12-20_synthesis_depth (depth 2)
+   2026-12-19  a21c2cd     seg_port     synthesis         --        --        --         --        --     6,895      2026-12-20_synthesis_depth (depth 4)
+   2026-12-19  a21c2cd     seg_port     synthesis         --        --        --         --        --     7,400      2026-12-20_synthesis_depth (depth 8)
+   2026-12-19  80c7d94     seg_port     placement         -56.5     -3,626    --         --        --     --         2026-12-20_seg_port_place, 3
+   2026-12-19  80c7d94     seg_port     placement         -30.9     -1,540    --         --        --     --         2026-12-20_seg_port_place, 3
+   2026-12-20  80c7d94     seg_port     placement         +16.1     0         -13.0      --        --     7,090      2026-12-20_seg_port_place, 3
+   2026-12-20  77f7d7b     seg_cluster  placement         -27.0     -27.0     -2.0       --        --     --         2026-12-20_seg_cluster_place, 3
+   ==========  ==========  ===========  ================  ========  ========  =========  ========  =====  =========  ==================================
+
+The area column is the standard-cell area without macros. The partition
+runs before commit ``4fb4755`` are at ``DESCRIPTOR_DEPTH`` 4.
+Runs made while the RTL was still being written ran on the working tree of
+that hour; the commit given is the last one before the run.

@@ -47,6 +47,7 @@ module seg_cpl_engine (
 
     // context write queue
     input  logic         queue_ready,
+    input  logic         queue_urgent,
     input  logic [7:0]   queue_tag,
     input  logic [46:0]  queue_context,
     output logic         queue_drain,
@@ -116,7 +117,6 @@ module seg_cpl_engine (
     logic [7:0]  sram_address;
     logic [63:0] sram_write_data;
     logic [63:0] sram_read_data;
-    logic        context_read;
     logic [63:0] bypass_context;
     logic [7:0]  bypass_tag;
     logic        bypass_valid;
@@ -190,10 +190,11 @@ module seg_cpl_engine (
     // ------------------------------------------------------------------------
     // Decode reads while a completion header waits there, whether or not it
     // moves on, so that the read enable does not wait for the stall chain.
-    // Such reads come before drains, so a stalled completion also holds the
-    // context writes back. No header leaves decode in the engine's first
-    // cycle, because the one in the engine stage holds it for at least one
-    // more cycle, so the bypass register is always settled when it is chosen.
+    // Such reads come before drains until the head write turns urgent, which
+    // bounds how long a completion stream can hold the context writes back.
+    // No header leaves decode in the engine's first cycle, because the one in
+    // the engine stage holds it for at least one more cycle, so the bypass
+    // register is always settled when it is chosen.
     //
     // Every drain also loads the bypass register. A completion waiting for
     // its own tag's write then leaves decode in the drain cycle and takes the
@@ -207,32 +208,30 @@ module seg_cpl_engine (
     assign decode_use_bypass = drain_match || (bypass_valid && (decode_tag == bypass_tag) && !drain_want && !restore);
     assign tag_hold          = decode_pending && !(drain_match && !decode_pending_tail);
     assign read_want         = decode_completion && !decode_use_bypass && !fresh && !restore && !tag_hold
-                             && !residue_hold;
+                             && !residue_hold && !queue_urgent;
     assign queue_drain       = drain_want && !read_want;
-    assign context_read      = read_want && !queue_drain;
-    assign decode_ready      = !tag_hold && !residue_hold && (decode_use_bypass || context_read);
+    assign decode_ready      = !tag_hold && !residue_hold && (decode_use_bypass || read_want);
+
+    // The enable is the sum of the four requests, which equals the use that
+    // is scheduled, so that it does not wait for the drain decision, which
+    // fans out to the write queue.
+    assign sram_enable = fresh || restore || drain_want || read_want;
 
     always_comb begin
-        sram_enable     = 1'b0;
         sram_write      = 1'b0;
         sram_address    = decode_tag;
         sram_write_data = updated;
         if (fresh) begin
-            sram_enable  = 1'b1;
             sram_write   = 1'b1;
             sram_address = engine_tag;
         end else if (restore) begin
-            sram_enable     = 1'b1;
             sram_write      = 1'b1;
             sram_address    = engine_tag;
             sram_write_data = held_context;
         end else if (queue_drain) begin
-            sram_enable     = 1'b1;
             sram_write      = 1'b1;
             sram_address    = queue_tag;
             sram_write_data = {17'd0, queue_context};
-        end else if (context_read) begin
-            sram_enable = 1'b1;
         end
     end
 
@@ -343,8 +342,11 @@ module seg_cpl_engine (
     // Residue store
     // ------------------------------------------------------------------------
     // A completion that starts at block offset 64 may finish a parked residue.
-    // It waits in decode until any park of its tag ahead of it has reached
-    // the write buffer, then takes the residue from the buffer or reads it.
+    // When a park of its tag is still ahead of it, in the engine or the
+    // realigner, it claims the buffer entry that the park fills, and its own
+    // merge beats reach the buffer only after the park's. Otherwise it takes
+    // the residue from the buffer or reads it. It waits only behind a
+    // same-tag completion that does not park, whose outcome is not yet known.
     logic         lookup_hit;
     logic         lookup_filling;
     logic         fetch_ok;
@@ -359,16 +361,21 @@ module seg_cpl_engine (
     logic         residue_enable;
     logic [7:0]   residue_address;
     logic         buffer_busy;
-    logic         same_tag_ahead;
+    logic         engine_same_tag;
+    logic         engine_parks;
+    logic         park_ahead;
 
-    assign same_tag_ahead = (engine_busy && (engine_tag == decode_tag))
-                          || (stage1_park && (stage1_park_tag == decode_tag))
-                          || (stage2_park && (stage2_park_tag == decode_tag))
-                          || lookup_filling;
-    assign residue_hold   = decode_candidate && (same_tag_ahead || pinned_any || (!lookup_hit && !fetch_ok));
-    assign residue_read   = decode_candidate && !residue_hold && !lookup_hit;
-    assign pin_forward    = take && decode_candidate && lookup_hit;
-    assign pin_fetch      = take && decode_candidate && !lookup_hit;
+    assign engine_same_tag = engine_busy && (engine_tag == decode_tag);
+    assign engine_parks    = !fresh && held_park;
+    assign park_ahead      = (engine_same_tag && engine_parks)
+                           || (stage1_park && (stage1_park_tag == decode_tag))
+                           || (stage2_park && (stage2_park_tag == decode_tag))
+                           || lookup_filling;
+    assign residue_hold    = decode_candidate && ((engine_same_tag && !engine_parks) || pinned_any
+                                                  || (!lookup_hit && !fetch_ok));
+    assign residue_read    = decode_candidate && !residue_hold && !lookup_hit;
+    assign pin_forward     = take && decode_candidate && (lookup_hit || park_ahead);
+    assign pin_fetch       = take && decode_candidate && !lookup_hit && !park_ahead;
 
     seg_residue_buffer u_residue_buffer (
         .clk            (clk),
@@ -382,6 +389,7 @@ module seg_cpl_engine (
         .lookup_tag     (decode_tag),
         .lookup_hit     (lookup_hit),
         .lookup_filling (lookup_filling),
+        .park_ahead     (park_ahead),
         .fetch_ok       (fetch_ok),
         .pinned_any     (pinned_any),
         .pin_forward    (pin_forward),

@@ -140,6 +140,7 @@ module seg_ingress (
     logic        decode_pending;
     logic        decode_pending_tail;
     logic        queue_ready;
+    logic        queue_urgent;
     logic [7:0]  queue_tag;
     logic [46:0] queue_context;
     logic        queue_drain;
@@ -158,6 +159,7 @@ module seg_ingress (
         .lookup_pending      (decode_pending),
         .lookup_pending_tail (decode_pending_tail),
         .head_ready          (queue_ready),
+        .head_urgent         (queue_urgent),
         .head_id             (queue_tag),
         .head_context        (queue_context),
         .head_drain          (queue_drain),
@@ -229,6 +231,7 @@ module seg_ingress (
         .park_ready           (park_ready),
         .residue_data         (residue_data),
         .queue_ready          (queue_ready),
+        .queue_urgent         (queue_urgent),
         .queue_tag            (queue_tag),
         .queue_context        (queue_context),
         .queue_drain          (queue_drain),

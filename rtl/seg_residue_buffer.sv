@@ -13,6 +13,7 @@ module seg_residue_buffer (
     input  logic [7:0]   lookup_tag,
     output logic         lookup_hit,
     output logic         lookup_filling,
+    input  logic         park_ahead,
     output logic         fetch_ok,
     output logic         pinned_any,
     input  logic         pin_forward,
@@ -33,7 +34,8 @@ module seg_residue_buffer (
     // An entry is filling (lower beat parked), dirty (whole residue parked,
     // not yet in the macros) or fetched (read back for a merge). A pinned
     // entry belongs to the completion in the engine stage and is kept until
-    // that completion has merged it or passed it by.
+    // that completion has merged it or passed it by. A claim stands for a pin
+    // on the entry that a park still in the realigner will take.
     logic [1:0]         used;
     logic [1:0]         filling;
     logic [1:0]         dirty;
@@ -57,6 +59,12 @@ module seg_residue_buffer (
     logic [1:0]         release_slot;
     logic [1:0]         consume_slot;
     logic               pinned_index;
+    logic               claim_valid;
+    logic [7:0]         claim_tag;
+    logic               claim_new;
+    logic               claim_now;
+    logic               claim_taken;
+    logic               allocate_hit;
 
     // ------------------------------------------------------------------------
     // Lookup
@@ -71,7 +79,7 @@ module seg_residue_buffer (
 
     assign lookup_hit     = |hit;
     assign lookup_filling = |filling_hit;
-    assign pinned_any     = |pinned;
+    assign pinned_any     = (|pinned) || claim_valid;
     assign pinned_index   = pinned[1];
     assign pinned_data    = data[pinned_index];
 
@@ -85,7 +93,35 @@ module seg_residue_buffer (
     assign park_fill     = (park_valid && park_half) ? filling : 2'b00;
     assign fetch_ok      = (free == 2'b11) || ((free != 2'b00) && !park_allocate);
     assign fetch_slot    = free[1] ? 2'b10 : 2'b01;
-    assign forward_slot  = hit[1] ? 2'b10 : 2'b01;
+    assign allocate_hit  = park_allocate && (park_tag == lookup_tag);
+    assign forward_slot  = lookup_filling ? filling_hit
+                         : (allocate_hit ? park_slot : (park_ahead ? 2'b00 : (hit[1] ? 2'b10 : 2'b01)));
+
+    // ------------------------------------------------------------------------
+    // Claim on a park still in flight
+    // ------------------------------------------------------------------------
+    // A park whose lower beat takes its entry in the cycle of the pin is
+    // pinned like a buffered one. A release before the lower beat arrives
+    // withdraws the claim.
+    assign claim_new   = pin_forward && park_ahead && !lookup_filling && !allocate_hit;
+    assign claim_taken = park_allocate && claim_valid && (park_tag == claim_tag);
+    assign claim_now   = claim_taken && !release_pin;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            claim_valid <= 1'b0;
+        end else if (claim_new) begin
+            claim_valid <= 1'b1;
+        end else if (claim_taken || release_pin) begin
+            claim_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (claim_new) begin
+            claim_tag <= lookup_tag;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Write back, yielding to reads of the macros
@@ -139,6 +175,7 @@ module seg_residue_buffer (
                 if (park_allocate && park_slot[e]) begin
                     used[e]    <= 1'b1;
                     filling[e] <= 1'b1;
+                    pinned[e]  <= claim_now;
                 end
                 if (park_fill[e]) begin
                     filling[e] <= 1'b0;

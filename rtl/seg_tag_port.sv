@@ -14,6 +14,7 @@ module seg_tag_port (
     output logic        lookup_pending,
     output logic        lookup_pending_tail,
     output logic        head_ready,
+    output logic        head_urgent,
     output logic [7:0]  head_id,
     output logic [46:0] head_context,
     input  logic        head_drain,
@@ -36,6 +37,7 @@ module seg_tag_port (
     logic [3:0][46:0] next_context;
     logic [3:0][3:0]  next_ahead;
     logic [1:0]       slot;
+    logic [3:0]       head_age;
 
     assign rx_tag_ready = !reset && (fill != 3'd4);
     assign accept       = rx_tag_valid && rx_tag_ready;
@@ -118,6 +120,23 @@ module seg_tag_port (
                     lookup_pending_tail = 1'b1;
                 end
             end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Age of a ready head
+    // ------------------------------------------------------------------------
+    // Completion headers take the context SRAM ahead of drains. A head that
+    // has been ready for 16 cycles, or that keeps a full queue from taking a
+    // write, becomes urgent and then holds the next header back for a cycle,
+    // so that rx_tag_ready cannot stay low through a completion stream.
+    always_ff @(posedge clk) begin
+        if (reset || head_drain || !head_ready) begin
+            head_age    <= '0;
+            head_urgent <= 1'b0;
+        end else begin
+            head_age    <= head_age + {3'd0, !head_urgent};
+            head_urgent <= head_urgent || (head_age == 4'd15) || (fill == 3'd4);
         end
     end
 

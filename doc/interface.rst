@@ -261,9 +261,9 @@ context SRAM.
 
 A context write makes the tag valid and replaces whatever the tag held. A
 context write and a completion can meet on one tag. The order is then
-fixed by arrival: a completion whose first beat is sampled before the
-cycle in which the write is accepted sees the old context, and one whose
-first beat is sampled after it sees the new one. The transmit path writes
+fixed by arrival: a completion whose first beat is sampled at an edge
+before the one at which the write is accepted sees the old context, and
+one whose first beat is sampled at that edge or later sees the new one. The transmit path writes
 a tag again only after the tag's previous request has retired.
 
 5 Cells

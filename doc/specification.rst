@@ -250,8 +250,12 @@ The rows of each SRAM are listed in order of priority.
    ===================================  ===================================  ===================================
 
 A header is read while it waits in decode, whether or not the stage ahead
-lets it move on, and reads have priority over context-write drains, so a
-stalled completion also holds the drains back. In a cycle in which a write
+lets it move on, and reads have priority over context-write drains until
+the head write turns urgent: once it has been ready to drain for 16
+cycles, or while the write queue is full, the next header skips one read
+and the write drains. A ready write therefore drains within 19 cycles, and
+``rx_tag_ready`` stays low for at most 4 cycles behind a ready head. A
+header held by the fence makes no read. In a cycle in which a write
 of another tag is ready to drain, a header of the same tag reads the SRAM
 instead of taking the bypass register, because a drain reloads the
 register. No header leaves decode in the first engine cycle of the
@@ -261,11 +265,16 @@ leaves decode in the cycle of the drain and takes the new context from the
 bypass register without a read. A context write also removes a residue of
 its tag from the write buffer, so a reused tag never sees a stale copy.
 
-A completion at block offset 64 waits in decode until any park of its tag
-ahead of it, in the engine stage or the two realigner stages, has reached
-the residue write buffer. It then takes the tag's entry from the buffer or
-reads the residue SRAMs, and the read data are captured into a buffer
-entry. That entry is held for the completion until it has merged or passed
+A completion at block offset 64 whose park is still ahead of it, in the
+engine stage or the two realigner stages, claims the buffer entry that
+the park will fill, and its merge beats follow the park's beats through
+the realigner. Otherwise it takes the tag's entry from the buffer or reads
+the residue SRAMs into a free entry, which it reserves at the read. It
+waits only behind a completion of its tag that does not park. A 64-byte
+park followed by its merge needs six engine cycles for four beats, so such
+pairs run at about 0.67 beat per cycle (0.70 measured on back-to-back
+pairs of one tag in a scratch test of the ingress), against one beat per
+cycle for completions that fill whole blocks. That entry is held for the completion until it has merged or passed
 by, so the residue cannot move between the decision and the merge. The
 buffer has two entries and writes back only entries that no completion
 holds.

@@ -272,9 +272,8 @@ the realigner. Otherwise it takes the tag's entry from the buffer or reads
 the residue SRAMs into a free entry, which it reserves at the read. It
 waits only behind a completion of its tag that does not park. A 64-byte
 park followed by its merge needs six engine cycles for four beats, so such
-pairs run at about 0.67 beat per cycle (0.70 measured on back-to-back
-pairs of one tag in a scratch test of the ingress), against one beat per
-cycle for completions that fill whole blocks. That entry is held for the completion until it has merged or passed
+pairs run at about 0.67 beat per cycle, against one beat per cycle for
+completions that fill whole blocks. That entry is held for the completion until it has merged or passed
 by, so the residue cannot move between the decision and the merge. The
 buffer has two entries and writes back only entries that no completion
 holds.
@@ -1004,5 +1003,6 @@ moves most with it. The planned value is 4 and the allowed range is 2 to 8.
 Throughput holds at one beat per cycle across that range, and fewer entries
 only shorten the bursts that a stalled plane can absorb. The first
 synthesis at a depth of 4 gave about twice the estimate of 24,000 cells
-(section 2). The depth is set to the value nearest the estimate, which
-section N of the run records gives.
+(section 2). The depth is set to 2, the allowed value nearest the estimate, from
+the counts of the run record *First synthesis and DESCRIPTOR_DEPTH*
+(48,966 cells at 2, 51,024 at 4 and 54,692 at 8).

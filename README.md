@@ -1,0 +1,110 @@
+# Thasos-SEG
+
+Thasos-SEG is the PCIe-to-fabric cell segmenter cluster of a disaggregated
+I/O switch, in ASAP7 at 1.125 GHz. One cluster serves six PCIe Gen5 x8
+ports. Each port partition `seg_port` turns its controller's
+transaction-layer receive stream into 128-byte fabric cells: it splits
+memory writes at block boundaries, realigns completions onto their
+requester's grid with a 256-tag context store and a residue store for
+64-byte split completions, and keeps posted and completion ordering on four
+channels. The top `seg_cluster` holds six placements of the hardened
+partition and sprays their cells over six fabric planes through a
+bit-sliced, credit-arbitrated crossbar, and decodes in-band configuration
+packets. The design has 54 SRAM macros, nine in each partition.
+
+![seg_port after placement](runs/seg_port_place.png)
+
+*seg_port after placement: the four residue macros across the middle as
+two mirrored pairs, the context store at the west of the south band, the
+cell buffer above the two channels.*
+
+## Targets and results
+
+Figures come from commit `FIGURE_COMMIT` unless the row says otherwise.
+Nothing here is signed off yet: the whole `signoff run` has not been run
+at either level, and the design has not been routed.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | PARTITION_WNS ps after placement (ideal clocks) | `make seg_port-place` |
+| top, setup at SS with 5% OCV | 889 ps, slack >= 0 | TOP_WNS ps after placement, on the partition's abstract | `make seg_cluster-place` |
+| latency, first TLP beat to first fabric beat | at most 22 cycles | BENCH_LATENCY cycles | bench `+test=latency` |
+| accepted beats per cycle, lowest port | 1.0 | BENCH_RATE | bench `+test=workload` |
+| partition outline | near 2:1 at 46% | 128.736 x 257.04 um (2.0:1), PARTITION_UTIL% after placement | `make seg_port-place` |
+| channels between partitions | at most 12 um | 12 um | `make seg_cluster-floorplan` |
+| SLVT share | at most 35% of cells | PARTITION_SLVT% (partition), TOP_SLVT% (top) | placement reports |
+| flops behind clock gates | at least 92% | PARTITION_GATED% (partition), TOP_GATED% (top), CLUSTER_GATED% (cluster) | synthesis reports |
+| cells per partition, trial estimate | about 24,000 | PARTITION_CELLS at `DESCRIPTOR_DEPTH` 2 | `make seg_port-synth` |
+| cells in the top, trial estimate | about 16,000 | TOP_CELLS | `make seg_cluster-synth` |
+| static IR drop | at most 3% per rail | not measured | -- |
+| idle standard-cell power | at most 15% of full load | not measured | -- |
+| hold at FF, routing, DRC, LVS, antennas | clean | not run | -- |
+
+## Status
+
+Closed in this revision:
+
+- Specification (`doc/`), review table with the covering test of each
+  finding, interface specification, integration notes and constraints
+  datasheet.
+- Murphi models of channel ordering and of the completion pipeline as
+  built (`make model`, outside CI).
+- The whole RTL at full size, the self-checking top-level testbench with a
+  Python reference model, and the bench passing at both levels.
+- Constraints by mode, and the flow through placement at both levels.
+
+Open, with each miss in `signoff/pending`:
+
+- The partition count is about twice the requirements' trial estimate of
+  24,000 cells at every allowed depth; `DESCRIPTOR_DEPTH` is set to 2, the
+  nearest.
+- Clock trees, routing, GDS, hand-off views, the whole `signoff run`,
+  coverage, gate-level simulation, the scan shift simulation, IR drop and
+  idle power are not done yet.
+- Neither revision's ECO has been made.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off:
+only SIGNOFF PASS counts as signed off. It also uses Yosys (with
+read_slang), OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout's
+Python module, Python 3 and, for `make model` only, the Debian package
+rumur. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
+
+## Use
+
+The test command, which `.ci/run` calls:
+
+    make ci
+
+It runs the bench and mutants at both levels, the flow through global
+placement of `seg_port` with its constraint, macro and supply checks, the
+early sign-off runs of both levels, and the floorplan and scan check.
+
+Other targets:
+
+| target | does |
+|---|---|
+| `make seg_port-place`, `make seg_cluster-place` | synthesis, floorplan, power grid, placement |
+| `make bench` | the bench at both levels through `signoff run --only` |
+| `make model` | the Murphi models |
+| `make fourstate` | the Icarus four-state run of the control outputs |
+| `make depth-sweep` | the workload at `DESCRIPTOR_DEPTH` 2 and 8 |
+
+Build results go to `build/`, which is not committed.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the RTL, one module per file |
+| `sim/` | behavioural models of the kit's SRAM macros |
+| `tb/` | the top-level testbench and the four-state bench |
+| `model/` | the Python reference model, the case generator and the Murphi models |
+| `tests/cases/` | stimulus and expected cells written by `model/gen_cases.py` |
+| `constraints/` | SDC by level and mode |
+| `flow/` | Yosys and OpenROAD scripts and their settings |
+| `signoff/` | sign-off configurations and the pending list |
+| `doc/` | specification, interface, review, models, constraints, integration |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `scripts/` | the project's own checks |

@@ -22,9 +22,11 @@ The plan model found two faults. A context write can overtake an older
 completion of its tag (C1), and a completion of the same tag as the one
 before it can miss its parked residue (C2). Its runs with the plan's rules
 keep both as expected counterexamples. The RTL fixes both in its own way,
-and the RTL model passes every check with two tags and with three. The base
-ordering rules and the ID-based ordering rule of the first ECO pass, and
-the single ID compare of review finding R10 fails as expected.
+and the RTL model passes every check with two tags and with three. It
+also holds the RTL to the bound on a ready context write that the urgent
+drain gives, with the urgency age scaled down. The base ordering rules
+and the ID-based ordering rule of the first ECO pass, and the single ID
+compare of review finding R10 fails as expected.
 
 1 Runs
 ======
@@ -38,8 +40,13 @@ assertion in its log. Constants are overridden in a copy of the model under
 fails when rumur is not installed.
 
 The runs and their results are as follows. The figures are from one
-``make model`` with rumur 2025.02.02 on 2 threads, which took 10 min 38 s in
-all, with compilation and the mutants of the next table. A run that stops
+``make model`` with rumur 2025.02.02 on 2 threads, which took 15 min 11 s
+with compilation and the mutants of the next table. That run stopped at
+the mutant ``cpl_no_urgent``, which it caught with the full-queue bound
+instead of its own check. The mutant now runs with ``URGENT_AGE=1``, and
+it and ``cpl_urgent_not_full`` were then run alone with the same
+commands and caught by their own checks. ``make model`` has not been
+repeated whole since that change. A run that stops
 at a counterexample has no state count. The plan model is run only for
 its counterexamples, and the RTL model is the passing pipeline model.
 
@@ -48,20 +55,23 @@ its counterexamples, and the RTL model is the passing pipeline model.
    ==============================  ===============================  ============================================  =========  ======
    run                             settings                         result                                        states     time
    ==============================  ===============================  ============================================  =========  ======
-   ordering                        base revision, 6 TLPs            pass                                          614,248    30 s
-   ordering_ido                    ``IDO_RULE=2``, 4 TLPs           pass                                          271,505    10 s
+   ordering                        base revision, 6 TLPs            pass                                          614,248    31 s
+   ordering_ido                    ``IDO_RULE=2``, 4 TLPs           pass                                          271,505    11 s
    ordering_ido_single_compare     ``IDO_RULE=1``, 4 TLPs           fails: completion passes an earlier posted               0 s
                                                                     TLP (C3)
    ordering_narrow_count           ``COUNT_MOD=2``                  fails: completion passes an earlier posted               0 s
                                                                     TLP (C4)
-   cpl_rtl                         RTL rules, 2 tags                pass                                          1,350,381  140 s
-   cpl_rtl_three_tags              ``TAGS=3 SHAPES=1``              pass                                          248,932    37 s
+   cpl_rtl                         RTL rules, 2 tags                pass                                          1,471,149  177 s
+   cpl_rtl_three_tags              ``TAGS=3 SHAPES=1``              pass                                          278,970    52 s
+   cpl_rtl_deep_queue              ``TAGS=3 SHAPES=1``,             pass                                          366,362    69 s
+                                   ``QUEUE_DEPTH=3``,
+                                   ``URGENT_AGE=6``
    cpl_rtl_drain_take              ``TAGS=3 SHAPES=1``,             stops as expected: completion left decode                0 s
                                    ``CELL_STALLS=false``,           in the drain of its context
                                    ``SHOW_DRAIN_TAKE=true``
-   cpl_pipeline_no_fence           plan, ``WRITE_FENCE=false``      fails: completion used another request's                 0 s
+   cpl_pipeline_no_fence           plan, ``WRITE_FENCE=false``      fails: completion used another request's                 1 s
                                                                     context (C1)
-   cpl_pipeline_same_tag_residue   plan,                            fails: no residue source for a merging                   0 s
+   cpl_pipeline_same_tag_residue   plan,                            fails: no residue source for a merging                   3 s
                                    ``RESIDUE_READ_ALWAYS=false``    completion (C2)
    cpl_pipeline_stale_bypass       plan,                            fails: completion of an open request                     1 s
                                    ``WRITE_UPDATES_BYPASS=false``   dropped (C5)
@@ -89,39 +99,54 @@ checks that catch them are as follows.
    cpl_no_park                      residue never parked                         residue merge decision wrong
    cpl_early_retire                 tag retires one beat early                   tag retired at the wrong completion
    cpl_fence_zero                   context write counts no TLPs ahead (C1)      completion used another request's context
-   cpl_no_tag_hold                  completion after a write does not wait       completion of an open request dropped
+   cpl_no_tag_hold                  no wait after a write, deep-queue sizes      completion of an open request dropped
    cpl_drain_in_fresh               drain in the engine's first cycle            completion of an open request dropped
    cpl_no_write_through             context not written through (R2)             bypass register matches the context SRAM
    cpl_bypass_any_tag               bypass register taken for any tag            bypass register holds another tag
-   cpl_no_park_wait                 no wait for a park ahead (C2)                cell carries stale residue
+   cpl_no_claim                     no claim on a park in flight                 no residue source for a merging completion
+   cpl_allocate_other_slot          pin beside a park as it takes its entry      merged residue of another tag
    cpl_no_forward                   dirty entry never found by decode            cell carries stale residue
    cpl_no_capture                   residue read not captured                    cell carries stale residue
    cpl_writeback_pinned             pinned entry written back and freed          no residue source for a merging completion
    cpl_forward_other_slot           decode pins the entry it did not find        merged residue of another tag
    cpl_no_release                   pin never released                           deadlock
    cpl_fifo_credit                  one beat sent beyond the credits             receive FIFO overflow
+   cpl_no_urgent                    an urgent head write does not stop reads     ready context write waits past its bound
+   cpl_urgent_not_full              a full queue does not make the head urgent   full write queue waits past its bound
    ===============================  ===========================================  ==========================================
 
 Some checks are not seen to fail. The far end's "cell not expected"
 assertions of the ordering model are reached only through a duplicate,
-which the lost-or-duplicated invariant catches first. The ordering
-model's liveness property is shadowed by rumur's deadlock check, which
-trips first in the stuck mutant. In the RTL model, no run reaches a park
-that waits for a free residue buffer entry, so the buffer overflow check
-has no mutant. A mutant that lets a second completion pin an entry found
-no second pin within 300 s, so "one residue pinned at most" is not seen
-to fail either. The checks on the halves of a park and on a fetch into a
-used entry have no mutant.
+which the lost-or-duplicated invariant catches first. The ordering model's
+liveness property is shadowed by rumur's deadlock check, which trips first
+in the stuck mutant. In the RTL model, no run reaches a park that waits for
+a free residue buffer entry (a cover point for it, added to a copy of the
+model, was not reached in either passing run), so the buffer overflow check
+has no mutant. A mutant that lets a second completion pin an entry found no
+second pin within 300 s, so "one residue pinned at most" is not seen to
+fail either. The checks on the halves of a park and on a fetch into a used
+entry have no mutant. An edit that lets a park of any tag take the claim
+passed the two-tag run. It cannot fail in the design either, because a
+claim is made only once the claimed park's lower beat has left the engine,
+and no lower park beat of another tag can then reach the second stage
+before it (section 3.6). The tag compare of the claim is therefore not seen
+to matter.
 
 Each model also carries cover points for the cases it is meant to reach (a
 completion that passes a posted cell, a count that wraps, a full queue, a
 header that waits for the context SRAM or for an older context write, a
 context read ahead of a ready drain, a drain that reloads the bypass
-register, a completion at offset 64 that waits for a park ahead, both
+register, an urgent write that drains ahead of a read, a write that turns
+urgent on a full queue, a completion at offset 64 that claims a park in
+flight, pins a filling entry, pins a park as it takes its entry or waits
+behind its tag in the engine, a claimed park that takes its entry, both
 residue buffer entries in use, a tag written again while its last
 completion is in the pipeline, a residue forwarded from the buffer or read
 from the SRAM). A cover point that is never reached fails the run, and
-every one of them is reached in the passing runs.
+every one of them is reached in the passing runs. The wait behind the tag
+in the engine is counted only in the two-tag run, because with the one
+request shape of the three-tag run no header of the tag can reach decode
+behind a completion that does not park.
 
 2 Ordering model
 ================
@@ -315,7 +340,8 @@ realigner stages. The model keeps the following tables and registers.
    receive register and FIFO       beats with tag, first and last flags,
                                    offset and length of the completion
    context write queue             two entries of tag, context and the count
-                                   of TLPs ahead
+                                   of TLPs ahead, and the head's age and
+                                   urgent flag
    context SRAM                    per tag: remaining beats, parked bit and
                                    request label (for dest, attr and ID)
    tag valid bits                  per tag, cleared one cycle after retire
@@ -326,7 +352,9 @@ realigner stages. The model keeps the following tables and registers.
    realigner                       two stages of park, merge, beat parity
                                    and tag
    residue write buffer            two entries: used, filling, dirty, pinned,
-                                   fetched, capture, tag and residue label
+                                   fetched, capture, tag and a label for each
+                                   half of the residue, and the claim
+                                   register (valid and tag)
    residue SRAM                    per tag: residue label, and the read
                                    output
    ==============================  ===========================================
@@ -342,34 +370,67 @@ and 3.6, as follows.
   cycle and is the only such write. It then leaves decode in the drain
   cycle and takes the new context from the bypass register.
 - The engine's first cycle writes the updated context to the SRAM and the
-  bypass register. A context read of a waiting header comes before a drain,
-  and no drain takes place in the engine's first cycle. Every drain loads
-  the bypass register, sets the tag's valid bit and removes an unpinned
-  residue of its tag from the write buffer.
+  bypass register. A context read of a waiting header comes before a drain
+  until the head write is urgent, and then the header makes no read and
+  the write drains. No drain takes place in the engine's first cycle.
+  Every drain loads the bypass register, sets the tag's valid bit and
+  removes an unpinned residue of its tag from the write buffer.
+- The head write turns urgent in the cycle after its ``URGENT_AGE``-th
+  ready cycle, or after a ready cycle with a full queue, and stays urgent
+  until it drains.
 - A header takes the bypass register when its tag matches and no drain is
   ready, and otherwise reads the SRAM.
 - A completion at block offset 64 waits in decode while a completion of its
-  tag is in the engine stage, a park beat of its tag is in a realigner
-  stage, its tag's entry is filling, any entry is pinned, or it misses and
-  no entry is free for a fetch. It then pins the tag's dirty entry or reads
-  the residue SRAMs into a fetched entry, which captures the read data in
-  the next cycle. The pin is released in the cycle after the engine's first
-  cycle when the parked bit is clear, and consumed when the second merged
+  tag is in the engine stage and does not park (in its first cycle the
+  park is not yet known), any entry is pinned or claimed, or it misses and
+  no entry is free for a fetch.
+- When a park of its tag is ahead of it, in the engine after the first
+  cycle, in a realigner stage or in a filling entry, the completion pins
+  the filling entry, or the entry that the park's lower beat takes in the
+  same cycle. Failing both, it sets the claim register. A lower park beat
+  of the claimed tag in the second stage clears the claim, and the entry
+  that it takes is pinned.
+- Otherwise it pins the tag's dirty entry or reads the residue SRAMs into
+  a fetched entry, which captures the read data in the next cycle. The pin
+  or claim is released in the cycle after the engine's first cycle when
+  the parked bit is clear, and the pin is consumed when the second merged
   beat leaves the first realigner stage.
 - A park takes the lowest free entry and replaces an unpinned dirty entry
   of its tag. The lowest unpinned dirty entry that decode has not found is
   written back in each cycle without a residue read.
+
+Two of these rules are new in the current RTL. The urgent drain bounds how
+long completion headers can hold a ready write back. The claim replaced a
+wait in decode until every park of the tag ahead had reached the buffer.
+Because a merged beat can now leave the first realigner stage in the cycle
+in which the park's upper half reaches its entry, the model follows each
+half of a parked residue separately.
 
 3.5 Checks and size
 -------------------
 
 The RTL model makes the checks of section 3.2 on the context that the
 engine uses in its first cycle. A merged beat must take its residue from
-exactly one pinned entry, of its own tag, captured and holding the parked
-residue of its own request. At most one entry may be pinned, a park's
+exactly one pinned entry, of its own tag, captured and holding in the
+beat's half the parked residue of its own request. At most one entry may be pinned, a park's
 upper beat must find the filling entry of its tag, a park or a fetch must
 take a free entry, and the bypass register must agree with the context
-SRAM. Rumur's deadlock check finds a state from which every cycle leads
+SRAM. A pin and a claim never stand together.
+
+A ready head write may be passed over in at most ``URGENT_AGE`` + 1
+cycles in a row, and a ready head of a full queue in at most 2, because
+the engine's first cycle can take the urgent cycle. The model runs with
+``URGENT_AGE`` = 2, scaled down from the design's 16 so that the state
+space stays small. The deep-queue run uses 6. The mutant
+``cpl_no_urgent`` uses 1, so that the ready bound always trips no later
+than the full-queue bound, and ``cpl_urgent_not_full`` uses 4. With the
+design's 16 cycles the bounds become a drain within 18 cycles and
+``rx_tag_ready`` low for at most 3 cycles behind a ready head. A dropped
+completion adds its restore cycle, which gives the 19 and 4 cycles of
+*Thasos-SEG design specification*, section 3.6, but the model sends no
+such completion.
+
+Rumur's deadlock check finds a state from which every cycle leads
 back to itself, such as a pin that is never released. The plan model's
 liveness property, that the pipeline can always drain, is left out here,
 because rumur's liveness pass on the two-tag run was still proving 1.3
@@ -387,9 +448,10 @@ The model's size is as follows.
                                offset 0, 1 beat at offset 64
    completion                  1 to 4 beats                    up to 4096 bytes
    receive register and FIFO   2 beats                         1 + 8 beats
-   context write queue         2 entries                       4 entries
+   context write queue         2 entries (3 in one run)        4 entries
    residue write buffer        2 entries                       2 entries
    realigner                   2 stages                        2 stages
+   urgency age                 2 cycles (6 in one run)         16 cycles
    ==========================  ==============================  ===============
 
 The run with three tags has only the request of 3 beats from offset 0,
@@ -399,6 +461,17 @@ because the engine must finish a park of another tag in that cycle. The
 run ``cpl_rtl_drain_take`` stops at its first occurrence, which shows that
 it is reached.
 
+The run ``cpl_rtl_deep_queue`` has three tags, a queue of three entries
+and an urgency age of 6, because the smaller sizes never need the fence's
+wait in decode. Two ready writes fill a queue of two, so its head turns
+urgent at once, and an age of 2 drains the head before a header that has
+read the old context of its tag can leave decode. A copy of the model
+without the wait reaches no failing check in the two-tag run with a queue
+of two or of three entries, and its only error there is the unreached
+cover point of the wait. The mutant
+``cpl_no_tag_hold`` therefore runs at the deep-queue sizes, where it
+fails.
+
 3.6 What the RTL model leaves out
 ---------------------------------
 
@@ -406,16 +479,42 @@ Posted writes and other requests are not sent. They count in the write
 fence and hold the engine stage like a completion, so the cases in which a
 completion waits behind them in decode rest on the testbench. No stray
 completion is sent, so drops, the restore of the old context and
-``DROP_TAG`` and ``DROP_SPLIT`` are not reached. Every request lies in one
+``DROP_TAG`` and ``DROP_SPLIT`` are not reached, and neither is a claim
+withdrawn by the release of a dropped completion. Every request lies in one
 block and starts on a beat, so the realigner never rotates or adds a beat
-slot. A credit returns in the cycle after its beat leaves the FIFO, which
-allows every sender that the design's credit return allows. Data is
-followed as labels, and reset is not modelled. A run with three tags and
-two request shapes had explored about 3.2 million states, with some
-270,000 still queued, when the 300 s limit stopped it. A run with two tags
-and a FIFO of three beats had explored about 5.6 million, with some
-650,000 queued. Neither is part of ``make model``. In no run did a park wait for a free residue buffer
-entry, so the buffer overflow check is not seen to fail (section 1).
+slot. For the same reason no completion both merges and parks, and a claim
+is only ever made behind a completion that parks and does nothing else. A
+credit returns in the cycle after its beat leaves the FIFO, which allows
+every sender that the design's credit return allows. Data is followed as
+labels, and reset is not modelled.
+
+Larger runs do not fit the 300 s limit. Before the urgent drain and the
+claim were added, a run with three tags and two request shapes had
+explored about 3.2 million states, with some 270,000 still queued, when
+the limit stopped it, and a run with two tags and a FIFO of three beats
+had explored about 5.6 million, with some 650,000 queued. They were not
+repeated with the current rules, and neither is part of ``make model``.
+
+A claim is cleared when a lower park beat of its tag reaches the second
+realigner stage, whether or not that beat finds a free entry. If the beat
+had to wait, the park would take its entry unpinned a cycle later and the
+merge would find no residue. No run reaches a claimed park that waits (a
+cover point added to a copy of the model was not reached). The design
+should not reach it either, by the following argument, which no run
+covers beyond the model's sizes. A claim is made only in the cycle in
+which the park's completion sends its last beat, or later, so at most one
+lower park beat of another tag is ahead of the claimed one, in the second
+stage. Decode lets the claiming completion go only with both entries free
+in that case, and with one free otherwise, and nothing but a park can
+take an entry while the claim stands. The same probe found no park that
+waits for a free entry in any run, so the buffer overflow check is not
+seen to fail (section 1).
+
+The wait of a completion at offset 64 behind a completion of its tag that
+does not park is not seen to matter either. A copy of the model without
+it passed the two-tag run (1,514,125 states, 156 s). After the engine's
+first cycle the outcome of the completion ahead is known, and one that
+merges holds its pin, so the wait only delays the header.
 
 4 Findings
 ==========
@@ -509,10 +608,10 @@ The fix in the model (``RESIDUE_READ_ALWAYS``) reads the residue SRAMs in
 the header cycle of every completion that starts at block offset 64, and
 takes the buffered entry of the tag instead when the buffer holds one in
 the update cycle. The buffer yields to the read, so the read and the
-buffer together always hold the residue. The RTL instead holds the
-completion in decode until the park ahead has reached the buffer and pins
-the residue in a buffer entry until the merge (section 3.4), and the RTL
-model passes with that form.
+buffer together always hold the residue. The RTL instead pins the residue
+in a buffer entry until the merge, and a completion whose park is still
+ahead of it claims the entry that the park will take (section 3.4). The
+RTL model passes with that form.
 
 Testbench case: write the context of tag T (``count`` 96, ``addr`` 0).
 Send a 64-byte completion for T (Lower Address 0x00, Byte Count 96), one

@@ -56,6 +56,7 @@ $(eval $(call model_run,ordering_ido_single_compare,ordering,IDO_RULE=1 TLP_LIMI
 $(eval $(call model_run,ordering_narrow_count,ordering,COUNT_MOD=2,completion passes an earlier posted TLP))
 $(eval $(call model_run,cpl_rtl,cpl_rtl,,pass))
 $(eval $(call model_run,cpl_rtl_three_tags,cpl_rtl,TAGS=3 SHAPES=1,pass))
+$(eval $(call model_run,cpl_rtl_deep_queue,cpl_rtl,TAGS=3 SHAPES=1 QUEUE_DEPTH=3 URGENT_AGE=6,pass))
 $(eval $(call model_run,cpl_rtl_drain_take,cpl_rtl,TAGS=3 SHAPES=1 CELL_STALLS=false SHOW_DRAIN_TAKE=true,completion left decode in the drain of its context))
 $(eval $(call model_run,cpl_pipeline_no_fence,cpl_pipeline,WRITE_FENCE=false,completion used another request's context))
 $(eval $(call model_run,cpl_pipeline_same_tag_residue,cpl_pipeline,RESIDUE_READ_ALWAYS=false,no residue source for a merging completion))

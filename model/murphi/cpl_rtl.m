@@ -10,6 +10,7 @@ const
   QUEUE_DEPTH  : 2;      -- context write queue (4 in the design)
   SHAPES       : 4;      -- request shapes in use, 1 to 4
   CELL_STALLS  : true;   -- the cell buffer may hold its write port
+  URGENT_AGE   : 2;      -- ready cycles before the head write turns urgent (16 in the design)
 
   -- Turned on, a completion that leaves decode in the cycle in which its
   -- own context write drains stops the run. The trace shows that the case
@@ -74,7 +75,8 @@ type
     tag   : tag_t;
   end;
 
-  -- live is the checker's mark for the parked residue of the open request
+  -- lower and upper are the checker's marks for the halves of the parked
+  -- residue of the open request
   residue_entry_t : record
     used    : boolean;
     filling : boolean;
@@ -83,7 +85,8 @@ type
     fetched : boolean;
     capture : boolean;
     tag     : tag_t;
-    live    : boolean;
+    lower   : boolean;
+    upper   : boolean;
   end;
 
   bypass_t : record
@@ -123,6 +126,8 @@ var
   -- tag port
   queue          : array [0..QUEUE_DEPTH-1] of write_entry_t;
   queue_fill     : queue_t;
+  head_age       : 0..URGENT_AGE-1;
+  head_urgent    : boolean;
 
   -- context SRAM, valid bits and bypass register
   context_sram   : array [tag_t] of context_t;
@@ -150,12 +155,16 @@ var
 
   -- residue store
   buffer         : array [entry_t] of residue_entry_t;
+  claim_valid    : boolean;
+  claim_tag      : tag_t;
   residue_sram   : array [tag_t] of boolean;
   residue_out    : boolean;
 
   -- checker
   request        : array [tag_t] of request_t;
   sender         : sender_t;
+  ready_wait     : 0..URGENT_AGE+1;
+  full_wait      : 0..2;
 
 -- ============================================================================
 -- Request shapes
@@ -235,6 +244,8 @@ begin
   fifo_fill := 0;
   undefine queue;
   queue_fill := 0;
+  head_age := 0;
+  head_urgent := false;
   for t : tag_t do
     context_sram[t].gen := 0;
     context_sram[t].remaining := 0;
@@ -265,9 +276,13 @@ begin
   for e : entry_t do
     free_entry(buffer[e]);
   end;
+  claim_valid := false;
+  undefine claim_tag;
   undefine residue_out;
   undefine sender;
   sender.busy := false;
+  ready_wait := 0;
+  full_wait := 0;
 end;
 
 -- ============================================================================
@@ -294,6 +309,7 @@ var
   head_valid         : boolean;
   decode_completion  : boolean;
   decode_candidate   : boolean;
+  head_ready         : boolean;
   drain_want         : boolean;
   drain_match        : boolean;
   use_bypass         : boolean;
@@ -303,13 +319,17 @@ var
   hit                : array [entry_t] of boolean;
   lookup_hit         : boolean;
   lookup_filling     : boolean;
+  filling_slot       : entry_t;
   free_any           : boolean;
   free_both          : boolean;
   pinned_any         : boolean;
   park_allocate      : boolean;
   park_ready         : boolean;
   fetch_ok           : boolean;
-  same_tag_ahead     : boolean;
+  engine_same_tag    : boolean;
+  engine_parks       : boolean;
+  park_ahead         : boolean;
+  allocate_hit       : boolean;
   residue_hold       : boolean;
   read_want          : boolean;
   queue_drain        : boolean;
@@ -342,6 +362,10 @@ var
   pin_forward        : boolean;
   pin_fetch          : boolean;
   forward_slot       : entry_t;
+  forward_none       : boolean;
+  claim_new          : boolean;
+  claim_taken        : boolean;
+  claim_now          : boolean;
   fetch_slot         : entry_t;
   park_slot          : entry_t;
   writeback          : boolean;
@@ -378,7 +402,8 @@ begin
   -- ==========================================================================
   -- Context SRAM schedule
   -- ==========================================================================
-  drain_want := queue_fill > 0 & queue[0].ahead = 0 & !fresh;
+  head_ready := queue_fill > 0 & queue[0].ahead = 0;
+  drain_want := head_ready & !fresh;
   drain_match := drain_want & decode_completion & queue[0].tag = head.tag;
   use_bypass := drain_match
                 | (decode_completion & bypass.valid & bypass.tag = head.tag & !drain_want);
@@ -400,32 +425,45 @@ begin
   -- ==========================================================================
   lookup_hit := false;
   lookup_filling := false;
+  filling_slot := 0;
   free_any := false;
   free_both := true;
-  pinned_any := false;
+  pinned_any := claim_valid;
   for e : entry_t do
     hit[e] := decode_candidate & buffer[e].dirty & buffer[e].tag = head.tag;
     if hit[e] then lookup_hit := true; end;
     if decode_candidate & buffer[e].filling & buffer[e].tag = head.tag then
       lookup_filling := true;
+      filling_slot := e;
     end;
     if buffer[e].used then free_both := false; else free_any := true; end;
     if buffer[e].pinned then pinned_any := true; end;
   end;
   park_allocate := stage2.valid & stage2.park & !stage2.odd;
   park_ready := (stage2.valid & stage2.park & stage2.odd) | free_any;
+  park_slot := !buffer[0].used ? 0 : 1;
   fetch_ok := free_both | (free_any & !park_allocate);
 
-  same_tag_ahead := false;
+  -- park of the same tag still ahead
+  engine_same_tag := false;
+  engine_parks := false;
+  park_ahead := false;
+  allocate_hit := false;
   if decode_candidate then
-    same_tag_ahead := (active & engine.tag = head.tag)
-                      | (stage1.valid & stage1.park & stage1.tag = head.tag)
-                      | (stage2.valid & stage2.park & stage2.tag = head.tag)
-                      | lookup_filling;
+    engine_same_tag := active & engine.tag = head.tag;
+    if engine_same_tag & !fresh then
+      engine_parks := held_park;
+    end;
+    park_ahead := (engine_same_tag & engine_parks)
+                  | (stage1.valid & stage1.park & stage1.tag = head.tag)
+                  | (stage2.valid & stage2.park & stage2.tag = head.tag)
+                  | lookup_filling;
+    allocate_hit := park_allocate & stage2.tag = head.tag;
   end;
-  residue_hold := decode_candidate & (same_tag_ahead | pinned_any | (!lookup_hit & !fetch_ok));
+  residue_hold := decode_candidate
+                  & ((engine_same_tag & !engine_parks) | pinned_any | (!lookup_hit & !fetch_ok));
 
-  read_want := decode_completion & !use_bypass & !fresh & !tag_hold & !residue_hold;
+  read_want := decode_completion & !use_bypass & !fresh & !tag_hold & !residue_hold & !head_urgent;
   queue_drain := drain_want & !read_want;
   decode_ready := !tag_hold & !residue_hold & (use_bypass | read_want);
   residue_read := decode_candidate & !residue_hold & !lookup_hit;
@@ -523,11 +561,29 @@ begin
   -- Residue buffer control
   -- ==========================================================================
   merge_done := stage1_move & stage1.merge & stage1.odd;
-  pin_forward := take & decode_candidate & lookup_hit;
-  pin_fetch := take & decode_candidate & !lookup_hit;
-  forward_slot := hit[1] ? 1 : 0;
+  pin_forward := take & decode_candidate & (lookup_hit | park_ahead);
+  pin_fetch := take & decode_candidate & !lookup_hit & !park_ahead;
   fetch_slot := !buffer[1].used ? 1 : 0;
-  park_slot := !buffer[0].used ? 0 : 1;
+
+  -- A park that allocates without a free entry has no slot, so its pin
+  -- goes nowhere.
+  forward_none := false;
+  if lookup_filling then
+    forward_slot := filling_slot;
+  elsif allocate_hit then
+    forward_slot := park_slot;
+    forward_none := !free_any;
+  elsif park_ahead then
+    forward_slot := 0;
+    forward_none := true;
+  else
+    forward_slot := hit[1] ? 1 : 0;
+  end;
+
+  -- claim on a park in flight
+  claim_new := pin_forward & park_ahead & !lookup_filling & !allocate_hit;
+  claim_taken := park_allocate & claim_valid & stage2.tag = claim_tag;
+  claim_now := claim_taken & !release_pin;
 
   writeback_any := false;
   writeback_slot := 0;
@@ -558,7 +614,11 @@ begin
         assert !buffer[e].capture "merged residue not yet captured";
         cover "residue forwarded from the write buffer" !buffer[e].fetched;
         cover "residue read from the residue SRAM" buffer[e].fetched;
-        assert buffer[e].live "cell carries stale residue";
+        if stage1.odd then
+          assert buffer[e].upper "cell carries stale residue";
+        else
+          assert buffer[e].lower "cell carries stale residue";
+        end;
       end;
     end;
     assert pinned_count = 1 "no residue source for a merging completion";
@@ -593,13 +653,25 @@ begin
   cover "context read ahead of a ready context write" drain_want & read_want;
   cover "header waits for an older context write" tag_hold;
   assert !(SHOW_DRAIN_TAKE & take & drain_match) "completion left decode in the drain of its context";
-  cover "offset-64 header waits for a park ahead" same_tag_ahead;
+  -- With the one request shape of the three-tag run, no header of the tag
+  -- reaches decode behind a completion that does not park, so the point
+  -- counts only in the other runs.
+  cover "offset-64 header waits behind its tag in the engine"
+    SHAPES = 1 | (engine_same_tag & !engine_parks & !fresh);
+  cover "offset-64 header claims a park in flight" claim_new;
+  cover "offset-64 header pins a filling entry" pin_forward & lookup_filling;
+  cover "offset-64 header pins a park as it allocates" pin_forward & allocate_hit;
+  cover "claimed park takes its entry" claim_now & free_any;
+  cover "urgent context write drains ahead of a read"
+    head_urgent & queue_drain & decode_completion & !use_bypass & !tag_hold & !residue_hold;
+  cover "context write turns urgent on a full queue"
+    head_ready & !head_urgent & !queue_drain & queue_fill = QUEUE_DEPTH;
 
   -- ==========================================================================
   -- Clock edge: residue store
   -- ==========================================================================
   if writeback then
-    residue_sram[buffer[writeback_slot].tag] := buffer[writeback_slot].live;
+    residue_sram[buffer[writeback_slot].tag] := buffer[writeback_slot].lower & buffer[writeback_slot].upper;
   end;
 
   next_release := fresh & engine.candidate & !merge_shape;
@@ -616,7 +688,8 @@ begin
   -- capture the residue read of the cycle before
   for e : entry_t do
     if buffer[e].capture then
-      buffer[e].live := residue_out;
+      buffer[e].lower := residue_out;
+      buffer[e].upper := residue_out;
       buffer[e].capture := false;
     end;
   end;
@@ -626,8 +699,10 @@ begin
       assert !buffer[park_slot].used "residue write buffer overflow";
       buffer[park_slot].used := true;
       buffer[park_slot].filling := true;
+      buffer[park_slot].pinned := claim_now;
       buffer[park_slot].tag := stage2.tag;
-      buffer[park_slot].live := false;
+      buffer[park_slot].lower := true;
+      buffer[park_slot].upper := false;
     else
       filling_count := 0;
       for e : entry_t do
@@ -636,7 +711,7 @@ begin
           assert buffer[e].tag = stage2.tag "residue halves of two tags";
           buffer[e].filling := false;
           buffer[e].dirty := true;
-          buffer[e].live := true;
+          buffer[e].upper := true;
         end;
       end;
       assert filling_count = 1 "residue upper beat without a lower beat";
@@ -644,7 +719,7 @@ begin
   end;
   cover "both residue buffer entries in use" !free_any;
 
-  if pin_forward then
+  if pin_forward & !forward_none then
     buffer[forward_slot].pinned := true;
   end;
   if pin_fetch then
@@ -654,7 +729,16 @@ begin
     buffer[fetch_slot].fetched := true;
     buffer[fetch_slot].capture := true;
     buffer[fetch_slot].tag := head.tag;
-    buffer[fetch_slot].live := false;
+    buffer[fetch_slot].lower := false;
+    buffer[fetch_slot].upper := false;
+  end;
+
+  if claim_new then
+    claim_valid := true;
+    claim_tag := head.tag;
+  elsif claim_taken | release_pin then
+    claim_valid := false;
+    undefine claim_tag;
   end;
 
   if residue_read then
@@ -668,7 +752,8 @@ begin
     residue_sram[stage1.tag] := false;
     for e : entry_t do
       if buffer[e].used & buffer[e].tag = stage1.tag then
-        buffer[e].live := false;
+        buffer[e].lower := false;
+        buffer[e].upper := false;
       end;
     end;
   end;
@@ -779,6 +864,28 @@ begin
   -- ==========================================================================
   -- Clock edge: tag port
   -- ==========================================================================
+  if queue_drain | !head_ready then
+    head_age := 0;
+    head_urgent := false;
+  elsif !head_urgent then
+    head_urgent := head_age = URGENT_AGE - 1 | queue_fill = QUEUE_DEPTH;
+    head_age := (head_age + 1) % URGENT_AGE;
+  end;
+
+  -- bounds on a ready write that is passed over
+  if head_ready & !queue_drain then
+    assert ready_wait <= URGENT_AGE "ready context write waits past its bound";
+    ready_wait := ready_wait + 1;
+  else
+    ready_wait := 0;
+  end;
+  if head_ready & !queue_drain & queue_fill = QUEUE_DEPTH then
+    assert full_wait < 2 "full write queue waits past its bound";
+    full_wait := full_wait + 1;
+  else
+    full_wait := 0;
+  end;
+
   ahead_now := fifo_headers() + ((held_valid & held.sop) ? 1 : 0) - (take ? 1 : 0);
 
   if take then
@@ -897,4 +1004,5 @@ invariant "bypass register matches the context SRAM"
       & bypass.context.parked = context_sram[bypass.tag].parked);
 
 invariant "one residue pinned at most"
-  !(buffer[0].pinned & buffer[1].pinned);
+  !(buffer[0].pinned & buffer[1].pinned)
+  & !(claim_valid & (buffer[0].pinned | buffer[1].pinned));

@@ -234,7 +234,8 @@ sampled no later than edge N+8. Eight beat credits then sustain one beat
 per cycle.
 
 When a queue or the cell buffer is full, the pipeline behind the FIFO
-stops, the FIFO stops draining and credit return stops with it.
+stops, the FIFO stops draining and credit return stops with it. A completion that merges a parked residue is stalled only by a
+completion of its own tag that does not park.
 
 4 Tag context interface
 =======================
@@ -258,6 +259,13 @@ context SRAM.
    [46:31]      reqid    requester ID
    [63:47]      --       reserved, written as zero
    ===========  =======  =========================================================
+
+While the write queue is full, ``rx_tag_ready`` is low for at most four
+consecutive cycles once every TLP whose first beat was sampled at or
+before the edge that took the oldest queued write has returned its header
+credit. A completion that waits only for a context write of its own tag
+returns its first credit in the cycle after the credit of the beat ahead
+of it.
 
 A context write makes the tag valid and replaces whatever the tag held. A
 context write and a completion can meet on one tag. The order is then
@@ -408,13 +416,16 @@ set, or when the posted-issue count equals its stamp, which means every
 posted cell of the channel that entered before it has issued. Otherwise the
 channel's posted head issues, if there is one. One cell issues every four
 cycles at most, and a round-robin arbiter picks among the channels that
-have a cell that may issue.
+have a cell that may issue. A channel whose head cell may issue waits behind at
+most three cells of other channels issued after that cell became
+issuable.
 
 As seen at the ports: for every channel of a partition, cells of the posted
 class leave in the order in which their TLPs arrived, and so do cells of
 the completion class; a completion cell without RO leaves after every
 posted cell of its channel whose TLP's first beat arrived before the
-completion's. The order between channels is free.
+completion's. The order between channels is free within the round-robin bound
+above.
 
 7 Cell port
 ===========

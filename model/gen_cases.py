@@ -23,7 +23,8 @@ import seg_model as m  # noqa: E402
 #   [255:248] kind     [247:240] port or flags   [239:224] phase
 #   TLP        [223:208] TLP id     [207:192] context write it waits for
 #              [191:180] idle gap   [179:176] credit class   [175:168] beats
-#              [167:164] stall group   [161] first beat's credit held to the
+#              [167:164] stall group   [162] first beat's credit right after
+#              the credit ahead of it   [161] first beat's credit held to the
 #              limit   [160] every beat's credit held to the limit
 #              [159:144] payload doublewords   [143:128] gap between beats
 #              [127:0]   header
@@ -68,12 +69,14 @@ REC_CONTROLLER = 0x30
 REC_PLANE_HOLD = 0x31
 REC_STALL_CHECK = 0x32
 REC_CASE = 0x33
+REC_FAIRNESS = 0x34
 
 READ_NO_RESPONSE = 1
 READ_OPTIONAL = 4
 READ_EXPECT_LOST = 8
 
 NONE = 0xFFFF
+FOLLOW = 4
 MID_TLP_STALL = 16
 QUIET_GAP = 16
 MASK64 = m.MASK64
@@ -110,7 +113,7 @@ class Test:
         return self.phase
 
     # traffic
-    def tlp(self, port, hdr, gap=0, beat_gap=0, tag_dep=None, group=0):
+    def tlp(self, port, hdr, gap=0, beat_gap=0, tag_dep=None, group=0, hold=None):
         tlp = self.next_tlp
         self.next_tlp += 1
         if m.tlp_kind(hdr) == m.KIND_COMPLETION:
@@ -126,7 +129,9 @@ class Test:
         self.cells.extend(made)
         word = (REC_TLP << 248) | (port << 240) | (self.phase << 224) | (tlp << 208)
         word |= (tag_dep << 192) | ((gap & 0xFFF) << 180) | (m.credit_class(hdr) << 176)
-        word |= (m.beats(hdr) << 168) | (group << 164) | (self.held(hdr, gap) << 160)
+        if hold is None:
+            hold = self.held(hdr, gap)
+        word |= (m.beats(hdr) << 168) | (group << 164) | (hold << 160)
         word |= (m.payload_dws(hdr) << 144) | ((beat_gap & 0xFFFF) << 128)
         word |= hdr
         self.records.append(word)
@@ -297,7 +302,8 @@ class Requests:
         self.free = list(tags)
         self.open = []
 
-    def open_request(self, count=None, offset=None, rcb=None, attr=None, dest=None, tc=None):
+    def open_request(self, count=None, offset=None, rcb=None, attr=None, dest=None, tc=None,
+                     tlp_dep=None):
         rng = self.t.rng
         tag = self.free.pop(0)
         count = count if count is not None else rng.choice([4, 32, 64, 100, 128, 200, 256, 384, 512])
@@ -308,7 +314,7 @@ class Requests:
         tc = tc if tc is not None else rng.randrange(8)
         reqid = 0x0100 + self.port
         context = m.context_word(dest, count, offset, attr, reqid)
-        self.t.tag(self.port, tag, context)
+        self.t.tag(self.port, tag, context, tlp_dep=tlp_dep)
         request = {"tag": tag, "count": count, "offset": offset, "done": 0, "rcb": rcb,
                    "attr": attr, "tc": tc, "reqid": reqid}
         self.open.append(request)
@@ -661,6 +667,7 @@ def test_tag_stress():
     t.wait_quiet()
     t.control(REC_TAG_STALLS)
     read_counters(t)
+    urgent_write_case(t)
     t.wait_quiet()
     t.end()
     return t
@@ -1045,6 +1052,7 @@ def test_long():
     read_status(t)
     cell_buffer_case(t, "cell_buffer_full", requests, 4, 320, posted_first=False)
     cell_buffer_case(t, "cell_buffer_posted", requests, 3, 200, posted_first=True)
+    issue_fairness_case(t)
     t.wait_quiet()
     t.end()
     return t
@@ -1058,6 +1066,7 @@ def test_long():
 C1_TAG = 0x21
 C2_TAG = 0x42
 C5_TAG = 0x63
+FENCE_TAG = 0x33
 STALL_FILLERS = 60
 STALL_HOLD = 300
 
@@ -1081,10 +1090,10 @@ def case_context(port, dest, count, address):
     return m.context_word(dest, count, address, 0, 0x0100 + port)
 
 
-def case_completion(t, port, tag, lower, byte_count, size, gap=0):
+def case_completion(t, port, tag, lower, byte_count, size, gap=0, hold=None):
     hdr = m.completion_header(tag, lower, byte_count, size // 4, reqid=0x0100 + port,
                               completer=0x0300 + port)
-    return t.tlp(port, hdr, gap=gap)
+    return t.tlp(port, hdr, gap=gap, hold=hold)
 
 
 def c1_case(t, name, port, delay, stalled):
@@ -1102,6 +1111,31 @@ def c1_case(t, name, port, delay, stalled):
     t.tag(port, C1_TAG, case_context(port, 0xC0 + delay, 32, 0), gap=delay - 1, tlp_dep=second,
           held=stalled)
     case_completion(t, port, C1_TAG, 0x00, 32, 32)
+    end_case(t, port, phase)
+
+
+def fence_case(t, name, port, alias):
+    """A completion reaches decode right behind four dropped writes, after
+    a context write of its own tag that was taken while those writes were
+    still in the receive FIFO. The completion leaves decode in the cycle in
+    which the write drains, so its credit follows theirs without a gap. In
+    the alias variant a write of the tag that differs in bit 7 is queued
+    ahead and drains first, and the completion must not take its context."""
+    phase = start_case(t, name, port)
+    t.plane_hold(STALL_HOLD)
+    for n in range(STALL_FILLERS):
+        t.tlp(port, m.write_header(0x7000 + 4 * n, 1, tc=0, reqid=0x0100 + port, last_be=0))
+    for n in range(4):
+        last = t.tlp(port, m.write_header(UNROUTED + 0x80 * n, 1, use_4dw=True, reqid=0x0100 + port,
+                                          last_be=0))
+    if alias:
+        t.tag(port, FENCE_TAG, case_context(port, 0xF0, 32, 0), tlp_dep=last, held=True)
+        t.tag(port, FENCE_TAG | 0x80, case_context(port, 0xF8, 32, 0), tlp_dep=last, held=True)
+        case_completion(t, port, FENCE_TAG | 0x80, 0x00, 32, 32)
+        case_completion(t, port, FENCE_TAG, 0x00, 32, 32)
+    else:
+        t.tag(port, FENCE_TAG, case_context(port, 0xF8, 32, 0), tlp_dep=last, held=True)
+        case_completion(t, port, FENCE_TAG, 0x00, 32, 32, hold=FOLLOW)
     end_case(t, port, phase)
 
 
@@ -1171,6 +1205,9 @@ def engine_cases(t):
     for delay in range(1, 13):
         c1_case(t, "c1_stalled_d%02d" % delay, (delay + 3) % 6, delay, True)
     c1_busy_case(t, "c1_busy_sram", 5)
+    for p in range(6):
+        fence_case(t, "fence_drain_p%d" % p, p, False)
+        fence_case(t, "fence_alias_p%d" % p, p, True)
     for gap in range(9):
         c2_case(t, "c2_residue_gap%d" % gap, gap % 6, gap, 32)
     for gap in range(9):
@@ -1219,6 +1256,7 @@ def posted_wrap_case(t, ports=(0, 3), writes=540):
 PAIR_TAGS = 0x80
 READ_TAGS = 0xC0
 RESIDUE_SETTLE = 24
+STATUS_FREE = 0x1F << 4
 
 
 def end_storage_case(t, phase):
@@ -1276,6 +1314,33 @@ def residue_read_case(t, name, count, order):
     end_storage_case(t, phase)
 
 
+def merge_behind_park_case(t, pairs=4):
+    """A completion that parks is followed, after 0 to 3 idle cycles, by a
+    merging completion of another tag, whose residue was written to the
+    residue SRAMs long before. A merge waits only behind a completion of
+    its own tag, so the merge's beat returns its credit as in a running
+    pipeline."""
+    phase = start_case(t, "merge_behind_park", 0)
+    stored = [READ_TAGS + 2 * k for k in range(pairs)]
+    parking = [PAIR_TAGS + 2 * k for k in range(pairs)]
+    for p in range(6):
+        for tag in stored:
+            park(t, p, tag, 64, dest=0x40 + tag)
+        for tag in parking:
+            t.tag(p, tag, case_context(p, tag, 96, 0))
+    t.release(phase)
+    t.wait_quiet(RESIDUE_SETTLE)
+    phase = t.new_phase()
+    for p in range(6):
+        for gap, (first, second) in enumerate(zip(parking, stored)):
+            case_completion(t, p, first, 0x00, 96, 64, gap=RESIDUE_SETTLE)
+            hdr = m.completion_header(second, 0x40, 32, 8, reqid=0x0100 + p,
+                                      completer=0x0300 + p)
+            t.tlp(p, hdr, gap=gap, hold=1)
+            merge(t, p, first, gap=RESIDUE_SETTLE)
+    end_storage_case(t, phase)
+
+
 def residue_cases(t):
     for sizes in ((64, 64), (32, 32), (64, 32), (32, 64)):
         for order in ("second", "first"):
@@ -1284,6 +1349,7 @@ def residue_cases(t):
     residue_read_case(t, "residue_reads_2", 2, lambda tags: tags)
     residue_read_case(t, "residue_reads_4", 4, lambda tags: tags)
     residue_read_case(t, "residue_reads_6_rev", 6, lambda tags: tags[::-1])
+    merge_behind_park_case(t)
     t.wait_quiet()
 
 
@@ -1291,7 +1357,8 @@ def cell_buffer_case(t, name, requests, rounds, hold, posted_first):
     """With the planes holding their credits, one-beat writes and
     completions on all four channels fill every queue of every partition,
     so that all sixteen cell-buffer slots are in use, and more cells wait
-    behind them. Each cell carries eight doublewords at its own offset."""
+    behind them. Each cell carries eight doublewords at its own offset.
+    STATUS must show no free slot while the planes hold."""
     phase = start_case(t, name, 4)
     t.plane_hold(hold)
     for p in range(6):
@@ -1308,7 +1375,66 @@ def cell_buffer_case(t, name, requests, rounds, hold, posted_first):
                 else:
                     whole_completion(t, requests[p], request)
                     t.tlp(p, write)
+    t.release(phase)
+    t.wait(100)
+    for p in range(6):
+        t.cfg_read(p, m.REG_STATUS, expect=0, mask=STATUS_FREE)
     end_storage_case(t, phase)
+
+
+def urgent_write_case(t, stream=48, writes=8):
+    """Single-beat completions for alternating tags keep the context SRAM
+    busy in every cycle, and eight context writes of other tags arrive
+    behind the fourth of them. The write queue fills, and its head must
+    drain in spite of the reads once the TLPs ahead of it have gone."""
+    phase = start_case(t, "tag_write_urgent", 1)
+    requests = []
+    opened = []
+    for p in range(6):
+        requests.append(Requests(t, p, range(0x40, 0x40 + stream + writes)))
+        opened.append([requests[p].open_request(count=32, offset=0, rcb=128, attr=0,
+                                                dest=0x40 + k, tc=k % 4)
+                       for k in range(stream)])
+    t.release(phase)
+    t.wait_quiet()
+    phase = t.new_phase()
+    for p in range(6):
+        later = []
+        for k, request in enumerate(opened[p]):
+            tlp = whole_completion(t, requests[p], request)
+            if k == 3:
+                later = [requests[p].open_request(count=32, offset=0, rcb=128, attr=0,
+                                                  dest=0xC0 + n, tc=n % 4, tlp_dep=tlp)
+                         for n in range(writes)]
+        for request in later:
+            whole_completion(t, requests[p], request)
+    end_storage_case(t, phase)
+
+
+def issue_fairness_case(t, backlog=12):
+    """With one cell credit on each plane, six one-beat writes take every
+    credit and the planes hold them. Two cells for each of channels 1 to 3
+    and a backlog of channel 0 then wait in every partition, and once the
+    credits return no channel may wait behind more than three cells of the
+    others. The cells arrive in round-robin order, so that the two cells
+    issued before the others have arrived are no exception."""
+    phase = start_case(t, "issue_round_robin", 2)
+    t.plane_hold(120)
+    for p in range(6):
+        t.tlp(p, m.write_header(0x60000 + 0x1000 * p, 1, tc=0, reqid=0x0100 + p, last_be=0))
+    t.release(phase)
+    t.wait(40)
+    phase = t.new_phase()
+    for p in range(6):
+        base = 0x61000 + 0x1000 * p
+        for n in range(backlog):
+            for c in (1, 2, 3, 0):
+                if c == 0 or n < 2:
+                    t.tlp(p, m.write_header(base + 0x200 * c + 0x80 * n, 4, tc=c, reqid=0x0100 + p))
+    t.release(phase)
+    t.wait_quiet()
+    for p in range(6):
+        t.control(REC_FAIRNESS, flags=p, phase=phase, arg=3)
 
 
 WINDOW_LOW = 0x4_0000_0000

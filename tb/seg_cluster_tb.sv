@@ -241,6 +241,8 @@ module seg_cluster_tb;
     int            credit_loop [6];
     int            strict_loop [6];
     int            late_beats [6];
+    int            ready_wait [6];
+    int            follow_gap [6];
     int            credit_delay [6];
     logic          report_valid [6];
     int            report_tlp [6];
@@ -288,6 +290,8 @@ module seg_cluster_tb;
             .credit_loop    (credit_loop[i]),
             .strict_loop    (strict_loop[i]),
             .late_beats     (late_beats[i]),
+            .ready_wait     (ready_wait[i]),
+            .follow_gap     (follow_gap[i]),
             .report_valid   (report_valid[i]),
             .report_tlp     (report_tlp[i]),
             .report_gap     (report_gap[i]),
@@ -864,6 +868,16 @@ module seg_cluster_tb;
             $display("INFO credit return at most %0d edges after the beat, %0d for beats held to %0d", loop,
                      strict, RETURN_EDGES);
             for (int p = 0; p < 6; p++) begin
+                if (follow_gap[p] != 0) begin
+                    $display("INFO port %0d: a completion behind its tag's write took its credit at most %0d edges after the one ahead",
+                             p, follow_gap[p]);
+                end
+                if (ready_wait[p] != 0) begin
+                    $display("INFO port %0d: rx_tag_ready low at most %0d edges behind a ready head write", p,
+                             ready_wait[p]);
+                end
+            end
+            for (int p = 0; p < 6; p++) begin
                 if (late_beats[p] != 0) begin
                     $display("INFO port %0d: %0d held beats returned their credit late", p, late_beats[p]);
                 end
@@ -900,6 +914,46 @@ module seg_cluster_tb;
                  times.size(), worst);
         if (times.size() < 10 || worst > interval) begin
             fail($sformatf("port %0d: cell interval %0d cycles, expected %0d", port, worst, interval));
+        end
+    endfunction
+
+    // Cells of one partition leave in issue order. While a channel still
+    // has cells of the phase, count the cells of other channels that leave
+    // since its last one.
+    function automatic void check_fairness(int port, int phase, int limit);
+        int order [$];
+        int left [4];
+        int behind [4];
+        int worst;
+        for (int c = 0; c < 4; c++) begin
+            left[c] = 0;
+            behind[c] = 0;
+        end
+        for (int index = 1; index <= cell_count; index++) begin
+            if (int'(cells[index][383:376]) == port && cell_phase(index) == phase) begin
+                order.push_back(index);
+                left[int'(cells[index][375:368])]++;
+            end
+        end
+        order.sort() with (cell_seen[item]);
+        worst = 0;
+        foreach (order[k]) begin
+            int channel;
+            channel = int'(cells[order[k]][375:368]);
+            for (int c = 0; c < 4; c++) begin
+                if (c != channel && left[c] > 0) begin
+                    behind[c]++;
+                    worst = behind[c] > worst ? behind[c] : worst;
+                end
+            end
+            behind[channel] = 0;
+            left[channel]--;
+        end
+        $display("INFO port %0d phase %0d: %0d cells, a waiting channel behind at most %0d cells of others", port,
+                 phase, order.size(), worst);
+        if (order.size() == 0 || cell_seen[order[0]] < 0 || worst > limit) begin
+            fail($sformatf("port %0d: a waiting channel behind %0d cells of other channels, limit %0d", port, worst,
+                           limit));
         end
     endfunction
 
@@ -1035,6 +1089,9 @@ module seg_cluster_tb;
                 end
                 REC_CHECK_RATE: begin
                     check_rate(int'(record[247:240]), int'(record[239:224]), int'(record[223:208]));
+                end
+                REC_FAIRNESS: begin
+                    check_fairness(int'(record[247:240]), int'(record[239:224]), int'(record[223:208]));
                 end
                 REC_MEASURE: begin
                     if (record[240] == 1'b0) begin

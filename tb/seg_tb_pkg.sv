@@ -38,10 +38,12 @@ package seg_tb_pkg;
     localparam int REC_PLANE_HOLD   = 'h31;
     localparam int REC_STALL_CHECK  = 'h32;
     localparam int REC_CASE         = 'h33;
+    localparam int REC_FAIRNESS     = 'h34;
 
     // TLP record flags
     localparam int FLAG_STRICT      = 160;
     localparam int FLAG_FIRST       = 161;
+    localparam int FLAG_FOLLOW      = 162;
     localparam int FLAG_GROUP       = 164;
 
     // context write flag
@@ -59,6 +61,13 @@ package seg_tb_pkg;
     // credit loop: partition part and controller part, in edges
     localparam int RETURN_EDGES   = 4;
     localparam int REUSE_EDGES    = 4;
+
+    // rx_tag_ready low behind a context write that may drain, in edges
+    localparam int READY_LOW_EDGES = 4;
+
+    // first credit of a completion that waited for its tag's write, after
+    // the credit ahead of it
+    localparam int FOLLOW_EDGES    = 1;
 
     int errors = 0;
 

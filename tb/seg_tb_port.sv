@@ -36,6 +36,8 @@ module seg_tb_port #(
     output int           credit_loop,
     output int           strict_loop,
     output int           late_beats,
+    output int           ready_wait,
+    output int           follow_gap,
     output logic         report_valid,
     output int           report_tlp,
     output int           report_gap,
@@ -64,6 +66,7 @@ module seg_tb_port #(
     bit           beat_first [$];
     int           beat_cycle [$];
     bit           beat_strict [$];
+    bit           beat_follow [$];
     int           beat_tlp [$];
     int           last_return;
     int           return_gap;
@@ -81,6 +84,14 @@ module seg_tb_port #(
     int           tag_gap_count;
     int           wait_run;
     int           wait_longest;
+
+    // context writes against the TLPs ahead of them
+    int           tlps_started;
+    int           tlps_done;
+    int           done_cycle [$];
+    int           write_fence [$];
+    int           write_cycle [$];
+    int           ready_low_from;
 
     // record fields
     function automatic int phase_of(int index);
@@ -190,6 +201,8 @@ module seg_tb_port #(
         credit_loop = 0;
         strict_loop = 0;
         late_beats = 0;
+        ready_wait = 0;
+        follow_gap = 0;
         report_valid = 1'b0;
         report_tlp = 0;
         report_gap = 0;
@@ -241,11 +254,19 @@ module seg_tb_port #(
             tag_gap_count = 0;
             beat_gap_count = 0;
             wait_run = 0;
+            tlps_started = 0;
+            tlps_done = 0;
+            done_cycle.delete();
+            done_cycle.push_back(cycle);
+            write_fence.delete();
+            write_cycle.delete();
+            ready_low_from = -1;
             beat_class.delete();
             beat_last.delete();
             beat_first.delete();
             beat_cycle.delete();
             beat_strict.delete();
+            beat_follow.delete();
             beat_tlp.delete();
             pending_due.delete();
             pending_class.delete();
@@ -273,10 +294,16 @@ module seg_tb_port #(
                 fail($sformatf("port %0d: rx_tag_ready high at E%0d", PORT, since));
             end
 
+            if (rx_valid && rx_sop) begin
+                tlps_started++;
+            end
+
             // tag context write sampled at this edge
             accepted = 0;
             if (rx_tag_valid) begin
                 if (rx_tag_ready) begin
+                    write_fence.push_back(tlps_started);
+                    write_cycle.push_back(cycle);
                     if (records[tag_list[tag_next]][FLAG_HELD]) begin
                         check_held(tag_list[tag_next]);
                     end
@@ -334,6 +361,15 @@ module seg_tb_port #(
                                                PORT, beat_tlp[0], beat_cycle[0], loop, RETURN_EDGES));
                             end
                         end
+                        if (beat_follow[0]) begin
+                            if (cycle - last_return > follow_gap) begin
+                                follow_gap = cycle - last_return;
+                            end
+                            if (cycle - last_return > FOLLOW_EDGES) begin
+                                fail($sformatf("port %0d: first credit of TLP %0d came %0d edges after the credit ahead of it, limit %0d",
+                                               PORT, beat_tlp[0], cycle - last_return, FOLLOW_EDGES));
+                            end
+                        end
                         if (beat_first[0]) begin
                             return_gap = 0;
                         end else if (cycle - last_return > return_gap) begin
@@ -351,6 +387,7 @@ module seg_tb_port #(
                         void'(beat_first.pop_front());
                         void'(beat_cycle.pop_front());
                         void'(beat_strict.pop_front());
+                        void'(beat_follow.pop_front());
                         void'(beat_tlp.pop_front());
                         pending_due.push_back(cycle + credit_delay - 1);
                         pending_class.push_back(3);
@@ -364,6 +401,43 @@ module seg_tb_port #(
                     pending_due.push_back(cycle + credit_delay - 1);
                     pending_class.push_back(c);
                 end
+            end
+
+            if (header_return != 0) begin
+                tlps_done++;
+                done_cycle.push_back(cycle);
+            end
+
+            // A full write queue drains once its head has no TLP ahead of it
+            // in decode. The head is the fourth write back, and it is ready
+            // at the latest when the last header credit of every TLP that
+            // started before it was taken has come back.
+            if (since > 2 && !rx_tag_ready) begin
+                if (ready_low_from < 0) begin
+                    ready_low_from = cycle;
+                end
+                if (write_fence.size() >= 4) begin
+                    int head;
+                    int ready;
+                    head = write_fence.size() - 4;
+                    if (tlps_done >= write_fence[head]) begin
+                        ready = done_cycle[write_fence[head]];
+                        ready = write_cycle[head] > ready ? write_cycle[head] : ready;
+                        ready = ready_low_from > ready ? ready_low_from : ready;
+                        if (cycle - ready + 1 > ready_wait) begin
+                            ready_wait = cycle - ready + 1;
+                        end
+                        if (cycle - ready + 1 == READY_LOW_EDGES + 1) begin
+                            fail($sformatf("port %0d: rx_tag_ready low for more than %0d edges behind a ready head write",
+                                           PORT, READY_LOW_EDGES));
+                        end
+                    end
+                end else begin
+                    fail($sformatf("port %0d: rx_tag_ready low with %0d context writes taken", PORT,
+                                   write_fence.size()));
+                end
+            end else begin
+                ready_low_from = -1;
             end
 
             // A credit sampled at edge E serves a beat sampled at edge
@@ -438,6 +512,7 @@ module seg_tb_port #(
                         beat_first.push_back(beat == 0);
                         beat_cycle.push_back(cycle + 1);
                         beat_strict.push_back(strict_of(current) || (beat == 0 && records[current][FLAG_FIRST]));
+                        beat_follow.push_back(beat == 0 && records[current][FLAG_FOLLOW]);
                         beat_tlp.push_back(tlp_of(current));
                         beat++;
                         beat_gap_count = beat_gap_of(current);

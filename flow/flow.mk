@@ -107,9 +107,11 @@ flow_openroad = @mkdir -p $($(1)_out)/reports $($(1)_out)/logs; \
 # partition abstract for the top
 # ---------------------------------------------------------------------------
 # One session a corner, so that each view keeps its own clock-to-output.
+# The top's flow reads the slow and fast views, and sign-off the typical too.
 seg_cluster_abstracts := $(FLOW_BUILD)/seg_port/abstract/seg_port.lef \
                          $(FLOW_BUILD)/seg_port/abstract/seg_port_slow.lib \
-                         $(FLOW_BUILD)/seg_port/abstract/seg_port_fast.lib
+                         $(FLOW_BUILD)/seg_port/abstract/seg_port_fast.lib \
+                         $(FLOW_BUILD)/seg_port/abstract/seg_port_typical.lib
 
 $(FLOW_BUILD)/seg_port/abstract/seg_port_%.lib: $(FLOW_BUILD)/seg_port/5_place.odb $(flow_scripts)/abstract.tcl
 	@mkdir -p $(@D) $(FLOW_BUILD)/seg_port/logs
@@ -130,17 +132,17 @@ flow: seg_port-place seg_cluster-place
 
 # It reads whatever placement the build holds, and fails without one.
 check-floorplan:
-	$(FLOW_PYTHON) scripts/check_floorplan.py seg_port --stage 4_global_place
+	$(FLOW_PYTHON) scripts/check_floorplan.py seg_port --stage 4_global_place --build $(FLOW_BUILD)
 
 # The partition through global placement, then the flow's own checks of the
 # placed database: constraints, macros, supplies, floorplan and scan. Under
 # CI the placement runs without timing, to stay short.
 ci-flow: $(FLOW_BUILD)/seg_port/4_global_place.odb
 	@for mode in func shift; do \
-	    $(seg_port_env) FLOW_STAGE=4_global_place FLOW_SDC=$(CURDIR)/constraints/seg_port_$$mode.sdc \
+	    $(seg_port_env) FLOW_STAGE=4_global_place FLOW_MODE=$$mode FLOW_SDC=$(CURDIR)/constraints/seg_port_$$mode.sdc \
 	        $(OPENROAD) -no_init -no_splash -exit $(flow_scripts)/ci_checks.tcl \
 	        > $(FLOW_BUILD)/seg_port/logs/ci_checks_$$mode.log 2>&1; \
 	    status=$$?; grep -E "^(FAIL|ci-flow)" $(FLOW_BUILD)/seg_port/logs/ci_checks_$$mode.log; \
 	    [ $$status -eq 0 ] || exit 1; \
 	done
-	$(FLOW_PYTHON) scripts/check_floorplan.py seg_port --stage 4_global_place
+	$(FLOW_PYTHON) scripts/check_floorplan.py seg_port --stage 4_global_place --build $(FLOW_BUILD)

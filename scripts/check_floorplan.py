@@ -193,6 +193,30 @@ def check_macros(design, settings, sizes):
             if 0 < distance < 2 * units:
                 fail(f"macro {short}: {distance / units:.3f} um off the {edge} core edge, neither flush nor clear")
     halo = round(float(settings.get("macro_halo", 0)) * units)
+
+    # Rows are cut around each macro's halo, which keeps the legalizer out.
+    row_ys = sorted({row[1] for row in design["rows"]})
+    row_height = min((b - a for a, b in zip(row_ys, row_ys[1:])), default=0)
+    rows = 0
+    for x, y, count, _, step in design["rows"]:
+        for macro, (_, _, _, mx0, my0, mx1, my1) in boxes.items():
+            if x < mx1 + halo and mx0 - halo < x + count * step and y < my1 + halo and my0 - halo < y + row_height:
+                rows += 1
+                if rows <= 5:
+                    fail(f"keep-out: row at y {y / units:.3f} within {halo / units} um of {macro}")
+    if rows > 5:
+        fail(f"keep-out: {rows} rows inside macro halos")
+
+    # Global placement spreads cells by density alone and lets them overlap
+    # fixed areas, so cells are judged only once they stand on rows.
+    standing = [entry for name, entry in design["components"].items()
+                if name not in boxes and entry[0] in sizes and not entry[0].startswith("TAPCELL")]
+    row_set = set(row_ys)
+    on_rows = sum(1 for entry in standing if entry[3] in row_set)
+    if on_rows < len(standing):
+        print(f"keep-out: {len(standing) - on_rows} of {len(standing)} cells off the rows, "
+              f"so cells are not judged against the halos at this stage")
+        return boxes
     cells = 0
     for name, (master, status, x, y, orient) in design["components"].items():
         if name in boxes or master.startswith("TAPCELL") or master not in sizes:

@@ -27,9 +27,46 @@ proc captured {script} {
 # ---------------------------------------------------------------------------
 # constraints
 # ---------------------------------------------------------------------------
-# The mode's SDC is read as written: a name that matches nothing and an
-# endpoint that nothing constrains both fail.
-set text [captured {read_sdc $::env(FLOW_SDC)}]
+# Each mode's SDC is read as written, except that shift leaves test_mode
+# free, as the common file allows. Shift holds test_mode at 1 on every ICG's
+# SE, and OpenSTA passes no rising edge through an ICG whose SE or ENA is held
+# at 1, so some 23,000 inputs of gated registers and the ports behind them
+# would show as unconstrained while sign-off times them. Freeing test_mode
+# changes no other path only if it reaches nothing but ICG test enables,
+# which is checked first. The shift mode as written is judged by signoff
+# run --early in CI.
+set free {}
+if {$::env(FLOW_MODE) eq "shift"} {
+    set free test_enable
+    set nets [list [port_net test_mode]]
+    set loads 0
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin    [[$iterm getMTerm] getName]
+            if {[regexp {^(BUF|INV|HB)} $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master] && $pin eq "SE"} {
+                incr loads
+            } else {
+                fail "sdc: test_mode reaches [$inst getName]/$pin ($master), so it cannot be left free"
+            }
+        }
+    }
+    if {!$loads} {
+        fail "sdc: test_mode reaches no clock gate"
+    }
+    puts "test_mode: $loads ICG test enables, left free"
+}
+
+# A name that matches nothing and an endpoint that nothing constrains both fail.
+set text [captured {read_mode_sdc $::env(FLOW_SDC) $free}]
 foreach line [split $text "\n"] {
     if {[regexp {not found|matches nothing|ERROR|Error} $line]} {
         fail "sdc: $line"

@@ -58,8 +58,7 @@ spread_pins [lrange $fabric 0 [expr {$half - 1}]] $pin_layer_vertical $die_top $
 spread_pins $configuration $pin_layer_vertical $die_top $middle_west $middle_east
 spread_pins [lrange $fabric $half end] $pin_layer_vertical $die_top $middle_east $core_right
 
-# clocks, resets and scan controls on the west edge at the band's height,
-# chain outputs opposite on the east edge
+# clocks, resets and scan controls on the west edge at the band's height
 set band_bottom [expr {$partition_y + $partition_height}]
 set west [concat core_clk aux_clk core_rst_n aux_rst_n scan_en test_mode [bus scan_in 9]]
 set step [expr {($core_top - $band_bottom) / double([llength $west])}]
@@ -68,7 +67,13 @@ foreach pin $west {
     edge_pin $pin $pin_layer_horizontal 0 [expr {0.012 + [snap [expr {$band_bottom + ($index + 0.5) * $step}] 0.048]}]
     incr index
 }
+
+# Chain outputs face the last partition's chain outputs, level with them,
+# because that partition fills the core to the east edge and leaves no room
+# for a repeater on a way up to the band.
+lassign $scan_segment_return instance pin
+set inst [$block findInst $instance]
 for {set k 0} {$k < 9} {incr k} {
-    edge_pin "scan_out\[$k\]" $pin_layer_horizontal $die_right \
-        [expr {0.012 + [snap [expr {$band_bottom + ($k + 0.5) * ($core_top - $band_bottom) / 9.0}] 0.048]}]
+    set box [[$inst findITerm "$pin\[$k\]"] getBBox]
+    edge_pin "scan_out\[$k\]" $pin_layer_horizontal $die_right [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }

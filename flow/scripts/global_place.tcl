@@ -5,6 +5,7 @@ source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 
 read_db $out/3_pdn.odb
 read_stage_sdc $::env(FLOW_SDC)
+exclude_shift_setup
 set_layer_parasitics
 
 # CI places without timing to stay short, since it judges constraints,

@@ -26,16 +26,16 @@ foreach block $abstract_blocks {
 # ---------------------------------------------------------------------------
 # timing views
 # ---------------------------------------------------------------------------
-# SS and FF only, as slow and fast. The macros have one typical view, which
-# serves both corners under the macro derate. A session that writes a timing
-# view loads its one corner alone.
+# SS and FF, as slow and fast, and TT for the typical timing view of a block.
+# The macros have one typical view, which serves every corner under the macro
+# derate. A session that writes a timing view loads its one corner alone.
 set corners {slow fast}
 if {[info exists ::env(FLOW_CORNER)] && $::env(FLOW_CORNER) ne ""} {
     set corners [list $::env(FLOW_CORNER)]
 }
 define_corners {*}$corners
 foreach corner $corners {
-    set tag [dict get {slow SS fast FF} $corner]
+    set tag [dict get {slow SS fast FF typical TT} $corner]
     foreach vt {L SL} {
         foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${tag}_nldm_*.lib*] {
             if {![regexp {DFFHQN[VH]|FAKE} $file]} {
@@ -54,16 +54,42 @@ foreach corner $corners {
 # ---------------------------------------------------------------------------
 # stage helpers
 # ---------------------------------------------------------------------------
-# The mode's SDC holds scan_en and test_mode by case analysis, and the flow
-# frees both so that shift paths get repaired as well.
-proc read_stage_sdc {file} {
-    read_sdc $file
-    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
-    foreach port {scan_en test_mode} {
-        if {[llength [get_ports -quiet $port]]} {
-            unset_case_analysis [get_ports $port]
-        }
+# The mode files set scan_enable and test_enable outright, and the common
+# file leaves a control free, with an input delay, where its value is empty.
+# A write trace empties the values named in free while the file is read.
+proc read_mode_sdc {file free} {
+    set empty {apply {{name args} {set ::$name ""}}}
+    foreach variable $free {
+        trace add variable ::$variable write $empty
     }
+    set status [catch {read_sdc $file} message]
+    foreach variable $free {
+        trace remove variable ::$variable write $empty
+    }
+    if {$status} {
+        error $message
+    }
+}
+
+# The flow frees both scan controls, so that shift paths get repaired too.
+proc read_stage_sdc {file} {
+    read_mode_sdc $file {scan_enable test_enable}
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+}
+
+# The chains and scan_en switch at the 100 MHz shift clock, which sign-off
+# times in the shift mode, so placement keeps them out of setup repair at
+# core_clk. test_mode never switches while a clock runs, and sign-off holds
+# it in both modes. All of them stay timed for hold. Left in, the 12,000
+# loads of scan_en steered timing-driven placement with 2.4 ns of false
+# slack, and test_mode cost the top 496 ps on its way to the partitions.
+proc exclude_shift_setup {} {
+    set scan_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"] -filter "direction == input && name == SI"]
+    set scan_inputs [concat $scan_inputs [get_pins -quiet */scan_in*]]
+    if {[llength $scan_inputs]} {
+        set_false_path -setup -to $scan_inputs
+    }
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 proc set_layer_parasitics {} {

@@ -5,15 +5,8 @@ source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 
 read_db $out/4_global_place.odb
 read_stage_sdc $::env(FLOW_SDC)
+exclude_shift_setup
 set_layer_parasitics
-
-# The chains shift at 100 MHz, so their links are kept from setup repair at
-# core_clk. They stay timed for hold.
-set scan_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"] -filter "direction == input && name == SI"]
-set scan_inputs [concat $scan_inputs [get_pins -quiet */scan_in*]]
-if {[llength $scan_inputs]} {
-    set_false_path -setup -to $scan_inputs
-}
 
 # ---------------------------------------------------------------------------
 # electrical repair

@@ -64,3 +64,32 @@ Four max-slew misses remain on the reset net. The top's synthesis gave
 partition's 12,447 gated flops of 12,519 from the same hour, the cluster
 has (6 x 12,447 + 3,130) / (6 x 12,519 + 3,443) = 99.1% of its flops
 behind clock gates, against the 92% target.
+
+4 Scan controls and chain outputs
+=================================
+
+The next top run, on the partition's depth-2 abstract, missed by 496.4 ps
+on ``test_mode`` into ``u_port_5/test_mode``, which the flow left free with
+a 400 ps input delay against a 321 ps setup at the partition pin. Sign-off
+holds it static in both modes, so the flow now keeps it, like the chains
+and ``scan_en``, out of setup repair. The top's ``scan_out`` pins had sat
+in the band 160 to 260 um from partition 5's chain outputs, with no room
+for a repeater over the partition, which gave four slew misses of 387 ps;
+they now sit level with partition 5's.
+
+.. table:: Top placement after the fixes
+
+   ==============  ========  ========  =========  ======  =====  ===========
+   stage           WNS (ps)  TNS (ps)  hold (ps)  cells   SLVT   utilization
+   ==============  ========  ========  =========  ======  =====  ===========
+   global place    -439.7    --        --         --      --     --
+   placement       +6.7      0         -1.6       28,753  0.3%   68.7%
+   ==============  ========  ========  =========  ======  =====  ===========
+
+The reset release into ``u_port_5/core_rst_n`` now has 72.2 ps to spare.
+The worst path is ``fab4_credit`` to ``gen_plane[4].u_credit.credit_returned``
+at +6.7 ps: the credit pins sit at the east end of the north edge and the
+credit registers near the centre. This run was made in a scratch build
+folder with the same scripts and abstract, while the build folder of the
+flow was still being rebuilt. One slew miss remains, on a dead tie buffer
+that scan stitching leaves on each chain output (359 ps).

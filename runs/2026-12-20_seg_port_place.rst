@@ -84,7 +84,43 @@ inputs at a 2,770 ps slew against a 320 ps limit, because synthesis
 leaves one TIEHI cell for the whole design. ``repair_tie_fanout`` was
 added to placement; it has not yet run on the partition.
 
-6 Not checked
+6 Depth 2, scan controls and ties
+=================================
+
+The partition was placed again on the RTL of commit ``6c5a1bd`` at
+``DESCRIPTOR_DEPTH`` 2. The flow now leaves ``scan_en`` and ``test_mode``
+free with a 400 ps input delay, so that shift paths can get hold repair.
+On a scratch build that timed them at the core period, the 12,000 loads of
+``scan_en`` steered timing-driven placement::
+
+    global place   WNS -2412.6 ps   TNS -9,629,031 ps
+
+The chains, ``scan_en`` and ``test_mode`` are now kept out of setup repair
+in both placement stages, and hold on them is still timed. Sign-off holds
+both controls by case analysis in each mode. ``repair_tie_fanout`` inserted
+262 TIEHI and 9 TIELO cells and the electrical report is now empty.
+
+.. table:: seg_port at depth 2
+
+   ==============  ========  ==========  =========  ======  =====  ===========
+   stage           WNS (ps)  TNS (ps)    hold (ps)  cells   SLVT   utilization
+   ==============  ========  ==========  =========  ======  =====  ===========
+   global place    -182.4    -14,134     --         --      --     --
+   placement       +5.5      0           -8.0       49,819  1.3%   46.4%
+   ==============  ========  ==========  =========  ======  =====  ===========
+
+The window lookup (``u_ingress.u_rx_stage.held_hdr[29]`` to
+``u_ingress.u_rx_stage.entry[*][43]``, about 27 stages, one header bit
+fanning out to 70 loads) is still the worst path, at +5.5 ps. That margin
+will not survive the clock tree and routing: the window hit must be
+computed a stage earlier. The next paths are ``u_idle_ctrl.hold_count``
+(+17.4 ps), ``cell_pending`` out (+18.0 ps) and ``cell_data[249]`` out
+(+19.8 ps). The reset release reaches the synchronizers with 179.5 ps to
+spare.
+
+The chains hold 1,508 flops (chain 7: 1,509) and the aux chain 38.
+
+7 Not checked
 =============
 
 No global route was run, so there is no overflow or congestion figure

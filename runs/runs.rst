@@ -23,6 +23,9 @@ yet (no global route means no overflow, no routing means no DRC count).
    2026-12-19  80c7d94     seg_port     placement         -30.9     -1,540    --         --        --     --         2026-12-20_seg_port_place, 3
    2026-12-20  80c7d94     seg_port     placement         +16.1     0         -13.0      --        --     7,090      2026-12-20_seg_port_place, 3
    2026-12-20  77f7d7b     seg_cluster  placement         -27.0     -27.0     -2.0       --        --     --         2026-12-20_seg_cluster_place, 3
+   2026-12-20  6c5a1bd     seg_port     placement         +5.5      0         -8.0       --        --     --         2026-12-20_seg_port_place, 6
+   2026-12-20  6c5a1bd     seg_cluster  placement         -496.4    -10,714   +10.3      --        --     --         2026-12-20_seg_cluster_place, 4
+   2026-12-20  6c5a1bd     seg_cluster  placement         +6.7      0         -1.6       --        --     --         2026-12-20_seg_cluster_place, 4
    ==========  ==========  ===========  ================  ========  ========  =========  ========  =====  =========  ==================================
 
 The area column is the standard-cell area without macros. The partition

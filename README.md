@@ -20,22 +20,24 @@ cell buffer above the two channels.*
 
 ## Targets and results
 
-Figures come from commit `FIGURE_COMMIT` unless the row says otherwise.
+Placement figures come from the RTL of commit `6c5a1bd` and the flow of
+commit `2e30deb`, bench figures from commit `f2e1728`; each run is recorded
+in `runs/`.
 Nothing here is signed off yet: the whole `signoff run` has not been run
 at either level, and the design has not been routed.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | PARTITION_WNS ps after placement (ideal clocks) | `make seg_port-place` |
-| top, setup at SS with 5% OCV | 889 ps, slack >= 0 | TOP_WNS ps after placement, on the partition's abstract | `make seg_cluster-place` |
-| latency, first TLP beat to first fabric beat | at most 22 cycles | BENCH_LATENCY cycles | bench `+test=latency` |
-| accepted beats per cycle, lowest port | 1.0 | BENCH_RATE | bench `+test=workload` |
-| partition outline | near 2:1 at 46% | 128.736 x 257.04 um (2.0:1), PARTITION_UTIL% after placement | `make seg_port-place` |
+| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | +5.5 ps after placement, TNS 0 (ideal clocks, hold not yet repaired) | `make seg_port-place` |
+| top, setup at SS with 5% OCV | 889 ps, slack >= 0 | +6.7 ps after placement, TNS 0, on the partition's abstract (estimate) | `make seg_cluster-place` |
+| latency, first TLP beat to first fabric beat | at most 22 cycles | 15 cycles | bench `+test=latency` |
+| accepted beats per cycle, lowest port | 1.0 | 1.000, with every controller at its latest allowed credit reuse | bench `+test=workload` |
+| partition outline | near 2:1 at 46% | 128.736 x 257.04 um (2.0:1), 46.4% after placement | `make seg_port-place` |
 | channels between partitions | at most 12 um | 12 um | `make seg_cluster-floorplan` |
-| SLVT share | at most 35% of cells | PARTITION_SLVT% (partition), TOP_SLVT% (top) | placement reports |
-| flops behind clock gates | at least 92% | PARTITION_GATED% (partition), TOP_GATED% (top), CLUSTER_GATED% (cluster) | synthesis reports |
-| cells per partition, trial estimate | about 24,000 | PARTITION_CELLS at `DESCRIPTOR_DEPTH` 2 | `make seg_port-synth` |
-| cells in the top, trial estimate | about 16,000 | TOP_CELLS | `make seg_cluster-synth` |
+| SLVT share | at most 35% of cells | 1.3% (partition), 0.3% (top) | placement reports |
+| flops behind clock gates | at least 92% | 99.4% (partition), 90.9% (top alone), 99.0% (cluster) | synthesis reports |
+| cells per partition, trial estimate | about 24,000 | 49,686 at `DESCRIPTOR_DEPTH` 2 (49,819 placed) | `make seg_port-synth` |
+| cells in the top, trial estimate | about 16,000 | 16,947 (28,753 placed, with repair and scan buffers) | `make seg_cluster-synth` |
 | static IR drop | at most 3% per rail | not measured | -- |
 | idle standard-cell power | at most 15% of full load | not measured | -- |
 | hold at FF, routing, DRC, LVS, antennas | clean | not run | -- |

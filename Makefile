@@ -43,8 +43,22 @@ early: build/seg_port/4_global_place.odb build/seg_cluster/1_synth.v
 # Continuous integration
 # ===========================================================================
 
-# The flow checks run beside the function checks: make -j2 ci.
-ci: function-checks flow-checks
+# The function checks and the flow checks run side by side, each into its
+# own log, and a closing line counts them.
+ci:
+	@mkdir -p build
+	@$(MAKE) function-checks > build/ci-function.log 2>&1 & function_job=$$!; \
+	$(MAKE) flow-checks > build/ci-flow.log 2>&1; flow_status=$$?; \
+	wait $$function_job; function_status=$$?; \
+	passed=0; failed=0; \
+	for step in function:$$function_status flow:$$flow_status; do \
+	    name=$${step%%:*}; status=$${step#*:}; \
+	    echo "=== $$name checks (build/ci-$$name.log)"; \
+	    grep -E "^(PASS|FAIL|N/A|SIGNOFF)|^ +(fail|note: survivor)|^ci-flow|Error" build/ci-$$name.log; \
+	    if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); tail -40 build/ci-$$name.log; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 flow-checks:
 	$(MAKE) ci-flow

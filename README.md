@@ -79,9 +79,11 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the bench and mutants at both levels, the flow through global
-placement of `seg_port` with its constraint, macro and supply checks, the
-early sign-off runs of both levels, and the floorplan and scan check.
+It runs the bench and mutants at both levels beside the flow through
+global placement of `seg_port` with its constraint, macro and supply
+checks, the early sign-off runs of both levels and the floorplan and scan
+check, and closes with a count of the two groups. It took about 24 minutes
+on a loaded machine (commit `2e30deb`).
 
 Other targets:
 

@@ -53,7 +53,10 @@ Closed in this revision:
   built (`make model`, outside CI).
 - The whole RTL at full size, the self-checking top-level testbench with a
   Python reference model, and the bench passing at both levels.
-- Constraints by mode, and the flow through placement at both levels.
+- Constraints by mode, and the flow through placement at both levels,
+  with setup met after placement at both.
+- Mutants at both levels: 29 of 30 and 19 of 20 at the top, 29 of 30 and
+  17 of 20 at the partition.
 
 Open, with each miss in `signoff/pending`:
 
@@ -64,6 +67,17 @@ Open, with each miss in `signoff/pending`:
   coverage, gate-level simulation, the scan shift simulation, IR drop and
   idle power are not done yet.
 - Neither revision's ECO has been made.
+- The partition's worst path after placement, the address-window lookup
+  written into the receive FIFO entry, has only 5.5 ps to spare and will
+  need the window hit computed a stage earlier before routing.
+- Surviving mutants with no difference at the cluster's ports: a clock
+  gate's test enable stuck open and an idle-entry reset value at the top;
+  a realigner ready term, the segmenter's byte counter, and the
+  partition's `cfg_rvalid` and `cell_pending` during reset and stalls,
+  which need a bench at the partition's own pins.
+- Rates below one beat per cycle for traffic that does not fill whole
+  blocks are stated in the specification: 64-byte split completions that
+  park and merge a residue run at about 0.67 beat per cycle.
 
 ## Tools
 

@@ -26,6 +26,7 @@ yet (no global route means no overflow, no routing means no DRC count).
    2026-12-20  6c5a1bd     seg_port     placement         +5.5      0         -8.0       --        --     --         2026-12-20_seg_port_place, 6
    2026-12-20  6c5a1bd     seg_cluster  placement         -496.4    -10,714   +10.3      --        --     --         2026-12-20_seg_cluster_place, 4
    2026-12-20  6c5a1bd     seg_cluster  placement         +6.7      0         -1.6       --        --     --         2026-12-20_seg_cluster_place, 4
+   2026-12-20  6c5a1bd     seg_port     clock tree        -189.3    -21,120   -145.4     --        --     --         2026-12-20_clock_tree_global_route, 3
    ==========  ==========  ===========  ================  ========  ========  =========  ========  =====  =========  ==================================
 
 The area column is the standard-cell area without macros. The partition

@@ -89,7 +89,7 @@ they now sit level with partition 5's.
 The reset release into ``u_port_5/core_rst_n`` now has 72.2 ps to spare.
 The worst path is ``fab4_credit`` to ``gen_plane[4].u_credit.credit_returned``
 at +6.7 ps: the credit pins sit at the east end of the north edge and the
-credit registers near the centre. This run was made in a scratch build
-folder with the same scripts and abstract, while the build folder of the
-flow was still being rebuilt. One slew miss remains, on a dead tie buffer
+credit registers near the centre. The run was repeated from the
+flow's own build folder with ``make seg_cluster-place FLOW_THREADS=6`` and
+gave the same figures. One slew miss remains, on a dead tie buffer
 that scan stitching leaves on each chain output (359 ps).

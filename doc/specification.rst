@@ -968,31 +968,26 @@ follows.
          completion of its tag (4.1)                   of it and drains when all have left
                                                        decode, a later completion of the tag
                                                        waits in decode (sections 3.2 and 3.6)
-   C2    a completion of the same tag misses its       a completion at block offset 64 waits
-         parked residue (4.2)                          for any park of its tag ahead of it and
-                                                       then takes the residue from the buffer
-                                                       or from a read captured into the buffer
+   C2    a completion of the same tag misses its       a completion at block offset 64 claims
+         parked residue (4.2)                          the park of its tag ahead of it, or
+                                                       takes the residue from the buffer or
+                                                       from a read into a reserved entry
                                                        (section 3.6)
    ====  ============================================  ==========================================
 
 The RTL also follows the decisions of *Thasos-SEG protocol models*,
 section 5, that are marked for it, such as the parked bit of the context
-word. Its forms of the two fixes differ from the model's. The fence counts
-TLPs until they leave decode, where the model counts beats until they
-leave the update stage. This is enough because a completion writes its
-context through in its first engine cycle, in which no drain can take
-place. A waiting completion is held in decode, not at the FIFO head. The
-residue is taken only after the park ahead has reached the write buffer,
-and is held in a buffer entry until the merge, where the model reads in
-the header cycle and takes a buffered entry in the update cycle. The
-models were not run again on these forms.
+word. Its forms of the two fixes differ from the plan model's: the fence
+counts TLPs until they leave decode and holds a waiting completion there,
+and a completion at block offset 64 claims the park ahead of it or pins a
+buffered or fetched residue until the merge. A third model follows these
+rules as built, with the urgent drain of section 3.6, and passes with two
+and three tags (*Thasos-SEG protocol models*, section 3).
 
-Each counterexample has a testbench case in *Thasos-SEG protocol models*,
-section 4. These cases are not yet written into the testbench as they
-stand. The completion run (``+test=completion``) has cases of the shape of
-C2 and C5 (same-tag completions across a 64-byte boundary, and a tag
-written again straight after its last completion), and no run has a case
-written for the C1 trace.
+Each counterexample has a testbench case: the completion run
+(``+test=completion``) replays C1, C2 and C5 with their variants, and the
+ordering run (``+test=ordering``) replays C4. C3 belongs to the first ECO
+and waits for it.
 
 14 Sizing parameter
 ===================

@@ -19,7 +19,8 @@ design specification* and *Thasos-SEG ports, formats and registers*.
 
 Findings R1 to R18 come from the review of the plan. R19 to R21 come from
 the same kind of review of a later change of the architecture, the return
-of credits from the receive FIFO. The covering runs are named as the
+of credits from the receive FIFO, and R22 to R25 from a review of the
+changes made while the RTL was written. The covering runs are named as the
 testbench, the models and the flow call them: a testbench run by its
 ``+test`` plusarg, the depth runs by ``scripts/depth_sweep.py``, the
 Murphi models by ``make model``, and the flow by its stage and
@@ -234,10 +235,62 @@ follows.
      - ``+test=workload`` (every controller model reuses a credit 4
        cycles after its return, the worst that is allowed)
 
+   * - R22 context writes starve under a completion stream
+     - Interleaved 64-byte completions of three or more tags keep the
+       context SRAM busy every cycle, so a queued context write never
+       drains and ``rx_tag_ready`` stays low for the whole stream (85
+       cycles for a 48-tag park stream).
+     - serious
+     - The head write turns urgent after 16 ready cycles or while the
+       queue is full, and the next header then skips one read.
+     - ``+test=tag_stress`` (``tag_write_urgent``), ``make model``
+       (``cpl_rtl`` and its urgency mutants)
+   * - R23 a merge waits three cycles for the park ahead
+     - A 128-byte read answered as two 64-byte completions of one tag: the
+       merge waits in decode until the park reaches the buffer, 4 beats in
+       7 cycles.
+     - moderate
+     - The merge claims the entry that the park will fill and follows it
+       through the realigner; such pairs now run at about 0.67 beat per
+       cycle, limited by the engine.
+     - ``+test=completion`` (``merge_behind_park`` and the C2 cases)
+   * - R24 the crossbar round runs from the partition pins
+     - ``cell_pending`` from partition 0 crosses about 370 um of band,
+       a whole round and the select bundle in one cycle, about 570 ps
+       over the cycle at global placement.
+     - serious
+     - The matcher registers ``cell_valid`` and ``cell_pending`` on
+       arrival (pending in beat 2) and runs the round from registers.
+     - top placement run (*seg_cluster placement and reset budget*);
+       ``+test=cell_rate`` for one cell every four cycles
+   * - R25 the levels leave reset at different edges
+     - Seven reset synchronizers sample an asynchronous release; one can
+       release a cycle later, so a controller sending at E3 meets a
+       partition still in reset.
+     - moderate
+     - The release is synchronous to each clock at the cluster's pins and
+       timed to every synchronizer (recovery and removal).
+     - ``signoff run --early`` (sdc, constrained) at both levels; top
+       placement (reset into ``u_port_5``)
+
+The same review found no fault in the RTL for its other cases, each of
+which was worked through the RTL cycle by cycle and run in scratch tests
+of the ingress, the egress and the top: a header held by the context write
+fence makes no read, so it cannot deadlock; the fence cannot release early
+on immediate tag reuse after a merge; a residue read always has a reserved
+entry; a dropped split completion restores its context before a same-tag
+completion leaves decode; idle is entered only while the core is quiet
+and is left when the idle level falls; the rotating pointers move only on
+an accepted grant. The bench keeps the fence wait (``fence_drain``), tag
+reuse after a merge and residue reads (the C2 and C5 cases of
+``+test=completion``), idle entry (``+test=idle``) and the pointer rule
+(``issue_round_robin`` and ``+test=cell_rate``). The split drop followed
+by a same-tag merge has no bench case yet.
+
 The two faults that the protocol models found in the completion engine,
 C1 and C2, are kept with their traces in *Thasos-SEG protocol models*,
 section 4, and their fixes in *Thasos-SEG design specification*, section
 3.6. The changes made while the RTL was written (decode ahead of the
 receive FIFO with 442-bit entries, the context write fence, the residue
-wait, the ten-slice crossbar and the round in beat 3) have not had a review
-of their own.
+wait, the ten-slice crossbar and the round in beat 3) had the same kind of
+review, whose findings are R22 to R25.

@@ -284,7 +284,7 @@ and is left when the idle level falls; the rotating pointers move only on
 an accepted grant. The bench keeps the fence wait (``fence_drain``), tag
 reuse after a merge and residue reads (the C2 and C5 cases of
 ``+test=completion``), idle entry (``+test=idle``) and the pointer rule
-(``issue_round_robin`` and ``+test=cell_rate``). The split drop followed
+(``+test=cell_rate``). The split drop followed
 by a same-tag merge has no bench case yet.
 
 The two faults that the protocol models found in the completion engine,

@@ -271,8 +271,11 @@ A context write makes the tag valid and replaces whatever the tag held. A
 context write and a completion can meet on one tag. The order is then
 fixed by arrival: a completion whose first beat is sampled at an edge
 before the one at which the write is accepted sees the old context, and
-one whose first beat is sampled at that edge or later sees the new one. The transmit path writes
-a tag again only after the tag's previous request has retired.
+one whose first beat is sampled at that edge or later sees the new one. The transmit path
+may write a tag again as soon as the last completion of the tag's previous request has been
+sent on ``rx_*``, whether or not that completion has left the receive FIFO. No signal tells
+the transmit path when the engine itself retires a tag, and none is needed, because the
+order by arrival above keeps the old completion on the old context.
 
 5 Cells
 =======
@@ -378,7 +381,8 @@ A completion is dropped and counted when:
   byte of the upper or lower half of a block (``DROP_SPLIT``), because the
   residue store holds only the lower half of a block.
 
-A dropped completion changes no context.
+A dropped completion changes no context. Its credits are returned as its
+beats leave the receive FIFO (section 3.3), like those of any other TLP.
 
 When a completion leaves ``remaining`` above zero and ends at the middle of
 a block (its last byte has block offset 63), the lower half of that block
@@ -416,7 +420,11 @@ set, or when the posted-issue count equals its stamp, which means every
 posted cell of the channel that entered before it has issued. Otherwise the
 channel's posted head issues, if there is one. One cell issues every four
 cycles at most, and a round-robin arbiter picks among the channels that
-have a cell that may issue. A channel whose head cell may issue waits behind at
+have a cell that may issue. When both heads of a channel may issue, the
+channel takes them in turn: it issues the head of the class that did not
+issue last in that channel. A posted head therefore waits behind at most
+one completion cell of its own channel, however long the completion queue
+stays backlogged. A channel whose head cell may issue waits behind at
 most three cells of other channels issued after that cell became
 issuable.
 

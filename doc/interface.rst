@@ -416,8 +416,8 @@ order in which they entered it. A channel's posted-enqueue count and
 posted-issue count count its posted cells, modulo 256. A completion cell is
 stamped with the channel's posted-enqueue count when it is enqueued. The
 head completion cell of a channel may issue when its tag's context has RO
-set, or when the posted-issue count equals its stamp, which means every
-posted cell of the channel that entered before it has issued. Otherwise the
+set, or when the posted-issue count has reached its stamp, which means
+every posted cell of the channel that entered before it has issued. Otherwise the
 channel's posted head issues, if there is one. One cell issues every four
 cycles at most, and a round-robin arbiter picks among the channels that
 have a cell that may issue. When both heads of a channel may issue, the

@@ -329,11 +329,30 @@ channel's posted-enqueue count when it is enqueued. The issue decision of a
 channel is a one-cycle loop. The head completion may issue when its tag's
 context has relaxed ordering set, or when the posted-issue count has
 reached its stamp, which means that every earlier posted cell of the
-channel has issued. Otherwise the posted head issues. Issuing a posted cell
-increments the posted-issue count in the same cycle. The stamps are
-compared modulo 256, which is safe because a channel never holds more than
-the 16 cells of the cell buffer. The order seen at the ports is stated in
-section 6 of the interface specification.
+channel has issued. The posted head may issue whenever the posted queue
+holds a cell. When only one head may issue, it issues. When both may, the
+channel issues the head of the class that did not issue last, which a turn
+bit of the channel records. The bit is updated whenever the channel
+issues, and reset sets it to "posted issued last", so that a channel
+that has not issued since reset favours the completion. Issuing a posted
+cell increments the posted-issue count in the same cycle.
+
+The turn lets a posted cell that entered after the head completion issue
+before it, so the posted-issue count can pass the stamp as well as trail
+it. The decision therefore takes the posted-issue count less the stamp,
+modulo 256, and counts the stamp as reached when bit 7 of the difference
+is clear. At enqueue the count trails the stamp by the posted cells
+queued, at most ``DESCRIPTOR_DEPTH``. Once a stamp is reached, every
+completion ahead of it in the queue may issue as well, and the turn lets
+at most one posted cell pass for each completion that issues. The count
+therefore leads the stamp by at most ``DESCRIPTOR_DEPTH`` when the
+completion issues, and both bounds stay far below 128.
+
+The order seen at the ports, and the wait of a posted head behind a
+completion backlog, are stated in section 6 of the interface
+specification. The ordering model of section 13 holds no turn bit and
+issues the completion head whenever it may issue, so the turn is not
+model-checked.
 
 3.9 Issue and output
 --------------------

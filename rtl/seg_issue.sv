@@ -44,14 +44,23 @@ module seg_issue (
     // ------------------------------------------------------------------
     logic [3:0][7:0]  posted_issue_count;
     logic [3:0][11:0] sequence_number;
+    logic [3:0]       posted_issued_last;
+    logic [3:0][7:0]  stamp_distance;
     logic [3:0]       completion_go;
+    logic [3:0]       completion_turn;
     logic [3:0]       request;
 
+    // A posted cell younger than the head completion can take its turn
+    // first and push the count past the stamp, so the sign of the
+    // difference decides, not equality. When both heads may issue, the
+    // class that did not issue last goes.
     for (genvar channel = 0; channel < 4; channel++) begin : g_decide
-        assign completion_go[channel] = completion_valid[channel]
-                                      & (completion_ro[channel]
-                                         | completion_stamp[channel] == posted_issue_count[channel]);
-        assign request[channel]       = completion_go[channel] | posted_valid[channel];
+        assign stamp_distance[channel]  = posted_issue_count[channel] - completion_stamp[channel];
+        assign completion_go[channel]   = completion_valid[channel]
+                                        & (completion_ro[channel] | ~stamp_distance[channel][7]);
+        assign completion_turn[channel] = completion_go[channel]
+                                        & (~posted_valid[channel] | posted_issued_last[channel]);
+        assign request[channel]         = completion_go[channel] | posted_valid[channel];
     end
 
     // ------------------------------------------------------------------
@@ -70,7 +79,7 @@ module seg_issue (
         end
     end
 
-    assign chosen_class = completion_go[chosen];
+    assign chosen_class = completion_turn[chosen];
 
     // ------------------------------------------------------------------
     // Pipeline state
@@ -156,6 +165,14 @@ module seg_issue (
                 posted_issue_count[channel] <= 8'd0;
             end else if (posted_dequeue[channel]) begin
                 posted_issue_count[channel] <= posted_issue_count[channel] + 8'd1;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                posted_issued_last[channel] <= 1'b1;
+            end else if (posted_dequeue[channel] || completion_dequeue[channel]) begin
+                posted_issued_last[channel] <= posted_dequeue[channel];
             end
         end
 

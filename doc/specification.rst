@@ -314,10 +314,11 @@ last beat is read.
 
 Each of the four channels has a posted queue and a completion queue of
 ``DESCRIPTOR_DEPTH`` descriptors. A descriptor names its cell's slot in the
-cell buffer. A posted descriptor also carries its TLP's requester ID and a
+cell buffer. A posted descriptor also carries its TLP's Requester ID and a
 flag that marks the TLP's last cell, and a completion descriptor carries
-the IDO bit and the requester ID of its tag's context. The base revision
-reads none of these fields. They are kept for the first ECO (section 12)
+the Completer ID from its own header and the IDO bit of its tag's context.
+Both IDs are bits 31:16 of the header's DW1. The base revision reads none
+of these fields. They are kept for the first ECO (section 12)
 by a keep attribute on the queue entries, so that synthesis does not
 remove them. A 16-entry TLP header table holds the rest of each TLP's
 header. Non-posted and message requests travel in the
@@ -935,7 +936,7 @@ write from a different requester. Following the PCI Express ordering rules
 for ID-based ordering, the compare is between the completion's Completer
 ID and the posted write's Requester ID. Each posted descriptor already
 carries its Requester ID and a last-cell flag, each completion descriptor
-carries a 16-bit ID and its ID-based ordering attribute, and the head
+carries its Completer ID and its ID-based ordering attribute, and the head
 descriptors sit in fixed places (section 3.8). The change therefore adds
 to each channel's issue decision one 16-bit compare between the head
 completion's ID and the ID of the oldest pending posted write. The compare
@@ -946,11 +947,11 @@ same ID. The base revision ships without this change, and the next
 stepping carries it.
 
 The base revision fills the completion descriptor's ID field with the
-requester ID of the tag's context, not with the Completer ID. The first
-ECO must therefore take the Completer ID from the completion's header,
-where it stands in the field that holds a write's Requester ID, and its
-own RTL patch makes that change in the segmenter. This is an open point of
-the first change until that patch is written and run.
+Completer ID, which the segmenter takes from the completion's own header,
+where it stands in the field that holds a write's Requester ID. The IDO
+bit comes from the attributes of the tag's context. The first ECO
+therefore leaves the segmenter and the queues as they are and changes only
+the issue decision.
 
 The second change drops a completion whose byte count exceeds what its tag
 still expects, and sets a sticky bit in the spare field of the partition

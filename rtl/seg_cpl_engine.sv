@@ -24,7 +24,6 @@ module seg_cpl_engine (
     input  logic         engine_busy,
     output logic         engine_fresh,
     output logic [7:0]   context_dest,
-    output logic [15:0]  context_requester,
     output logic [2:0]   context_attr,
     output logic [12:0]  context_remaining,
     output logic [5:0]   context_park_address,
@@ -321,7 +320,6 @@ module seg_cpl_engine (
     assign context_dest         = context_now[7:0];
     assign context_remaining    = context_now[REMAINING_LSB +: 13];
     assign context_attr         = context_now[30:28];
-    assign context_requester    = context_now[46:31];
     assign context_park_address = context_now[PARK_ADDR_LSB +: 6];
     assign context_park_first   = context_now[PARK_FIRST];
     assign completion_drop      = fresh ? drop_now : held_drop;

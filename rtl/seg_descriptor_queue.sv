@@ -21,8 +21,8 @@ module seg_descriptor_queue #(
 
     // The head stays in entry 0 and the queue shifts on dequeue, so that
     // head fields can feed compares without a read multiplexer. The entries
-    // are kept whole although the base revision reads no requester ID, IDO
-    // or last-cell bit, because the ID-based ordering change compares them.
+    // are kept whole although the base revision reads no ID, IDO or
+    // last-cell bit, because the ID-based ordering change compares them.
     (* keep *) logic [DEPTH-1:0][WIDTH-1:0] entry;
     logic [COUNT_BITS-1:0]                  count;
     logic [COUNT_BITS-1:0]                  tail;

@@ -45,7 +45,7 @@ module seg_ingress (
     output logic [127:0]      cell_write_tlp_header,
     output logic              cell_write_ro,
     output logic              cell_write_ido,
-    output logic [15:0]       cell_write_requester
+    output logic [15:0]       cell_write_id
 );
 
     // ------------------------------------------------------------------------
@@ -173,7 +173,6 @@ module seg_ingress (
     logic         engine_busy;
     logic         engine_fresh;
     logic [7:0]   context_dest;
-    logic [15:0]  context_requester;
     logic [2:0]   context_attr;
     logic [12:0]  context_remaining;
     logic [5:0]   context_park_address;
@@ -212,7 +211,6 @@ module seg_ingress (
         .engine_busy          (engine_busy),
         .engine_fresh         (engine_fresh),
         .context_dest         (context_dest),
-        .context_requester    (context_requester),
         .context_attr         (context_attr),
         .context_remaining    (context_remaining),
         .context_park_address (context_park_address),
@@ -265,7 +263,7 @@ module seg_ingress (
     logic [127:0] emit_header;
     logic         emit_ro;
     logic         emit_ido;
-    logic [15:0]  emit_requester;
+    logic [15:0]  emit_id;
     logic         segmenter_busy;
 
     seg_segmenter u_segmenter (
@@ -294,7 +292,6 @@ module seg_ingress (
         .engine_busy          (engine_busy),
         .engine_fresh         (engine_fresh),
         .context_dest         (context_dest),
-        .context_requester    (context_requester),
         .context_attr         (context_attr),
         .context_remaining    (context_remaining),
         .context_park_address (context_park_address),
@@ -324,7 +321,7 @@ module seg_ingress (
         .emit_header          (emit_header),
         .emit_ro              (emit_ro),
         .emit_ido             (emit_ido),
-        .emit_requester       (emit_requester),
+        .emit_id              (emit_id),
         .drop_unrouted        (drop_unrouted),
         .drop_long            (drop_long),
         .busy                 (segmenter_busy)
@@ -360,7 +357,7 @@ module seg_ingress (
         .emit_header           (emit_header),
         .emit_ro               (emit_ro),
         .emit_ido              (emit_ido),
-        .emit_requester        (emit_requester),
+        .emit_id               (emit_id),
         .residue_data          (residue_data),
         .merge_done            (merge_done),
         .stage1_park           (stage1_park),
@@ -386,7 +383,7 @@ module seg_ingress (
         .cell_write_tlp_header (cell_write_tlp_header),
         .cell_write_ro         (cell_write_ro),
         .cell_write_ido        (cell_write_ido),
-        .cell_write_requester  (cell_write_requester),
+        .cell_write_id         (cell_write_id),
         .busy                  (realigner_busy)
     );
 

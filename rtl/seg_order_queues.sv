@@ -11,7 +11,7 @@ module seg_order_queues #(
     input  logic [1:0]       enqueue_channel,
     input  logic             enqueue_class,
     input  logic [3:0]       enqueue_slot,
-    input  logic [15:0]      enqueue_requester,
+    input  logic [15:0]      enqueue_id,
     input  logic             enqueue_last,
     input  logic             enqueue_ro,
     input  logic             enqueue_ido,
@@ -29,7 +29,7 @@ module seg_order_queues #(
     output logic [3:0][7:0]  completion_stamp,
     output logic [3:0]       completion_ro,
     output logic [3:0]       completion_ido,
-    output logic [3:0][15:0] completion_requester
+    output logic [3:0][15:0] completion_completer
 );
 
     logic [3:0]      posted_room;
@@ -68,7 +68,7 @@ module seg_order_queues #(
             .clk          (clk),
             .reset        (reset),
             .enqueue      (posted_enqueue),
-            .enqueue_data ({enqueue_last, enqueue_requester, enqueue_slot}),
+            .enqueue_data ({enqueue_last, enqueue_id, enqueue_slot}),
             .room         (posted_room[channel]),
             .dequeue      (posted_dequeue[channel]),
             .head_valid   (posted_valid[channel]),
@@ -85,12 +85,12 @@ module seg_order_queues #(
             .clk          (clk),
             .reset        (reset),
             .enqueue      (completion_enqueue),
-            .enqueue_data ({enqueue_requester, enqueue_ido, enqueue_ro,
+            .enqueue_data ({enqueue_id, enqueue_ido, enqueue_ro,
                             posted_enqueue_count[channel], enqueue_slot}),
             .room         (completion_room[channel]),
             .dequeue      (completion_dequeue[channel]),
             .head_valid   (completion_valid[channel]),
-            .head_data    ({completion_requester[channel], completion_ido[channel], completion_ro[channel],
+            .head_data    ({completion_completer[channel], completion_ido[channel], completion_ro[channel],
                             completion_stamp[channel], completion_slot[channel]})
         );
 

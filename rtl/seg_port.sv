@@ -222,7 +222,7 @@ module seg_port #(
     logic [127:0] cell_write_tlp_header;
     logic         cell_write_ro;
     logic         cell_write_ido;
-    logic [15:0]  cell_write_requester;
+    logic [15:0]  cell_write_id;
 
     seg_ingress u_ingress (
         .clk                   (clk_ingress),
@@ -268,7 +268,7 @@ module seg_port #(
         .cell_write_tlp_header (cell_write_tlp_header),
         .cell_write_ro         (cell_write_ro),
         .cell_write_ido        (cell_write_ido),
-        .cell_write_requester  (cell_write_requester)
+        .cell_write_id         (cell_write_id)
     );
 
     // ------------------------------------------------------------------
@@ -351,7 +351,7 @@ module seg_port #(
     logic [3:0][7:0]  completion_stamp;
     logic [3:0]       completion_ro;
     logic [3:0]       completion_ido;
-    logic [3:0][15:0] completion_requester;
+    logic [3:0][15:0] completion_completer;
 
     seg_order_queues #(
         .DESCRIPTOR_DEPTH (DESCRIPTOR_DEPTH)
@@ -362,7 +362,7 @@ module seg_port #(
         .enqueue_channel      (cell_write_channel),
         .enqueue_class        (cell_write_class),
         .enqueue_slot         (cell_slot),
-        .enqueue_requester    (cell_write_requester),
+        .enqueue_id           (cell_write_id),
         .enqueue_last         (cell_write_last),
         .enqueue_ro           (cell_write_ro),
         .enqueue_ido          (cell_write_ido),
@@ -378,7 +378,7 @@ module seg_port #(
         .completion_stamp     (completion_stamp),
         .completion_ro        (completion_ro),
         .completion_ido       (completion_ido),
-        .completion_requester (completion_requester)
+        .completion_completer (completion_completer)
     );
 
     // ------------------------------------------------------------------

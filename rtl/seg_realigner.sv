@@ -28,7 +28,7 @@ module seg_realigner (
     input  logic [127:0] emit_header,
     input  logic         emit_ro,
     input  logic         emit_ido,
-    input  logic [15:0]  emit_requester,
+    input  logic [15:0]  emit_id,
 
     // residue store
     input  logic [511:0] residue_data,
@@ -58,7 +58,7 @@ module seg_realigner (
     output logic [127:0] cell_write_tlp_header,
     output logic         cell_write_ro,
     output logic         cell_write_ido,
-    output logic [15:0]  cell_write_requester,
+    output logic [15:0]  cell_write_id,
     output logic         busy
 );
 
@@ -67,7 +67,7 @@ module seg_realigner (
     logic [DESCRIPTOR_WIDTH-1:0] emit_descriptor;
 
     assign emit_descriptor = {emit_channel, emit_class, emit_dest, emit_first, emit_last, emit_dw_offset,
-                              emit_dw_count, emit_kind, emit_header, emit_ro, emit_ido, emit_requester};
+                              emit_dw_count, emit_kind, emit_header, emit_ro, emit_ido, emit_id};
 
     // ------------------------------------------------------------------------
     // Carry of the previous input beat
@@ -174,7 +174,7 @@ module seg_realigner (
     assign cell_write_data  = stage2_data;
     assign {cell_write_channel, cell_write_class, cell_write_dest, cell_write_first, cell_write_last,
             cell_write_dw_offset, cell_write_dw_count, cell_write_kind, cell_write_tlp_header,
-            cell_write_ro, cell_write_ido, cell_write_requester} = stage2_descriptor;
+            cell_write_ro, cell_write_ido, cell_write_id} = stage2_descriptor;
 
     assign busy = stage1_valid || stage2_valid;
 

@@ -31,7 +31,6 @@ module seg_segmenter (
     output logic         engine_busy,
     input  logic         engine_fresh,
     input  logic [7:0]   context_dest,
-    input  logic [15:0]  context_requester,
     input  logic [2:0]   context_attr,
     input  logic [12:0]  context_remaining,
     input  logic [5:0]   context_park_address,
@@ -63,7 +62,7 @@ module seg_segmenter (
     output logic [127:0] emit_header,
     output logic         emit_ro,
     output logic         emit_ido,
-    output logic [15:0]  emit_requester,
+    output logic [15:0]  emit_id,
 
     output logic         drop_unrouted,
     output logic         drop_long,
@@ -405,7 +404,10 @@ module seg_segmenter (
     assign emit_kind      = tlp_kind;
     assign emit_ro        = is_completion && context_attr[1];
     assign emit_ido       = is_completion && context_attr[2];
-    assign emit_requester = is_completion ? context_requester : tlp_header[63:48];
+
+    // DW1 bits 31:16, the Requester ID of a request or the Completer ID of
+    // a completion
+    assign emit_id = tlp_header[63:48];
 
     assign busy = active || beat_valid;
 

@@ -2,9 +2,9 @@
 .. interface.rst : ports, formats and registers of Thasos-SEG
 .. ===========================================================================
 
-=====================================
+=======================================
 Thasos-SEG ports, formats and registers
-=====================================
+=======================================
 
 Thasos-SEG turns the transaction-layer receive streams of six PCIe Gen5 x8
 controllers into 128-byte fabric cells and sprays them over six fabric
@@ -153,24 +153,25 @@ are as follows.
 
 .. table:: Header fields
 
-   ============================  ===============  =====================================
-   field                         bits             used for
-   ============================  ===============  =====================================
-   Fmt                           DW0[31:29]       3DW/4DW, with or without data
-   Type                          DW0[28:24]       kind of TLP
-   TC                            DW0[22:20]       channel, through the TC map
-   Attr[2] (ID-based ordering)   DW0[18]          carried
-   Attr[1:0] (RO, NS)            DW0[13:12]       carried
-   Length                        DW0[9:0]         payload doublewords (0 means 1024)
-   Requester ID                  DW1[31:16]       writes and requests
-   Last DW BE, First DW BE       DW1[7:4], [3:0]  writes
-   Address                       DW2[31:2]        3DW requests
-   Address                       DW2, DW3[31:2]   4DW requests (DW2 holds bits 63:32)
-   Byte Count                    DW1[11:0]        completions (0 means 4096)
-   Completion Status             DW1[15:13]       carried
+   ============================  ==================  =====================================
+   field                         bits                used for
+   ============================  ==================  =====================================
+   Fmt                           DW0[31:29]          3DW/4DW, with or without data
+   Type                          DW0[28:24]          kind of TLP
+   TC                            DW0[22:20]          channel, through the TC map
+   Attr[2] (ID-based ordering)   DW0[18]             carried
+   Attr[1:0] (RO, NS)            DW0[13:12]          carried
+   Length                        DW0[9:0]            payload doublewords (0 means 1024)
+   Requester ID                  DW1[31:16]          writes and requests
+   Completer ID                  DW1[31:16]          completions, kept in the descriptor
+   Last DW BE, First DW BE       DW1[7:4], [3:0]     writes
+   Address                       DW2[31:2]           3DW requests
+   Address                       DW2, DW3[31:2]      4DW requests (DW2 holds bits 63:32)
+   Byte Count                    DW1[11:0]           completions (0 means 4096)
+   Completion Status             DW1[15:13]          carried
    Requester ID, Tag             DW2[31:16], [15:8]  completions
-   Lower Address                 DW2[6:0]         completions
-   ============================  ===============  =====================================
+   Lower Address                 DW2[6:0]            completions
+   ============================  ==================  =====================================
 
 The design sorts TLPs into three kinds.
 
@@ -464,28 +465,28 @@ read zero and ignore writes. The top issues one access at a time.
 
 .. table:: seg_port registers
 
-   =============  ==========  ======  ==============================================
-   address        name        access  contents
-   =============  ==========  ======  ==============================================
-   0x000          ID          RO      [7:0] 0x5E, [10:8] port_id,
-                                      [15:12] DESCRIPTOR_DEPTH, [23:16] revision 1
-   0x008          CONTROL     RW      [15:0] IDLE_LIMIT, aux cycles of quiet
-                                      before idle, reset value 64
-   0x010          STATUS      RO      [0] idle, [8:4] free cell slots,
-                                      [55:9] zero, [63:56] spare, reads zero
-   0x018          TC_MAP      RW      [2k+1:2k] channel of TC k, reset value
-                                      0xE4E4 (TC k to channel k mod 4)
-   0x020          DEFAULT     RW      [7:0] DEFAULT_DEST, reset value 0
-   0x040 + 16w    WIN_BASE    RW      window w (0 to 7): [63:12] first 4 KB page,
-                                      [0] enable; reset value 0
-   0x048 + 16w    WIN_LIMIT   RW      [63:12] last 4 KB page, [7:0] dest;
-                                      reset value 0
-   0x100          DROP_TAG    RO      completions for a tag that is not valid
-   0x108          DROP_SPLIT  RO      non-final completions not ending on a half
-                                      block
-   0x110          DROP_UNROUTED RO    requests that hit no window
-   0x118          DROP_LONG   RO      other requests with over 32 doublewords
-   =============  ==========  ======  ==============================================
+   =============  =============  ======  ==============================================
+   address        name           access  contents
+   =============  =============  ======  ==============================================
+   0x000          ID             RO      [7:0] 0x5E, [10:8] port_id,
+                                         [15:12] DESCRIPTOR_DEPTH, [23:16] revision 1
+   0x008          CONTROL        RW      [15:0] IDLE_LIMIT, aux cycles of quiet
+                                         before idle, reset value 64
+   0x010          STATUS         RO      [0] idle, [8:4] free cell slots,
+                                         [55:9] zero, [63:56] spare, reads zero
+   0x018          TC_MAP         RW      [2k+1:2k] channel of TC k, reset value
+                                         0xE4E4 (TC k to channel k mod 4)
+   0x020          DEFAULT        RW      [7:0] DEFAULT_DEST, reset value 0
+   0x040 + 16w    WIN_BASE       RW      window w (0 to 7): [63:12] first 4 KB page,
+                                         [0] enable; reset value 0
+   0x048 + 16w    WIN_LIMIT      RW      [63:12] last 4 KB page, [7:0] dest;
+                                         reset value 0
+   0x100          DROP_TAG       RO      completions for a tag that is not valid
+   0x108          DROP_SPLIT     RO      non-final completions not ending on a half
+                                         block
+   0x110          DROP_UNROUTED  RO      requests that hit no window
+   0x118          DROP_LONG      RO      other requests with over 32 doublewords
+   =============  =============  ======  ==============================================
 
 An address hits window w when the window is enabled and its 4 KB page
 lies between WIN_BASE and WIN_LIMIT, both included. The lowest hit window

@@ -49,14 +49,19 @@ commands and caught by their own checks. ``make model`` has not been
 repeated whole since that change. A run that stops
 at a counterexample has no state count. The plan model is run only for
 its counterexamples, and the RTL model is the passing pipeline model.
+The ordering model gained the channel's turn bit and the signed stamp
+compare after that run, and its four runs and its two new mutants were
+then run alone (``make model-ordering model-ordering_ido
+model-ordering_ido_single_compare model-ordering_narrow_count``, 2
+threads, 1 min 48 s), which gave the ordering figures below.
 
 .. table:: Model runs
 
    ==============================  ===============================  ============================================  =========  ======
    run                             settings                         result                                        states     time
    ==============================  ===============================  ============================================  =========  ======
-   ordering                        base revision, 6 TLPs            pass                                          614,248    31 s
-   ordering_ido                    ``IDO_RULE=2``, 4 TLPs           pass                                          271,505    11 s
+   ordering                        base revision, 6 TLPs            pass                                          1,213,376  59 s
+   ordering_ido                    ``IDO_RULE=2``, 4 TLPs           pass                                          309,806    11 s
    ordering_ido_single_compare     ``IDO_RULE=1``, 4 TLPs           fails: completion passes an earlier posted               0 s
                                                                     TLP (C3)
    ordering_narrow_count           ``COUNT_MOD=2``                  fails: completion passes an earlier posted               0 s
@@ -95,6 +100,8 @@ checks that catch them are as follows.
    ordering_posted_twice            posted head not removed after issue          no cell lost or duplicated
    ordering_posted_waits_for_full   posted head issues only from a full queue    deadlock
    ordering_ido_head_cells          cells left in the head TLP counted one high  completion passes an earlier posted TLP
+   ordering_no_turn                 completion head issues whenever it may       posted head waits behind one completion
+   ordering_equal_stamp             stamp reached only on equality               deadlock
    cpl_count_kept                   remaining count not reduced                  remaining byte count wrong
    cpl_no_park                      residue never parked                         residue merge decision wrong
    cpl_early_retire                 tag retires one beat early                   tag retired at the wrong completion
@@ -157,13 +164,17 @@ behind a completion that does not park.
 TLPs arrive one at a time and pass through one segmenter, which puts one
 cell per step into its channel's posted or completion queue. A full queue
 stalls the segmenter and every TLP behind it, whatever its channel. Posted
-writes have one or two cells and a requester ID. Completions have one cell,
+writes have one or two cells and a Requester ID. Completions have one cell,
 relaxed ordering (RO) on or off, and, in the ECO runs, ID-based ordering
-(IDO) on or off and a requester ID. Each channel keeps a posted-enqueue
+(IDO) on or off and a Completer ID. Each channel keeps a posted-enqueue
 count and a posted-issue count, and stamps each completion with the
 enqueue count. The issue rule of each channel is that of *Thasos-SEG
-ports, formats and registers*, section 6, and the arbiter may pick any
-channel that can issue, which includes every round-robin order.
+ports, formats and registers*, section 6, with the turn bit and the signed
+stamp compare of *Thasos-SEG design specification*, section 3.8, and the
+arbiter may pick any channel that can issue, which includes every
+round-robin order. The invariant "posted head waits behind one completion"
+counts the completions that a channel issues while its posted queue holds
+a cell, and allows one.
 
 The constant ``IDO_RULE`` selects the issue rule of a completion with IDO
 set. The rules are as follows.
@@ -174,10 +185,10 @@ set. The rules are as follows.
    IDO_RULE  a head completion with IDO and without RO may also issue when
    ========  ==================================================================
    0         never (base revision)
-   1         the posted head has another requester ID (single compare)
-   2         the posted head has another requester ID, and the stamp less the
-             posted-issue count is no more than the cells left in the posted
-             head TLP (the first ECO)
+   1         the posted head's Requester ID differs from the completion's
+             Completer ID (single compare)
+   2         as rule 1, and the stamp less the posted-issue count is no more
+             than the cells left in the posted head TLP (the first ECO)
    ========  ==================================================================
 
 The cells left in the posted head TLP are counted from the head to the
@@ -194,10 +205,10 @@ The model's size is as follows.
    ==========================  ==========  ==========================
    channels                    2           4
    descriptors per queue       2           ``DESCRIPTOR_DEPTH``, 2 to 8
-   posted count modulus        4           256
+   posted count modulus        8           256
    TLPs per run                6 (4 ECO)   unbounded
    cells per posted TLP        1 or 2      up to 32
-   requester IDs               2           65,536
+   IDs                         2           65,536
    ==========================  ==========  ==========================
 
 A run ends when every TLP of the run has left, and the model then starts
@@ -211,7 +222,8 @@ order. A cell that it does not expect is an error: a posted cell that is
 not the next cell of the oldest posted TLP of its channel, a completion
 cell that passes an earlier completion of its channel, and a completion
 cell that passes an earlier posted cell of its channel while it has no RO
-and, in the ECO runs, no IDO with a different requester ID. The last-cell
+and, in the ECO runs, no IDO with a Completer ID that differs from the
+posted TLP's Requester ID. The last-cell
 flag must mark each TLP's last cell. Cells in the segmenter and the queues
 must equal the cells that the far end still expects, so no cell is lost or
 duplicated, and the posted counts must agree with the posted queue. From
@@ -626,7 +638,8 @@ an earlier request.
 -----------------------------------------------
 
 A completion with IDO that is released by one compare against the posted
-head passes a younger posted write of its own requester ID (review finding
+head passes a younger posted write whose Requester ID is its own Completer
+ID (review finding
 R10). The trace, all on one channel, is as follows.
 
 .. table:: C3 trace
@@ -636,7 +649,7 @@ R10). The trace, all on one channel, is as follows.
    =====  ==================================================================
    1, 2   posted write P1, one cell, requester A, is received and queued
    3, 4   posted write P2, one cell, requester B, is received and queued
-   5, 6   completion C, IDO set, RO clear, requester B, is queued with
+   5, 6   completion C, IDO set, RO clear, Completer ID B, is queued with
           stamp 2
    7      the posted head P1 has ID A, not B, so C issues ahead of P2
    =====  ==================================================================
@@ -646,7 +659,8 @@ is 2 while P1 has one cell left, and every check passes.
 
 Testbench case (ECO revision): with the fabric credits held at zero, send
 on one traffic class a 64-byte write with requester ID A, a 64-byte write
-with requester ID B, and a completion with IDO set, RO clear and ID B, then
+with requester ID B, and a completion with IDO set, RO clear and Completer
+ID B, then
 release the credits. The cells must leave in the order P1, P2, C. With the
 second write's ID changed to A, the ECO revision sends P1, C, P2, because
 C may pass only the last posted TLP ahead of it. The base revision sends
@@ -722,6 +736,7 @@ rules that the RTL must follow are marked as such.
    8     The ordering arbiter may pick any channel that can issue. Other
          requests travel as posted TLPs with a requester ID.
    9     For the first ECO, the far end lets a completion with IDO pass a
-         posted TLP of another requester ID. The issue rule lets it pass
-         only the posted head TLP, which is narrower.
+         posted TLP whose Requester ID differs from its Completer ID. The
+         issue rule lets it pass only the posted head TLP, which is
+         narrower.
    ====  ==================================================================

@@ -2,9 +2,9 @@
 .. 2026-12-20_seg_cluster_place.rst : seg_cluster placement and reset budget
 .. ===========================================================================
 
-=====================================
+======================================
 seg_cluster placement and reset budget
-=====================================
+======================================
 
 The top was placed on the partition's abstract (LEF and slow and fast
 Liberty written from the placed partition, one corner per session). The

@@ -2,9 +2,9 @@
 .. 2026-12-20_seg_port_place.rst : seg_port floorplan and placement runs
 .. ===========================================================================
 
-===============================
+================================
 seg_port floorplan and placement
-===============================
+================================
 
 These runs took ``seg_port`` from the first floorplan to a placement that
 meets setup at the slow corner. All figures are at SS with 5% OCV and the
@@ -43,16 +43,16 @@ zero.
 
 .. table:: Setup repair margin
 
-   =================================  ========  ==========
-   run                                WNS (ps)  TNS (ps)
-   =================================  ========  ==========
-   first, global placement            -204.3    -39,304
-   first, placement                   -56.5     -3,626
-   second, margin 0                   -30.9     -1,540
-   same database, margin 15, 1 round  -3.5      -27
-   same database, margin 15, 2 rounds +3.4      0
-   third, new RTL, margin 15          +16.1     0
-   =================================  ========  ==========
+   ==================================  ========  ==========
+   run                                 WNS (ps)  TNS (ps)
+   ==================================  ========  ==========
+   first, global placement             -204.3    -39,304
+   first, placement                    -56.5     -3,626
+   second, margin 0                    -30.9     -1,540
+   same database, margin 15, 1 round   -3.5      -27
+   same database, margin 15, 2 rounds  +3.4      0
+   third, new RTL, margin 15           +16.1     0
+   ==================================  ========  ==========
 
 The third run (``DESCRIPTOR_DEPTH`` 4) reported::
 

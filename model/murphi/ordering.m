@@ -5,7 +5,7 @@
 const
   CHANNELS   : 2;
   DEPTH      : 2;    -- DESCRIPTOR_DEPTH
-  COUNT_MOD  : 4;    -- posted counts wrap here (256 in the design)
+  COUNT_MOD  : 8;    -- posted counts wrap here (256 in the design)
   TLP_LIMIT  : 6;    -- TLPs received between two restarts
   MAX_CELLS  : 2;    -- cells of one posted TLP
 
@@ -49,6 +49,8 @@ type
     cpl_fill     : fill_t;
     enqueue_count : count_t;
     issue_count  : count_t;
+    posted_last  : boolean;
+    passes       : 0..2;
   end;
 
   -- TLP in the segmenter, ahead of the queues
@@ -94,6 +96,13 @@ begin
   return (stamp + COUNT_MOD - issued) % COUNT_MOD;
 end;
 
+-- The posted-issue count can lead a stamp as well as trail it, so the
+-- stamp is reached when the count less the stamp lies in the lower half.
+function reached(stamp : count_t; issued : count_t) : boolean;
+begin
+  return (issued + COUNT_MOD - stamp) % COUNT_MOD < COUNT_MOD / 2;
+end;
+
 -- Cells of the posted head TLP still queued. A head TLP without its last
 -- cell in the queue is still being segmented, and every queued cell is its.
 function head_cells(c : channel_t) : fill_t;
@@ -116,7 +125,7 @@ begin
   end;
   head := channels[c].cpl[0];
   ahead := distance(head.stamp, channels[c].issue_count);
-  if head.ro | ahead = 0 then
+  if head.ro | reached(head.stamp, channels[c].issue_count) then
     return true;
   end;
   if IDO_RULE = 1 & head.ido & channels[c].posted_fill > 0 then
@@ -215,6 +224,8 @@ begin
     channels[c].cpl_fill := 0;
     channels[c].enqueue_count := 0;
     channels[c].issue_count := 0;
+    channels[c].posted_last := true;
+    channels[c].passes := 0;
   end;
   undefine segment;
   segment.busy := false;
@@ -374,13 +385,18 @@ ruleset c : channel_t do
   var
     n : fill_t;
   begin
-    if completion_may_issue(c) then
+    if completion_may_issue(c)
+       & (channels[c].posted_fill = 0 | channels[c].posted_last) then
       cover "relaxed-ordering completion passes a posted cell"
         channels[c].cpl[0].ro & channels[c].posted_fill > 0;
       cover "ID-ordered completion passes a posted cell"
         IDO_RULE = 0
         | (!channels[c].cpl[0].ro
-           & distance(channels[c].cpl[0].stamp, channels[c].issue_count) > 0);
+           & !reached(channels[c].cpl[0].stamp, channels[c].issue_count));
+      if channels[c].posted_fill > 0 then
+        channels[c].passes := channels[c].passes + 1;
+      end;
+      channels[c].posted_last := false;
       deliver_completion(c, channels[c].cpl[0]);
       n := channels[c].cpl_fill;
       for i : slot_t do
@@ -402,6 +418,9 @@ ruleset c : channel_t do
       channels[c].posted_fill := n - 1;
       channels[c].issue_count := wrap_add(channels[c].issue_count, 1);
       cover "posted-issue count wraps" channels[c].issue_count = 0;
+      cover "posted cell passes a completion that may issue" completion_may_issue(c);
+      channels[c].posted_last := true;
+      channels[c].passes := 0;
     end;
   end;
 end;
@@ -420,6 +439,12 @@ invariant "posted count matches queue"
   forall c : channel_t do
     distance(channels[c].enqueue_count, channels[c].issue_count)
       = channels[c].posted_fill % COUNT_MOD
+  end;
+
+-- A posted head waits behind at most one completion of its channel.
+invariant "posted head waits behind one completion"
+  forall c : channel_t do
+    channels[c].passes <= 1
   end;
 
 cover "full queue stalls the segmenter"

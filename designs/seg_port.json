@@ -81,7 +81,8 @@
       "+test=reset +seed=2",
       "+test=idle",
       "+test=ordering +seed=4",
-      "+test=long"
+      "+test=long",
+      "+test=backpressure"
     ],
     "instance": "dut.u_port_0"
   },

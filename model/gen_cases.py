@@ -30,14 +30,17 @@ import seg_model as m  # noqa: E402
 #              [127:0]   header
 #   context    [223:208] write id   [207:192] TLP whose first beat comes first
 #              [191:180] idle gap   [72] that TLP must still be in the receive
-#              FIFO when the write is taken   [71:64] tag   [63:0] context
+#              FIFO when the write is taken   [73] the planes must still hold
+#              their credits then   [71:64] tag   [63:0] context
 #   case       [247:240] port   [191:0] name, ASCII, first character on top
 #   control    [223:208] argument   [207:192] second argument
 #              [191:128] A   [127:64] B   [63:0] C
 # Expected cells, 384 bits a line, line 0 the count:
 #   [383:376] port   [375:368] channel   [367:360] class   [359:344] phase
-#   [343:328] TLP that completes the cell   [327:312] posted cells of the
-#   channel that must leave first (FFFF: none)   [304] first cell of its TLP
+#   [343:328] TLP that completes the cell   [327:312] completion cell: posted
+#   cells of the channel that must leave first (FFFF: none), posted cell:
+#   completion cells of the channel enqueued before it   [304] first cell of
+#   its TLP
 #   [303:240] routing word with seq zero   [239:112] cell TLP header
 #   [111:56], [55:0] segments {TLP, payload doubleword, block doubleword, count}
 
@@ -70,6 +73,10 @@ REC_PLANE_HOLD = 0x31
 REC_STALL_CHECK = 0x32
 REC_CASE = 0x33
 REC_FAIRNESS = 0x34
+REC_BEATS = 0x35
+REC_PORT_RATE = 0x36
+REC_PLANE_DELAY = 0x37
+REC_CREDITS = 0x38
 
 READ_NO_RESPONSE = 1
 READ_OPTIONAL = 4
@@ -146,7 +153,7 @@ class Test:
             return 1
         return 2 if gap >= QUIET_GAP else 0
 
-    def tag(self, port, tag, context, gap=0, tlp_dep=None, held=False):
+    def tag(self, port, tag, context, gap=0, tlp_dep=None, held=False, stalled=False):
         index = self.next_tag_write[port]
         self.next_tag_write[port] += 1
         if tlp_dep is None:
@@ -154,7 +161,8 @@ class Test:
         self.last_tag_write[(port, tag)] = index
         self.cluster.ports[port].tag_write(tag, context)
         word = (REC_TAG << 248) | (port << 240) | (self.phase << 224) | (index << 208)
-        word |= (tlp_dep << 192) | ((gap & 0xFFF) << 180) | (int(held) << 72) | (tag << 64)
+        word |= (tlp_dep << 192) | ((gap & 0xFFF) << 180) | (int(stalled) << 73) | (int(held) << 72)
+        word |= tag << 64
         word |= context
         self.records.append(word)
         return index
@@ -259,7 +267,10 @@ def whole_blocks(hdr):
 
 
 def pack_cell(cell):
-    prereq = NONE if cell.prereq is None else cell.prereq & 0xFFFF
+    if cell.queue == m.QUEUE_POSTED:
+        prereq = cell.completions_ahead & 0xFFFF
+    else:
+        prereq = NONE if cell.prereq is None else cell.prereq & 0xFFFF
     flags = int(cell.first_of_tlp)
     word = (cell.port << 376) | (cell.channel << 368) | (cell.queue << 360)
     word |= (cell.phase << 344) | (cell.tlp << 328) | (prereq << 312) | (flags << 304)
@@ -724,6 +735,11 @@ def test_config():
     t.cfg_read(8, m.TOP_ID)
     t.cfg_read(8, 0x040)
 
+    # Writes to unknown targets are discarded with their data words, which
+    # must not count in CFG_DISCARD (read back below).
+    t.cfg_write(7, m.REG_DEFAULT, m.packet_word(1, 0, m.REG_ID, 0x55))
+    t.cfg_write(0xF, m.REG_CONTROL, 0x1234)
+
     # unknown targets and operations
     t.cfg_read(6, m.REG_ID, expect=0, mask=MASK64)
     t.cfg_read(7, m.REG_ID, expect=0, mask=MASK64)
@@ -826,9 +842,14 @@ def test_errors():
     read_counters(t)
     read_status(t)
     window_base_case(t)
+    split_drop_merge_cases(t)
     t.wait_quiet()
     t.end()
     return t
+
+
+OUTSTANDING_TAG = 9
+OUTSTANDING_PORTS = (1, 2, 3, 4, 5)
 
 
 def test_reset():
@@ -840,9 +861,14 @@ def test_reset():
         t.cfg_write(p, m.REG_CONTROL, 0x200)
     t.wait(24)
 
-    # core reset in mid-traffic
+    # core reset in mid-traffic, with tag 9 of ports 1 to 5 outstanding and,
+    # on the odd ports, the lower half of its block parked
     phase = t.new_phase()
     for p in range(6):
+        if p in OUTSTANDING_PORTS:
+            t.tag(p, OUTSTANDING_TAG, m.context_word(0x98 + p, 128, 0, 0, 0x0100 + p))
+            if p % 2:
+                t.tlp(p, m.completion_header(OUTSTANDING_TAG, 0, 128, 16, reqid=0x0100 + p))
         t.tlp(p, m.completion_header(99, 0, 64, 16))
         random_traffic(t, p, 80, range(32 * p, 32 * p + 16))
     t.release(phase)
@@ -850,9 +876,19 @@ def test_reset():
     phase = t.new_phase()
     t.core_reset(6, phase)
 
-    # accesses in the first accepting cycle
+    # Accesses in the first accepting cycle. Tag 9's completion arrives
+    # with no new context write, first on ports 4 and 5 and right behind a
+    # message elsewhere, so it is dropped and counted in DROP_TAG.
     for p in range(6):
-        other_request(t, p, "message", tc=p % 4)
+        if p < 4:
+            other_request(t, p, "message", tc=p % 4)
+        if p in OUTSTANDING_PORTS:
+            if p % 2:
+                t.tlp(p, m.completion_header(OUTSTANDING_TAG, 0x40, 64, 16, reqid=0x0100 + p))
+            else:
+                t.tlp(p, m.completion_header(OUTSTANDING_TAG, 0, 128, 32, reqid=0x0100 + p))
+        if p >= 4:
+            other_request(t, p, "message", tc=p % 4)
         t.tag(p, 40 + p, m.context_word(0x90 + p, 64, 0, 0, 0x0100 + p))
         t.tlp(p, m.write_header(0x100, 8), gap=2)
         t.tlp(p, m.completion_header(40 + p, 0, 64, 16), gap=4)
@@ -860,8 +896,10 @@ def test_reset():
     t.cfg_read(5, m.REG_DEFAULT)
     t.wait_quiet()
     for p in range(6):
+        assert t.cluster.ports[p].drop_tag == int(p in OUTSTANDING_PORTS)
         t.cfg_read(p, m.REG_CONTROL)
         t.cfg_read(p, m.REG_DROP_UNROUTED)
+        t.cfg_read(p, m.REG_DROP_TAG)
     t.wait_quiet()
 
     # traffic again, then an aux reset in mid-traffic
@@ -1446,6 +1484,27 @@ def window_base(w):
     return WINDOW_LOW + (7 - w) * WINDOW_STEP
 
 
+def split_drop_merge_case(t, name, port, gap):
+    """A 64-byte completion parks the lower half of a block, and gap cycles
+    later a non-final completion of the same tag from block offset 64 ends
+    at offset 95 and is dropped. The parked half must survive the drop and
+    merge with the completion sent again. With a long gap the residue has
+    gone to the residue SRAMs before the drop."""
+    phase = start_case(t, name, port)
+    tag = 0x50 + port
+    t.tag(port, tag, case_context(port, 0xD0 + gap, 192, 0))
+    case_completion(t, port, tag, 0x00, 192, 64)
+    case_completion(t, port, tag, 0x40, 128, 32, gap=gap)
+    case_completion(t, port, tag, 0x40, 128, 64)
+    case_completion(t, port, tag, 0x00, 64, 64)
+    end_storage_case(t, phase)
+
+
+def split_drop_merge_cases(t):
+    for port, gap in enumerate((0, 1, 2, 3, RESIDUE_SETTLE)):
+        split_drop_merge_case(t, "split_drop_merge_g%d" % gap, port, gap)
+
+
 def window_base_case(t):
     """Eight nested windows share their last page, and window w starts one
     step above window w + 1. An address in the step below window w's base
@@ -1481,8 +1540,196 @@ def awake_status_case(t):
     end_storage_case(t, phase)
 
 
+# ---------------------------------------------------------------------------
+# Back pressure cases
+# ---------------------------------------------------------------------------
+DROP_TAGS = 0x10
+UNKNOWN_TAGS = 0xC0
+REUSE_TAG = 7
+REUSE_FILLERS = 52
+RATE_SETTLE = 60
+DROP_SETTLE = 160
+RATE_WINDOW = 400
+SLOW_PLANE_DELAY = 200
+
+# long enough to fill every queue and the cell buffer at DESCRIPTOR_DEPTH 8
+MIXED_HOLD = 500
+CREDIT_WAIT = 600
+
+
+def port_rate(t, port, settle, window, limit=1000):
+    """Beats per cycle on rx_* of one port over a window inside its stream."""
+    t.wait(settle)
+    t.control(REC_PORT_RATE, flags=port, arg2=0)
+    t.wait(window)
+    t.control(REC_PORT_RATE, flags=port, arg=limit, arg2=1)
+
+
+def full_block_stream(t, port, requests, count, address, tc_base=0):
+    """Writes of 128 to 512 bytes and completions of 128 and 256 bytes, all
+    in whole 128-byte-aligned blocks, on all four channels."""
+    for k in range(count):
+        size = t.rng.choice([128, 256, 512])
+        t.tlp(port, m.write_header(address, size // 4, tc=(k + tc_base) % 4, reqid=0x0100 + port))
+        address += size
+        request = requests.open_request(count=t.rng.choice([128, 256]), offset=0, rcb=128,
+                                        attr=2 if k % 3 == 0 else 0, dest=0x20 + k,
+                                        tc=(k + tc_base + 1) % 4)
+        whole_completion(t, requests, request)
+    return address
+
+
+def drop_credit_case(t, port=0, drops=12):
+    """Completions for unknown tags and non-final completions that end at
+    block offset 79 are dropped, 24 of 64 bytes (48 beats against a pool of
+    8). Full-block traffic right behind them must run at one beat per
+    cycle, and every credit must come back. The dropped beats carry no
+    credit bound, because the engine may stall a completion that makes no
+    cell, and the rate window starts after them."""
+    phase = start_case(t, "drop_credit_return", port)
+    for k in range(drops):
+        t.tag(port, DROP_TAGS + k, case_context(port, 0x20 + k, 128, 0x10))
+    for k in range(drops):
+        hdr = m.completion_header(UNKNOWN_TAGS + k, 0x00, 64, 16, reqid=0x0100 + port,
+                                  completer=0x0300 + port)
+        t.tlp(port, hdr)
+        case_completion(t, port, DROP_TAGS + k, 0x10, 128, 64)
+
+    # The first write waits behind the drops, and the rest are held to the
+    # credit loop.
+    t.tlp(port, m.write_header(0x1F000, 128, tc=0, reqid=0x0100 + port))
+    t.strict = True
+    requests = Requests(t, port, range(0x40, 0xC0))
+    full_block_stream(t, port, requests, 40, 0x20000)
+    t.strict = False
+    t.release(phase)
+    port_rate(t, port, DROP_SETTLE, RATE_WINDOW)
+    t.control(REC_CREDITS, flags=port, arg=CREDIT_WAIT)
+    t.wait_quiet()
+    t.control(REC_CHECK_RATE, flags=port, phase=phase, arg=4)
+    partition = t.cluster.ports[port]
+    assert partition.drop_tag == drops and partition.drop_split == drops
+    t.cfg_read(port, m.REG_DROP_TAG)
+    t.cfg_read(port, m.REG_DROP_SPLIT)
+
+    # the dropped requests still finish
+    phase = t.new_phase()
+    for k in range(drops):
+        case_completion(t, port, DROP_TAGS + k, 0x10, 128, 128)
+    t.release(phase)
+    t.control(REC_CREDITS, flags=port, arg=CREDIT_WAIT)
+    t.wait_quiet()
+    t.cfg_read(port, m.REG_DROP_SPLIT)
+
+
+def tag_reuse_stall_case(t, port=1):
+    """The last completion of tag 7 is sent while the planes hold their
+    credits, so it waits in the receive FIFO behind one-doubleword writes.
+    Tag 7 is then written for another destination and byte count, and the
+    new request's first completions follow at once. The old completion
+    must keep the old context."""
+    phase = start_case(t, "tag_reuse_stalled", port)
+    t.plane_hold(STALL_HOLD)
+    for n in range(REUSE_FILLERS):
+        t.tlp(port, m.write_header(0x7000 + 4 * n, 1, tc=0, reqid=0x0100 + port, last_be=0))
+    t.tag(port, REUSE_TAG, case_context(port, 0x57, 192, 0))
+    case_completion(t, port, REUSE_TAG, 0x00, 192, 128)
+    last = case_completion(t, port, REUSE_TAG, 0x00, 64, 64)
+    t.tag(port, REUSE_TAG, case_context(port, 0xA7, 256, 0x20), tlp_dep=last, held=True,
+          stalled=True)
+    case_completion(t, port, REUSE_TAG, 0x20, 256, 96)
+    case_completion(t, port, REUSE_TAG, 0x00, 160, 128)
+    case_completion(t, port, REUSE_TAG, 0x00, 32, 32)
+    end_case(t, port, phase)
+
+
+def mixed_stall_case(t, port=2, count=40):
+    """Posted writes and completions of every shape on all channels are
+    sent while the planes hold their credits. Their contexts are written
+    beforehand, so that nothing but the stall stops the controller. The
+    pool of eight beats must be full and the receive FIFO stopped while
+    the planes hold, and no beat may be lost when they release."""
+    phase = start_case(t, "mixed_stall", port)
+    requests = Requests(t, port, range(0x40, 0x80))
+    opened = [requests.open_request(count=t.rng.choice([32, 64, 128, 200, 256]),
+                                    rcb=t.rng.choice([64, 128]), tc=k % 4)
+              for k in range(count)]
+    t.release(phase)
+    t.wait_quiet()
+    phase = t.new_phase()
+    t.plane_hold(MIXED_HOLD)
+    for request in opened:
+        random_write(t, port)
+        while request in requests.open:
+            requests.complete(request)
+    t.release(phase)
+    t.wait(MIXED_HOLD - 50)
+    t.control(REC_BEATS, flags=port, arg=8, arg2=2)
+    t.wait_quiet()
+    t.control(REC_BEATS, flags=port, arg=0, arg2=1)
+    read_counters(t, [port])
+
+
+def mixed_rate_case(t, port=3, count=50):
+    """Full-block posted writes and completions alternate on all channels
+    with free planes, and rx_* must carry one beat per cycle."""
+    phase = start_case(t, "mixed_rate", port)
+    t.strict = True
+    requests = Requests(t, port, range(0x80, 0xFF))
+    full_block_stream(t, port, requests, count, 0x30000, tc_base=1)
+    t.strict = False
+    t.release(phase)
+    port_rate(t, port, RATE_SETTLE, RATE_WINDOW)
+    t.wait_quiet()
+    t.control(REC_CHECK_RATE, flags=port, phase=phase, arg=4)
+    read_counters(t, [port])
+
+
+def posted_behind_ro_case(t, completions=36, posted_after=(8, 16, 24)):
+    """Every partition sends a stream of RO completions on channel 0 with
+    a few posted writes in it, while slow planes keep the completion queues
+    full. A posted cell may leave behind at most one completion cell of its
+    channel once it is at its queue's head, which the bench checks on every
+    cell from the counts of the model."""
+    phase = start_case(t, "posted_behind_ro", 4)
+    t.control(REC_PLANE_DELAY, arg=SLOW_PLANE_DELAY)
+    for p in range(6):
+        requests = Requests(t, p, range(0x20, 0x20 + completions))
+        for k in range(completions):
+            request = requests.open_request(count=128, offset=0, rcb=128, attr=2,
+                                            dest=0x40 + k, tc=0)
+            whole_completion(t, requests, request)
+            if k + 1 in posted_after:
+                t.tlp(p, m.write_header(0x40000 + 0x1000 * p + 0x80 * k, 32, tc=0,
+                                        reqid=0x0100 + p))
+    t.release(phase)
+    t.wait_quiet()
+    t.control(REC_PLANE_DELAY, arg=0)
+    read_counters(t)
+
+
+def test_backpressure():
+    t = Test("backpressure", 12)
+    t.planes([8] * 6, [0] * 6)
+
+    # Every controller reuses a returned credit as late as it may, as in
+    # the workload, so the rate checks see the whole loop.
+    t.controller([4] * 6)
+    setup_windows(t)
+    t.wait(24)
+    drop_credit_case(t)
+    tag_reuse_stall_case(t)
+    mixed_stall_case(t)
+    mixed_rate_case(t)
+    posted_behind_ro_case(t)
+    t.wait_quiet()
+    t.end()
+    return t
+
+
 TESTS = [test_workload, test_latency, test_cell_rate, test_completion, test_tag_stress,
-         test_config, test_errors, test_reset, test_idle, test_ordering, test_long]
+         test_config, test_errors, test_reset, test_idle, test_ordering, test_long,
+         test_backpressure]
 
 
 def main():

@@ -173,7 +173,16 @@ def routing_word(dest, port, channel, queue, first, last, seq, dw_offset, dw_cou
 # Cells
 # ---------------------------------------------------------------------------
 class Cell:
-    """One expected cell; seq is left zero and checked by the bench."""
+    """One expected cell; seq is left zero and checked by the bench.
+
+    Ordering within a channel is given by two counts. A completion cell
+    without RO has prereq, the posted cells of its channel that must leave
+    before it. A posted cell has completions_ahead, the completion cells of
+    its channel enqueued before it. Posted and completion heads that may
+    both issue take turns, so a posted cell leaves behind at most
+    max(completions_ahead, completion cells left before the posted cell
+    ahead of it) + 1 completion cells of its channel.
+    """
 
     def __init__(self, port, channel, queue, tlp, routing, header, segments,
                  prereq=None, first_of_tlp=False):
@@ -185,6 +194,7 @@ class Cell:
         self.header = header
         self.segments = segments
         self.prereq = prereq
+        self.completions_ahead = 0
         self.first_of_tlp = first_of_tlp
         self.phase = 0
 
@@ -236,6 +246,7 @@ class Partition:
         self.contexts = [None] * 256
         self.residues = [None] * 256
         self.posted_cells = [0] * 4
+        self.completion_cells = [0] * 4
         self.cells = []
 
     # registers
@@ -308,7 +319,10 @@ class Partition:
         for index, cell in enumerate(made):
             cell.first_of_tlp = index == 0
             if cell.queue == QUEUE_POSTED:
+                cell.completions_ahead = self.completion_cells[cell.channel]
                 self.posted_cells[cell.channel] += 1
+            else:
+                self.completion_cells[cell.channel] += 1
         self.cells.extend(made)
         return made
 

@@ -236,6 +236,8 @@ module seg_cluster_tb;
     int            sop_tlp [6];
     int            sop_cycle [6];
     logic          port_quiet [6];
+    int            beat_credits_held [6];
+    int            header_credits_held [6];
     int            tag_stalls [6];
     int            beats_sent [6];
     int            credit_loop [6];
@@ -266,6 +268,7 @@ module seg_cluster_tb;
             .released_phase (released_phase),
             .seed           (seed),
             .credit_delay   (credit_delay[i]),
+            .stalled        (plane_hold),
             .rx_data        (rx_data[i]),
             .rx_hdr         (rx_hdr[i]),
             .rx_valid       (rx_valid[i]),
@@ -285,6 +288,8 @@ module seg_cluster_tb;
             .sop_tlp        (sop_tlp[i]),
             .sop_cycle      (sop_cycle[i]),
             .quiet          (port_quiet[i]),
+            .beat_credits_held   (beat_credits_held[i]),
+            .header_credits_held (header_credits_held[i]),
             .tag_stalls     (tag_stalls[i]),
             .beats_sent     (beats_sent[i]),
             .credit_loop    (credit_loop[i]),
@@ -337,6 +342,9 @@ module seg_cluster_tb;
     int           latency [MAX_TLPS];
     int           seq_next [6][4];
     int           posted_seen [6][4];
+    int           completion_seen [6][4];
+    int           posted_mark [6][4];
+    int           posted_wait_worst;
     int           cells_checked;
     int           flushed_cells;
     int           tlp_gap [MAX_TLPS];
@@ -376,6 +384,7 @@ module seg_cluster_tb;
             tlp_wait[t] = -1;
         end
         reset_order();
+        posted_wait_worst = 0;
         cells_checked = 0;
         flushed_cells = 0;
     end
@@ -393,6 +402,8 @@ module seg_cluster_tb;
             for (int c = 0; c < 4; c++) begin
                 seq_next[p][c] = 0;
                 posted_seen[p][c] = 0;
+                completion_seen[p][c] = 0;
+                posted_mark[p][c] = 0;
             end
         end
     endfunction
@@ -458,6 +469,44 @@ module seg_cluster_tb;
         for (int j = 0; j < 6; j++) begin
             if (cell_done[j]) begin
                 check_cell(j);
+            end
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Beats on rx_* not yet credited, counted at the pins
+    // -----------------------------------------------------------------------
+    int           rx_outstanding [6];
+    int           rx_peak [6];
+    int           rx_last_credit [6];
+
+    initial begin
+        for (int p = 0; p < 6; p++) begin
+            rx_outstanding[p] = 0;
+            rx_peak[p] = 0;
+            rx_last_credit[p] = 0;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        for (int p = 0; p < 6; p++) begin
+            if (!core_rst_n) begin
+                rx_outstanding[p] = 0;
+            end else begin
+                rx_outstanding[p] += int'(rx_valid[p]);
+                rx_outstanding[p] -= int'(rx_cr_pd[p]) + int'(rx_cr_npd[p]) + int'(rx_cr_cpld[p]);
+                if (rx_cr_pd[p] || rx_cr_npd[p] || rx_cr_cpld[p]) begin
+                    rx_last_credit[p] = cycle;
+                end
+                if (rx_outstanding[p] > BEAT_CREDITS) begin
+                    fail($sformatf("port %0d: %0d beats sent and not credited, pool %0d", p, rx_outstanding[p],
+                                   BEAT_CREDITS));
+                end
+                if (rx_outstanding[p] < 0) begin
+                    fail($sformatf("port %0d: data credit for a beat that was never sent", p));
+                    rx_outstanding[p] = 0;
+                end
+                rx_peak[p] = rx_outstanding[p] > rx_peak[p] ? rx_outstanding[p] : rx_peak[p];
             end
         end
     end
@@ -537,11 +586,31 @@ module seg_cluster_tb;
 
         // completions without RO stay behind earlier posted cells
         prereq = int'(cells[index][327:312]);
-        if (prereq != NONE && posted_seen[port][channel] < prereq) begin
-            fail($sformatf("%s: completion passed posted cells (%0d of %0d issued)", where,
-                           posted_seen[port][channel], prereq));
+        if (routing[13] == 1'b1) begin
+            if (prereq != NONE && posted_seen[port][channel] < prereq) begin
+                fail($sformatf("%s: completion passed posted cells (%0d of %0d issued)", where,
+                               posted_seen[port][channel], prereq));
+            end
+            completion_seen[port][channel]++;
         end
+
+        // A posted cell heads its queue once it is enqueued and the posted
+        // cell ahead has left. By then at most the larger of the completion
+        // cells enqueued before it (from the model) and those left before
+        // the posted cell ahead have issued, and one more may pass it.
         if (routing[13] == 1'b0) begin
+            int head_from;
+            int passed;
+            head_from = prereq > posted_mark[port][channel] ? prereq : posted_mark[port][channel];
+            passed = completion_seen[port][channel] - head_from;
+            if (passed > posted_wait_worst) begin
+                posted_wait_worst = passed;
+            end
+            if (passed > 1) begin
+                fail($sformatf("%s: posted cell left behind %0d completion cells of its channel at its queue's head, limit 1",
+                               where, passed));
+            end
+            posted_mark[port][channel] = completion_seen[port][channel];
             posted_seen[port][channel]++;
         end
 
@@ -660,6 +729,8 @@ module seg_cluster_tb;
     int           last_packet;
     int           measure_start;
     int           measure_beats [6];
+    int           port_rate_start;
+    int           port_rate_beats;
     bit           finished = 0;
 
     // -----------------------------------------------------------------------
@@ -691,6 +762,9 @@ module seg_cluster_tb;
         case_start = cycle;
         case_errors = errors;
         case_cells = cells_checked;
+        for (int p = 0; p < 6; p++) begin
+            rx_peak[p] = rx_outstanding[p];
+        end
         for (int p = 0; p < 6; p++) begin
             for (int c = 0; c < 4; c++) begin
                 case_posted[p][c] = posted_seen[p][c];
@@ -867,6 +941,8 @@ module seg_cluster_tb;
             end
             $display("INFO credit return at most %0d edges after the beat, %0d for beats held to %0d", loop,
                      strict, RETURN_EDGES);
+            $display("INFO a posted cell left behind at most %0d completion cells of its channel at its queue's head",
+                     posted_wait_worst);
             for (int p = 0; p < 6; p++) begin
                 if (follow_gap[p] != 0) begin
                     $display("INFO port %0d: a completion behind its tag's write took its credit at most %0d edges after the one ahead",
@@ -1092,6 +1168,65 @@ module seg_cluster_tb;
                 end
                 REC_FAIRNESS: begin
                     check_fairness(int'(record[247:240]), int'(record[239:224]), int'(record[223:208]));
+                end
+                REC_BEATS: begin
+                    int port;
+                    port = int'(record[247:240]);
+                    $display("INFO port %0d: %0d beats outstanding, at most %0d since the case opened, last credit %0d cycles ago",
+                             port, rx_outstanding[port], rx_peak[port], cycle - rx_last_credit[port]);
+                    if (rx_outstanding[port] < int'(record[223:208])) begin
+                        fail($sformatf("port %0d: %0d beats outstanding in the stall, expected %0d", port,
+                                       rx_outstanding[port], int'(record[223:208])), 1);
+                    end
+                    if (record[193] && cycle - rx_last_credit[port] < STALL_QUIET) begin
+                        fail($sformatf("port %0d: a data credit %0d cycles ago, so the stall did not stop the receive FIFO",
+                                       port, cycle - rx_last_credit[port]), 1);
+                    end
+                    if (record[192] && rx_outstanding[port] != 0) begin
+                        fail($sformatf("port %0d: %0d beats never credited", port, rx_outstanding[port]), 1);
+                    end
+                end
+                REC_PORT_RATE: begin
+                    int port;
+                    port = int'(record[247:240]);
+                    if (record[192] == 1'b0) begin
+                        port_rate_start = cycle;
+                        port_rate_beats = beats_sent[port];
+                    end else begin
+                        real rate;
+                        rate = real'(beats_sent[port] - port_rate_beats) / real'(cycle - port_rate_start);
+                        $display("INFO port %0d: %0d beats in %0d cycles, %0.3f beats per cycle", port,
+                                 beats_sent[port] - port_rate_beats, cycle - port_rate_start, rate);
+                        if (rate * 1000.0 < real'(int'(record[223:208])) - 0.001) begin
+                            fail($sformatf("port %0d: %0.3f beats per cycle, expected at least %0.3f", port, rate,
+                                           real'(int'(record[223:208])) / 1000.0), 1);
+                        end
+                    end
+                end
+                REC_PLANE_DELAY: begin
+                    for (int j = 0; j < 6; j++) begin
+                        plane_delay[j] = int'(record[223:208]);
+                    end
+                    $display("INFO planes return a credit up to %0d cycles after each cell from cycle %0d",
+                             plane_delay[0], cycle);
+                end
+                REC_CREDITS: begin
+                    int port;
+                    int start;
+                    port = int'(record[247:240]);
+                    start = cycle;
+                    while (cycle - start < int'(record[223:208])
+                           && (beat_credits_held[port] != BEAT_CREDITS
+                               || header_credits_held[port] != 3 * HEADER_CREDITS)) begin
+                        tick();
+                    end
+                    $display("INFO port %0d: controller holds %0d of %0d beat credits and %0d of %0d header credits",
+                             port, beat_credits_held[port], BEAT_CREDITS, header_credits_held[port],
+                             3 * HEADER_CREDITS);
+                    if (beat_credits_held[port] != BEAT_CREDITS || header_credits_held[port] != 3 * HEADER_CREDITS) begin
+                        fail($sformatf("port %0d: credits not returned within %0d cycles", port,
+                                       int'(record[223:208])), 1);
+                    end
                 end
                 REC_MEASURE: begin
                     if (record[240] == 1'b0) begin

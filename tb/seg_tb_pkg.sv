@@ -39,6 +39,10 @@ package seg_tb_pkg;
     localparam int REC_STALL_CHECK  = 'h32;
     localparam int REC_CASE         = 'h33;
     localparam int REC_FAIRNESS     = 'h34;
+    localparam int REC_BEATS        = 'h35;
+    localparam int REC_PORT_RATE    = 'h36;
+    localparam int REC_PLANE_DELAY  = 'h37;
+    localparam int REC_CREDITS      = 'h38;
 
     // TLP record flags
     localparam int FLAG_STRICT      = 160;
@@ -46,8 +50,9 @@ package seg_tb_pkg;
     localparam int FLAG_FOLLOW      = 162;
     localparam int FLAG_GROUP       = 164;
 
-    // context write flag
+    // context write flags
     localparam int FLAG_HELD        = 72;
+    localparam int FLAG_STALLED     = 73;
 
     // read flags
     localparam int READ_NO_RESPONSE = 1;
@@ -64,6 +69,9 @@ package seg_tb_pkg;
 
     // rx_tag_ready low behind a context write that may drain, in edges
     localparam int READY_LOW_EDGES = 4;
+
+    // cycles without a data credit that show a stopped receive FIFO
+    localparam int STALL_QUIET     = 50;
 
     // first credit of a completion that waited for its tag's write, after
     // the credit ahead of it

@@ -12,6 +12,7 @@ module seg_tb_port #(
     input  int           released_phase,
     input  logic [31:0]  seed,
     input  int           credit_delay,
+    input  logic         stalled,
     output logic [255:0] rx_data,
     output logic [127:0] rx_hdr,
     output logic         rx_valid,
@@ -31,6 +32,8 @@ module seg_tb_port #(
     output int           sop_tlp,
     output int           sop_cycle,
     output logic         quiet,
+    output int           beat_credits_held,
+    output int           header_credits_held,
     output int           tag_stalls,
     output int           beats_sent,
     output int           credit_loop,
@@ -222,6 +225,8 @@ module seg_tb_port #(
         rx_tag_context = '0;
         sop_valid = 1'b0;
         quiet = 1'b0;
+        beat_credits_held = BEAT_CREDITS;
+        header_credits_held = 3 * HEADER_CREDITS;
     end
 
     always @(posedge core_clk) begin
@@ -306,6 +311,10 @@ module seg_tb_port #(
                     write_cycle.push_back(cycle);
                     if (records[tag_list[tag_next]][FLAG_HELD]) begin
                         check_held(tag_list[tag_next]);
+                    end
+                    if (records[tag_list[tag_next]][FLAG_STALLED] && !stalled) begin
+                        fail($sformatf("port %0d: context write %0d taken after the planes released their credits",
+                                       PORT, int'(records[tag_list[tag_next]][223:208])));
                     end
                     tag_accepted[int'(records[tag_list[tag_next]][223:208])] = 1;
                     tag_next++;
@@ -551,6 +560,8 @@ module seg_tb_port #(
                          cycle, PORT, rx_valid, rx_sop, rx_eop, data_return, header_return, beat_credits, accepted);
             end
 
+            beat_credits_held <= beat_credits;
+            header_credits_held <= header_credits[0] + header_credits[1] + header_credits[2];
             quiet <= !busy
                      && (tlp_next >= tlp_list.size() || !released(tlp_list[tlp_next]))
                      && (tag_next >= tag_list.size() || !released(tag_list[tag_next]))

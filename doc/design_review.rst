@@ -20,7 +20,10 @@ design specification* and *Thasos-SEG ports, formats and registers*.
 Findings R1 to R18 come from the review of the plan. R19 to R21 come from
 the same kind of review of a later change of the architecture, the return
 of credits from the receive FIFO, and R22 to R25 from a review of the
-changes made while the RTL was written. The covering runs are named as the
+changes made while the RTL was written. R26 to R31 come from a second
+review of the plan. Each of its cases held for the plan; four were
+already removed by later changes and were confirmed by a new test, and
+two (R29, R31) changed the RTL. The covering runs are named as the
 testbench, the models and the flow call them: a testbench run by its
 ``+test`` plusarg, the depth runs by ``scripts/depth_sweep.py``, the
 Murphi models by ``make model``, and the flow by its stage and
@@ -273,6 +276,74 @@ follows.
      - ``signoff run --early`` (sdc, constrained) at both levels; top
        placement (reset into ``u_port_5``)
 
+   * - R26 dropped completions keep their credits
+     - In the plan, credits return when a descriptor is queued or a
+       residue is parked. A completion dropped for an invalid tag or a
+       bad ending does neither, so nine 64-byte drops use up 18 beats of
+       credit for good, and every later read times out.
+     - serious
+     - Already removed by R19: every credit returns as its beat leaves the
+       receive FIFO, dropped or not, and the second ECO's drop follows the
+       same rule (*Thasos-SEG ports, formats and registers*, section 5.4).
+     - ``+test=backpressure`` (``drop_credit_return``, 24 drops against a
+       pool of 8 beats)
+   * - R27 a reused tag's new context reaches a waiting completion
+     - Tag 7's last completion waits in the receive FIFO behind a plane
+       stall while the transmit path, which has seen the request finish,
+       writes tag 7 for another destination. The old completion then
+       reads the new context.
+     - serious
+     - Already removed by the context write fence (C1 of the protocol
+       models): a write waits for every TLP that arrived before it to
+       leave decode, so the order is fixed by arrival, and the interface
+       allows the rewrite once the last completion has been sent.
+     - ``+test=backpressure`` (``tag_reuse_stalled``), ``make model``
+       (``cpl_rtl``)
+   * - R28 separate class credits overrun shared storage
+     - With 14 beats of posted and 14 of completion credit over one
+       18-beat store, a stalled fabric lets 28 beats in, and a 9 and 9
+       split runs either class alone at 0.64 beat per cycle.
+     - serious
+     - Already removed by R19 to R21: one pool of 8 beat credits for all
+       classes over the 8-entry FIFO, with a credit loop of at most 8
+       cycles.
+     - ``+test=backpressure`` (``mixed_stall``, ``mixed_rate``) and the
+       beats-in-flight check of every run
+   * - R29 the ID-ordering ECO compares the wrong ID
+     - A device writes a buffer with Requester ID 0x0500 and then answers
+       the CPU's status read with an IDO completion, Requester ID 0x0000,
+       Completer ID 0x0500. Compared by requester ID the completion passes
+       the write, and the CPU reads stale data.
+     - serious
+     - The compare is the completion's Completer ID against the posted
+       write's Requester ID, and the base revision's completion descriptor
+       carries the Completer ID from the completion's header, so the ECO
+       changes only the issue decision.
+     - not built in the base revision; test plan cases E1 to E3 of
+       *Thasos-SEG verification*, ``make model`` (``ordering_ido``)
+   * - R30 stale tag valid bits after a core reset
+     - The plan keeps each tag's valid bit in the context SRAM, which reset
+       does not clear. A completion for a read outstanding over a core
+       reset, or for a tag never written after power-up, finds a stale
+       valid context and makes a cell.
+     - serious
+     - Already removed in the specification: the valid bits are flops
+       beside the SRAM, cleared by the core reset, so such a completion is
+       dropped and counted in ``DROP_TAG``.
+     - ``+test=reset +seed=2`` (tag 9 outstanding over the reset, answered
+       at the first accepting cycle)
+   * - R31 relaxed-ordering completions starve a posted write
+     - A posted write heads channel 0's posted queue while a congested
+       fabric leaves a stream of RO completions always waiting. The
+       completion head may always issue, so the write never does.
+     - serious
+     - When both heads of a channel may issue, the channel takes them in
+       turn, and the stamp counts as reached by the sign of the posted
+       count less the stamp, because a younger posted cell can now pass.
+     - ``+test=backpressure`` (``posted_behind_ro``), the posted head
+       check of every run, ``make model`` (``ordering``,
+       ``ordering_no_turn``)
+
 The same review found no fault in the RTL for its other cases, each of
 which was worked through the RTL cycle by cycle and run in scratch tests
 of the ingress, the egress and the top: a header held by the context write
@@ -284,8 +355,8 @@ and is left when the idle level falls; the rotating pointers move only on
 an accepted grant. The bench keeps the fence wait (``fence_drain``), tag
 reuse after a merge and residue reads (the C2 and C5 cases of
 ``+test=completion``), idle entry (``+test=idle``) and the pointer rule
-(``+test=cell_rate``). The split drop followed
-by a same-tag merge has no bench case yet.
+(``+test=cell_rate``), and the split drop followed
+by a same-tag merge (``+test=errors``).
 
 The two faults that the protocol models found in the completion engine,
 C1 and C2, are kept with their traces in *Thasos-SEG protocol models*,

@@ -55,7 +55,8 @@ specification.
                                interleaves TLPs
    transmit path               writes a tag's context before the tag's read    4
                                request leaves, and writes a tag again only
-                               after its previous request has retired
+                               after the last completion of its previous
+                               request has been sent on ``rx_*``
    fabric plane                returns its whole cell credit after every       11
                                reset, one pulse a cycle, starting no earlier
                                than edge E3 of section 1.1, and one pulse

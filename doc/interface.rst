@@ -238,6 +238,12 @@ When a queue or the cell buffer is full, the pipeline behind the FIFO
 stops, the FIFO stops draining and credit return stops with it. A completion that merges a parked residue is stalled only by a
 completion of its own tag that does not park.
 
+Dropped completions are slower. Each drop writes its tag's context back
+in the cycle after it (design specification, section 3.6), so a run of
+dropped 64-byte completions leaves the FIFO at about half a beat per
+cycle. Their credits, and those of the TLP right behind them, can return
+up to 12 edges after their beats were sampled, instead of 4.
+
 4 Tag context interface
 =======================
 

@@ -1,0 +1,308 @@
+.. ===========================================================================
+.. verification.rst : testbench, runs and coverage of Thasos-SEG
+.. ===========================================================================
+
+========================
+Thasos-SEG verification
+========================
+
+The cluster is verified at its ports by one self-checking testbench,
+``seg_cluster_tb``, written from *Thasos-SEG ports, formats and registers*
+(the interface specification) and *Thasos-SEG design specification*. Six
+controller models drive the receive streams and the tag ports, six plane
+models take the cells and return cell credits, and the sequence drives the
+configuration link. A Python reference model, ``model/seg_model.py``,
+gives every expected cell, and ``model/gen_cases.py`` writes the stimulus
+and the expected cells of each run to ``tests/cases/``. The same bench
+runs at both levels: at the partition level ``seg_port`` is tested where
+it stands, as ``dut.u_port_0`` of the cluster.
+
+1 Testbench
+===========
+
+1.1 Structure
+-------------
+
+A run is chosen by ``+test=NAME`` and reads ``NAME_stim.hex`` and
+``NAME_cells.hex``. The stimulus is a list of records: TLPs and context
+writes for each port, configuration accesses, and control records that
+release phases of traffic, wait for quiet, hold the planes' credits, reset
+a domain or run a measurement. A control record can also open a named
+case, whose errors are counted apart and reported at the end of the run.
+A run passes when its last line is ``BENCH PASS``. A watchdog ends every
+run at 40,000 cycles.
+
+The bench units are as follows.
+
+.. table:: Bench units
+
+   ==================  =========================================================
+   unit                function
+   ==================  =========================================================
+   ``seg_tb_port``     controller: sends TLPs under header and beat credits,
+                       reuses a returned credit 1 to 4 cycles later as the run
+                       sets, writes tag contexts on ``rx_tag_*``, checks every
+                       credit return against its beat
+   ``seg_tb_plane``    plane: returns its initial cell credit after reset, then
+                       one credit per cell after a random delay, and holds
+                       credits while the sequence asks
+   ``seg_cluster_tb``  clocks, resets, configuration link, scoreboard, beat
+                       monitor at the ``rx_*`` pins, measurements, named cases
+   ``seg_tb_pkg``      record kinds, initial credits, credit-loop limits,
+                       payload hash shared with the reference model
+   ==================  =========================================================
+
+Payload is not stored. Every doubleword is a hash of the run's seed, the
+TLP number and the doubleword's index, so the expected cell names only the
+source doublewords of each block position.
+
+1.2 Checks in every run
+-----------------------
+
+The following checks are made on every cell, beat and response of every
+run, whatever the run's own checks.
+
+.. table:: Checks in every run
+
+   ==============================  ===============================================  =========
+   item                            check                                            section
+   ==============================  ===============================================  =========
+   cells                           routing word (seq aside), header and data of     5, 11
+                                   each cell equal the model's, cells of a queue
+                                   in order, no cell missing or unexpected
+   sequence numbers                ``seq`` counts each channel's cells from zero    5.1
+   completion order                a completion cell without RO leaves after the    6
+                                   posted cells of its channel that the model
+                                   puts ahead of it
+   posted head                     a posted cell leaves behind at most one          6
+                                   completion cell of its channel issued while it
+                                   heads its queue (section 1.3)
+   credit return                   one data credit per beat, in FIFO order, of      3.3
+                                   the beat's class, a header credit with each
+                                   last beat, never more than granted
+   credit loop                     a beat of whole-block payload returns its        3.3
+                                   credit within 4 edges
+   beats in flight                 beats sampled on ``rx_*`` less data credits      3.3
+                                   returned stay between 0 and 8 at every edge
+   tag port                        ``rx_tag_ready`` low at most 4 edges behind a    4
+                                   ready head write
+   reset                           no credit, ``rx_tag_ready``, cell or response    1
+                                   while reset is asserted, and none before E3
+   planes                          cells framed by ``fab<j>_sop``, four beats,      11
+                                   only on a credit, zero outside a cell
+   configuration                   response header, data under the model's mask,    8, 12
+                                   and a response within 12 cycles of its request
+                                   when the queue was empty
+   ==============================  ===============================================  =========
+
+The section column gives the section of the interface specification.
+
+1.3 Posted head bound
+---------------------
+
+The posted head bound cannot be seen at the ports directly, because the
+time at which a posted cell reaches the head of its queue is internal. The
+bench bounds it from two counts. The reference model gives each posted
+cell the number of completion cells of its channel enqueued before it, and
+the bench keeps the number of completion cells of the channel that had
+left when the posted cell ahead of it left. A posted cell heads its queue
+from the later of its own enqueue and the issue of the posted cell ahead
+of it, and by then no more completion cells than the larger count have
+issued. At most one more may leave before the posted cell. The bound
+follows from the rule of section 6 of the interface specification, so a
+design that keeps the rule cannot fail it, and the ordering run reaches
+it.
+
+2 Runs
+======
+
+2.1 Run list
+------------
+
+The bench has the twelve runs below, each listed in the bench entry of
+``design.json`` and ``designs/seg_port.json``. The covered findings are
+those of *Thasos-SEG design review*, and sections are those of the
+interface specification.
+
+.. table:: Runs
+
+   ==============================  ================================================  ====================  ============
+   run                             checks                                            findings              sections
+   ==============================  ================================================  ====================  ============
+   ``+test=workload``              full-block writes and completions on all six      R1, R6, R15, R19,     3.3, 15
+                                   ports with every controller reusing credits 4     R21
+                                   cycles late, lowest port at least 1.0 beat per
+                                   cycle, credit loop, registers after traffic
+   ``+test=latency``               one TLP of each kind on a quiet port, first       R4                    15
+                                   ``rx_*`` beat to first fabric beat at most 22
+                                   cycles
+   ``+test=cell_rate``             one cell every four cycles for full cells from    R1, R6, R24           7, 11
+                                   one and from six partitions, 64-byte writes and
+                                   256-byte writes at offset 0x20
+   ``+test=completion +seed=3``    interleaved 64-byte split completions,            R2, R3, R4, R5, R23   4, 5.4
+                                   alternating tags, completions before unaligned
+                                   writes, immediate tag reuse, and the named cases
+                                   C1, C2, C5, fence, residue and merge-behind-park
+                                   cases
+   ``+test=tag_stress``            context writes against completions on all ports,  R7, R22               4
+                                   and the urgent drain of a full write queue
+   ``+test=config``                reset values, every writable register, read-only  R8                    8, 9, 12
+                                   and unused addresses, unknown targets and ops,
+                                   writes to unknown targets with their data words,
+                                   discarded words, queued reads, queue overflow
+   ``+test=errors +seed=5``        test mode on, a malformed split completion,       R16                   5.2 to 5.4,
+                                   unknown and retired tags, unroutable and long                           9
+                                   requests, window priority, a window's base, and
+                                   a split drop over a parked residue
+   ``+test=reset +seed=2``         core reset in mid-traffic, accesses at E3, a      R14, R25              1, 5.4
+                                   read of tag 9 outstanding over the reset, aux
+                                   reset in mid-traffic
+   ``+test=idle``                  idle entry, first TLP after idle with the awake   R17                   13
+                                   latency, aux reset in idle
+   ``+test=ordering +seed=4``      mixed traffic with slow planes and every credit   R9                    6
+                                   reuse delay, a changed TC map, posted counts
+                                   past two wraps (C4)
+   ``+test=long``                  TLPs of up to 128 beats stopped at their start    R20                   3.3, 6
+                                   and middle by plane stalls, full cell buffer,
+                                   round-robin bound between channels
+   ``+test=backpressure``          dropped completions and their credits, tag reuse  R19                   3.3, 4, 5.4,
+                                   under a stall, mixed classes in a stall and at                          6
+                                   full rate, a posted write behind a backlog of RO
+                                   completions
+   ==============================  ================================================  ====================  ============
+
+2.2 Back pressure cases
+-----------------------
+
+The back pressure run holds five named cases, each on a quiet cluster. The
+controllers reuse each credit 4 cycles after its return, the latest
+allowed, so that every rate check sees the whole credit loop.
+
+.. table:: Back pressure cases
+
+   ========================  ==========================================================
+   case                      stimulus and checks
+   ========================  ==========================================================
+   ``drop_credit_return``    12 completions for unknown tags and 12 non-final
+                             completions ending at block offset 79, 64 bytes each
+                             (48 beats against a pool of 8), then full-block writes
+                             and completions at once. The stream must reach 1.0 beat
+                             per cycle and one cell every four cycles, the controller
+                             must hold all its credits again within 600 cycles, and
+                             ``DROP_TAG`` and ``DROP_SPLIT`` must read 12. The dropped
+                             requests then finish normally.
+   ``tag_reuse_stalled``     tag 7's last completion is sent while the planes hold
+                             their credits, and tag 7 is written again for another
+                             destination and byte count while that completion is in
+                             the receive FIFO and the planes still hold. The old
+                             completion must keep the old destination and byte count,
+                             the new one take the new.
+   ``mixed_stall``           writes and completions of every shape on all channels,
+                             sent while the planes hold. Eight beats must be in
+                             flight and no data credit returned for 50 cycles
+                             during the stall, no beat may be in flight after it,
+                             and every cell must carry its data.
+   ``mixed_rate``            full-block writes and completions alternate on all
+                             channels, at least 1.0 beat per cycle over 400 cycles.
+   ``posted_behind_ro``      every partition sends 36 RO completions on channel 0
+                             with posted writes after the 8th, 16th and 24th, while
+                             the planes return each credit up to 200 cycles late.
+                             Every posted cell is held to the bound of section 1.3.
+   ========================  ==========================================================
+
+The dropped completions themselves carry no credit bound, because the
+interface specification bounds the credit loop only while the pipeline is
+not stalled, and the engine may stall a completion that makes no cell. In
+a trial of ``drop_credit_return`` with the dropped beats held to the
+4-edge limit, their credits came 6 to 12 edges after their beats, so that
+back-to-back drops of 64 bytes drain at about 0.5 beat per cycle.
+
+2.3 Checks seen to fail
+-----------------------
+
+Each check added for the cases above was run once on a bad input in a
+scratch copy of the bench or the generator, or on the RTL before the
+turn-taking rule (commit ``861c3e0``), and failed as follows.
+
+.. table:: Bad inputs
+
+   ========================  ===========================================  ============================================
+   case                      bad input                                    first failure
+   ========================  ===========================================  ============================================
+   ``drop_credit_return``    the controller loses four completion data    0.570 beats per cycle, expected at least
+                             credits                                      1.000; credits not returned within 600 cycles
+   ``tag_reuse_stalled``     the model gives the old completion the new   routing word 000000a00035e157 expected
+                             context                                      000000b08000e1a7
+   ``tag_reuse_stalled``     the planes hold for 150 cycles only          context write taken after the planes
+                                                                          released their credits
+   ``mixed_stall``           beats in flight limited to 7                 8 beats sent and not credited, pool 7
+   ``mixed_stall``           the planes hold for one cycle                7 beats outstanding in the stall, expected
+                                                                          8; a data credit 3 cycles ago
+   ``mixed_rate``            port 3 reuses credits 2 cycles later than    0.887 beats per cycle, expected at least
+                             allowed                                      1.000
+   ``posted_behind_ro``      the RTL before the turn-taking rule          posted cell left behind 20 completion cells
+                                                                          of its channel at its queue's head
+   posted head, ordering     the RTL before the turn-taking rule          posted cell left behind 2 completion cells
+   run                                                                    of its channel at its queue's head
+   reset, tag 9              the model keeps tag 9 over the core reset    routing word 000000a00000e393 expected
+                                                                          000000a10000e39b
+   split drop over a park    the model loses the residue at the drop      routing word 000000c00013e0d0 expected
+                                                                          000000a10000e0d0
+   unknown-target writes     the model counts their data words in         read data 0x20000 expected 0x30000
+                             ``CFG_DISCARD``
+   ========================  ===========================================  ============================================
+
+3 Test plan of the first ECO
+============================
+
+The ID-based ordering rule of the first ECO (*Thasos-SEG design
+specification*, section 12) is not built in the base revision, and the
+bench has no run for it. Its cases are as follows, on one channel of one
+partition, each with the completion's context carrying IDO and not RO.
+
+.. table:: First ECO cases
+
+   ====  ======================================================  ===============================
+   case  stimulus                                                expected
+   ====  ======================================================  ===============================
+   E1    device 0x0500 writes a buffer (posted, Requester ID     the completion leaves after
+         0x0500), then an IDO completion with Requester ID       every cell of the write
+         0x0000 and Completer ID 0x0500
+   E2    as E1, with Completer ID 0x0600                         the completion may leave before
+                                                                 the write's cells
+   E3    writes with Requester IDs 0x0600 then 0x0500, then an   the completion leaves after
+         IDO completion with Completer ID 0x0500 (R10)           both writes
+   ====  ======================================================  ===============================
+
+E1 and E2 differ only in the Completer ID, so E1 also fails a design that
+compares the completion's Requester ID instead. E3 fails a single compare
+against the oldest posted write. For these cases the reference model must carry each completion's
+Completer ID and each posted cell's Requester ID, and the prerequisite of
+an IDO completion must count the posted cells up to the last one ahead of
+it with its own ID. The order of E2 is free, so the bench accepts either
+and prints which it saw.
+
+4 Coverage
+==========
+
+Coverage is measured by ``signoff run signoff/seg_port.toml --only
+lock,design,coverage`` and the same for ``signoff/seg_cluster.toml``,
+over all twelve runs. The figures below come from those runs on the RTL
+of commit ``ce550bf``.
+The limit is 90% of lines and of branches at each level.
+
+.. table:: Coverage
+
+   ===============  ====================  ====================
+   level            lines                 branches
+   ===============  ====================  ====================
+   ``seg_port``     100% (798 of 798)     100% (418 of 418)
+   ``seg_cluster``  100% (1023 of 1023)   100% (526 of 526)
+   ===============  ====================  ====================
+
+No line or branch is excluded. Two points were reached only by cases
+added for them: a write to an unknown target on the configuration link,
+which skips its data word, and a completion dropped at a bad ending
+boundary while it held a parked residue of its tag, which releases the
+residue unused. One point at the top lies in a constant function and is
+not counted.

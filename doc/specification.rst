@@ -785,17 +785,23 @@ falls inside the hold. The unit gate enables are as follows.
    ===========================================  ==========================================
    units                                        enable
    ===========================================  ==========================================
-   receive stage, tag port, completion engine,  ``~idle | rx_valid | rx_tag_valid | reset``
-   segmenter and realigner (the ingress)
+   receive FIFO, completion engine, segmenter   ``~idle | reset``
+   and realigner (the ingress)
    configuration registers                      ``~idle | cfg_valid | reset``
    cell buffer, header table, ordering queues   ``~idle | reset``
    and issue
    ===========================================  ==========================================
 
-The ingress and register enables take the event itself, so their gates
-open in the cycle of the event, one stage ahead of the first register that
-takes it, and the first beat after idle is accepted and carried without a
-lost cycle. The egress units receive their first cell several cycles after
+The receive register and the tag port run on the ungated ``core_clk``
+behind their own data-enable gates, so they take the first beat or context
+write after idle at the edge at which idle falls, and the ingress gate is
+open from the next edge. The first beat after idle is therefore carried
+without a lost cycle, and no port enters the ingress gate's enable. A port
+term there cannot meet the gate's setup, because the gate's clock arrives
+the depth of its subtree ahead of the registers: the first clock tree put
+``rx_valid`` into ``u_gate_ingress.u_icg/ENA`` about 100 ps short. The
+register enable takes ``cfg_valid`` itself, whose 389 ps inside budget
+leaves room for that depth. The egress units receive their first cell several cycles after
 idle has fallen. Reset opens every gate so that the synchronous reset
 reaches every flop. The idle standard-cell power, with all ports trained
 but quiet, must be at most 15% of the full-load standard-cell power, clock

@@ -94,11 +94,14 @@ module seg_idle_ctrl (
     // ------------------------------------------------------------------
     // Unit clock-gate enables
     // ------------------------------------------------------------------
-    // The ingress and register gates open in the cycle of the event, one
-    // stage ahead of the first register that takes it, so no beat waits for
-    // the wake. The egress gets its first cell write cycles after idle has
-    // already fallen.
-    assign ingress_enable = ~idle | rx_valid | rx_tag_valid | reset;
+    // The receive register and the tag port run on the ungated clock and
+    // take an event's beat at the edge at which idle falls, so the ingress
+    // gate is open from the next edge without a port in its enable. A port
+    // term cannot meet the gate's setup, whose clock arrives the depth of
+    // its subtree ahead of the registers. The configuration gate still takes
+    // cfg_valid, whose budget leaves room. The egress gets its first cell
+    // write cycles after idle has already fallen.
+    assign ingress_enable = ~idle | reset;
     assign egress_enable  = ~idle | reset;
     assign config_enable  = ~idle | cfg_valid | reset;
 

@@ -3,6 +3,7 @@
 // ===========================================================================
 module seg_ingress (
     input  logic              clk,
+    input  logic              receive_clk,
     input  logic              reset,
     input  logic [255:0]      rx_data,
     input  logic [127:0]      rx_hdr,
@@ -79,6 +80,7 @@ module seg_ingress (
 
     seg_rx_stage u_rx_stage (
         .clk              (clk),
+        .receive_clk      (receive_clk),
         .reset            (reset),
         .rx_data          (rx_data),
         .rx_hdr           (rx_hdr),
@@ -147,7 +149,7 @@ module seg_ingress (
     logic        queue_busy;
 
     seg_tag_port u_tag_port (
-        .clk                 (clk),
+        .clk                 (receive_clk),
         .reset               (reset),
         .rx_tag_valid        (rx_tag_valid),
         .rx_tag_id           (rx_tag_id),

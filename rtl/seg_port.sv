@@ -226,6 +226,7 @@ module seg_port #(
 
     seg_ingress u_ingress (
         .clk                   (clk_ingress),
+        .receive_clk           (core_clk),
         .reset                 (reset),
         .rx_data               (rx_data),
         .rx_hdr                (rx_hdr),

@@ -3,6 +3,7 @@
 // ===========================================================================
 module seg_rx_stage (
     input  logic              clk,
+    input  logic              receive_clk,
     input  logic              reset,
     input  logic [255:0]      rx_data,
     input  logic [127:0]      rx_hdr,
@@ -63,7 +64,7 @@ module seg_rx_stage (
     logic         held_sop;
     logic         held_eop;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge receive_clk) begin
         if (reset) begin
             held_valid <= 1'b0;
         end else begin
@@ -71,7 +72,7 @@ module seg_rx_stage (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge receive_clk) begin
         if (rx_valid) begin
             held_data <= rx_data;
             held_sop  <= rx_sop;

@@ -5,14 +5,15 @@
 # ---------------------------------------------------------------------------
 # partitions
 # ---------------------------------------------------------------------------
-# West to east along the south edge, all R0, over the receive strip.
+# West to east along the south edge, all R0, over the receive strip and
+# between the side margins.
 set partition_y [expr {$core_bottom + $receive_strip}]
 for {set i 0} {$i < $partition_count} {incr i} {
     set inst [$block findInst u_port_$i]
     if {$inst eq "NULL"} {
         error "partition u_port_$i not found"
     }
-    set x [expr {$core_left + $i * ($partition_width + $partition_channel)}]
+    set x [expr {$core_left + $side_margin + $i * ($partition_width + $partition_channel)}]
     put_macro $inst $x $partition_y R0
 }
 

@@ -121,6 +121,32 @@ proc pin_of {setting k} {
     return [$inst findITerm "$pin\[$k\]"]
 }
 
+# A top's link into its partition runs through a buffer at the foot of the
+# margin beside that partition, so that it stays in the band and the
+# margin. Buffered in a straight line, it crossed the partitions, where the
+# top has no horizontal layer.
+proc margin_buffer {net iterm k} {
+    global side_margin
+    set block   [ord::get_db_block]
+    set dbu     [$block getDbUnitsPerMicron]
+    set outline [[$iterm getInst] getBBox]
+    set pin     [$iterm getBBox]
+    set offset  [expr {round($side_margin * $dbu / 2.0)}]
+    if {[$pin xMin] - [$outline xMin] < [$outline xMax] - [$pin xMax]} {
+        set x [expr {[$outline xMin] - $offset}]
+    } else {
+        set x [expr {[$outline xMax] + $offset}]
+    }
+    set y [expr {[$outline yMax] + round(1.08 * $dbu)}]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] "scan_margin_$k"]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set link [odb::dbNet_create $block "scan_margin_$k"]
+    [$inst findITerm Y] connect $link
+    return $link
+}
+
 proc tied_net_free {net} {
     if {$net eq "NULL" || [llength [$net getBTerms]]} {
         return
@@ -158,7 +184,8 @@ foreach chain $chains {
     $bterm disconnect
     if {$segments} {
         if {[llength $chain]} {
-            [pin_of $scan_segment_tail $k] connect $previous
+            set tail [pin_of $scan_segment_tail $k]
+            $tail connect [margin_buffer $previous $tail $k]
         }
         set back [pin_of $scan_segment_return $k]
         set previous [$back getNet]

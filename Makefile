@@ -20,10 +20,11 @@ bench:
 	signoff run signoff/seg_cluster.toml --only lock,design,bench --out $(SIGNOFF_OUT)/seg_cluster_bench
 	signoff run signoff/seg_port.toml --only lock,design,bench --out $(SIGNOFF_OUT)/seg_port_bench
 
-# The bench and its mutants at both levels, one level after the other.
+# The bench, its coverage and its mutants at both levels, one level after
+# the other. Coverage is held from the RTL freeze on.
 function-checks:
-	signoff run signoff/seg_cluster.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/seg_cluster_function
-	signoff run signoff/seg_port.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/seg_port_function
+	signoff run signoff/seg_cluster.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/seg_cluster_function
+	signoff run signoff/seg_port.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/seg_port_function
 
 fourstate:
 	python3 scripts/fourstate.py

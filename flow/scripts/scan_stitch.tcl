@@ -147,14 +147,37 @@ proc margin_buffer {net iterm k} {
     return $link
 }
 
+# The tied scan_out of the RTL reaches its port through a tie cell and the
+# port buffer. Once the port takes the chain, that driver and its input are
+# removed, or the netlist would drive the port's name twice.
 proc tied_net_free {net} {
     if {$net eq "NULL" || [llength [$net getBTerms]]} {
         return
     }
+    set drivers {}
     foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match TIE* [[$inst getMaster] getName]] && [llength [$net getITerms]] == 1} {
-            odb::dbInst_destroy $inst
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        } else {
+            return
+        }
+    }
+    foreach inst $drivers {
+        set master [[$inst getMaster] getName]
+        if {![string match TIE* $master] && ![string match BUF* $master]} {
+            error "scan: tied scan_out net [$net getName] is driven by $master"
+        }
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach input $inputs {
+            if {[llength [$input getITerms]] == 1 || ![llength [$input getITerms]]} {
+                tied_net_free $input
+            }
         }
     }
     if {![llength [$net getITerms]]} {

@@ -65,3 +65,87 @@ flow-checks:
 	$(MAKE) ci-flow
 	$(MAKE) early
 	$(MAKE) check-floorplan
+
+# ===========================================================================
+# Sign-off of both levels and the project's own checks
+# ===========================================================================
+
+# Whole runs write to the command's default folders, where the top's levels
+# check finds the partition's run. The scripts read the final netlists and
+# parasitics that those runs write.
+SIGNOFF_RUNS    := build/signoff
+SCRIPTS_OUT     := build/scripts
+SCRIPT_THREADS  ?= 2
+SLOW_CORNER     ?= SS
+FAST_CORNER     ?= FF
+TYPICAL_CORNER  ?= TT
+
+port_final  := $(SIGNOFF_RUNS)/seg_port/layout/final.v
+top_final   := $(SIGNOFF_RUNS)/seg_cluster/layout/final.v
+port_spef    = $(SIGNOFF_RUNS)/seg_port/parasitics/$(1).spef
+top_spef     = $(SIGNOFF_RUNS)/seg_cluster/parasitics/$(1).spef
+
+signoff_items := rebuild signoff-seg_port signoff-seg_cluster scan-shift flat-timing idle-power clock-gating vt-mix \
+                 utilization ir-total
+
+.PHONY: signoff rebuild signoff-seg_port signoff-seg_cluster scan-shift flat-timing idle-power clock-gating vt-mix \
+        utilization ir-total
+
+# Every item runs, whatever the one before gave, and each prints one line at
+# the end. signoff exits 0 on OPEN, so its verdict line is read instead.
+signoff:
+	@mkdir -p $(SCRIPTS_OUT)
+	@rm -f $(SCRIPTS_OUT)/signoff.summary.new; \
+	failed=0; \
+	for item in $(signoff_items); do \
+	    echo "=== $$item ($(SCRIPTS_OUT)/$$item.log)"; \
+	    $(MAKE) --no-print-directory $$item > $(SCRIPTS_OUT)/$$item.log 2>&1; \
+	    status=$$?; \
+	    verdict=$$(grep -E "^(SIGNOFF|SCAN_SHIFT|FLAT_TIMING|IDLE_POWER|CLOCK_GATING|VT_MIX|UTILIZATION|IR_TOTAL) " $(SCRIPTS_OUT)/$$item.log | tail -1); \
+	    echo "$$item $$status $${verdict:-no verdict line}" >> $(SCRIPTS_OUT)/signoff.summary.new; \
+	    word=$$(echo "$$verdict" | cut -d" " -f2); \
+	    if [ $$status -ne 0 ] || { [ $$item != rebuild ] && [ "$$word" != PASS ]; }; then \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	mv $(SCRIPTS_OUT)/signoff.summary.new $(SCRIPTS_OUT)/signoff.summary; \
+	echo "=== summary (item, exit status, verdict)"; \
+	cat $(SCRIPTS_OUT)/signoff.summary; \
+	echo "signoff: $$failed of $(words $(signoff_items)) items failed"; \
+	[ $$failed -eq 0 ]
+
+# From a clean checkout to GDS and the hand-off views, through the flow.
+rebuild: seg_port-finish seg_cluster-finish views
+
+signoff-seg_port:
+	signoff run signoff/seg_port.toml
+
+signoff-seg_cluster:
+	signoff run signoff/seg_cluster.toml
+
+scan-shift:
+	python3 scripts/scan_shift.py --top $(top_final) --port $(port_final) \
+	    --build $(SCRIPTS_OUT)/scan_shift --threads $(SCRIPT_THREADS)
+
+flat-timing:
+	python3 scripts/flat_timing.py --top $(top_final) --port $(port_final) \
+	    --top-spef slow=$(call top_spef,$(SLOW_CORNER)) --port-spef slow=$(call port_spef,$(SLOW_CORNER)) \
+	    --top-spef fast=$(call top_spef,$(FAST_CORNER)) --port-spef fast=$(call port_spef,$(FAST_CORNER)) \
+	    --build $(SCRIPTS_OUT)/flat_timing --threads $(SCRIPT_THREADS)
+
+idle-power:
+	python3 scripts/idle_power.py --netlist $(port_final) --spef $(call port_spef,$(TYPICAL_CORNER)) \
+	    --build $(SCRIPTS_OUT)/idle_power --threads $(SCRIPT_THREADS)
+
+clock-gating:
+	python3 scripts/clock_gating.py --port $(port_final) --top $(top_final)
+
+vt-mix:
+	python3 scripts/vt_mix.py --port $(port_final) --top $(top_final)
+
+utilization:
+	python3 scripts/utilization.py --build $(FLOW_BUILD) --port-def $(FLOW_BUILD)/seg_port/9_final.def \
+	    --top-def $(FLOW_BUILD)/seg_cluster/9_final.def
+
+ir-total:
+	python3 scripts/ir_total.py --port $(SIGNOFF_RUNS)/seg_port/report.json --top $(SIGNOFF_RUNS)/seg_cluster/report.json

@@ -84,9 +84,22 @@ select -clear
 # ---------------------------------------------------------------------------
 # generic synthesis
 # ---------------------------------------------------------------------------
+# A synchronous reset becomes logic ahead of D and joins the enable, so
+# that registers with both a reset and an enable are gated too. The kit has
+# no flop with a synchronous reset, so the mapped logic stays the same. The
+# fine steps of synth are therefore written out, each opt told to leave
+# synchronous resets in the logic.
 synth -flatten -top $synth_top -noabc -run :fine
-synth -top $synth_top -noabc -run fine:check
-opt -purge
+dffunmap -srst-only
+opt_dff -nosdff
+opt -fast -full -nosdff
+memory_map
+opt -full -nosdff
+techmap
+opt -fast -nosdff
+hierarchy -check
+check
+opt -purge -nosdff
 renames -wire
 
 # ---------------------------------------------------------------------------

@@ -764,48 +764,55 @@ specification.
 
 Every pipeline data register loads only when its stage's valid is set, so
 synthesis maps it behind a clock gate, and at least 92% of flops are gated.
-The first synthesis puts 12,423 of its 12,495 flops (99.4%) behind 90
-clock gates (section 2). Each unit also has a unit-level gate that closes
-in idle. ``test_mode`` opens every gate.
+A register with a synchronous reset and an enable is gated too, with the
+reset joining the enable, because the kit has no flop with a synchronous
+reset. Each unit also has a unit-level gate that closes in idle.
+``test_mode`` opens every gate.
 
 The idle timer counts quiet time in ``aux_clk`` cycles up to
 ``IDLE_LIMIT``. The core side sends it an activity level, which is held
 high for 63 core cycles after any beat on ``rx_*``, context write or
 configuration access and while a cell is in the pipeline, and the timer
 returns an idle level. A configuration access therefore counts as activity
-and wakes the partition. Idle is entered only on a rising idle level while
-the core is quiet (no event, no busy unit and the 63-cycle hold run out),
-and is left in the cycle after any event or when the idle level falls. A
+and wakes the partition. The events are registered beside their ports,
+because the receive and configuration ports sit on opposite edges. Idle is
+entered only on a rising idle level while the core is quiet (no registered
+event, no busy unit and the 63-cycle hold run out), and it falls at the
+edge after the one that samples an event, or when the idle level falls. A
 stale rise, from a count that ended before the timer saw new activity,
 reaches the core within about 40 cycles of the activity and so always
 falls inside the hold. The unit gate enables are as follows.
 
 .. table:: Unit clock-gate enables
 
-   ===========================================  ==========================================
+   ===========================================  ==============================================
    units                                        enable
-   ===========================================  ==========================================
-   receive FIFO, completion engine, segmenter   ``~idle | reset``
+   ===========================================  ==============================================
+   receive FIFO, completion engine, segmenter   ``~idle | receive_pending | reset``
    and realigner (the ingress)
-   configuration registers                      ``~idle | cfg_valid | reset``
+   configuration registers                      ``~idle | cfg_valid | config_event | reset``
    cell buffer, header table, ordering queues   ``~idle | reset``
    and issue
-   ===========================================  ==========================================
+   ===========================================  ==============================================
 
 The receive register and the tag port run on the ungated ``core_clk``
-behind their own data-enable gates, so they take the first beat or context
-write after idle at the edge at which idle falls, and the ingress gate is
-open from the next edge. The first beat after idle is therefore carried
-without a lost cycle, and no port enters the ingress gate's enable. A port
-term there cannot meet the gate's setup, because the gate's clock arrives
-the depth of its subtree ahead of the registers: the first clock tree put
-``rx_valid`` into ``u_gate_ingress.u_icg/ENA`` about 100 ps short. The
-register enable takes ``cfg_valid`` itself, whose 389 ps inside budget
-leaves room for that depth. The egress units receive their first cell several cycles after
-idle has fallen. Reset opens every gate so that the synchronous reset
-reaches every flop. The idle standard-cell power, with all ports trained
-but quiet, must be at most 15% of the full-load standard-cell power, clock
-tree included.
+behind their own data-enable gates, so they take a beat or context write
+at its own edge whatever the idle state. ``receive_pending`` is set while
+the receive register holds a beat or the tag queue holds a write, so the
+ingress gate is open for the beat's FIFO write and for every drain of the
+queue, one edge before idle has fallen. ``config_event`` is the registered
+``cfg_valid``, which holds the register gate open for the second cycle of
+an access. The first beat after idle is therefore carried without a lost
+cycle. No receive port enters a gate's enable, because a port term cannot
+meet the setup of a gate whose clock arrives the depth of its subtree
+ahead of the registers: the first clock tree put ``rx_valid`` into
+``u_gate_ingress.u_icg/ENA`` about 100 ps short. The register gate still
+takes ``cfg_valid`` itself, whose 389 ps inside budget leaves room for
+that depth. The egress units receive their first cell several cycles
+after idle has fallen. Reset opens every gate so that the synchronous
+reset reaches every flop. The idle standard-cell power, with all ports
+trained but quiet, must be at most 15% of the full-load standard-cell
+power, clock tree included.
 
 10 Test
 =======

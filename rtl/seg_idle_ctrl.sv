@@ -7,6 +7,7 @@ module seg_idle_ctrl (
 
     input  logic        rx_valid,
     input  logic        rx_tag_valid,
+    input  logic        receive_pending,
     input  logic        cfg_valid,
     input  logic        ingress_busy,
     input  logic        egress_busy,
@@ -31,17 +32,32 @@ module seg_idle_ctrl (
     // more than three aux periods, so that the timer always sees it.
     localparam logic [5:0] HOLD_CYCLES = 6'd63;
 
-    logic       event_now;
+    logic       receive_event;
+    logic       config_event;
+    logic       event_seen;
     logic [5:0] hold_count;
     logic       quiet;
 
-    assign event_now = rx_valid | rx_tag_valid | cfg_valid;
-    assign quiet     = ~event_now & ~ingress_busy & ~egress_busy & (hold_count == 6'd0);
+    // The events are registered beside their ports, because the receive
+    // and configuration ports sit on opposite edges and the quiet term
+    // feeds a clock gate's enable.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            receive_event <= 1'b0;
+            config_event  <= 1'b0;
+        end else begin
+            receive_event <= rx_valid | rx_tag_valid;
+            config_event  <= cfg_valid;
+        end
+    end
+
+    assign event_seen = receive_event | config_event;
+    assign quiet      = ~event_seen & ~ingress_busy & ~egress_busy & (hold_count == 6'd0);
 
     always_ff @(posedge clk) begin
         if (reset) begin
             hold_count <= HOLD_CYCLES;
-        end else if (event_now || ingress_busy || egress_busy) begin
+        end else if (event_seen || ingress_busy || egress_busy) begin
             hold_count <= HOLD_CYCLES;
         end else if (hold_count != 6'd0) begin
             hold_count <= hold_count - 6'd1;
@@ -78,7 +94,7 @@ module seg_idle_ctrl (
     end
 
     // Idle is entered only on a rising idle level while the core is quiet,
-    // and left on any event or a falling level. A rise from a count that
+    // and left in the cycle after any event or on a falling level. A rise from a count that
     // ended before the timer saw new activity arrives at most about 40
     // cycles after the activity level rose, inside the 63-cycle hold, so
     // quiet masks it. A level still high from before an event never
@@ -94,16 +110,18 @@ module seg_idle_ctrl (
     // ------------------------------------------------------------------
     // Unit clock-gate enables
     // ------------------------------------------------------------------
-    // The receive register and the tag port run on the ungated clock and
-    // take an event's beat at the edge at which idle falls, so the ingress
-    // gate is open from the next edge without a port in its enable. A port
-    // term cannot meet the gate's setup, whose clock arrives the depth of
-    // its subtree ahead of the registers. The configuration gate still takes
-    // cfg_valid, whose budget leaves room. The egress gets its first cell
-    // write cycles after idle has already fallen.
-    assign ingress_enable = ~idle | reset;
+    // The receive register and the tag port run on the ungated clock, so
+    // they take an event at its own edge, and idle falls one edge later. A
+    // beat in the receive register or a write in the tag queue holds the
+    // ingress gate open, and the registered configuration event does the
+    // same for the register gate, whose enable also takes cfg_valid so that
+    // the request itself is taken. No receive port enters a gate's enable,
+    // because a port term cannot meet the setup of a gate whose clock
+    // arrives the depth of its subtree ahead of the registers. The egress
+    // gets its first cell write cycles after idle has fallen.
+    assign ingress_enable = ~idle | receive_pending | reset;
     assign egress_enable  = ~idle | reset;
-    assign config_enable  = ~idle | cfg_valid | reset;
+    assign config_enable  = ~idle | cfg_valid | config_event | reset;
 
     // ------------------------------------------------------------------
     // IDLE_LIMIT to the aux domain

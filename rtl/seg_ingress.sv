@@ -26,6 +26,7 @@ module seg_ingress (
     input  logic [7:0][51:0]  window_base,
     input  logic [7:0][51:0]  window_limit,
     input  logic [7:0][7:0]   window_dest,
+    output logic              receive_pending,
     output logic              drop_tag,
     output logic              drop_split,
     output logic              drop_unrouted,
@@ -52,6 +53,7 @@ module seg_ingress (
     // ------------------------------------------------------------------------
     // Receive register, decode and FIFO
     // ------------------------------------------------------------------------
+    logic         receive_valid;
     logic         sop_arrival;
     logic         head_valid;
     logic [255:0] head_data;
@@ -99,6 +101,7 @@ module seg_ingress (
         .window_base      (window_base),
         .window_limit     (window_limit),
         .window_dest      (window_dest),
+        .receive_valid    (receive_valid),
         .sop_arrival      (sop_arrival),
         .head_valid       (head_valid),
         .head_data        (head_data),
@@ -390,6 +393,10 @@ module seg_ingress (
     );
 
     // pulses still to be seen count as activity, so the clock stays on for them
+    // A drain pops the ungated tag queue, so the ingress clock must run
+    // whenever the queue holds a write, as well as for a new beat.
+    assign receive_pending = receive_valid || queue_busy;
+
     assign busy = rx_busy || queue_busy || cpl_busy || segmenter_busy || realigner_busy
                || drop_tag || drop_split || drop_unrouted || drop_long;
 

@@ -83,11 +83,14 @@ module seg_port #(
     logic        egress_enable;
     logic        config_enable;
 
+    logic receive_pending;
+
     seg_idle_ctrl u_idle_ctrl (
         .clk            (core_clk),
         .reset          (reset),
         .rx_valid       (rx_valid),
         .rx_tag_valid   (rx_tag_valid),
+        .receive_pending (receive_pending),
         .cfg_valid      (cfg_valid),
         .ingress_busy   (ingress_busy),
         .egress_busy    (egress_busy),
@@ -249,6 +252,7 @@ module seg_port #(
         .window_base           (window_base),
         .window_limit          (window_limit),
         .window_dest           (window_dest),
+        .receive_pending       (receive_pending),
         .drop_tag              (drop_tag),
         .drop_split            (drop_split),
         .drop_unrouted         (drop_unrouted),

@@ -22,6 +22,7 @@ module seg_rx_stage (
     input  logic [7:0][51:0]  window_base,
     input  logic [7:0][51:0]  window_limit,
     input  logic [7:0][7:0]   window_dest,
+    output logic              receive_valid,
     output logic              sop_arrival,
     output logic              head_valid,
     output logic [255:0]      head_data,
@@ -83,7 +84,8 @@ module seg_rx_stage (
         end
     end
 
-    assign sop_arrival = held_valid && held_sop;
+    assign receive_valid = held_valid;
+    assign sop_arrival   = held_valid && held_sop;
 
     // ------------------------------------------------------------------------
     // Header decode

@@ -1034,3 +1034,37 @@ synthesis at a depth of 4 gave about twice the estimate of 24,000 cells
 (section 2). The depth is set to 2, the allowed value nearest the estimate, from
 the counts of the run record *First synthesis and DESCRIPTOR_DEPTH*
 (48,966 cells at 2, 51,024 at 4 and 54,692 at 8).
+
+15 RTL freeze and outlines
+==========================
+
+The RTL of both levels is frozen at commit ``fb69a16``. From then on an
+RTL change needs a reason from a report, a review or a failing test, named
+in its commit message, and the two ECOs of section 12 are made on the
+routed database as scripts, with their RTL as patches. The last changes
+before the freeze came from the first clock tree and placement runs: the
+receive ports left the ingress gate's enable, the idle events were
+registered beside their ports (section 9), and the issue decision took
+the heads of a channel in turn (section 3.8).
+
+The outlines are fixed with the RTL. Every edge lies on the 0.432 um site
+grid and the 2.16 um row grid, and the partition's outline is the pitch
+at which the top places it.
+
+.. table:: Frozen outlines
+
+   ===============  ======================  ======================  ============
+   level            core                    outline                 outline area
+   ===============  ======================  ======================  ============
+   ``seg_port``     128.736 x 246.240 um    133.056 x 250.560 um    33,339 um2
+   ``seg_cluster``  879.552 x 349.920 um    883.872 x 354.240 um    313,103 um2
+   ===============  ======================  ======================  ============
+
+The partition's outline is near 2:1 (1.88:1). With the freeze's synthesis
+the first outline, 257.04 um high, started at 44.2% utilization, so the
+core was cut by five rows to start at 46% (``scripts/utilization.py`` on
+the floorplan).
+The top's core holds six partitions with five 12.096 um channels and two
+10.368 um side margins in its width, and the 8.64 um receive strip, the
+partitions and the 90.72 um crossbar band in its height.
+

@@ -16,7 +16,7 @@ set abstract_blocks       {seg_port}
 # ---------------------------------------------------------------------------
 # floorplan
 # ---------------------------------------------------------------------------
-# Six partitions of 133.056 x 261.36 um stand in a row with 12.096 um
+# Six partitions of 133.056 x 250.56 um stand in a row with 12.096 um
 # channels, over an 8.64 um strip for the receive buffers and under a
 # 90.72 um band for the crossbar. Every size is a multiple of 0.432 um in x
 # and 2.16 um in y, so partition pins land on the top's tracks. The west
@@ -24,13 +24,13 @@ set abstract_blocks       {seg_port}
 # of the outer partitions, which face those edges.
 set partition_count       6
 set partition_width       133.056
-set partition_height      261.36
+set partition_height      250.56
 set partition_channel     12.096
 set side_margin           10.368
 set receive_strip         8.64
 set crossbar_band         90.72
 set core_width            879.552
-set core_height           360.72
+set core_height           349.92
 set core_margin           2.16
 set macro_halo            1.0
 set tap_distance          25

@@ -16,11 +16,11 @@ set abstract_blocks       {}
 # ---------------------------------------------------------------------------
 # floorplan
 # ---------------------------------------------------------------------------
-# The first synthesis gave 6,900 um2 of cells, 7,800 with scan flops, beside
-# 7,257 um2 of macros: 128.736 x 257.04 um holds them at 46%. Both sizes sit
-# on the 0.432 and 2.16 um grids that rows, sites and M4 tracks share.
+# The frozen RTL gives 7,370 um2 of cells with scan flops beside 7,257 um2
+# of macros: 128.736 x 246.24 um holds them at 46%. Both sizes sit on the
+# 0.432 and 2.16 um grids that rows, sites and M4 tracks share.
 set core_width            128.736
-set core_height           257.04
+set core_height           246.24
 set core_margin           2.16
 set macro_halo            1.0
 set tap_distance          25

@@ -14,62 +14,78 @@ packets. The design has 54 SRAM macros, nine in each partition.
 
 ![seg_port after placement](runs/seg_port_place.png)
 
-*seg_port after placement: the four residue macros across the middle as
-two mirrored pairs, the context store at the west of the south band, the
-cell buffer above the two channels.*
+*seg_port after placement at RTL freeze: the four residue macros across
+the middle as two mirrored pairs, the context store at the west of the
+south band, the cell buffer above the two channels.*
 
 ## Targets and results
 
-Placement figures come from the RTL of commit `6c5a1bd` and the flow of
-commit `2e30deb`, bench figures from commit `f2e1728`; each run is recorded
-in `runs/`.
-Nothing here is signed off yet: the whole `signoff run` has not been run
-at either level, and the design has not been routed.
+The RTL is frozen at commit `fb69a16` and the outlines at `2df7954`
+(specification, section 15). Figures name the run that made them; each is
+recorded in `runs/`. Nothing here is signed off: neither level has been
+routed to GDS from `make signoff`, and `signoff run` has not been run
+whole at either level.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | +5.5 ps after placement, TNS 0 (ideal clocks, hold not yet repaired) | `make seg_port-place` |
-| top, setup at SS with 5% OCV | 889 ps, slack >= 0 | +6.7 ps after placement, TNS 0, on the partition's abstract (estimate) | `make seg_cluster-place` |
-| latency, first TLP beat to first fabric beat | at most 22 cycles | 15 cycles | bench `+test=latency` |
-| accepted beats per cycle, lowest port | 1.0 | 1.000, with every controller at its latest allowed credit reuse | bench `+test=workload` |
-| partition outline | near 2:1 at 46% | 128.736 x 257.04 um (2.0:1), 46.4% after placement | `make seg_port-place` |
-| channels between partitions | at most 12 um | 12 um | `make seg_cluster-floorplan` |
-| SLVT share | at most 35% of cells | 1.3% (partition), 0.3% (top) | placement reports |
-| flops behind clock gates | at least 92% | 99.4% (partition), 90.9% (top alone), 99.0% (cluster) | synthesis reports |
-| cells per partition, trial estimate | about 24,000 | 49,686 at `DESCRIPTOR_DEPTH` 2 (49,819 placed) | `make seg_port-synth` |
-| cells in the top, trial estimate | about 16,000 | 16,947 (28,753 placed, with repair and scan buffers) | `make seg_cluster-synth` |
-| static IR drop | at most 3% per rail | not measured | -- |
-| idle standard-cell power | at most 15% of full load | not measured | -- |
-| hold at FF, routing, DRC, LVS, antennas | clean | not run | -- |
+| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition +16.3 ps, TNS 0 after placement (ideal clocks); not met after the clock tree (see Status) | `make seg_port-place` at `2df7954` |
+| top, setup at SS with 5% OCV | 889 ps, slack >= 0 | -24.3 ps after global route on the partition's placement-level views (estimate) | top global route record, `22abc15` |
+| latency, first TLP beat to first fabric beat | at most 22 cycles | 15 cycles | bench `+test=latency`, `fb69a16` |
+| accepted beats per cycle, lowest port | 1.0 | 1.000, every controller at its latest allowed credit reuse | bench `+test=workload`, `fb69a16` |
+| partition outline | near 2:1 at 46% starting utilization | 133.056 x 250.56 um (1.88:1), 46.1% at floorplan, 47.6% after placement | `scripts/utilization.py`, `2df7954` |
+| channels between partitions | at most 12 um | 12.096 um (28 sites) | `make seg_cluster-floorplan` |
+| SLVT share | at most 35% of cells | 0.3% (partition placement) | `5_place_figures.txt`, `2df7954` |
+| flops behind clock gates | at least 92% | 99.7% (partition), 94.7% (top) at synthesis | `scripts/clock_gating.py`, `46cc350` |
+| idle standard-cell power | at most 15% of full load | 2.1%, placed netlist without parasitics or clock tree (estimate) | `scripts/idle_power.py` on the placement of `6c5a1bd` |
+| cells per partition, trial estimate | about 24,000 | 45,859 at `DESCRIPTOR_DEPTH` 2 (46,771 placed) | `make seg_port-synth`, `fb69a16` |
+| cells in the top, trial estimate | about 16,000 | 16,639 | `make seg_cluster-synth`, `46cc350` |
+| line and branch coverage | at least 90% | 100% and 100% at both levels, no exclusion | `signoff run --only coverage`, `fb69a16` |
+| static IR drop | at most 3% per rail, both levels added | not measured | -- |
+| hold at FF, routing, DRC, LVS, antennas | clean | not run to the end | -- |
 
 ## Status
 
-Closed in this revision:
+Closed:
 
-- Specification (`doc/`), review table with the covering test of each
-  finding, interface specification, integration notes and constraints
-  datasheet.
-- Murphi models of channel ordering and of the completion pipeline as
-  built (`make model`, outside CI).
-- The whole RTL at full size, the self-checking top-level testbench with a
-  Python reference model, and the bench passing at both levels.
-- Constraints by mode, and the flow through placement at both levels,
-  with setup met after placement at both.
-- Mutants at both levels: 29 of 30 and 19 of 20 at the top, 29 of 30 and
+- Specification, interface, review table (R1 to R31, each with its
+  covering run), verification plan with the first ECO's test cases,
+  constraints datasheet and integration notes, all in `doc/`.
+- Murphi models of channel ordering, now with the turn between a
+  channel's posted and completion heads, and of the completion pipeline
+  as built (`make model`, outside CI).
+- The RTL at full size, frozen at `fb69a16`. The last changes came from a
+  second review of the plan (a channel takes its posted and completion
+  heads in turn, and the completion descriptor carries the Completer ID)
+  and from the first clock tree and placement runs (no receive port in a
+  clock gate's enable, idle events registered beside their ports).
+- The self-checking testbench, with twelve runs at both levels, each of
+  the second review's cases checked at the ports, 100% line and branch
+  coverage, and mutants: 29 of 30 and 18 of 20 at the top, 29 of 30 and
   17 of 20 at the partition.
+- Constraints by mode, and the flow through placement at both levels,
+  with the partition placed at +16.3 ps on the frozen RTL and outline.
+- The top's global route without overflow, and the crossbar's widest cut
+  measured from it (review finding R12: 30% of the tracks).
+- The project's own scripts (scan shift, flat timing, idle power, gating,
+  SLVT, utilization, IR total) and `make signoff`, each seen to fail on a
+  bad input.
 
 Open, with each miss in `signoff/pending`:
 
-- The partition count is about twice the requirements' trial estimate of
-  24,000 cells at every allowed depth; `DESCRIPTOR_DEPTH` is set to 2, the
-  nearest.
-- Clock trees, routing, GDS, hand-off views, the whole `signoff run`,
-  coverage, gate-level simulation, the scan shift simulation, IR drop and
-  idle power are not done yet.
+- Clock tree, routing and GDS. On the frozen RTL the partition's clock
+  tree stage splits the synthesised gates into leaf-level copies and
+  clocks the residue and context SRAMs 81 to 116 ps ahead of their
+  registers, but the cell buffer's only 14 to 18 ps. Its insertion delay
+  is about 550 to 640 ps, because the tree builder balances the free
+  registers against the two gate levels with a chain of delay buffers,
+  and setup still misses after the tree (-322 ps before repair, at the
+  ingress unit gate's enable). Routing, GDS and the hand-off views have
+  not been completed at either level.
+- The whole `signoff run` at both levels and modes, flat timing, the scan
+  shift on final netlists, IR drop and idle power with parasitics.
+- The partition count is about 1.9 times the requirements' trial estimate
+  of 24,000 cells; `DESCRIPTOR_DEPTH` is 2, the nearest allowed value.
 - Neither revision's ECO has been made.
-- The partition's worst path after placement, the address-window lookup
-  written into the receive FIFO entry, has only 5.5 ps to spare and will
-  need the window hit computed a stage earlier before routing.
 - Surviving mutants with no difference at the cluster's ports: a clock
   gate's test enable stuck open and an idle-entry reset value at the top;
   a realigner ready term, the segmenter's byte counter, and the
@@ -77,7 +93,8 @@ Open, with each miss in `signoff/pending`:
   which need a bench at the partition's own pins.
 - Rates below one beat per cycle for traffic that does not fill whole
   blocks are stated in the specification: 64-byte split completions that
-  park and merge a residue run at about 0.67 beat per cycle.
+  park and merge a residue run at about 0.67 beat per cycle, and a run of
+  dropped completions at about half a beat per cycle.
 
 ## Tools
 
@@ -93,17 +110,19 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the bench and mutants at both levels beside the flow through
-global placement of `seg_port` with its constraint, macro and supply
-checks, the early sign-off runs of both levels and the floorplan and scan
-check, and closes with a count of the two groups. It took about 24 minutes
-on a loaded machine (commit `2e30deb`).
+It runs the bench, coverage and mutants at both levels beside the flow
+through global placement of `seg_port` with its constraint, macro and
+supply checks, the early sign-off runs of both levels and the floorplan
+and scan check, and closes with a count of the two groups. A trial from a
+fresh clone of `2df7954`, with 3 flow threads and 2 signoff jobs on a
+loaded machine, passed in 30 minutes.
 
 Other targets:
 
 | target | does |
 |---|---|
 | `make seg_port-place`, `make seg_cluster-place` | synthesis, floorplan, power grid, placement |
+| `make signoff` | every level to GDS, `signoff run` whole at each, then the project's own scripts, one line each |
 | `make bench` | the bench at both levels through `signoff run --only` |
 | `make model` | the Murphi models |
 | `make fourstate` | the Icarus four-state run of the control outputs |
@@ -117,12 +136,12 @@ Build results go to `build/`, which is not committed.
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `sim/` | behavioural models of the kit's SRAM macros |
-| `tb/` | the top-level testbench and the four-state bench |
+| `tb/` | the top-level testbench, its activity wrapper and the four-state bench |
 | `model/` | the Python reference model, the case generator and the Murphi models |
 | `tests/cases/` | stimulus and expected cells written by `model/gen_cases.py` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts and their settings |
 | `signoff/` | sign-off configurations and the pending list |
-| `doc/` | specification, interface, review, models, constraints, integration |
+| `doc/` | specification, interface, review, verification, models, constraints, integration |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `scripts/` | the project's own checks |

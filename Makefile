@@ -8,6 +8,7 @@ all: flow
 
 include model/model.mk
 include flow/flow.mk
+include flow/route.mk
 
 # ===========================================================================
 # Function

@@ -104,21 +104,14 @@ flow_openroad = @mkdir -p $($(1)_out)/reports $($(1)_out)/logs; \
 	    || { tail -30 $($(1)_out)/logs/$(2).log; exit 1; }
 
 # ---------------------------------------------------------------------------
-# partition abstract for the top
+# partition views for the top
 # ---------------------------------------------------------------------------
-# One session a corner, so that each view keeps its own clock-to-output.
-# The top's flow reads the slow and fast views, and sign-off the typical too.
-seg_cluster_abstracts := $(FLOW_BUILD)/seg_port/abstract/seg_port.lef \
-                         $(FLOW_BUILD)/seg_port/abstract/seg_port_slow.lib \
-                         $(FLOW_BUILD)/seg_port/abstract/seg_port_fast.lib \
-                         $(FLOW_BUILD)/seg_port/abstract/seg_port_typical.lib
-
-$(FLOW_BUILD)/seg_port/abstract/seg_port_%.lib: $(FLOW_BUILD)/seg_port/5_place.odb $(flow_scripts)/abstract.tcl
-	@mkdir -p $(@D) $(FLOW_BUILD)/seg_port/logs
-	$(seg_port_env) FLOW_CORNER=$* $(OPENROAD) -no_init -no_splash -exit $(flow_scripts)/abstract.tcl \
-	    > $(FLOW_BUILD)/seg_port/logs/abstract_$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/seg_port/logs/abstract_$*.log; exit 1; }
-
-$(FLOW_BUILD)/seg_port/abstract/seg_port.lef: $(FLOW_BUILD)/seg_port/abstract/seg_port_slow.lib
+# The top is built on the routed partition's views, which route.mk writes
+# one corner a session, so its floorplan stamp follows them.
+seg_port_views        := $(FLOW_BUILD)/seg_port/abstract
+seg_cluster_abstracts := $(seg_port_views)/seg_port.lef $(seg_port_views)/seg_port.v $(seg_port_views)/seg_port.sdc \
+                         $(foreach corner,slow fast typical,$(seg_port_views)/seg_port_$(corner).lib \
+                                                            $(seg_port_views)/seg_port_$(corner).spef)
 
 $(foreach design,$(FLOW_DESIGNS),$(eval $(call flow_design,$(design))))
 

@@ -4,8 +4,14 @@
 include = ["signoff/seg_cluster.limits.toml", "signoff/seg_cluster.timing.toml"]
 design  = "design.json"
 
+# The build folder, which a trial run may move with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/seg_cluster/1_synth.v"
+synth = "$build/seg_cluster/1_synth.v"
+odb   = "$build/seg_cluster/9_final.odb"
+gds   = "$build/seg_cluster/9_final.gds"
 
 # ===========================================================================
 # Macros
@@ -24,6 +30,8 @@ name  = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
 
 [[macro]]
-name = "seg_port"
-lef  = "build/seg_port/abstract/seg_port.lef"
-lib  = { slow = "build/seg_port/abstract/seg_port_slow.lib", fast = "build/seg_port/abstract/seg_port_fast.lib", typical = "build/seg_port/abstract/seg_port_typical.lib" }
+name   = "seg_port"
+lef    = "$build/seg_port/abstract/seg_port.lef"
+gds    = "$build/seg_port/9_final.gds"
+report = "$build/so_port_full/report.json"
+lib    = { slow = "$build/seg_port/abstract/seg_port_slow.lib", fast = "$build/seg_port/abstract/seg_port_fast.lib", typical = "$build/seg_port/abstract/seg_port_typical.lib" }

@@ -4,8 +4,14 @@
 include = ["signoff/seg_port.limits.toml", "signoff/seg_port.timing.toml"]
 design  = "designs/seg_port.json"
 
+# The build folder, which a trial run may move with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/seg_port/1_synth.v"
+synth = "$build/seg_port/1_synth.v"
+odb   = "$build/seg_port/9_final.odb"
+gds   = "$build/seg_port/9_final.gds"
 
 # ===========================================================================
 # Macros

@@ -60,3 +60,51 @@ set place_routability     0
 set setup_margin_ps       0
 set scan_segment_tail     {u_port_0 scan_in}
 set scan_segment_return   {u_port_5 scan_out}
+
+# ---------------------------------------------------------------------------
+# clock tree
+# ---------------------------------------------------------------------------
+# The top has no SRAM. The partitions' clock pins are sinks whose insertion
+# delay the tree builder takes from their timing views.
+set cts_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer       BUFx12_ASAP7_75t_L
+set cts_cluster_size      20
+set cts_cluster_diameter  40
+set cts_early_masters     {}
+set cts_macro_lead_ps     0
+set cts_lead_tolerance_ps 8
+set cts_macro_buffer      BUFx8_ASAP7_75t_L
+set cts_trim_buffer       BUFx4_ASAP7_75t_L
+set cts_macro_trim_limit  8
+set cts_gate_split        24
+set cts_gate_sinks        24
+set cts_unit_gate_cell    ICGx4_ASAP7_75t_L
+set cts_balance_buffer    BUFx2_ASAP7_75t_L
+set cts_balance_step_ps   22
+set cts_setup_margin_ps   10
+set cts_hold_margin_ps    0
+set cts_hold_buffer_pct   40
+set cts_repair_passes     20
+
+# ---------------------------------------------------------------------------
+# global route
+# ---------------------------------------------------------------------------
+set grt_layer_adjustments  {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set grt_region_adjustments {}
+set grt_setup_margin_ps    5
+# Repair at global route is off here as in the partition's settings.
+set grt_setup_repair       0
+set grt_hold_repair        0
+set grt_hold_margin_ps     5
+set grt_hold_buffer_pct    40
+set grt_repair_passes      5
+
+# ---------------------------------------------------------------------------
+# detailed route
+# ---------------------------------------------------------------------------
+set drt_end_iteration      64
+
+# ---------------------------------------------------------------------------
+# finish
+# ---------------------------------------------------------------------------
+set fill_cells             {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -56,3 +56,57 @@ set place_routability     0
 # Setup repair aims 15 ps past zero, because it otherwise stops on the
 # first endpoints that close and leaves their neighbours short.
 set setup_margin_ps       15
+
+# ---------------------------------------------------------------------------
+# clock tree
+# ---------------------------------------------------------------------------
+# The SRAMs leave the tree and hang on their unit gate's output, trimmed
+# towards a lead of 50 ps over the registers that drive them, which the
+# macros' 50 ps input hold needs. Synthesised gates with more than 24
+# registers are copied, one copy per group of 24 nearby registers.
+set cts_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer       BUFx12_ASAP7_75t_L
+set cts_cluster_size      20
+set cts_cluster_diameter  40
+set cts_early_masters     {fakeram_256x64 fakeram_256x128 fakeregfile_64x64}
+set cts_macro_lead_ps     50
+set cts_lead_tolerance_ps 8
+set cts_macro_buffer      BUFx8_ASAP7_75t_L
+set cts_trim_buffer       BUFx4_ASAP7_75t_L
+set cts_macro_trim_limit  8
+set cts_gate_split        24
+set cts_gate_sinks        24
+set cts_unit_gate_cell    ICGx4_ASAP7_75t_L
+set cts_balance_buffer    BUFx2_ASAP7_75t_L
+set cts_balance_step_ps   22
+set cts_setup_margin_ps   15
+set cts_hold_margin_ps    0
+set cts_hold_buffer_pct   40
+set cts_repair_passes     20
+
+# ---------------------------------------------------------------------------
+# global route
+# ---------------------------------------------------------------------------
+set grt_layer_adjustments  {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+set grt_region_adjustments {}
+set grt_setup_margin_ps    10
+# Setup repair at global route took 14 minutes on the partition and moved
+# TNS from -39,260 to -5,906 ps but not the worst path, and hold repair
+# then made no step in 21 minutes on 5,213 endpoints. Both are off until
+# the RTL's port-fed enables are fixed, and hold is left to the clock tree
+# stage's repair and to an ECO on the routed database.
+set grt_setup_repair       0
+set grt_hold_repair        0
+set grt_hold_margin_ps     5
+set grt_hold_buffer_pct    40
+set grt_repair_passes      5
+
+# ---------------------------------------------------------------------------
+# detailed route
+# ---------------------------------------------------------------------------
+set drt_end_iteration      64
+
+# ---------------------------------------------------------------------------
+# finish
+# ---------------------------------------------------------------------------
+set fill_cells             {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,101 @@
+# ===========================================================================
+# route.mk : clock tree, routing, finish and hand-off views
+# ===========================================================================
+# Included after flow.mk, whose stamp and openroad rules these reuse.
+
+ROUTE_STAGES := 6_cts 7_global_route 8_route 9_finish
+
+flow_inputs_6_cts          = $(flow_scripts)/load.tcl $(flow_scripts)/cts.tcl $(flow_scripts)/clock_tree_procs.tcl \
+                             $(flow_scripts)/clock_report.tcl
+flow_inputs_7_global_route = $(flow_scripts)/load.tcl $(flow_scripts)/global_route.tcl $(flow_scripts)/congestion_map.py
+flow_inputs_8_route        = $(flow_scripts)/load.tcl $(flow_scripts)/route.tcl
+flow_inputs_9_finish       = $(flow_scripts)/load.tcl $(flow_scripts)/finish.tcl $(flow_scripts)/gds.py \
+                             $(flow_scripts)/layout_boxes.tcl $(flow_scripts)/picture.py
+
+flow_section_6_cts          = clock tree
+flow_section_7_global_route = global route
+flow_section_8_route        = detailed route
+flow_section_9_finish       = finish
+
+flow_previous_6_cts          = 5_place.odb
+flow_previous_7_global_route = 6_cts.odb
+flow_previous_8_route        = 7_global_route.odb
+flow_previous_9_finish       = 8_route.odb
+
+flow_timed_stages += 6_cts 7_global_route 8_route
+
+# The platform's files are read where they lie, never copied in.
+route_platform  := $(FLOW_HOME)/platforms/asap7
+route_lefs      := $(route_platform)/lef/asap7_tech_1x_201209.lef \
+                   $(route_platform)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $(route_platform)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                   $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_64x64,$(route_platform)/lef/$(macro).lef)
+route_cell_gds  := $(route_platform)/gds/asap7sc7p5t_28_L_220121a.gds \
+                   $(route_platform)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# The kit ships no GDS for its fakeram and fakeregfile macros, so their
+# cells stay empty in the merged GDS and sign-off reads their LEF instead.
+route_empty     := fake.*
+
+# ---------------------------------------------------------------------------
+# rules of one design
+# ---------------------------------------------------------------------------
+define route_design
+$(foreach stage,$(ROUTE_STAGES),$(eval $(call flow_stamp,$(1),$(stage))))
+
+$$($(1)_out)/6_cts.odb: $$($(1)_out)/stamps/6_cts.hash
+	$$(call flow_openroad,$(1),6_cts,cts.tcl)
+
+# The map is drawn before the overflow is judged, so that it can be read.
+$$($(1)_out)/7_global_route.odb: $$($(1)_out)/stamps/7_global_route.hash
+	$$(call flow_openroad,$(1),7_global_route,global_route.tcl)
+	$(FLOW_PYTHON) $(flow_scripts)/congestion_map.py $$($(1)_out)/7_global_route.guide \
+	    $$($(1)_out)/reports/7_global_route_congestion.png $$($(1)_out)/reports/7_global_route_congestion.txt \
+	    $$(route_adjustment_$(1)) $$(route_bands_$(1))
+	@! grep -E "GRT-0115|GRT-0116" $$($(1)_out)/logs/7_global_route.log
+
+$$($(1)_out)/8_route.odb: $$($(1)_out)/stamps/8_route.hash
+	$$(call flow_openroad,$(1),8_route,route.tcl)
+
+$$($(1)_out)/9_final.gds: $$($(1)_out)/stamps/9_finish.hash
+	$$(call flow_openroad,$(1),9_finish,finish.tcl)
+	$(FLOW_PYTHON) $(flow_scripts)/gds.py $$($(1)_out)/9_final.def $$@ --top $(1) \
+	    --tech $(route_platform)/KLayout/asap7.lyt --lef $(route_lefs) $$($(1)_gds_lefs) \
+	    --merge $(route_cell_gds) $$($(1)_gds_merge) --allow-empty '$(route_empty)' \
+	    > $$($(1)_out)/logs/9_gds.log 2>&1 || { tail -20 $$($(1)_out)/logs/9_gds.log; exit 1; }
+	$(FLOW_PYTHON) $(flow_scripts)/picture.py $$($(1)_out)/reports/9_final.boxes $$($(1)_out)/reports/9_final.png
+
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-finish
+$(1)-cts:          $$($(1)_out)/6_cts.odb
+$(1)-global-route: $$($(1)_out)/7_global_route.odb
+$(1)-route:        $$($(1)_out)/8_route.odb
+$(1)-finish:       $$($(1)_out)/9_final.gds
+endef
+
+# Congestion map: the routing layers' adjustment and, for the top, the
+# crossbar band in um from the die's origin.
+route_adjustment_seg_port    := 0.25
+route_adjustment_seg_cluster := 0.25
+route_bands_seg_cluster      := band:261.36:352.08
+
+# ---------------------------------------------------------------------------
+# routed partition views
+# ---------------------------------------------------------------------------
+# One session a corner, so that each view keeps its own clock-to-output.
+$(seg_port_views)/seg_port_%.lib $(seg_port_views)/seg_port_%.spef: $(FLOW_BUILD)/seg_port/9_final.gds $(flow_scripts)/views.tcl
+	@mkdir -p $(@D) $(FLOW_BUILD)/seg_port/logs
+	$(seg_port_env) FLOW_CORNER=$* $(OPENROAD) -no_init -no_splash -exit $(flow_scripts)/views.tcl \
+	    > $(FLOW_BUILD)/seg_port/logs/views_$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/seg_port/logs/views_$*.log; exit 1; }
+
+$(seg_port_views)/seg_port.lef $(seg_port_views)/seg_port.v $(seg_port_views)/seg_port.sdc: $(seg_port_views)/seg_port_slow.lib
+
+seg_cluster_gds_lefs  := $(seg_port_views)/seg_port.lef
+seg_cluster_gds_merge := $(FLOW_BUILD)/seg_port/9_final.gds
+
+.PHONY: seg_port-views
+seg_port-views: $(seg_cluster_abstracts)
+
+$(foreach design,$(FLOW_DESIGNS),$(eval $(call route_design,$(design))))
+
+.PHONY: views
+views: seg_port-views

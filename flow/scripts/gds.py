@@ -1,0 +1,62 @@
+# ===========================================================================
+# gds.py : GDS of a routed design merged with its cells' GDS
+# ===========================================================================
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+parser = argparse.ArgumentParser()
+parser.add_argument("def_file")
+parser.add_argument("gds_file")
+parser.add_argument("--top", required=True)
+parser.add_argument("--tech", required=True)
+parser.add_argument("--lef", nargs="+", required=True)
+parser.add_argument("--merge", nargs="+", required=True)
+parser.add_argument("--allow-empty", default="")
+arguments = parser.parse_args()
+
+# ---------------------------------------------------------------------------
+# routed design
+# ---------------------------------------------------------------------------
+# The LEF files are given by absolute path, because the platform's layer
+# properties name them relative to a folder that a DEF here is not in, and
+# a missing LEF only drops the vias with a warning.
+technology = db.Technology()
+technology.load(arguments.tech)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = arguments.lef
+options.lefdef_config.read_lef_with_def = False
+layout = db.Layout()
+layout.read(arguments.def_file, options)
+top_index = layout.cell(arguments.top).cell_index()
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+
+# ---------------------------------------------------------------------------
+# cells and macros
+# ---------------------------------------------------------------------------
+for name in arguments.merge:
+    layout.read(name)
+merged = db.Layout()
+merged.dbu = layout.dbu
+top = merged.create_cell(arguments.top)
+top.copy_tree(layout.cell(arguments.top))
+
+errors = 0
+allowed = re.compile(arguments.allow_empty) if arguments.allow_empty else None
+for cell in merged.each_cell():
+    if cell.is_empty() and cell.name != arguments.top:
+        if allowed and allowed.fullmatch(cell.name):
+            print(f"gds: {cell.name} has no GDS and stays empty")
+        else:
+            print(f"gds: error: {cell.name} has no GDS")
+            errors += 1
+    elif cell.name != arguments.top and cell.parent_cells() == 0:
+        print(f"gds: error: orphan cell {cell.name}")
+        errors += 1
+merged.write(arguments.gds_file)
+print(f"gds: wrote {arguments.gds_file} with {merged.cells()} cells")
+sys.exit(1 if errors else 0)

@@ -1,0 +1,95 @@
+# ===========================================================================
+# global_route.tcl : global route, antennas and routed repair
+# ===========================================================================
+source $::env(FLOW_ROOT)/flow/scripts/load.tcl
+
+read_db $out/6_cts.odb
+set ::clock_tree_built 1
+read_stage_sdc $::env(FLOW_SDC)
+exclude_shift_setup
+set_layer_parasitics
+set_propagated_clock [all_clocks]
+set reports $out/reports
+file mkdir $reports
+
+# ---------------------------------------------------------------------------
+# global route
+# ---------------------------------------------------------------------------
+foreach {layer adjustment} $grt_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+foreach {layers x0 y0 x1 y1 adjustment} $grt_region_adjustments {
+    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layers -adjustment $adjustment
+}
+
+# Guides and reports are written even when the route ends congested, and
+# make then fails the stage on the router's overflow warning (GRT-0115).
+# The extra passes stop at 10, because overflow that outlasts them sits on
+# gcells without capacity, which further passes cannot clear.
+global_route -congestion_iterations 10 -allow_congestion -verbose \
+    -congestion_report_file $reports/7_global_route_congestion.rpt
+estimate_parasitics -global_routing
+set routed_wns_ps  [sta::worst_slack -max]
+set routed_tns_ps  [sta::total_negative_slack -max]
+set routed_hold_ps [sta::worst_slack -min]
+puts [format "after global route: setup %.1f ps, tns %.1f ps, hold %.1f ps" $routed_wns_ps $routed_tns_ps $routed_hold_ps]
+
+# ---------------------------------------------------------------------------
+# antennas
+# ---------------------------------------------------------------------------
+# The kit's LEF has no antenna rules today, so this finds nothing, but it
+# stays in step for a LEF that has them.
+repair_antennas -iterations 5 -ratio_margin 20
+check_antennas -report_file $reports/7_global_route_antennas.txt
+
+# ---------------------------------------------------------------------------
+# routed repair
+# ---------------------------------------------------------------------------
+# Repair inside an incremental route stopped on a corrupt edge count
+# (GRT-0228, usage 65526 against 3300), so the repairs work on the first
+# route's parasitics and the design is then routed again whole.
+repair_design -slew_margin 10 -cap_margin 10
+if {$grt_setup_repair} {
+    repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns 100 -max_utilization 70 \
+        -max_passes $grt_repair_passes
+}
+set cells_before_hold [llength [get_cells *]]
+if {$grt_hold_repair} {
+    repair_timing -hold -hold_margin $grt_hold_margin_ps -max_utilization 70 \
+        -max_buffer_percent $grt_hold_buffer_pct
+}
+set hold_buffers [expr {[llength [get_cells *]] - $cells_before_hold}]
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -congestion_iterations 100 -allow_congestion -verbose \
+    -congestion_report_file $reports/7_global_route_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# ---------------------------------------------------------------------------
+# reports
+# ---------------------------------------------------------------------------
+report_checks -corner slow -path_delay max -group_path_count 10 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/7_global_route_setup_paths.txt
+report_checks -corner fast -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -digits 1 > $reports/7_global_route_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_global_route_electrical.txt
+report_wire_length -global_route -summary > $reports/7_global_route_wire_length.txt
+
+set file [open $reports/7_global_route_figures.txt w]
+puts $file [format "%-24s %.1f" routed_setup_wns_ps $routed_wns_ps]
+puts $file [format "%-24s %.1f" routed_setup_tns_ps $routed_tns_ps]
+puts $file [format "%-24s %.1f" routed_hold_wns_ps  $routed_hold_ps]
+puts $file [format "%-24s %d"   hold_buffers        $hold_buffers]
+puts $file [format "%-24s %.1f" setup_wns_ps        [sta::worst_slack -max]]
+puts $file [format "%-24s %.1f" setup_tns_ps        [sta::total_negative_slack -max]]
+puts $file [format "%-24s %.1f" hold_wns_ps         [sta::worst_slack -min]]
+puts $file [format "%-24s %d"   cells               [llength [get_cells *]]]
+puts $file [format "%-24s %.1f" utilization_pct     [expr {100.0 * [rsz::utilization]}]]
+close $file
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+write_guides $out/7_global_route.guide
+write_stage 7_global_route

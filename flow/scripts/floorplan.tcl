@@ -60,8 +60,12 @@ proc bus {name width {first 0}} {
     return $bits
 }
 
+# A pin runs into the die along its layer's direction, or the detailed
+# router finds no access point on it (DRT-0074).
 proc edge_pin {name layer x y} {
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.024 0.24} -force_to_die_boundary
+    set direction [[[ord::get_db_tech] findLayer $layer] getDirection]
+    set size [expr {$direction eq "HORIZONTAL" ? {0.24 0.024} : {0.024 0.24}}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
 }
 
 # Pins of one group are spread evenly over a stretch of the edge, in order.

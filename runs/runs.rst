@@ -27,10 +27,14 @@ yet (no global route means no overflow, no routing means no DRC count).
    2026-12-20  6c5a1bd     seg_cluster  placement         -496.4    -10,714   +10.3      --        --     --         2026-12-20_seg_cluster_place, 4
    2026-12-20  6c5a1bd     seg_cluster  placement         +6.7      0         -1.6       --        --     --         2026-12-20_seg_cluster_place, 4
    2026-12-20  6c5a1bd     seg_port     clock tree        -189.3    -21,120   -145.4     --        --     --         2026-12-20_clock_tree_global_route, 3
+   2026-12-20  861c3e0     seg_port     clock tree        -159.6    -48,980   -87.4      --        --     --         2026-12-20_seg_port_clock_tree, 2 (before repair)
+   2026-12-20  46cc350     seg_port     clock tree        -170.5    -3,119    -33.3      --        --     --         2026-12-20_seg_port_clock_tree, 3
+   2026-12-20  46cc350     seg_port     global route      -235.0    -25,012   -40.1      0         --     --         2026-12-20_seg_port_route, 1
    2026-12-20  86bf6a0     seg_port     placement         -9.5      -238      -12.4      --        --     --         2026-12-20_rtl_freeze, 4
    2026-12-20  ce550bf     seg_port     clock tree        -99.3     -18,946   --         --        --     --         2026-12-20_rtl_freeze, 1
    2026-12-20  46cc350     seg_port     placement         -39.7     -234      -12.4      --        --     --         2026-12-20_rtl_freeze, 2
    2026-12-20  2df7954     seg_port     placement         +16.3     0         -12.1      --        --     7,817      2026-12-20_rtl_freeze, 4
+   2026-12-20  2df7954     seg_port     clock tree        -244.8    -73,627   -83.7      --        --     --         2026-12-20_seg_port_clock_tree, 6 (before repair)
    2026-12-20  6c5a1bd     seg_cluster  global route      -18.0     -51.6     --         1,868     --     --         2026-12-20_top_global_route, 1
    2026-12-20  22abc15     seg_cluster  global route      -24.3     -37.2     --         0         --     --         2026-12-20_top_global_route, 2
    ==========  ==========  ===========  ================  ========  ========  =========  ========  =====  =========  ==================================

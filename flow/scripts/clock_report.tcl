@@ -55,3 +55,44 @@ proc report_clock_arrivals {file corners} {
         }
     }
 }
+
+# One line a block, clock pin and corner: the pin's arrival, the view's
+# insertion, the block's registers and how much later the top's registers are.
+proc report_block_clocks {file corners} {
+    global abstract_blocks abstracts
+    puts $file [format "%-10s %-10s %-8s %9s %12s %9s %9s %11s" \
+        block pin corner pin_ps insertion_ps block_ps top_ps top_late_ps]
+    set means {}
+    foreach clock [all_clocks] {
+        lassign [::clock_arrival::measure [get_name $clock]] name latencies clock_means
+        dict set means $name $clock_means
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ni $abstract_blocks} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set name [[$iterm getMTerm] getName]
+            if {![dict exists $means $name]} {
+                continue
+            }
+            foreach corner $corners {
+                set arrival [mean_arrival_ps [get_pins [$inst getName]/$name] $corner]
+                if {$arrival eq ""} {
+                    continue
+                }
+                set insertion [view_insertion_ps $abstracts/$master/abstract/${master}_$corner.lib $name]
+                set block_ps  [expr {$arrival + $insertion}]
+                set top_ps    -
+                set late_ps   -
+                if {[dict exists $means $name $corner]} {
+                    set top_ps  [format %.1f [expr {1e12 * [dict get $means $name $corner]}]]
+                    set late_ps [format %.1f [expr {$top_ps - $block_ps}]]
+                }
+                puts $file [format "%-10s %-10s %-8s %9.1f %12.1f %9.1f %9s %11s" [$inst getName] $name $corner \
+                    $arrival $insertion $block_ps $top_ps $late_ps]
+            }
+        }
+    }
+}

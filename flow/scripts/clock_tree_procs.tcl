@@ -111,3 +111,131 @@ proc delay_gate_clock {gate count buffer} {
             -buffer_name ${gate}_balance -net_name ${gate}_balance
     }
 }
+
+# Midpoint, in ps, of the rising clock tree path that a block's timing view
+# gives its clock pin, read from the view's Liberty file.
+proc view_insertion_ps {file pin} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} {
+        error "no pin $pin in $file"
+    }
+    set values {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set at [string first "timing_type : $kind" $text $start]
+        if {$at < 0 || ![regexp -start $at {cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> value]} {
+            error "no $kind for $pin in $file"
+        }
+        lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# Mean arrival, in ps, at the registers inside the abstract blocks at one
+# corner: the clock pin's arrival plus the view's insertion.
+proc block_register_mean_ps {clock corner} {
+    global abstract_blocks abstracts
+    set sum   0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ni $abstract_blocks || [$inst findITerm $clock] eq "NULL"} {
+            continue
+        }
+        set arrival [mean_arrival_ps [get_pins [$inst getName]/$clock] $corner]
+        if {$arrival eq ""} {
+            continue
+        }
+        set sum [expr {$sum + $arrival + [view_insertion_ps $abstracts/$master/abstract/${master}_$corner.lib $clock]}]
+        incr count
+    }
+    return [expr {$count ? $sum / $count : ""}]
+}
+
+# Chains of the tree builder's delay buffers with registers below them and
+# no block, each as its instances from head to tail and the clock pins of
+# the registers below it.
+proc register_delay_chains {min_length} {
+    set block  [ord::get_db_block]
+    set chains {}
+    foreach inst [$block getInsts] {
+        if {![string match delaybuf_* [$inst getName]]} {
+            continue
+        }
+        set driver ""
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [[$iterm getInst] getName]
+            }
+        }
+        if {[string match delaybuf_* $driver]} {
+            continue
+        }
+        set chain [list $inst]
+        while 1 {
+            set loads [net_loads [[$inst findITerm Y] getNet]]
+            if {[llength $loads] != 1 || ![string match delaybuf_* [[lindex $loads 0] getName]]} {
+                break
+            }
+            set inst [lindex $loads 0]
+            lappend chain $inst
+        }
+        if {[llength $chain] < $min_length} {
+            continue
+        }
+        set blocks 0
+        set pins   {}
+        set queue  [list [[$inst findITerm Y] getNet]]
+        while {[llength $queue]} {
+            set net   [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} {
+                    continue
+                }
+                set load [$iterm getInst]
+                set name [[$load getMaster] getName]
+                if {[[$load getMaster] isBlock]} {
+                    incr blocks
+                } elseif {[regexp {^(BUF|ICG)} $name]} {
+                    set output [$load findITerm [expr {[string match ICG* $name] ? "GCLK" : "Y"}]]
+                    if {[$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                } else {
+                    lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+        }
+        if {$blocks == 0 && [llength $pins]} {
+            lappend chains [list $chain $pins]
+        }
+    }
+    return $chains
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    return $loads
+}
+
+# Takes a single-input buffer out of its net and joins its loads to its input.
+proc remove_clock_buffer {inst} {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}

@@ -143,7 +143,10 @@ set tree_buffers [expr {[llength [get_cells *]] - $cells_before_tree}]
 # latest unit's mean, then each gate below a unit to the 90th percentile
 # of the gates' means, and once more for what the first pass left.
 set balance_buffers 0
-foreach level {1 2 2} {
+if {![info exists cts_balance_levels]} {
+    set cts_balance_levels {1 2 2}
+}
+foreach level $cts_balance_levels {
     set means [gate_means $level]
     set values [lsort -real [dict values $means]]
     if {$level == 1} {
@@ -166,6 +169,81 @@ foreach level {1 2 2} {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# block clock taps
+# ---------------------------------------------------------------------------
+# The tree builder clustered a block's clock pin with sinks up to 190 um
+# away, and the pin's 28 fF at the end of that wire saw a slew of 344 ps at
+# SS, which the block's view does not model. Each clock pin of a block gets
+# a buffer of its own at the pin, just outside the block's edge.
+set block_taps 0
+if {[llength $abstract_blocks]} {
+    set clock_names {}
+    foreach clock [all_clocks] {
+        lappend clock_names [get_name $clock]
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $abstract_blocks} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set pin_name [[$iterm getMTerm] getName]
+            if {$pin_name ni $clock_names || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set box  [$iterm getBBox]
+            set name [$inst getName]_${pin_name}_tap
+            insert_buffer -buffer_cell $cts_block_tap_buffer -net [[$iterm getNet] getName] \
+                -load_pins [get_pins [$inst getName]/$pin_name] \
+                -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {[$box yMax] / 1000.0}]] \
+                -buffer_name $name -net_name $name
+            incr block_taps
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts "block clock taps: $block_taps buffers"
+}
+
+# ---------------------------------------------------------------------------
+# register delay against the blocks
+# ---------------------------------------------------------------------------
+# The tree builder delays the registers by chains of buffers to meet the
+# registers inside the blocks, whose insertion it takes from their views,
+# and on the top it overshot by about 200 ps at SS and 85 ps at FF. Each
+# chain with registers below it is shortened by the number of buffers that
+# brings their mean nearest the blocks' mean at both corners at once, since
+# the chain gains less at FF than the blocks' own trees.
+set chain_buffers_removed 0
+if {[llength $abstract_blocks]} {
+    set block_means {}
+    foreach corner {slow fast} {
+        dict set block_means $corner [block_register_mean_ps $cts_block_clock $corner]
+    }
+    foreach entry [register_delay_chains $cts_chain_min_length] {
+        lassign $entry chain pins
+        set head [[lindex $chain 0] getName]
+        set tail [[lindex $chain end] getName]
+        set late  0.0
+        set step  0.0
+        foreach corner {slow fast} {
+            set late [expr {$late + [mean_arrival_ps $pins $corner] - [dict get $block_means $corner]}]
+            set step [expr {$step + ([mean_arrival_ps [get_pins $tail/Y] $corner] \
+                - [mean_arrival_ps [get_pins $head/A] $corner]) / [llength $chain]}]
+        }
+        set count [expr {min([llength $chain] - 1, max(0, int(round($late / $step))))}]
+        if {$count > 0} {
+            foreach inst [lrange $chain end-[expr {$count - 1}] end] {
+                remove_clock_buffer $inst
+            }
+        }
+        incr chain_buffers_removed $count
+        puts [format "delay chain %-24s %3d buffers, %3d removed, %5d registers, %6.1f ps late at both corners" \
+            $head [llength $chain] $count [llength $pins] $late]
+    }
+    estimate_parasitics -placement
+}
 
 # ---------------------------------------------------------------------------
 # SRAM clocks
@@ -321,6 +399,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 set file [open $reports/6_cts_clock.txt w]
 report_clock_arrivals $file {slow fast}
+if {[llength $abstract_blocks]} {
+    puts $file ""
+    report_block_clocks $file {slow fast}
+}
 puts $file ""
 puts $file [format "%-44s %-8s %9s %9s %9s" sram corner drivers_ps clock_ps lead_ps]
 foreach {name pins} $early_macros {
@@ -338,6 +420,8 @@ set file [open $reports/6_cts_figures.txt w]
 puts $file [format "%-24s %d"   gate_copies       $gate_copies]
 puts $file [format "%-24s %d"   tree_buffers      $tree_buffers]
 puts $file [format "%-24s %d"   balance_buffers   $balance_buffers]
+puts $file [format "%-24s %d"   chain_buffers_removed $chain_buffers_removed]
+puts $file [format "%-24s %d"   block_clock_taps  $block_taps]
 puts $file [format "%-24s %d"   hold_buffers      $hold_buffers]
 puts $file [format "%-24s %.1f" tree_setup_wns_ps $tree_wns_ps]
 puts $file [format "%-24s %.1f" tree_setup_tns_ps $tree_tns_ps]

@@ -64,8 +64,11 @@ set scan_segment_return   {u_port_5 scan_out}
 # ---------------------------------------------------------------------------
 # clock tree
 # ---------------------------------------------------------------------------
-# The top has no SRAM. The partitions' clock pins are sinks whose insertion
-# delay the tree builder takes from their timing views.
+# The top has no SRAM. The tree builder balances the band's registers
+# against the partitions' clock-pin insertion delay, which their timing
+# views carry, and its delay chains are then cut back to the partitions'
+# registers. The top has no unit gates, so every gate is balanced at the
+# second level.
 set cts_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer       BUFx12_ASAP7_75t_L
 set cts_cluster_size      20
@@ -81,6 +84,10 @@ set cts_gate_sinks        24
 set cts_unit_gate_cell    ICGx4_ASAP7_75t_L
 set cts_balance_buffer    BUFx2_ASAP7_75t_L
 set cts_balance_step_ps   22
+set cts_balance_levels    {2 2}
+set cts_block_clock       core_clk
+set cts_block_tap_buffer  BUFx12_ASAP7_75t_L
+set cts_chain_min_length  8
 set cts_setup_margin_ps   10
 set cts_hold_margin_ps    0
 set cts_hold_buffer_pct   40
@@ -92,7 +99,11 @@ set cts_repair_passes     20
 set grt_layer_adjustments  {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set grt_region_adjustments {}
 set grt_setup_margin_ps    5
-# Repair at global route is off here as in the partition's settings.
+# Setup repair at global route took 14 minutes on the partition and moved
+# TNS from -39,260 to -5,906 ps but not the worst path, and hold repair
+# then made no step in 21 minutes on 5,213 endpoints. Both are off until
+# the RTL's port-fed enables are fixed, and hold is left to the clock tree
+# stage's repair and to an ECO on the routed database.
 set grt_setup_repair       0
 set grt_hold_repair        0
 set grt_hold_margin_ps     5

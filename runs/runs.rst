@@ -37,6 +37,8 @@ yet (no global route means no overflow, no routing means no DRC count).
    2026-12-20  2df7954     seg_port     clock tree        -244.8    -73,627   -83.7      --        --     --         2026-12-20_seg_port_clock_tree, 6 (before repair)
    2026-12-20  6c5a1bd     seg_cluster  global route      -18.0     -51.6     --         1,868     --     --         2026-12-20_top_global_route, 1
    2026-12-20  22abc15     seg_cluster  global route      -24.3     -37.2     --         0         --     --         2026-12-20_top_global_route, 2
+   2026-12-20  2df7954     seg_cluster  clock tree        -270.0    -90,905   -534.8     --        --     --         2026-12-20_top_clock_tree_route (trial views, before repair)
+   2026-12-20  2df7954     seg_cluster  global route      -335.5    -156,355  -593.4     0         --     --         2026-12-20_top_clock_tree_route (trial views)
    ==========  ==========  ===========  ================  ========  ========  =========  ========  =====  =========  ==================================
 
 The area column is the standard-cell area without macros. The partition

@@ -74,13 +74,14 @@ proc serpentine {entries strip} {
 }
 
 # A chain never ends on a synchronizer's first stage, which would then
-# drive the chain output: such a flop moves to the head of its chain.
+# drive the chain output: such a flop moves to the head of its chain, and
+# so does the next tail while it is one too.
 proc settle_tail {chain} {
-    if {[llength $chain] < 2} {
-        return $chain
-    }
-    set last [lindex $chain end]
-    if {[regexp {first_stage} [$last getName]]} {
+    for {set moved 0} {$moved < [llength $chain] - 1} {incr moved} {
+        set last [lindex $chain end]
+        if {![regexp {first_stage} [$last getName]]} {
+            break
+        }
         set chain [linsert [lrange $chain 0 end-1] 0 $last]
     }
     return $chain

@@ -28,8 +28,8 @@ whole at either level.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition +16.3 ps, TNS 0 after placement (ideal clocks); not met after the clock tree (see Status) | `make seg_port-place` at `2df7954` |
-| top, setup at SS with 5% OCV | 889 ps, slack >= 0 | -24.3 ps after global route on the partition's placement-level views (estimate) | top global route record, `22abc15` |
+| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition +16.3 ps, TNS 0 after placement (ideal clocks); -170.5 ps after the clock tree, -235.0 ps after global route (placement of `46cc350`) | `make seg_port-place` at `2df7954`, clock tree and route records |
+| top, setup at SS with 5% OCV | 889 ps, slack >= 0 | -335.5 ps after clock tree and global route on trial views, without setup repair (estimate) | top clock tree and route record |
 | latency, first TLP beat to first fabric beat | at most 22 cycles | 15 cycles | bench `+test=latency`, `fb69a16` |
 | accepted beats per cycle, lowest port | 1.0 | 1.000, every controller at its latest allowed credit reuse | bench `+test=workload`, `fb69a16` |
 | partition outline | near 2:1 at 46% starting utilization | 133.056 x 250.56 um (1.88:1), 46.1% at floorplan, 47.6% after placement | `scripts/utilization.py`, `2df7954` |
@@ -41,7 +41,9 @@ whole at either level.
 | cells in the top, trial estimate | about 16,000 | 16,639 | `make seg_cluster-synth`, `46cc350` |
 | line and branch coverage | at least 90% | 100% and 100% at both levels, no exclusion | `signoff run --only coverage`, `fb69a16` |
 | static IR drop | at most 3% per rail, both levels added | not measured | -- |
-| hold at FF, routing, DRC, LVS, antennas | clean | not run to the end | -- |
+| hold at FF | slack >= 0 | -33.3 ps after the partition's clock tree and 5,876 hold buffers (placement estimate) | `make seg_port-cts` on `46cc350` |
+| skew at port registers | 5% of the period (44.5 ps) | partition 75.1 ps at SS; top 47.1 ps at SS on trial views | `clock_report.tcl` |
+| routing, DRC, LVS, antennas | clean | global route without overflow at both levels; detailed route not finished | route records |
 
 ## Status
 
@@ -64,23 +66,28 @@ Closed:
   17 of 20 at the partition.
 - Constraints by mode, and the flow through placement at both levels,
   with the partition placed at +16.3 ps on the frozen RTL and outline.
-- The top's global route without overflow, and the crossbar's widest cut
-  measured from it (review finding R12: 30% of the tracks).
+- The flow's stages from clock tree to GDS and hand-off views, with the
+  SRAMs' early clocks, gate copies and balancing, and a skew report at
+  each level. Global route without overflow at both levels, and the
+  crossbar's widest cut measured from it (review finding R12: 30% of the
+  tracks).
 - The project's own scripts (scan shift, flat timing, idle power, gating,
   SLVT, utilization, IR total) and `make signoff`, each seen to fail on a
   bad input.
 
 Open, with each miss in `signoff/pending`:
 
-- Clock tree, routing and GDS. On the frozen RTL the partition's clock
-  tree stage splits the synthesised gates into leaf-level copies and
-  clocks the residue and context SRAMs 81 to 116 ps ahead of their
-  registers, but the cell buffer's only 14 to 18 ps. Its insertion delay
-  is about 550 to 640 ps, because the tree builder balances the free
-  registers against the two gate levels with a chain of delay buffers,
-  and setup still misses after the tree (-322 ps before repair, at the
-  ingress unit gate's enable). Routing, GDS and the hand-off views have
-  not been completed at either level.
+- Clock tree, routing and GDS. The partition's clock tree stage copies
+  the synthesised gates into leaf-level groups and balances them, and
+  clocks the residue and context SRAMs 88 to 116 ps ahead of their
+  registers, but the cell buffer's only 3 to 9 ps (an earlier clock source
+  for them needs an RTL change). Its insertion delay is about 625 ps at
+  SS with 75 ps of skew, and setup still misses after the tree: -170.5 ps
+  after repair on the placement of `46cc350`, and -244.8 ps before repair
+  on the frozen RTL, at the enables of gate copies. Global route of the
+  partition ends without overflow. The top went through a clock tree and
+  a zero-overflow global route on trial views only. No level has finished
+  a detailed route, so there is no GDS and no hand-off view yet.
 - The whole `signoff run` at both levels and modes, flat timing, the scan
   shift on final netlists, IR drop and idle power with parasitics.
 - The partition count is about 1.9 times the requirements' trial estimate

@@ -122,7 +122,12 @@ through global placement of `seg_port` with its constraint, macro and
 supply checks, the early sign-off runs of both levels and the floorplan
 and scan check, and closes with a count of the two groups. A trial from a
 fresh clone of `2df7954`, with 3 flow threads and 2 signoff jobs on a
-loaded machine, passed in 30 minutes.
+loaded machine, passed in 30 minutes. A second, from `08be986`, passed its
+function checks in 34 minutes but failed the floorplan check (aux chain
+ending on a synchronizer's first stage); after the fix of `e38e0db` the
+flow through global placement, the floorplan check and the early runs
+passed in the same clone. The whole of `make ci` has not been repeated
+since.
 
 Other targets:
 

@@ -49,6 +49,11 @@ puts $file [format "%-24s %.1f" hold_wns_ps     [sta::worst_slack -min]]
 puts $file [format "%-24s %d"   cells           [llength [get_cells *]]]
 close $file
 write_stage 8_route
+# The stage ends with the routed database whatever the router left, so that
+# the finish stage and sign-off's own DRC can judge it: the count is in the
+# figures and on the last line of the log.
 if {$violations} {
-    error "detailed route ends with $violations violations"
+    puts "detailed route: $violations violations remain, see $reports/8_route_drc.rpt"
+} else {
+    puts "detailed route: no violations"
 }

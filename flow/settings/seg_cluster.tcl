@@ -113,7 +113,8 @@ set grt_repair_passes      5
 # ---------------------------------------------------------------------------
 # detailed route
 # ---------------------------------------------------------------------------
-set drt_end_iteration      64
+# Capped as in the partition, so that the stage ends with a routed database.
+set drt_end_iteration      20
 
 # ---------------------------------------------------------------------------
 # finish

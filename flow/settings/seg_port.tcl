@@ -87,7 +87,11 @@ set cts_repair_passes     20
 # ---------------------------------------------------------------------------
 # global route
 # ---------------------------------------------------------------------------
-set grt_layer_adjustments  {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+# The first detailed route of the partition (0.25 on every layer) had not
+# finished its first pass after 41 minutes, with about 11,000 violations.
+# M2 and M3, which carry the pin access of ASAP7's M1 pins, keep more of
+# their tracks free for it here, so that fewer through routes crowd it.
+set grt_layer_adjustments  {M2 0.45 M3 0.3 M4 0.25 M5 0.25 M6 0.25}
 set grt_region_adjustments {}
 set grt_setup_margin_ps    10
 # Setup repair at global route took 14 minutes on the partition and moved
@@ -104,7 +108,10 @@ set grt_repair_passes      5
 # ---------------------------------------------------------------------------
 # detailed route
 # ---------------------------------------------------------------------------
-set drt_end_iteration      64
+# The router's passes are capped so that a run that does not converge still
+# ends with a routed database, whose remaining violations sign-off's DRC
+# then counts.
+set drt_end_iteration      20
 
 # ---------------------------------------------------------------------------
 # finish

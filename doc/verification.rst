@@ -15,7 +15,9 @@ configuration link. A Python reference model, ``model/seg_model.py``,
 gives every expected cell, and ``model/gen_cases.py`` writes the stimulus
 and the expected cells of each run to ``tests/cases/``. The same bench
 runs at both levels: at the partition level ``seg_port`` is tested where
-it stands, as ``dut.u_port_0`` of the cluster.
+it stands, as ``dut.u_port_0`` of the cluster. A seventh copy,
+``u_partition``, stands beside the cluster and is driven at its own pins,
+because the top does not read every partition output in every cycle.
 
 1 Testbench
 ===========
@@ -50,6 +52,10 @@ The bench units are as follows.
                        monitor at the ``rx_*`` pins, measurements, named cases
    ``seg_tb_pkg``      record kinds, initial credits, credit-loop limits,
                        payload hash shared with the reference model
+   ``u_partition``     a seventh ``seg_port`` with the cluster's clocks and
+                       resets: after every core reset two register reads and
+                       six header-only messages from E3, and a cell port that
+                       holds three of the cells for 2 to 6 cycles
    ==================  =========================================================
 
 Payload is not stored. Every doubleword is a hash of the run's seed, the
@@ -93,6 +99,22 @@ run, whatever the run's own checks.
    configuration                   response header, data under the model's mask,    8, 12
                                    and a response within 12 cycles of its request
                                    when the queue was empty
+   partition cell port             at ``u_partition``: beat 0 unchanged until       7, 5.3
+                                   ``cell_ready``, ``cell_valid`` low in beats 1
+                                   to 3, ``cell_pending`` only in beats 1 to 3,
+                                   and in beats 2 and 3 exactly when the next
+                                   beat 0 follows beat 3, routing word, header and
+                                   zero data of each message's cell
+   partition configuration bus     at ``u_partition``: ``cfg_rvalid`` exactly at    8, 9
+                                   the second edge after a read and ``cfg_rdata``
+                                   zero outside it, ID and ``TC_MAP`` read at E3
+                                   and E7
+   partition reset                 at ``u_partition``: no credit, cell,             1
+                                   ``cell_pending``, ``rx_tag_ready`` or
+                                   ``cfg_rvalid`` in reset or at E1 and E2,
+                                   ``cfg_rdata`` zero in reset, ``rx_tag_ready``
+                                   high from E3, one posted header and data
+                                   credit for each message
    ==============================  ===============================================  =========
 
 The section column gives the section of the interface specification.
@@ -221,8 +243,9 @@ back-to-back drops of 64 bytes drain at about 0.5 beat per cycle.
 -----------------------
 
 Each check added for the cases above was run once on a bad input in a
-scratch copy of the bench or the generator, or on the RTL before the
-turn-taking rule (commit ``861c3e0``), and failed as follows.
+scratch copy of the bench or the generator, on the RTL before the
+turn-taking rule (commit ``861c3e0``), or on a mutant of the partition's
+draw (section 5), and failed as follows.
 
 .. table:: Bad inputs
 
@@ -250,6 +273,18 @@ turn-taking rule (commit ``861c3e0``), and failed as follows.
                                                                           000000a10000e0d0
    unknown-target writes     the model counts their data words in         read data 0x20000 expected 0x30000
                              ``CFG_DISCARD``
+   partition reset           mutant 95, ``cfg_rvalid`` reset value 1      cfg_rvalid 1, cfg_rdata 0000000000000000
+                                                                          in reset
+   partition cell port       mutant 100, ``cell_pending`` loaded          cell_pending high with beat 0 presented
+                             while beat 0 waits for ``cell_ready``
+   partition cell port       the bench reads ``cell_pending`` as low in   cell_pending 1 and 0 in beats 2 and 3,
+                             beat 3                                       cell_valid 1 after them
+   partition cell port       the held beat 0 compared with its header     beat 0 changed before cell_ready
+                             plus one
+   partition cell port       mutant 3, the header table's gated clock     cell 0 routing word 000001fff000c6ff
+                             stuck low                                    expected 000001000000c600
+   partition configuration   mutant 1, the register file's request        cfg_rvalid 0 at E5, response due at E5
+   bus                       valid stuck at 0
    ========================  ===========================================  ============================================
 
 3 Test plan of the first ECO
@@ -287,8 +322,8 @@ and prints which it saw.
 
 Coverage is measured by ``signoff run signoff/seg_port.toml --only
 lock,design,coverage`` and the same for ``signoff/seg_cluster.toml``,
-over all twelve runs. The figures below come from those runs on the RTL
-of commit ``ce550bf``.
+over all twelve runs. The figures below come from those runs on the
+frozen RTL, with ``u_partition`` in the bench.
 The limit is 90% of lines and of branches at each level.
 
 .. table:: Coverage
@@ -296,8 +331,8 @@ The limit is 90% of lines and of branches at each level.
    ===============  ====================  ====================
    level            lines                 branches
    ===============  ====================  ====================
-   ``seg_port``     100% (798 of 798)     100% (418 of 418)
-   ``seg_cluster``  100% (1023 of 1023)   100% (526 of 526)
+   ``seg_port``     100% (805 of 805)     100% (420 of 420)
+   ``seg_cluster``  100% (1030 of 1030)   100% (528 of 528)
    ===============  ====================  ====================
 
 No line or branch is excluded. Two points were reached only by cases
@@ -306,3 +341,87 @@ which skips its data word, and a completion dropped at a bad ending
 boundary while it held a parked residue of its tag, which releases the
 residue unused. One point at the top lies in a constant function and is
 not counted.
+
+5 Mutants
+=========
+
+Mutants are drawn and judged by ``signoff run signoff/seg_port.toml --only
+lock,design,bench,mutants`` and the same for ``signoff/seg_cluster.toml``,
+with the default draw. At the partition level every copy of ``seg_port``
+carries the mutant, ``u_partition`` included. At the top the draw covers
+the flattened cluster, so a mutant sits in one placement, and
+``u_partition`` stays unchanged. The scores below come from those runs on
+this bench and the frozen RTL. The bars are 26 of 30 and 14 of 20.
+
+.. table:: Mutant scores
+
+   ===============  =============  ==============
+   level            all logic      control logic
+   ===============  =============  ==============
+   ``seg_port``     29 of 30       19 of 20
+   ``seg_cluster``  29 of 30       19 of 20
+   ===============  =============  ==============
+
+Before the checks at ``u_partition`` were added, the partition scored 17
+of 20 in control logic, with mutants 95 and 100 among the survivors. The
+surviving and newly caught mutants are as follows. Numbers are those of
+the default draw.
+
+.. table:: Survivors and their fate
+
+   ===========  ======  ========================================  ==============================================
+   level        number  change                                    fate
+   ===========  ======  ========================================  ==============================================
+   seg_port     95      ``cfg_rvalid`` reset value stuck at 1     caught by the partition reset check
+   seg_port     100     the ``~hold`` term of ``pending_new``     caught by the partition cell port check:
+                        stuck at 1                                ``cell_pending`` rises while beat 0 waits
+   seg_port     9       ``!stage1_valid`` stuck at 0 in the       survives, not equivalent (below)
+                        realigner's ``stage1_ready``
+   seg_port     109     the enable of ``bytes_left`` in the       equivalent (below)
+                        segmenter stuck at 1
+   seg_cluster  7       ``test_enable`` stuck at 1 at the         equivalent (below)
+                        header-table gate of ``u_port_5``
+   seg_cluster  100     the reset condition of                    equivalent under the specified clocks (below)
+                        ``idle_synced_last`` inverted in
+                        ``u_port_1``
+   ===========  ======  ========================================  ==============================================
+
+Mutant 9 lets stage 1 of the realigner take a beat only when stage 2 can
+move. It changes nothing while stage 2 never waits. When stage 2 waits
+(a full queue or cell buffer, or a park with no free entry in the residue
+write buffer) and a gap in the stream has left stage 1 empty, the
+pipeline holds one beat fewer, so the
+receive FIFO stops one beat earlier and a credit comes back a cycle later
+than in the RTL (port 4 of the ordering run, near cycle 950). Every cell,
+order and rate check of the bench still passes on it. The interface
+specification bounds the credit return only while the pipeline is not
+stalled and gives no number of beats held in a stall, so no check written
+from it can tell the two apart. It stays a survivor.
+
+Mutant 109 updates ``bytes_left`` in every cycle. The register is read only
+through the cell byte count of a TLP's last block when that block is not
+its first, and that count feeds only the two byte counters' updates at the
+block's beat 3. The TLP then ends, and the next one starts from its
+context's remaining count and its own byte count, so no value derived from
+``bytes_left`` reaches an output. The proof did not finish at the
+partition level, but at the top two mutants on the same path
+(``bytes_left`` bit 0 inverted, and the load of ``tlp_bytes`` stuck off)
+were proved to change no output.
+
+Mutant 7 keeps one partition's header-table gate open in idle. Every
+header-table register loads only on a cell write, and a cell is written
+only several cycles after idle has fallen (*Thasos-SEG design
+specification*, section 9), so the extra clock edges load nothing and only
+power changes.
+
+Mutant 100 at the top holds ``idle_synced_last`` at zero outside reset,
+so one partition enters idle on a high idle level while quiet, and not only
+on its rise. The two differ only in a quiet cycle, not idle, in which the
+idle level is high and was high in the cycle before. A period that is not
+quiet lasts at least 64 core cycles, because of the 63-cycle hold, and the
+activity level that it raises brings the idle level down at the core within
+about 36 cycles (two aux synchronizer stages, one timer edge and two core
+synchronizer stages, about 32 ns). The level
+is therefore low whenever quiet returns, and a rise that arrives while
+quiet enters idle in both. The argument rests on the ratio of the two
+clocks, which the proof does not use, so the proof stays undecided.

@@ -327,6 +327,318 @@ module seg_cluster_tb;
     end
 
     // -----------------------------------------------------------------------
+    // Partition at its own pins
+    // -----------------------------------------------------------------------
+    // The top reads a partition's cell_pending only in beats 2 and 3 and its
+    // cfg_rvalid only after a read of its own, so one more seg_port is driven
+    // here at its own pins. After every core reset it takes two reads and six
+    // header-only messages from E3, and its cell port holds some cells.
+    localparam logic [2:0]  PARTITION_ID       = 3'd6;
+    localparam int          PARTITION_MESSAGES = 6;
+    localparam int          PARTITION_LIMIT    = 400;
+
+    logic [255:0] partition_rx_data;
+    logic [127:0] partition_rx_hdr;
+    logic         partition_rx_valid;
+    logic         partition_rx_sop;
+    logic         partition_rx_eop;
+    logic [5:0]   partition_credit;
+    logic         partition_tag_ready;
+    logic [255:0] partition_cell_data;
+    logic [63:0]  partition_cell_hdr;
+    logic         partition_cell_valid;
+    logic         partition_cell_pending;
+    logic         partition_cell_ready;
+    logic         partition_cfg_valid;
+    logic         partition_cfg_write;
+    logic [11:0]  partition_cfg_addr;
+    logic         partition_cfg_rvalid;
+    logic [63:0]  partition_cfg_rdata;
+    logic [8:0]   partition_scan_out;
+
+    seg_port u_partition (
+        .core_clk       (core_clk),
+        .aux_clk        (aux_clk),
+        .core_rst_n     (core_rst_n),
+        .aux_rst_n      (aux_rst_n),
+        .port_id        (PARTITION_ID),
+        .rx_data        (partition_rx_data),
+        .rx_hdr         (partition_rx_hdr),
+        .rx_valid       (partition_rx_valid),
+        .rx_sop         (partition_rx_sop),
+        .rx_eop         (partition_rx_eop),
+        .rx_cr_ph       (partition_credit[0]),
+        .rx_cr_pd       (partition_credit[1]),
+        .rx_cr_nph      (partition_credit[2]),
+        .rx_cr_npd      (partition_credit[3]),
+        .rx_cr_cplh     (partition_credit[4]),
+        .rx_cr_cpld     (partition_credit[5]),
+        .rx_tag_valid   (1'b0),
+        .rx_tag_id      (8'd0),
+        .rx_tag_context (64'd0),
+        .rx_tag_ready   (partition_tag_ready),
+        .cell_data      (partition_cell_data),
+        .cell_hdr       (partition_cell_hdr),
+        .cell_valid     (partition_cell_valid),
+        .cell_pending   (partition_cell_pending),
+        .cell_ready     (partition_cell_ready),
+        .cfg_valid      (partition_cfg_valid),
+        .cfg_write      (partition_cfg_write),
+        .cfg_addr       (partition_cfg_addr),
+        .cfg_wdata      (64'd0),
+        .cfg_rvalid     (partition_cfg_rvalid),
+        .cfg_rdata      (partition_cfg_rdata),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode),
+        .scan_in        (scan_in),
+        .scan_out       (partition_scan_out)
+    );
+
+    // message k: Fmt 001, Type 10100, TC 0, its number in DW2 and DW3
+    function automatic logic [127:0] partition_message(int k);
+        return {32'hC0DE_0000 | 32'(k), 32'(k), 32'h0106_007F, 32'h3400_0000};
+    endfunction
+
+    // cycles that the cell port holds cell k before it takes it
+    function automatic int partition_hold(int k);
+        case (k)
+            0:       return 6;
+            2:       return 3;
+            4:       return 2;
+            default: return 0;
+        endcase
+    endfunction
+
+    int           partition_edge;
+    int           partition_low;
+    int           partition_sent;
+    int           partition_taken;
+    int           partition_wait;
+    int           partition_beat;
+    int           partition_headers;
+    int           partition_beats;
+    int           partition_rounds;
+    int           partition_complete;
+    int           partition_start;
+    int           partition_promised;
+    bit           partition_done;
+    int           partition_read_edge;
+    logic [63:0]  partition_read_expect;
+    logic [63:0]  partition_read_mask;
+    logic         partition_pending_beat [4];
+    bit           partition_after;
+    logic [255:0] partition_last_data;
+    logic [63:0]  partition_last_hdr;
+    logic         partition_last_wait;
+
+    initial begin
+        partition_rx_data = '0;
+        partition_rx_hdr = '0;
+        partition_rx_valid = 1'b0;
+        partition_rx_sop = 1'b0;
+        partition_rx_eop = 1'b0;
+        partition_cell_ready = 1'b0;
+        partition_cfg_valid = 1'b0;
+        partition_cfg_write = 1'b0;
+        partition_cfg_addr = '0;
+        partition_edge = 0;
+        partition_low = 0;
+        partition_rounds = 0;
+        partition_complete = 0;
+        partition_promised = 0;
+        partition_done = 1;
+    end
+
+    // expected cell k, beat 0 routing word: header only, kind 2, first and
+    // last, seq k on channel 0 of the posted class, DEFAULT_DEST 0
+    function automatic logic [63:0] partition_routing(int k);
+        return {23'd0, 2'd2, 6'd0, 5'd0, 12'(k), 1'b1, 1'b1, 1'b0, 2'd0, PARTITION_ID, 8'd0};
+    endfunction
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            partition_low++;
+            partition_edge = 0;
+            if (partition_low >= 3) begin
+                if (partition_credit != '0 || partition_tag_ready) begin
+                    fail("partition: credit or rx_tag_ready in reset");
+                end
+                if (partition_cell_valid || partition_cell_pending) begin
+                    fail("partition: cell_valid or cell_pending in reset");
+                end
+                if (partition_cfg_rvalid || partition_cfg_rdata != '0) begin
+                    fail($sformatf("partition: cfg_rvalid %0d, cfg_rdata %016h in reset", partition_cfg_rvalid,
+                                   partition_cfg_rdata));
+                end
+            end
+            partition_rx_valid <= 1'b0;
+            partition_rx_sop <= 1'b0;
+            partition_rx_eop <= 1'b0;
+            partition_cfg_valid <= 1'b0;
+            partition_cell_ready <= 1'b0;
+            partition_sent = 0;
+            partition_taken = 0;
+            partition_wait = 0;
+            partition_beat = 0;
+            partition_headers = 0;
+            partition_beats = 0;
+            partition_read_edge = -1;
+            partition_after = 0;
+            partition_last_wait = 1'b0;
+            partition_done = 1;
+        end else begin
+            partition_low = 0;
+            partition_edge++;
+
+            // first accepting cycle
+            if (partition_edge <= 2) begin
+                if (partition_credit != '0 || partition_tag_ready || partition_cell_valid || partition_cell_pending
+                    || partition_cfg_rvalid) begin
+                    fail($sformatf("partition: an output other than cfg_rdata is high at E%0d", partition_edge));
+                end
+            end
+            if (partition_edge == 1) begin
+                partition_start = cycle;
+                partition_done = 0;
+                partition_rounds++;
+            end
+
+            // configuration response two edges after the read, zero otherwise
+            if (partition_cfg_rvalid != (partition_edge == partition_read_edge)) begin
+                fail($sformatf("partition: cfg_rvalid %0d at E%0d, response due at E%0d", partition_cfg_rvalid,
+                               partition_edge, partition_read_edge));
+            end else if (partition_cfg_rvalid) begin
+                if ((partition_cfg_rdata & partition_read_mask) != partition_read_expect) begin
+                    fail($sformatf("partition: read data %016h expected %016h under mask %016h", partition_cfg_rdata,
+                                   partition_read_expect, partition_read_mask));
+                end
+            end else if (partition_cfg_rdata != '0) begin
+                fail($sformatf("partition: cfg_rdata %016h outside a response", partition_cfg_rdata));
+            end
+
+            // credits: one posted header and one posted data credit a message
+            if (partition_credit[5:2] != '0) begin
+                fail("partition: non-posted or completion credit without such traffic");
+            end
+            if (partition_edge >= 3 && !partition_tag_ready) begin
+                fail($sformatf("partition: rx_tag_ready low at E%0d with no context write", partition_edge));
+            end
+            if (partition_credit[0] != partition_credit[1]) begin
+                fail("partition: header and data credits of a one-beat message apart");
+            end
+            partition_headers += int'(partition_credit[0]);
+            partition_beats += int'(partition_credit[1]);
+            if (partition_headers > partition_sent || partition_beats > partition_sent) begin
+                fail("partition: more credits than messages sent");
+            end
+
+            // cell port: beat 0 held until taken, beats 1 to 3 follow
+            if (partition_last_wait && (!partition_cell_valid || partition_cell_data != partition_last_data
+                                        || partition_cell_hdr != partition_last_hdr)) begin
+                fail("partition: beat 0 changed before cell_ready");
+            end
+            if (partition_beat != 0) begin
+                if (partition_cell_valid) begin
+                    fail($sformatf("partition: cell_valid in beat %0d", partition_beat));
+                end
+                if (partition_cell_hdr != (partition_beat == 1 ? partition_message(partition_taken - 1)[63:0]
+                                         : partition_beat == 2 ? partition_message(partition_taken - 1)[127:64]
+                                         : 64'd0)) begin
+                    fail($sformatf("partition: cell %0d beat %0d header %016h", partition_taken - 1, partition_beat,
+                                   partition_cell_hdr));
+                end
+                if (partition_cell_data != '0) begin
+                    fail($sformatf("partition: header-only cell %0d carries data in beat %0d", partition_taken - 1,
+                                   partition_beat));
+                end
+                partition_pending_beat[partition_beat] = partition_cell_pending;
+                partition_after = partition_beat == 3;
+                partition_beat = (partition_beat + 1) % 4;
+            end else begin
+                // cell_pending belongs to beats 1 to 3 alone
+                if (partition_cell_pending) begin
+                    fail($sformatf("partition: cell_pending high %s", partition_cell_valid ? "with beat 0 presented"
+                                                                                         : "outside a cell"));
+                end
+
+                // in beats 2 and 3 it promised exactly this beat 0
+                if (partition_after) begin
+                    if (partition_pending_beat[2] != partition_cell_valid
+                        || partition_pending_beat[3] != partition_cell_valid) begin
+                        fail($sformatf("partition: cell_pending %0d and %0d in beats 2 and 3, cell_valid %0d after them",
+                                       partition_pending_beat[2], partition_pending_beat[3], partition_cell_valid));
+                    end
+                    partition_promised += int'(partition_cell_valid);
+                    partition_after = 0;
+                end
+            end
+
+            if (partition_cell_valid) begin
+                if (partition_cell_ready) begin
+                    if (partition_taken >= PARTITION_MESSAGES) begin
+                        fail("partition: cell not expected");
+                    end else if (partition_cell_hdr != partition_routing(partition_taken)) begin
+                        fail($sformatf("partition: cell %0d routing word %016h expected %016h", partition_taken,
+                                       partition_cell_hdr, partition_routing(partition_taken)));
+                    end
+                    if (partition_cell_data != '0) begin
+                        fail($sformatf("partition: header-only cell %0d carries data in beat 0", partition_taken));
+                    end
+                    partition_taken++;
+                    partition_wait = 0;
+                    partition_beat = 1;
+                end else begin
+                    partition_wait++;
+                end
+            end
+            partition_last_wait = partition_cell_valid && !partition_cell_ready;
+            partition_last_data = partition_cell_data;
+            partition_last_hdr = partition_cell_hdr;
+
+            if (!partition_done && partition_taken == PARTITION_MESSAGES && partition_beat == 0
+                && partition_headers == PARTITION_MESSAGES && partition_beats == PARTITION_MESSAGES) begin
+                partition_done = 1;
+                partition_complete++;
+            end
+            if (!partition_done && cycle - partition_start > PARTITION_LIMIT) begin
+                fail($sformatf("partition: %0d of %0d cells and %0d credits after %0d cycles", partition_taken,
+                               PARTITION_MESSAGES, partition_beats, PARTITION_LIMIT));
+                partition_done = 1;
+            end
+
+            // stimulus for the next edge
+            partition_rx_valid <= 1'b0;
+            partition_rx_sop <= 1'b0;
+            partition_rx_eop <= 1'b0;
+            partition_cfg_valid <= 1'b0;
+            partition_cfg_write <= 1'b0;
+            if (partition_edge >= 2 && partition_sent < PARTITION_MESSAGES) begin
+                partition_rx_valid <= 1'b1;
+                partition_rx_sop <= 1'b1;
+                partition_rx_eop <= 1'b1;
+                partition_rx_hdr <= partition_message(partition_sent);
+                partition_rx_data <= '0;
+                partition_sent++;
+            end
+            if (partition_edge == 2) begin
+                partition_cfg_valid <= 1'b1;
+                partition_cfg_addr <= 12'h000;
+                partition_read_edge = 5;
+                partition_read_expect = {40'd0, 8'd1, 4'd0, 1'b0, PARTITION_ID, 8'h5E};
+                partition_read_mask = ~64'h0000_0000_0000_F000;
+            end
+            if (partition_edge == 6) begin
+                partition_cfg_valid <= 1'b1;
+                partition_cfg_addr <= 12'h018;
+                partition_read_edge = 9;
+                partition_read_expect = 64'hE4E4;
+                partition_read_mask = '1;
+            end
+            partition_cell_ready <= partition_wait >= partition_hold(partition_taken);
+        end
+    end
+
+    // -----------------------------------------------------------------------
     // Stimulus and expected cells
     // -----------------------------------------------------------------------
     string        test;
@@ -958,6 +1270,11 @@ module seg_cluster_tb;
                     $display("INFO port %0d: %0d held beats returned their credit late", p, late_beats[p]);
                 end
             end
+        end
+        $display("INFO partition at its own pins: %0d of %0d rounds complete, %0d cells presented on a cell_pending promise",
+                 partition_complete, partition_rounds, partition_promised);
+        if (partition_complete == 0) begin
+            fail("partition at its own pins: no round completed");
         end
         $display("INFO test %s seed %0d: %0d cells checked, %0d responses", test, seed, cells_checked, responses);
         $display("FIGURE cycles %0d", cycle);

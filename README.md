@@ -62,8 +62,7 @@ Closed:
   clock gate's enable, idle events registered beside their ports).
 - The self-checking testbench, with twelve runs at both levels, each of
   the second review's cases checked at the ports, 100% line and branch
-  coverage, and mutants: 29 of 30 and 18 of 20 at the top, 29 of 30 and
-  17 of 20 at the partition.
+  coverage, and mutants: 29 of 30 and 19 of 20 at both levels.
 - Constraints by mode, and the flow through placement at both levels,
   with the partition placed at +16.3 ps on the frozen RTL and outline.
 - The flow's stages from clock tree to GDS and hand-off views, with the
@@ -93,11 +92,15 @@ Open, with each miss in `signoff/pending`:
 - The partition count is about 1.9 times the requirements' trial estimate
   of 24,000 cells; `DESCRIPTOR_DEPTH` is 2, the nearest allowed value.
 - Neither revision's ECO has been made.
-- Surviving mutants with no difference at the cluster's ports: a clock
-  gate's test enable stuck open and an idle-entry reset value at the top;
-  a realigner ready term, the segmenter's byte counter, and the
-  partition's `cfg_rvalid` and `cell_pending` during reset and stalls,
-  which need a bench at the partition's own pins.
+- Surviving mutants, with 29 of 30 and 19 of 20 caught at both levels
+  (*Thasos-SEG verification*, section 5). At the partition, a realigner
+  ready term only returns a credit a cycle later inside a stall, where the
+  interface leaves the timing free, and the segmenter's byte counter
+  reaches no output. At the top, a clock gate's test enable stuck open and
+  an idle-entry reset value make no difference at the ports under the
+  specified clocks. The partition's `cfg_rvalid` in reset and
+  `cell_pending` while beat 0 waits are caught by a seventh copy of
+  the partition that the bench drives at its own pins.
 - Rates below one beat per cycle for traffic that does not fill whole
   blocks are stated in the specification: 64-byte split completions that
   park and merge a residue run at about 0.67 beat per cycle, and a run of

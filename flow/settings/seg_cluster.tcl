@@ -119,4 +119,6 @@ set drt_end_iteration      20
 # ---------------------------------------------------------------------------
 # finish
 # ---------------------------------------------------------------------------
-set fill_cells             {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The filler placer takes only fillers of a gap's own threshold implant, and
+# stopped at the first SLVT cell with the LVT fillers alone (DPL-0050).
+set fill_cells             {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

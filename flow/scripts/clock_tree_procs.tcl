@@ -216,6 +216,16 @@ proc register_delay_chains {min_length} {
     return $chains
 }
 
+proc net_loads_iterms {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
 proc net_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -238,4 +248,137 @@ proc remove_clock_buffer {inst} {
     }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
+}
+
+# A new buffer, named as given, that takes the input pins (odb iterms) off
+# their net and drives them, placed at a location in um.
+proc buffer_loads {name master location iterms} {
+    set block  [ord::get_db_block]
+    set net    [[lindex $iterms 0] getNet]
+    set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType [$net getSigType]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    lassign $location x y
+    $inst setLocation [expr {int($x * 1000)}] [expr {int($y * 1000)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc pin_centroid {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2000.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2000.0}]
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# The branch head nearest above a clock net, through buffers and gates, or
+# an empty string. Answers are kept by net.
+proc upstream_head {net heads} {
+    global head_cache
+    set visited {}
+    set found   ""
+    while {$net ne "NULL"} {
+        if {[info exists head_cache([$net getName])]} {
+            set found $head_cache([$net getName])
+            break
+        }
+        lappend visited [$net getName]
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        if {[dict exists $heads [$driver getName]]} {
+            set found [$driver getName]
+            break
+        }
+        set next NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] in {A CLK}} {
+                set next [$iterm getNet]
+            }
+        }
+        set net $next
+    }
+    foreach name $visited {
+        set head_cache($name) $found
+    }
+    return $found
+}
+
+# Mean slow-corner arrival, in ps, of the trunk clock's registers below
+# each branch head.
+proc branch_means {heads} {
+    global head_cache cts_trunk_clock
+    array unset head_cache
+    lassign [::clock_arrival::measure $cts_trunk_clock] name latencies means
+    set sums {}
+    dict for {pin corners} $latencies {
+        set head [upstream_head [[sta::sta_to_db_pin $pin] getNet] $heads]
+        if {$head ne ""} {
+            dict lappend sums $head [expr {1e12 * [dict get $corners slow]}]
+        }
+    }
+    set result {}
+    dict for {head times} $sums {
+        dict set result $head [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    return $result
+}
+
+# Delays a branch by a chain of buffers at its head's clock input.
+proc delay_branch {head count buffer} {
+    set inst [[ord::get_db_block] findInst $head]
+    set pin  [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set box  [$inst getBBox]
+    for {set index 0} {$index < $count} {incr index} {
+        buffer_loads ${head}_balance_[incr ::balance_serial] $buffer \
+            [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] [list [$inst findITerm $pin]]
+    }
+}
+
+# One pass of branch balancing: each branch head is delayed by buffers at
+# its clock input to the latest top branch's mean, or a nested one to its
+# parent's mean. Returns the number of buffers added.
+proc balance_branches {heads step_ps buffer} {
+    set block   [ord::get_db_block]
+    set means   [branch_means $heads]
+    set parents {}
+    set tops    {}
+    dict for {head mean_ps} $means {
+        set inst   [$block findInst $head]
+        set input  [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        set parent [upstream_head [$input getNet] $heads]
+        dict set parents $head $parent
+        if {$parent eq "" || ![dict exists $means $parent]} {
+            lappend tops $mean_ps
+        }
+    }
+    set target_ps [tcl::mathfunc::max {*}$tops]
+    set added 0
+    dict for {head mean_ps} $means {
+        set parent [dict get $parents $head]
+        set goal_ps [expr {$parent eq "" || ![dict exists $means $parent] ? $target_ps : [dict get $means $parent]}]
+        set count [expr {int(floor(($goal_ps - $mean_ps) / $step_ps + 0.5))}]
+        if {$count > 0} {
+            delay_branch $head $count $buffer
+            incr added $count
+        }
+    }
+    puts [format "branch balancing: target %.1f ps, %d buffers" $target_ps $added]
+    return $added
 }

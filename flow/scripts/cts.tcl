@@ -5,6 +5,21 @@ source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 source $root/flow/scripts/clock_tree_procs.tcl
 source $root/flow/scripts/clock_report.tcl
 
+# Own trunk, leaf gates and unit gate copies, which only the port sets
+foreach {name value} {
+    cts_unit_gate_sinks    0
+    cts_leaf_gate_cell     ""
+    cts_enable_buffer      ""
+    cts_trunk_clock        ""
+    cts_trunk_buffer       ""
+    cts_other_clocks       {}
+    cts_balance_percentile 0.9
+} {
+    if {![info exists $name]} {
+        set $name $value
+    }
+}
+
 read_db $out/5_place.odb
 read_stage_sdc $::env(FLOW_SDC)
 exclude_shift_setup
@@ -44,9 +59,9 @@ foreach inst [$block getInsts] {
 # Each synthesised gate with more than cts_gate_split registers is copied,
 # one copy for each group of at most cts_gate_sinks nearby registers, so
 # that a gate sits one or two buffer levels above its registers. The
-# copies share the clock, enable and test enable. The unit gates stay
-# single and are sized up, because each drives a tree of several hundred
-# sinks.
+# copies share the clock, enable and test enable, and the original moves
+# to the middle of the group it keeps. The unit gates are sized up,
+# because each drives a tree of several hundred sinks.
 proc split_by_place {sinks limit} {
     if {[llength $sinks] <= $limit} {
         return [list $sinks]
@@ -65,74 +80,326 @@ proc split_by_place {sinks limit} {
         [split_by_place [lrange $sorted $half end] $limit]]
 }
 
-set gate_copies 0
-set unit_master [[ord::get_db] findMaster $cts_unit_gate_cell]
-foreach inst [$block getInsts] {
-    if {[string match u_gate_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
-        $inst swapMaster $unit_master
-    }
-}
-foreach inst [$block getInsts] {
+# Copies a gate with more than split sinks, once for each group of at most
+# limit nearby sinks past the first, which the gate keeps. Returns the
+# number of copies.
+proc copy_gate {inst split limit} {
+    set block  [ord::get_db_block]
     set master [$inst getMaster]
-    if {![string match ICG* [$master getName]] || [string match u_gate_* [$inst getName]]} {
-        continue
-    }
-    set output [[$inst findITerm GCLK] getNet]
-    set sinks {}
-    foreach iterm [$output getITerms] {
+    set sinks  {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
         if {[$iterm getIoType] eq "INPUT"} {
             set box [[$iterm getInst] getBBox]
             lappend sinks [list [$box xMin] [$box yMin] $iterm]
         }
     }
-    if {[llength $sinks] <= $cts_gate_split} {
-        continue
+    if {[llength $sinks] <= $split} {
+        return 0
     }
-    set groups [split_by_place $sinks $cts_gate_sinks]
+    set groups [split_by_place $sinks $limit]
     set number 0
-    foreach group [lrange $groups 1 end] {
-        incr number
-        set name  [$inst getName]_split_$number
-        set copy  [odb::dbInst_create $block $master $name]
-        set net   [odb::dbNet_create $block ${name}_clock]
-        $net setSigType CLOCK
-        foreach terminal {CLK ENA SE} {
-            [$copy findITerm $terminal] connect [[$inst findITerm $terminal] getNet]
+    foreach group $groups {
+        set iterms [lmap sink $group {lindex $sink 2}]
+        if {$number == 0} {
+            set copy $inst
+        } else {
+            set name [$inst getName]_split_$number
+            set copy [odb::dbInst_create $block $master $name]
+            set net  [odb::dbNet_create $block ${name}_clock]
+            $net setSigType CLOCK
+            foreach terminal {CLK ENA SE} {
+                [$copy findITerm $terminal] connect [[$inst findITerm $terminal] getNet]
+            }
+            [$copy findITerm GCLK] connect $net
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $net
+            }
         }
-        [$copy findITerm GCLK] connect $net
-        set x 0
-        set y 0
-        foreach sink $group {
-            lassign $sink sink_x sink_y iterm
-            $iterm disconnect
-            $iterm connect $net
-            set x [expr {$x + $sink_x / [llength $group]}]
-            set y [expr {$y + $sink_y / [llength $group]}]
-        }
-        $copy setLocation [expr {int($x)}] [expr {int($y)}]
+        lassign [pin_centroid $iterms] x y
+        $copy setLocation [expr {int($x * 1000)}] [expr {int($y * 1000)}]
         $copy setPlacementStatus PLACED
-        incr gate_copies
+        incr number
+    }
+    return [expr {$number - 1}]
+}
+
+set gate_copies 0
+set unit_gates  {}
+set unit_master [[ord::get_db] findMaster $cts_unit_gate_cell]
+foreach inst [$block getInsts] {
+    if {[string match u_gate_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $unit_master
+        lappend unit_gates $inst
     }
 }
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_gate_* [$inst getName]]} {
+        incr gate_copies [copy_gate $inst $cts_gate_split $cts_gate_sinks]
+    }
+}
+
+# The ingress unit gate clocks some 550 sinks over the south half, under
+# five buffer levels, which its enable check lost. Above
+# cts_unit_gate_sinks sinks a unit gate is copied like the others, so
+# that each copy has a shallower tree of its own.
+set unit_copies 0
+if {$cts_unit_gate_sinks > 0} {
+    foreach inst $unit_gates {
+        incr unit_copies [copy_gate $inst $cts_unit_gate_sinks $cts_unit_gate_sinks]
+    }
+}
+puts "clock gates: $gate_copies copies added, $unit_copies of unit gates"
+
+# ---------------------------------------------------------------------------
+# leaf gates and shared enables
+# ---------------------------------------------------------------------------
+# Below a unit, every synthesised gate and copy drives its registers itself,
+# with no buffer between, so that its clock pin is one gate delay ahead of
+# them instead of two buffer levels more. A tree under a copy cost its
+# enable check 60 to 160 ps. The copies of one gate share its enable, which
+# a cell sized for one gate then drove to up to 19 gates at a slew of
+# 300 ps, so each shared enable gets a buffer beside its driver for the
+# gates' pins.
+set leaf_nets      {}
+set enable_buffers 0
+if {$cts_leaf_gate_cell ne ""} {
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_gate_* [$inst getName]]} {
+            $inst swapMaster [[ord::get_db] findMaster $cts_leaf_gate_cell]
+            lappend leaf_nets [[$inst findITerm GCLK] getNet]
+        }
+    }
+    set enables {}
+    foreach net $leaf_nets {
+        set gate  [net_driver [$net getName]]
+        set enable [[[$block findInst $gate] findITerm ENA] getNet]
+        dict lappend enables [$enable getName] [[$block findInst $gate] findITerm ENA]
+    }
+    dict for {name pins} $enables {
+        if {[llength $pins] < 3} {
+            continue
+        }
+        set driver [[$block findInst [net_driver $name]] getBBox]
+        buffer_loads ${name}_gates $cts_enable_buffer \
+            [list [expr {[$driver xMax] / 1000.0}] [expr {[$driver yMin] / 1000.0}]] $pins
+        incr enable_buffers
+    }
+    puts "shared enables: $enable_buffers buffers"
+}
+
+# ---------------------------------------------------------------------------
+# clock trunk
+# ---------------------------------------------------------------------------
+# The clock port is on the north edge, with five unit gates near it and the
+# ingress unit gate 170 um south. One buffer midway between the two groups
+# feeds a buffer at the centre of each, so that both halves see about the
+# same wire, and the unit gates hang on those. The registers and gates with
+# no unit gate above them get a buffer of their own on each side, which
+# the balancing below delays to the units. The tree builder then builds
+# only the nets below these buffers and below the unit gates.
+set trunk_nets {}
+set tree_nets  {}
+set branch_heads {}
+if {$cts_trunk_buffer ne ""} {
+    set core   [$block getCoreArea]
+    set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+    set groups {}
+    foreach iterm [[$block findNet $cts_trunk_clock] getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set side [expr {[[$inst getBBox] yMin] > $middle ? "north" : "south"}]
+        if {[string match u_gate_* [$inst getName]]} {
+            set kind units
+            dict set branch_heads [$inst getName] 1
+        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+            set kind gates
+        } else {
+            set kind registers
+        }
+        set kinds [expr {[dict exists $groups $side] ? [dict get $groups $side] : {}}]
+        dict lappend kinds $kind $iterm
+        dict set groups $side $kinds
+    }
+    set all_sinks {}
+    set centres   {}
+    dict for {side kinds} $groups {
+        set sinks [concat {*}[dict values $kinds]]
+        lappend all_sinks {*}$sinks
+        dict set centres $side [pin_centroid $sinks]
+    }
+    lassign [dict get $centres north] north_x north_y
+    lassign [dict get $centres south] south_x south_y
+    buffer_loads clock_trunk $cts_trunk_buffer \
+        [list [expr {($north_x + $south_x) / 2}] [expr {($north_y + $south_y) / 2}]] $all_sinks
+    set trunk_nets [list $cts_trunk_clock clock_trunk]
+    dict for {side kinds} $groups {
+        buffer_loads clock_trunk_$side $cts_trunk_buffer [dict get $centres $side] [concat {*}[dict values $kinds]]
+        lappend trunk_nets clock_trunk_$side
+        foreach kind {gates registers} {
+            if {[dict exists $kinds $kind]} {
+                set sinks [dict get $kinds $kind]
+                buffer_loads clock_${kind}_$side $cts_trunk_buffer [pin_centroid $sinks] $sinks
+                lappend tree_nets clock_${kind}_$side
+                dict set branch_heads clock_${kind}_$side 1
+            }
+        }
+        foreach iterm [expr {[dict exists $kinds units] ? [dict get $kinds units] : {}}] {
+            lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+        }
+    }
+    lappend tree_nets {*}$cts_other_clocks
+    puts "clock trunk: tree below $tree_nets"
+}
+
+# The design repair would buffer the trunk's long wires, on the clock port's
+# net too, so they are held until the tree is built.
 global_connect
 detailed_placement
 estimate_parasitics -placement
+if {[llength $trunk_nets]} {
+    set_dont_touch [get_nets $trunk_nets]
+}
 repair_design -slew_margin 10 -cap_margin 10
+if {[llength $trunk_nets]} {
+    unset_dont_touch [get_nets $trunk_nets]
+}
 detailed_placement
-puts "clock gates: $gate_copies copies added"
 
 # ---------------------------------------------------------------------------
 # clock tree
 # ---------------------------------------------------------------------------
 set cells_before_tree [llength [get_cells *]]
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+set tree_options [list -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter \
-    -repair_clock_nets
+    -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets]
+if {[llength $tree_nets]} {
+    lappend tree_options -clk_nets $tree_nets
+}
+clock_tree_synthesis {*}$tree_options
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
+
+# A leaf gate whose registers lie far apart drives them at a slew of up to
+# 110 ps at SS and clocks them some 35 ps after the rest. Those above
+# cts_leaf_gate_slew_ps are swapped for cts_strong_gate_cell.
+set strong_gates 0
+if {$cts_leaf_gate_cell ne ""} {
+    foreach net $leaf_nets {
+        set gate [net_driver [$net getName]]
+        if {[get_property [get_pins $gate/GCLK] slew_max] > $cts_leaf_gate_slew_ps} {
+            [$block findInst $gate] swapMaster [[ord::get_db] findMaster $cts_strong_gate_cell]
+            incr strong_gates
+        }
+    }
+    estimate_parasitics -placement
+    puts "leaf gates: $strong_gates swapped for $cts_strong_gate_cell"
+}
 set tree_buffers [expr {[llength [get_cells *]] - $cells_before_tree}]
+
+# ---------------------------------------------------------------------------
+# SRAM clocks
+# ---------------------------------------------------------------------------
+# The SRAMs of a unit hang on a copy of its unit gate, fed from the gate's
+# trunk tap ahead of the balancing delay, through a driver beside the copy
+# and a buffer beside each SRAM's clock pins. The copy has the unit gate's
+# enable, so an SRAM stops with its unit. Buffers are then added at the
+# pins until the lead over the registers that drive the SRAM's inputs is
+# within tolerance. A tap below the unit gate came out too late at the
+# cell buffer, whose own subtree is one buffer deep.
+set targets {}
+set domains {}
+foreach {name pins} $early_macros {
+    set inst    [$block findInst $name]
+    set inputs  [get_pins -of_objects [get_cells $name] -filter "direction == input && is_clock == 0"]
+    set drivers {}
+    foreach fanin [get_fanin -to $inputs -flat -only_cells -startpoints_only] {
+        if {[regexp {^(SDF|DFF)} [get_property $fanin ref_name]]} {
+            lappend drivers [get_pins -of_objects $fanin -filter "is_clock == 1"]
+        }
+    }
+    set box   [$inst getBBox]
+    set terminal [$inst findITerm [lindex $pins 0]]
+    set pin_box [$terminal getBBox]
+    set loads {}
+    foreach {pin root} $pins {
+        lappend loads $name/$pin
+        connect_pin $root $name/$pin
+    }
+    dict set targets $name [list $drivers \
+        [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] $loads]
+    dict lappend domains [lindex $pins 1] $name
+}
+
+dict for {root names} $domains {
+    set gate  [$block findInst [net_driver $root]]
+    set loads {}
+    foreach name $names {
+        foreach pin [lindex [dict get $targets $name] 3] {
+            lappend loads [sta::sta_to_db_pin [get_pins $pin]]
+        }
+    }
+    set copy [odb::dbInst_create $block [[ord::get_db] findMaster $cts_sram_gate_cell] [$gate getName]_sram]
+    foreach terminal {CLK ENA SE} {
+        [$copy findITerm $terminal] connect [[$gate findITerm $terminal] getNet]
+    }
+    set net [odb::dbNet_create $block ${root}_sram]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lassign [pin_centroid $loads] x y
+    $copy setLocation [expr {int($x * 1000)}] [expr {int($y * 1000)}]
+    $copy setPlacementStatus PLACED
+    foreach name $names {
+        lassign [dict get $targets $name] drivers pin_x pin_y pins
+        buffer_loads ${name}_clock $cts_macro_buffer [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}]] \
+            [lmap pin $pins {sta::sta_to_db_pin [get_pins $pin]}]
+    }
+    buffer_loads ${root}_sram_driver $cts_sram_driver [list $x $y] [net_loads_iterms $net]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+proc sram_leads {early_macros targets} {
+    set leads {}
+    foreach {name pins} $early_macros {
+        lassign [dict get $targets $name] drivers pin_x pin_y loads
+        dict set leads $name [expr {[mean_arrival_ps $drivers slow] - [mean_arrival_ps [get_pins $loads] slow]}]
+    }
+    return $leads
+}
+
+# ---------------------------------------------------------------------------
+# branch balancing
+# ---------------------------------------------------------------------------
+# With the own trunk, each branch below it is balanced by buffers at its top:
+# the unit gates, the buffers of the registers and gates outside the units,
+# and the register subtrees that the tree builder hangs beside the gates of
+# a unit, which it leaves one gate delay early. Every branch is delayed to
+# the latest branch's mean, and a register subtree to its unit's mean, in
+# three passes for what each pass leaves.
+if {[llength $branch_heads]} {
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_regs_* [$inst getName]]} {
+            dict set branch_heads [$inst getName] 1
+        }
+    }
+    set balance_buffers 0
+    foreach pass {1 2 3} {
+        incr balance_buffers [balance_branches $branch_heads $cts_balance_step_ps $cts_balance_buffer]
+        estimate_parasitics -placement
+    }
+    dict for {head mean_ps} [branch_means $branch_heads] {
+        puts [format "branch %-32s %6.1f ps" $head $mean_ps]
+    }
+}
 
 # ---------------------------------------------------------------------------
 # gate balancing
@@ -141,8 +408,13 @@ set tree_buffers [expr {[llength [get_cells *]] - $cells_before_tree}]
 # about 80 ps ahead of the others, and groups under one unit up to 50 ps
 # apart. Each unit gate is delayed by buffers at its clock pin to the
 # latest unit's mean, then each gate below a unit to the 90th percentile
-# of the gates' means, and once more for what the first pass left.
-set balance_buffers 0
+# of the gates' means, and once more for what the first pass left. With
+# the own trunk only the second level runs, towards the median, for the
+# leaf gates that the tree below a unit leaves 15 to 25 ps early. The
+# 90th percentile there added 327 buffers and 8,000 ps of TNS.
+if {![llength $branch_heads]} {
+    set balance_buffers 0
+}
 if {![info exists cts_balance_levels]} {
     set cts_balance_levels {1 2 2}
 }
@@ -152,7 +424,7 @@ foreach level $cts_balance_levels {
     if {$level == 1} {
         set target_ps [lindex $values end]
     } else {
-        set target_ps [lindex $values [expr {int(0.9 * [llength $values])}]]
+        set target_ps [lindex $values [expr {int($cts_balance_percentile * [llength $values])}]]
     }
     dict for {gate mean_ps} $means {
         if {$gate eq "root" || ($level == 2 && [string match u_gate_* $gate])} {
@@ -245,71 +517,8 @@ if {[llength $abstract_blocks]} {
     estimate_parasitics -placement
 }
 
-# ---------------------------------------------------------------------------
-# SRAM clocks
-# ---------------------------------------------------------------------------
-# Each SRAM hangs on the output of the unit gate that clocked it, through a
-# driver beside the gate and a buffer beside its clock pins. The gate's own
-# subtree makes its registers later than the gate by about 100 ps, so the
-# SRAM comes out early. Buffers are then added at the pins until the lead
-# over the registers that drive the SRAM's inputs is within tolerance.
-set targets {}
-set domains {}
-foreach {name pins} $early_macros {
-    set inst    [$block findInst $name]
-    set inputs  [get_pins -of_objects [get_cells $name] -filter "direction == input && is_clock == 0"]
-    set drivers {}
-    foreach fanin [get_fanin -to $inputs -flat -only_cells -startpoints_only] {
-        if {[regexp {^(SDF|DFF)} [get_property $fanin ref_name]]} {
-            lappend drivers [get_pins -of_objects $fanin -filter "is_clock == 1"]
-        }
-    }
-    set box   [$inst getBBox]
-    set terminal [$inst findITerm [lindex $pins 0]]
-    set pin_box [$terminal getBBox]
-    set loads {}
-    foreach {pin root} $pins {
-        lappend loads $name/$pin
-        connect_pin $root $name/$pin
-    }
-    dict set targets $name [list $drivers \
-        [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] $loads]
-    dict lappend domains [lindex $pins 1] $name
-}
-
-dict for {root names} $domains {
-    set gate [$block findInst [net_driver $root]]
-    set loads {}
-    foreach name $names {
-        lappend loads {*}[lindex [dict get $targets $name] 3]
-    }
-    set gate_box [$gate getBBox]
-    estimate_parasitics -placement
-    insert_buffer -buffer_cell $cts_macro_buffer -net $root -load_pins [get_pins $loads] \
-        -location [list [expr {[$gate_box xMax] / 1000.0}] [expr {[$gate_box yMin] / 1000.0}]] \
-        -buffer_name ${root}_sram -net_name ${root}_sram
-    set sram_net [get_full_name [get_nets -of_objects [get_pins [lindex $loads 0]]]]
-    foreach name $names {
-        lassign [dict get $targets $name] drivers pin_x pin_y pins
-        insert_buffer -buffer_cell $cts_macro_buffer -net $sram_net -load_pins [get_pins $pins] \
-            -location [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}]] \
-            -buffer_name ${name}_clock -net_name ${name}_clock
-    }
-}
-detailed_placement
-estimate_parasitics -placement
-
 # The first trim buffer on each SRAM measures a buffer's delay there, and
 # the rest are added in one step, leaving the lead at the target or above.
-proc sram_leads {early_macros targets} {
-    set leads {}
-    foreach {name pins} $early_macros {
-        lassign [dict get $targets $name] drivers pin_x pin_y loads
-        dict set leads $name [expr {[mean_arrival_ps $drivers slow] - [mean_arrival_ps [get_pins $loads] slow]}]
-    }
-    return $leads
-}
-
 proc trim_sram {name targets count} {
     lassign [dict get $targets $name] drivers pin_x pin_y loads
     for {set index 0} {$index < $count} {incr index} {
@@ -418,6 +627,9 @@ close $file
 
 set file [open $reports/6_cts_figures.txt w]
 puts $file [format "%-24s %d"   gate_copies       $gate_copies]
+puts $file [format "%-24s %d"   unit_gate_copies  $unit_copies]
+puts $file [format "%-24s %d"   enable_buffers    $enable_buffers]
+puts $file [format "%-24s %d"   strong_leaf_gates $strong_gates]
 puts $file [format "%-24s %d"   tree_buffers      $tree_buffers]
 puts $file [format "%-24s %d"   balance_buffers   $balance_buffers]
 puts $file [format "%-24s %d"   chain_buffers_removed $chain_buffers_removed]

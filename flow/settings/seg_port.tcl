@@ -60,25 +60,44 @@ set setup_margin_ps       15
 # ---------------------------------------------------------------------------
 # clock tree
 # ---------------------------------------------------------------------------
-# The SRAMs leave the tree and hang on their unit gate's output, trimmed
-# towards a lead of 50 ps over the registers that drive them, which the
-# macros' 50 ps input hold needs. Synthesised gates with more than 24
-# registers are copied, one copy per group of 24 nearby registers.
+# The clock port feeds an own trunk to the unit gates, and the tree builder
+# builds only below them. Synthesised gates with more than 24 registers are
+# copied, one copy per group of 24 nearby registers, and every gate below
+# a unit drives its registers directly. A unit gate with more than 150
+# sinks is copied too, which splits the ingress gate in four. A leaf gate
+# whose output slew passes 60 ps at SS is swapped for ICGx5. ICGx8DC would
+# be faster, but its enable setup reached 100 ps at the slew of a shared
+# enable. The SRAMs hang on copies of their unit gates at the trunk taps,
+# trimmed towards a lead of 50 ps over the registers that drive them,
+# which the macros' 50 ps input hold needs. A trim buffer moves the lead
+# by 40 to 50 ps, so leads up to 95 ps are kept.
 set cts_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer       BUFx12_ASAP7_75t_L
 set cts_cluster_size      20
 set cts_cluster_diameter  40
 set cts_early_masters     {fakeram_256x64 fakeram_256x128 fakeregfile_64x64}
 set cts_macro_lead_ps     50
-set cts_lead_tolerance_ps 8
+set cts_lead_tolerance_ps 45
 set cts_macro_buffer      BUFx8_ASAP7_75t_L
 set cts_trim_buffer       BUFx4_ASAP7_75t_L
 set cts_macro_trim_limit  8
 set cts_gate_split        24
 set cts_gate_sinks        24
 set cts_unit_gate_cell    ICGx4_ASAP7_75t_L
+set cts_unit_gate_sinks   150
+set cts_sram_gate_cell    ICGx4_ASAP7_75t_L
+set cts_sram_driver       BUFx16f_ASAP7_75t_L
+set cts_leaf_gate_cell    ICGx4_ASAP7_75t_L
+set cts_strong_gate_cell  ICGx5_ASAP7_75t_L
+set cts_leaf_gate_slew_ps 60
+set cts_enable_buffer     BUFx4_ASAP7_75t_L
+set cts_trunk_clock       core_clk
+set cts_trunk_buffer      BUFx16f_ASAP7_75t_L
+set cts_other_clocks      {aux_clk}
 set cts_balance_buffer    BUFx2_ASAP7_75t_L
 set cts_balance_step_ps   22
+set cts_balance_levels    {2 2}
+set cts_balance_percentile 0.5
 set cts_setup_margin_ps   15
 set cts_hold_margin_ps    0
 set cts_hold_buffer_pct   40

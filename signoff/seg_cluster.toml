@@ -33,5 +33,15 @@ model = ["sim/fakeregfile_64x64.sv"]
 name   = "seg_port"
 lef    = "$build/seg_port/abstract/seg_port.lef"
 gds    = "$build/seg_port/9_final.gds"
-report = "$build/so_port_full/report.json"
+report = "$build/signoff/seg_port/report.json"
 lib    = { slow = "$build/seg_port/abstract/seg_port_slow.lib", fast = "$build/seg_port/abstract/seg_port_fast.lib", typical = "$build/seg_port/abstract/seg_port_typical.lib" }
+
+# ===========================================================================
+# Netlist
+# ===========================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the floorplan swaps every flop for a scan flop and ties the synthesised gates' test enables to test_mode, and the chains are stitched after placement"

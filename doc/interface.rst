@@ -112,7 +112,7 @@ edge.
    cfg_rvalid              out  1      read data valid
    cfg_rdata               out  64     read data
    scan_en                 in   1      scan shift enable
-   test_mode               in   1      test mode, opens every clock gate
+   test_mode               in   1      test mode, opens the unit clock gates
    scan_in                 in   9      scan chain inputs (8 core, 1 aux)
    scan_out                out  9      scan chain outputs
    ======================  ===  =====  ===============================================
@@ -632,7 +632,8 @@ latency as any other.
 In the RTL ``scan_out`` is driven low. Scan chains are inserted after
 placement (eight chains in ``core_clk``, one in ``aux_clk``) and chain k
 runs from ``scan_in[k]`` through the top's own segment and partitions 0
-to 5 to ``scan_out[k]``. ``test_mode`` opens every clock gate.
+to 5 to ``scan_out[k]``. ``test_mode`` opens the unit clock gates, and ``scan_en`` the gates that
+synthesis infers.
 
 15 Throughput and latency
 =========================

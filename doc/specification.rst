@@ -767,7 +767,9 @@ synthesis maps it behind a clock gate, and at least 92% of flops are gated.
 A register with a synchronous reset and an enable is gated too, with the
 reset joining the enable, because the kit has no flop with a synchronous
 reset. Each unit also has a unit-level gate that closes in idle.
-``test_mode`` opens every gate.
+``test_mode`` opens every unit gate, which changes no register's function.
+The gates that synthesis infers hold their registers' enables, so the
+scan flow opens them with ``scan_en``, for the shift alone.
 
 The idle timer counts quiet time in ``aux_clk`` cycles up to
 ``IDLE_LIMIT``. The core side sends it an activity level, which is held

@@ -783,7 +783,7 @@ def test_errors():
     t = Test("errors", 7)
     t.planes([6] * 6, [3] * 6)
 
-    # test mode only opens the clock gates, so the function is unchanged
+    # test mode only opens the unit clock gates, so the function is unchanged
     t.control(REC_TEST_MODE, flags=1)
     setup_windows(t)
     t.cfg_write(1, m.REG_WIN_BASE + 16, 0)

@@ -27,17 +27,19 @@ proc captured {script} {
 # ---------------------------------------------------------------------------
 # constraints
 # ---------------------------------------------------------------------------
-# Each mode's SDC is read as written, except that shift leaves test_mode
-# free, as the common file allows. Shift holds test_mode at 1 on every ICG's
-# SE, and OpenSTA passes no rising edge through an ICG whose SE or ENA is held
-# at 1, so some 23,000 inputs of gated registers and the ports behind them
-# would show as unconstrained while sign-off times them. Freeing test_mode
-# changes no other path only if it reaches nothing but ICG test enables,
-# which is checked first. The shift mode as written is judged by signoff
-# run --early in CI.
+# Each mode's SDC is read as written, except that shift leaves both scan
+# controls free, as the common file allows. Shift holds them at 1 on every
+# ICG's SE (test_mode on the unit gates, scan_en on the inferred ones), and
+# OpenSTA passes no rising edge through an ICG whose SE or ENA is held at 1,
+# so some 23,000 inputs of gated registers and the ports behind them would
+# show as unconstrained while sign-off times them. Freeing test_mode changes
+# no other path only if it reaches nothing but ICG test enables, which is
+# checked first. Freeing scan_en also times the scan flops' D paths at the
+# shift clock, which only adds paths. The shift mode as written is judged
+# by signoff run --early in CI.
 set free {}
 if {$::env(FLOW_MODE) eq "shift"} {
-    set free test_enable
+    set free {test_enable scan_enable}
     set nets [list [port_net test_mode]]
     set loads 0
     while {[llength $nets]} {

@@ -38,7 +38,11 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------------
 # clock gates
 # ---------------------------------------------------------------------------
-# Inferred gates have SE tied low, so test_mode takes it over to open them.
+# Inferred gates have SE tied low. They hold their registers' enables, so
+# scan_en opens them for the shift alone. Opened by test_mode, as a first
+# build did, they loaded every register on every edge in test mode, which
+# the bench's errors run caught on the routed netlist. The unit gates take
+# test_mode in the RTL.
 set opened 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -46,7 +50,7 @@ foreach inst [$block getInsts] {
     }
     set se  [$inst findITerm SE]
     set net [$se getNet]
-    if {$net eq "NULL" || $net eq $test_mode} {
+    if {$net eq "NULL" || $net eq $test_mode || $net eq $scan_enable} {
         continue
     }
     set tied 1
@@ -57,7 +61,7 @@ foreach inst [$block getInsts] {
     }
     if {$tied} {
         $se disconnect
-        $se connect $test_mode
+        $se connect $scan_enable
         incr opened
     }
 }
@@ -75,4 +79,4 @@ foreach inst [$block getInsts] {
     }
 }
 
-puts "scan: $swapped flops swapped, $opened clock gates opened by test_mode"
+puts "scan: $swapped flops swapped, $opened clock gates opened by scan_en"

@@ -250,12 +250,14 @@ proc remove_clock_buffer {inst} {
     odb::dbNet_destroy $output
 }
 
-# A new buffer, named as given, that takes the input pins (odb iterms) off
-# their net and drives them, placed at a location in um.
+# A new buffer that takes the input pins (odb iterms) off their net and
+# drives them on a net of the given name, placed at a location in um. The
+# buffer is the name with _buffer, because Verilog allows no cell and wire
+# of the same name, and sign-off's Yosys stopped on the first final netlist.
 proc buffer_loads {name master location iterms} {
     set block  [ord::get_db_block]
     set net    [[lindex $iterms 0] getNet]
-    set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
     set output [odb::dbNet_create $block $name]
     $output setSigType [$net getSigType]
     foreach iterm $iterms {

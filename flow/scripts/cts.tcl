@@ -243,7 +243,7 @@ if {$cts_trunk_buffer ne ""} {
                 set sinks [dict get $kinds $kind]
                 buffer_loads clock_${kind}_$side $cts_trunk_buffer [pin_centroid $sinks] $sinks
                 lappend tree_nets clock_${kind}_$side
-                dict set branch_heads clock_${kind}_$side 1
+                dict set branch_heads clock_${kind}_${side}_buffer 1
             }
         }
         foreach iterm [expr {[dict exists $kinds units] ? [dict get $kinds units] : {}}] {

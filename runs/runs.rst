@@ -39,6 +39,16 @@ yet (no global route means no overflow, no routing means no DRC count).
    2026-12-20  22abc15     seg_cluster  global route      -24.3     -37.2     --         0         --     --         2026-12-20_top_global_route, 2
    2026-12-20  2df7954     seg_cluster  clock tree        -270.0    -90,905   -534.8     --        --     --         2026-12-20_top_clock_tree_route (trial views, before repair)
    2026-12-20  2df7954     seg_cluster  global route      -335.5    -156,355  -593.4     0         --     --         2026-12-20_top_clock_tree_route (trial views)
+   2026-12-20  2e91c55     seg_port     clock tree        -43.1     -1,168    -6.1       --        --     --         2026-12-20_seg_port_first_pass, 2
+   2026-12-20  2e91c55     seg_port     global route      -238.6    -81,257   -46.6      0         --     --         2026-12-20_seg_port_first_pass, 3
+   2026-12-20  2e91c55     seg_port     detailed route    -239.6    -81,546   -46.4      0         0      --         2026-12-20_seg_port_first_pass, 4
+   2026-12-20  2990380     seg_port     sign-off, part    -213.8    --        -30.3      --        --     --         2026-12-20_seg_port_signoff
+   2026-12-20  98a6e79     seg_port     clock tree        +0.4      0         -2.0       --        --     --         2026-12-20_seg_port_clock_trunk, 3
+   2026-12-20  98a6e79     seg_port     global route      -42.4     -2,846    -16.1      0         --     --         2026-12-20_seg_port_clock_trunk, 6
+   2026-12-20  98a6e79     seg_port     detailed route    -42.5     -2,841    -28.2      0         0      --         2026-12-20_seg_port_clock_trunk, 6
+   2026-12-20  9f44ae1     seg_port     sign-off, whole   -64.0     --        -15.4      --        0      8,162      2026-12-20_seg_port_signoff
+   2026-12-20  2e91c55     seg_cluster  global route      -132.0    -33,651   -62.1      0         --     --         2026-12-20_seg_cluster_first_pass, 1 (estimated views)
+   2026-12-20  9f44ae1     seg_cluster  clock tree        -312.6    -55,333   -489.2     --        --     --         2026-12-20_seg_cluster_first_pass, 2 (before repair)
    ==========  ==========  ===========  ================  ========  ========  =========  ========  =====  =========  ==================================
 
 The area column is the standard-cell area without macros. The partition

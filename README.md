@@ -22,28 +22,31 @@ south band, the cell buffer above the two channels.*
 
 The RTL is frozen at commit `fb69a16` and the outlines at `2df7954`
 (specification, section 15). Figures name the run that made them; each is
-recorded in `runs/`. Nothing here is signed off: neither level has been
-routed to GDS from `make signoff`, and `signoff run` has not been run
-whole at either level.
+recorded in `runs/`. Nothing here is signed off. The partition has been
+routed to GDS twice and run whole through `signoff run` (SIGNOFF FAIL on
+the layout of `9f44ae1`, record *seg_port first whole sign-off runs*); the
+top has reached its clock tree stage on the routed partition's views and
+has had no whole run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition +16.3 ps, TNS 0 after placement (ideal clocks); -170.5 ps after the clock tree, -235.0 ps after global route (placement of `46cc350`) | `make seg_port-place` at `2df7954`, clock tree and route records |
-| top, setup at SS with 5% OCV | 889 ps, slack >= 0 | -335.5 ps after clock tree and global route on trial views, without setup repair (estimate) | top clock tree and route record |
+| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition -64.0 ps routed and extracted (236 endpoints), no repair after the clock tree | whole run on the layout of `9f44ae1` |
+| top, setup at SS with 5% OCV | 889 ps, slack >= 0 | -312.6 ps after the top's clock tree, before repair, on the routed partition's views (estimate) | `make seg_cluster-cts` at `9f44ae1` |
+| hold at SS, TT and FF | slack >= 0 | partition -15.4 ps at SS, -13.7 ps at FF (329 endpoints) | whole run on the layout of `9f44ae1` |
 | latency, first TLP beat to first fabric beat | at most 22 cycles | 15 cycles | bench `+test=latency`, `fb69a16` |
 | accepted beats per cycle, lowest port | 1.0 | 1.000, every controller at its latest allowed credit reuse | bench `+test=workload`, `fb69a16` |
-| partition outline | near 2:1 at 46% starting utilization | 133.056 x 250.56 um (1.88:1), 46.1% at floorplan, 47.6% after placement | `scripts/utilization.py`, `2df7954` |
+| partition outline | near 2:1 at 46% starting utilization | 133.056 x 250.56 um (1.88:1), 46.1% at floorplan, 49.1% after the clock tree | `scripts/utilization.py`, `2df7954`; clock tree record |
 | channels between partitions | at most 12 um | 12.096 um (28 sites) | `make seg_cluster-floorplan` |
 | SLVT share | at most 35% of cells | 0.3% (partition placement) | `5_place_figures.txt`, `2df7954` |
 | flops behind clock gates | at least 92% | 99.7% (partition), 94.7% (top) at synthesis | `scripts/clock_gating.py`, `46cc350` |
-| idle standard-cell power | at most 15% of full load | 2.1%, placed netlist without parasitics or clock tree (estimate) | `scripts/idle_power.py` on the placement of `6c5a1bd` |
-| cells per partition, trial estimate | about 24,000 | 45,859 at `DESCRIPTOR_DEPTH` 2 (46,771 placed) | `make seg_port-synth`, `fb69a16` |
+| idle standard-cell power | at most 15% of full load | 10.5% (3.02 of 28.79 mW), routed partition with extracted parasitics | `make idle-power` on the layout of `2990380` |
+| cells per partition, trial estimate | about 24,000 | 45,859 at `DESCRIPTOR_DEPTH` 2; 56,984 routed | `make seg_port-synth`, `fb69a16`; route at `9f44ae1` |
 | cells in the top, trial estimate | about 16,000 | 16,639 | `make seg_cluster-synth`, `46cc350` |
-| line and branch coverage | at least 90% | 100% and 100% at both levels, no exclusion | `signoff run --only coverage`, `fb69a16` |
-| static IR drop | at most 3% per rail, both levels added | not measured | -- |
-| hold at FF | slack >= 0 | -33.3 ps after the partition's clock tree and 5,876 hold buffers (placement estimate) | `make seg_port-cts` on `46cc350` |
-| skew at port registers | 5% of the period (44.5 ps) | partition 75.1 ps at SS; top 47.1 ps at SS on trial views | `clock_report.tcl` |
-| routing, DRC, LVS, antennas | clean | global route without overflow at both levels; detailed route not finished | route records |
+| line and branch coverage | at least 90% | 100% and 100% at both levels, no exclusion | whole run, `9f44ae1` |
+| static IR drop | at most 3% per rail, both levels added | partition alone 0.85% (VDD) and 0.89% (VSS); top not measured | whole run on the layout of `2990380` |
+| skew at port registers | 5% of the period (44.5 ps) | partition passes in the whole run (32.9 ps at SS after the tree); top not routed | `9f44ae1` |
+| clock slew at register pins | 60 ps | 16 of 12,091 pins over at TT, worst 95.2 ps | whole run, `9f44ae1` |
+| routing, DRC, LVS, antennas | clean | partition clean in all four (the kit has no antenna rules); top not routed | whole run, `9f44ae1` |
 
 ## Status
 
@@ -64,31 +67,45 @@ Closed:
   the second review's cases checked at the ports, 100% line and branch
   coverage, and mutants: 29 of 30 and 19 of 20 at both levels.
 - Constraints by mode, and the flow through placement at both levels,
-  with the partition placed at +16.3 ps on the frozen RTL and outline.
-- The flow's stages from clock tree to GDS and hand-off views, with the
-  SRAMs' early clocks, gate copies and balancing, and a skew report at
-  each level. Global route without overflow at both levels, and the
-  crossbar's widest cut measured from it (review finding R12: 30% of the
-  tracks).
+  with the partition placed at +15.6 ps on the frozen RTL and outline.
+- The partition from placement to GDS and hand-off views through make:
+  an own clock trunk with leaf-level gates (398 ps of insertion at SS,
+  +0.4 ps after the tree stage's repair on the placement estimate, the
+  cell buffer SRAMs now clocked ahead of their registers), global route
+  without overflow, a detailed route clean in 36 minutes, fill, GDS, and
+  a timing view and SPEF for each corner, each written in a session of
+  its own. The whole sign-off run of that layout passes placement,
+  macros, grid, routing, antenna, DRC, LVS, corners, coverage, mutants,
+  SDC, constraints and exceptions.
+- Global route of the top without overflow, and the crossbar's widest cut
+  measured from it (review finding R12: 30% of the tracks).
 - The project's own scripts (scan shift, flat timing, idle power, gating,
   SLVT, utilization, IR total) and `make signoff`, each seen to fail on a
-  bad input.
+  bad input. Idle power on the routed partition: 10.5% of full load.
 
 Open, with each miss in `signoff/pending`:
 
-- Clock tree, routing and GDS. The partition's clock tree stage copies
-  the synthesised gates into leaf-level groups and balances them, and
-  clocks the residue and context SRAMs 88 to 116 ps ahead of their
-  registers, but the cell buffer's only 3 to 9 ps (an earlier clock source
-  for them needs an RTL change). Its insertion delay is about 625 ps at
-  SS with 75 ps of skew, and setup still misses after the tree: -170.5 ps
-  after repair on the placement of `46cc350`, and -244.8 ps before repair
-  on the frozen RTL, at the enables of gate copies. Global route of the
-  partition ends without overflow. The top went through a clock tree and
-  a zero-overflow global route on trial views only. No level has finished
-  a detailed route, so there is no GDS and no hand-off view yet.
-- The whole `signoff run` at both levels and modes, flat timing, the scan
-  shift on final netlists, IR drop and idle power with parasitics.
+- The partition's timing after routing: setup -64.0 ps and hold -15.4 ps
+  in the whole run of `9f44ae1`, with no repair after the clock tree
+  stage, and 16 register clock pins over the 60 ps clock slew at TT. The
+  routed repair (or an ECO on the routed database) and a tree whose
+  branches end on fewer gate clock pins come next.
+- Two faults that the whole runs found are fixed but not yet run whole:
+  the gates that synthesis infers were opened by `test_mode`, which failed
+  the bench's errors run on the final netlist (`0870f51`), and the own
+  trunk named buffers and nets alike, so the final netlist of `9f44ae1`
+  could not be read by the netlist, gate simulation, power and IR checks
+  (`fc00acf`). The partition at `fc00acf` was being routed when these
+  figures were written.
+- The top: routed on the partition's views, GDS, whole run and the top's
+  tree. Its clock tree stage on the routed partition's views gave
+  -312.6 ps and -489.2 ps of hold before repair, with its gates at about
+  1,090 ps of insertion behind chains of up to 25 BUFx12, so it needs the
+  partition's own-trunk construction too. A trial detailed route of the
+  top on estimated views had 12,982 violations at 80% of its first pass
+  after 48 minutes on three threads.
+- Flat timing, the scan shift on final netlists, gating, SLVT share and
+  the IR total, which need the top's final netlist.
 - The partition count is about 1.9 times the requirements' trial estimate
   of 24,000 cells; `DESCRIPTOR_DEPTH` is 2, the nearest allowed value.
 - Neither revision's ECO has been made.
@@ -129,8 +146,12 @@ loaded machine, passed in 30 minutes. A second, from `08be986`, passed its
 function checks in 34 minutes but failed the floorplan check (aux chain
 ending on a synchronizer's first stage); after the fix of `e38e0db` the
 flow through global placement, the floorplan check and the early runs
-passed in the same clone. The whole of `make ci` has not been repeated
-since.
+passed in the same clone. CI on the landing of `083c647` passed in 19
+minutes. Since then the bench drives a seventh partition and the shift
+mode's constraint check frees both scan controls; `make ci-flow` and the
+floorplan check pass on `0870f51`, and the function checks ran inside the
+whole sign-off run of `9f44ae1`, but the whole of `make ci` has not been
+run on this commit.
 
 Other targets:
 

@@ -74,9 +74,9 @@ Closed:
   cell buffer SRAMs now clocked ahead of their registers), global route
   without overflow, a detailed route clean in 36 minutes, fill, GDS, and
   a timing view and SPEF for each corner, each written in a session of
-  its own. The whole sign-off run of that layout passes placement,
-  macros, grid, routing, antenna, DRC, LVS, corners, coverage, mutants,
-  SDC, constraints and exceptions.
+  its own. The whole sign-off run of that layout passes lock, design,
+  bench, coverage, mutants, size, placement, macros, grid, routing,
+  antenna, drc, lvs, corners, sdc, constrained and exceptions.
 - Global route of the top without overflow, and the crossbar's widest cut
   measured from it (review finding R12: 30% of the tracks).
 - The project's own scripts (scan shift, flat timing, idle power, gating,

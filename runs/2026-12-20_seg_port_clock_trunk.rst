@@ -146,3 +146,32 @@ against 2 h 49 min on the first pass's tree.
    ==================================  ========  ==========  =========  ==========
 
 The slack after detailed route is still the global route's estimate.
+
+7 Run with the scan and naming fixes
+====================================
+
+The partition was then rebuilt from the floorplan at ``fc00acf``, whose
+scan stage opens the inferred gates with ``scan_en`` and whose tree names
+its buffers apart from their nets (record *seg_port first whole sign-off
+runs*, section 2), with six threads to global placement and eight from
+there on. The new scan wiring moved the placement, so the figures differ
+from the runs above.
+
+.. table:: seg_port at fc00acf
+
+   ==================================  ========  ==========  =========  ==========
+   state                               WNS (ps)  TNS (ps)    hold (ps)  violations
+   ==================================  ========  ==========  =========  ==========
+   clock tree, after the tree          -94.8     -20,436     -82.8      --
+   clock tree, after repair            -29.2     -1,364      -0.5       --
+   first global route                  -114.8    -34,037     -31.1      --
+   after repair_design, second route   -98.6     -8,493      -28.3      --
+   detailed route, last pass           -98.3     -8,441      -28.3      0
+   ==================================  ========  ==========  =========  ==========
+
+The tree came to 394.6 ps of mean insertion at SS with 55.9 ps of skew
+over all registers (47.3 ps at the port registers), 137 strong leaf gates
+and 3,886 hold buffers, in 57,166 cells. The global route ended without
+overflow at 538,357 um, and the detailed route was clean after 35 min. The
+worst path after routing runs inside the receive stage, from
+``u_ingress.u_rx_stage.held_hdr[29]`` to ``entry[6][44]``.

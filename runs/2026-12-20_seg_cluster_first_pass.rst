@@ -55,8 +55,25 @@ The gate balancing aimed at 1,091 ps, and the chains that delay the top's
 registers to the partitions' registers held 11 to 25 BUFx12 each, of which
 the stage removed 5 to 7. The top's registers thus sit about a nanosecond
 below the clock port, behind the same kind of delay chains that the
-partition's own trunk removed. Setup repair was still running when this
-record was written, so no global route has run on these views.
+partition's own trunk removed. The stage then repaired and routed
+globally, with four threads.
+
+.. table:: Top on the own trunk's routed views
+
+   ======================  ========  ==========  =========  ========  =======
+   stage                   WNS (ps)  TNS (ps)    hold (ps)  overflow  cells
+   ======================  ========  ==========  =========  ========  =======
+   clock tree, after tree  -312.6    -55,333     -489.2     --        --
+   clock tree, repaired    -150.2    -18,655     -121.5     --        67,177
+   global route            -180.7    -51,824     -131.9     0         67,239
+   ======================  ========  ==========  =========  ========  =======
+
+Hold repair added 16,720 buffers. The top's registers arrive at 982.4 ps
+on average at SS, spread over 180.1 ps (the limit at port registers is
+44.5 ps), and 107 ps after the first partition's registers as its view
+gives them (875.1 ps). The global route came to 1,204,004 um without
+overflow, with the crossbar band's M2 at a mean demand of 0.39 of its
+tracks in the congestion map.
 
 3 Next
 ======

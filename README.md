@@ -25,13 +25,13 @@ The RTL is frozen at commit `fb69a16` and the outlines at `2df7954`
 recorded in `runs/`. Nothing here is signed off. The partition has been
 routed to GDS twice and run whole through `signoff run` (SIGNOFF FAIL on
 the layout of `9f44ae1`, record *seg_port first whole sign-off runs*); the
-top has reached its clock tree stage on the routed partition's views and
-has had no whole run.
+top has reached global route on the routed partition's views and has had
+no whole run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition -64.0 ps routed and extracted (236 endpoints), no repair after the clock tree | whole run on the layout of `9f44ae1` |
-| top, setup at SS with 5% OCV | 889 ps, slack >= 0 | -312.6 ps after the top's clock tree, before repair, on the routed partition's views (estimate) | `make seg_cluster-cts` at `9f44ae1` |
+| top, setup at SS with 5% OCV | 889 ps, slack >= 0 | -180.7 ps and hold -131.9 ps after global route without overflow, on the routed partition's views (estimate) | `make seg_cluster-global-route` at `9f44ae1` |
 | hold at SS, TT and FF | slack >= 0 | partition -15.4 ps at SS, -13.7 ps at FF (329 endpoints) | whole run on the layout of `9f44ae1` |
 | latency, first TLP beat to first fabric beat | at most 22 cycles | 15 cycles | bench `+test=latency`, `fb69a16` |
 | accepted beats per cycle, lowest port | 1.0 | 1.000, every controller at its latest allowed credit reuse | bench `+test=workload`, `fb69a16` |
@@ -97,13 +97,14 @@ Open, with each miss in `signoff/pending`:
   could not be read by the netlist, gate simulation, power and IR checks
   (`fc00acf`). The partition at `fc00acf` was being routed when these
   figures were written.
-- The top: routed on the partition's views, GDS, whole run and the top's
-  tree. Its clock tree stage on the routed partition's views gave
-  -312.6 ps and -489.2 ps of hold before repair, with its gates at about
-  1,090 ps of insertion behind chains of up to 25 BUFx12, so it needs the
-  partition's own-trunk construction too. A trial detailed route of the
-  top on estimated views had 12,982 violations at 80% of its first pass
-  after 48 minutes on three threads.
+- The top: detailed route, GDS, whole run and the top's tree. On the
+  routed partition's views its global route ends without overflow at
+  -180.7 ps and -131.9 ps of hold, after 16,720 hold buffers. Its
+  registers sit at about 980 ps of insertion behind chains of up to 25
+  BUFx12 and spread over 180 ps at SS, so it needs the partition's
+  own-trunk construction too. A trial detailed route of the top on
+  estimated views had 12,982 violations at 80% of its first pass after 48
+  minutes on three threads.
 - Flat timing, the scan shift on final netlists, gating, SLVT share and
   the IR total, which need the top's final netlist.
 - The partition count is about 1.9 times the requirements' trial estimate

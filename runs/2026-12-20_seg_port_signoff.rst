@@ -105,3 +105,31 @@ The first run was stopped before its report was written. Its power,
 summed from ``power/instances.tsv``, was 62.5 mW on sign-off's workload,
 and its IR drop 0.85% on VDD and 0.89% on VSS (``ir/VDD.log``,
 ``ir/VSS.log``).
+
+4 Run with the fixes
+====================
+
+A third whole run, with eight jobs, read the layout of ``fc00acf``
+(record *seg_port clock trunk and leaf gates*, section 7), which has both
+fixes. Every check passed but three, and the checks that failed above on
+the netlist now pass: gatesim (the errors run included), equiv and rtl
+with the scan held off, structure with the listed inputs, crossings,
+power, ir and parasitics. The run took 1,158 s.
+
+.. table:: Open checks at fc00acf
+
+   ==========  ============================================================
+   check       figure
+   ==========  ============================================================
+   slack       setup -73.5 ps at SS (301 endpoints), hold -34.6 ps at FF
+               (834 endpoints), removal -2.2 ps on ``core_rst_n``
+   clocks      16 of 12,091 register clock pins over 60 ps at TT, worst
+               115.4 ps
+   electrical  4 pins over the 320 ps slew limit at SS, worst 419 ps
+   ==========  ============================================================
+
+Its figures are 88.0 mW of power, of which 71.8 mW are the macros', 0.89%
+of IR drop, 49.6% utilization, 388 ps of clock latency and 32.3 ps of skew
+at the port registers. The run's figures are in ``runs/signoff.csv``. Its
+verdict was SIGNOFF FAIL only because the pending list still named the
+checks that now pass; those rows are removed.

@@ -52,6 +52,7 @@ yet (no global route means no overflow, no routing means no DRC count).
    2026-12-20  9f44ae1     seg_cluster  global route      -180.7    -51,824   -131.9     0         --     --         2026-12-20_seg_cluster_first_pass, 2
    2026-12-20  fc00acf     seg_port     clock tree        -29.2     -1,364    -0.5       --        --     --         2026-12-20_seg_port_clock_trunk, 7
    2026-12-20  fc00acf     seg_port     detailed route    -98.3     -8,441    -28.3      0         0      --         2026-12-20_seg_port_clock_trunk, 7
+   2026-12-20  fc00acf     seg_port     sign-off, whole   -73.5     --        -34.6      --        0      8,312      2026-12-20_seg_port_signoff, 4
    ==========  ==========  ===========  ================  ========  ========  =========  ========  =====  =========  ==================================
 
 The area column is the standard-cell area without macros. The partition

@@ -23,16 +23,17 @@ south band, the cell buffer above the two channels.*
 The RTL is frozen at commit `fb69a16` and the outlines at `2df7954`
 (specification, section 15). Figures name the run that made them; each is
 recorded in `runs/`. Nothing here is signed off. The partition has been
-routed to GDS twice and run whole through `signoff run` (SIGNOFF FAIL on
-the layout of `9f44ae1`, record *seg_port first whole sign-off runs*); the
+routed to GDS three times and run whole through `signoff run`; on the
+layout of `fc00acf` every check passes but slack, clocks and electrical
+(record *seg_port first whole sign-off runs*); the
 top has reached global route on the routed partition's views and has had
 no whole run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition -64.0 ps routed and extracted (236 endpoints), no repair after the clock tree | whole run on the layout of `9f44ae1` |
+| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition -73.5 ps routed and extracted (301 endpoints), no repair after the clock tree | whole run on the layout of `fc00acf` |
 | top, setup at SS with 5% OCV | 889 ps, slack >= 0 | -180.7 ps and hold -131.9 ps after global route without overflow, on the routed partition's views (estimate) | `make seg_cluster-global-route` at `9f44ae1` |
-| hold at SS, TT and FF | slack >= 0 | partition -15.4 ps at SS, -13.7 ps at FF (329 endpoints) | whole run on the layout of `9f44ae1` |
+| hold at SS, TT and FF | slack >= 0 | partition -16.2 ps at SS, -34.6 ps at FF (834 endpoints) | whole run on the layout of `fc00acf` |
 | latency, first TLP beat to first fabric beat | at most 22 cycles | 15 cycles | bench `+test=latency`, `fb69a16` |
 | accepted beats per cycle, lowest port | 1.0 | 1.000, every controller at its latest allowed credit reuse | bench `+test=workload`, `fb69a16` |
 | partition outline | near 2:1 at 46% starting utilization | 133.056 x 250.56 um (1.88:1), 46.1% at floorplan, 49.1% after the clock tree | `scripts/utilization.py`, `2df7954`; clock tree record |
@@ -40,13 +41,13 @@ no whole run.
 | SLVT share | at most 35% of cells | 0.3% (partition placement) | `5_place_figures.txt`, `2df7954` |
 | flops behind clock gates | at least 92% | 99.7% (partition), 94.7% (top) at synthesis | `scripts/clock_gating.py`, `46cc350` |
 | idle standard-cell power | at most 15% of full load | 10.5% (3.02 of 28.79 mW), routed partition with extracted parasitics | `make idle-power` on the layout of `2990380` |
-| cells per partition, trial estimate | about 24,000 | 45,859 at `DESCRIPTOR_DEPTH` 2; 56,984 routed | `make seg_port-synth`, `fb69a16`; route at `9f44ae1` |
+| cells per partition, trial estimate | about 24,000 | 45,859 at `DESCRIPTOR_DEPTH` 2; 57,183 routed | `make seg_port-synth`, `fb69a16`; route at `fc00acf` |
 | cells in the top, trial estimate | about 16,000 | 16,639 | `make seg_cluster-synth`, `46cc350` |
-| line and branch coverage | at least 90% | 100% and 100% at both levels, no exclusion | whole run, `9f44ae1` |
-| static IR drop | at most 3% per rail, both levels added | partition alone 0.85% (VDD) and 0.89% (VSS); top not measured | whole run on the layout of `2990380` |
-| skew at port registers | 5% of the period (44.5 ps) | partition passes in the whole run (32.9 ps at SS after the tree); top not routed | `9f44ae1` |
-| clock slew at register pins | 60 ps | 16 of 12,091 pins over at TT, worst 95.2 ps | whole run, `9f44ae1` |
-| routing, DRC, LVS, antennas | clean | partition clean in all four (the kit has no antenna rules); top not routed | whole run, `9f44ae1` |
+| line and branch coverage | at least 90% | 100% and 100% at both levels, no exclusion | whole run, `fc00acf` |
+| static IR drop | at most 3% per rail, both levels added | partition alone 0.89% at 88.0 mW; top not measured | whole run on the layout of `fc00acf` |
+| skew at port registers | 5% of the period (44.5 ps) | partition 32.3 ps; top 180.1 ps at SS after its tree (estimate) | whole run, `fc00acf`; top clock tree at `9f44ae1` |
+| clock slew at register pins | 60 ps | 16 of 12,091 pins over at TT, worst 115.4 ps | whole run, `fc00acf` |
+| routing, DRC, LVS, antennas | clean | partition clean (the kit has no antenna rules); top not routed | whole run, `fc00acf` |
 
 ## Status
 
@@ -74,9 +75,11 @@ Closed:
   cell buffer SRAMs now clocked ahead of their registers), global route
   without overflow, a detailed route clean in 36 minutes, fill, GDS, and
   a timing view and SPEF for each corner, each written in a session of
-  its own. The whole sign-off run of that layout passes lock, design,
-  bench, coverage, mutants, size, placement, macros, grid, routing,
-  antenna, drc, lvs, corners, sdc, constrained and exceptions.
+  its own. The whole sign-off run of the layout of `fc00acf` passes
+  every check but slack, clocks and electrical: lock, design, bench,
+  coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+  placement, macros, grid, routing, drc, lvs, power (88.0 mW), ir
+  (0.89%), parasitics, corners, sdc, constrained and exceptions.
 - Global route of the top without overflow, and the crossbar's widest cut
   measured from it (review finding R12: 30% of the tracks).
 - The project's own scripts (scan shift, flat timing, idle power, gating,
@@ -85,18 +88,12 @@ Closed:
 
 Open, with each miss in `signoff/pending`:
 
-- The partition's timing after routing: setup -64.0 ps and hold -15.4 ps
-  in the whole run of `9f44ae1`, with no repair after the clock tree
-  stage, and 16 register clock pins over the 60 ps clock slew at TT. The
-  routed repair (or an ECO on the routed database) and a tree whose
-  branches end on fewer gate clock pins come next.
-- Two faults that the whole runs found are fixed but not yet run whole:
-  the gates that synthesis infers were opened by `test_mode`, which failed
-  the bench's errors run on the final netlist (`0870f51`), and the own
-  trunk named buffers and nets alike, so the final netlist of `9f44ae1`
-  could not be read by the netlist, gate simulation, power and IR checks
-  (`fc00acf`). The partition at `fc00acf` was being routed when these
-  figures were written.
+- The partition's timing after routing: setup -73.5 ps and hold -34.6 ps
+  in the whole run of `fc00acf`, with no repair after the clock tree
+  stage, 16 register clock pins over the 60 ps clock slew at TT and 4
+  data pins over the slew limit. The routed repair (or an ECO on the
+  routed database) and a tree whose branches end on fewer gate clock pins
+  come next.
 - The top: detailed route, GDS, whole run and the top's tree. On the
   routed partition's views its global route ends without overflow at
   -180.7 ps and -131.9 ps of hold, after 16,720 hold buffers. Its

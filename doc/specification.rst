@@ -686,10 +686,15 @@ and FF for hold. The uncertainty is 27 ps for setup and 10 ps for hold, so a
 levels of logic.
 
 ``core_clk`` enters the top on the west edge at the band's height. The
-top's tree runs a trunk along the band and taps the partitions' clock pins
-at the centres of their north edges, as well as the band's registers. The
-top's interface registers are balanced against the partitions' insertion
-delay, taken from the partitions' timing views.
+top's trunk is repeated at most every 100 um and balanced by construction:
+a line from the port to a centre buffer, a buffer at the middle of each
+half, and a buffer for each of six columns, one partition wide. Each
+column buffer drives the partition's clock tap at the centre of its north
+edge and one buffer each for the gates and the registers of the band above
+it, below which the tree builder builds. The taps are delayed to the
+latest, and the band's branches to the partitions' registers, whose
+insertion delay comes from the partitions' timing views. ``aux_clk``,
+which reaches only the partitions, has a trunk of the same shape.
 
 Inside a partition, the SRAM clock pins are taken off the tree about 50 ps
 ahead of the registers that drive the macros. The macros' 50 ps input hold

@@ -384,3 +384,260 @@ proc balance_branches {heads step_ps buffer} {
     puts [format "branch balancing: target %.1f ps, %d buffers" $target_ps $added]
     return $added
 }
+
+# Clock sinks (register and gate clock pins) whose slow-corner slew is above
+# limit_ps, with the buffer that drives each, as a dict of driver names to
+# the worst slew of their sinks in ps.
+proc slow_clock_sinks {limit_ps} {
+    set pins [concat [all_registers -clock_pins] \
+        [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "name == CLK"]]
+    set drivers {}
+    foreach pin $pins {
+        set slew_ps [get_property $pin slew_max]
+        if {$slew_ps eq "" || $slew_ps <= $limit_ps} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other getIoType] eq "OUTPUT"} {
+                set driver [[$other getInst] getName]
+            }
+        }
+        if {$driver ne "" && (![dict exists $drivers $driver] || [dict get $drivers $driver] < $slew_ps)} {
+            dict set drivers $driver $slew_ps
+        }
+    }
+    return $drivers
+}
+
+# Swaps each clock buffer that drives a sink above limit_ps for the next
+# size in sizes. Returns the number of buffers swapped.
+proc upsize_clock_drivers {limit_ps sizes} {
+    set block   [ord::get_db_block]
+    set swapped 0
+    dict for {name slew_ps} [slow_clock_sinks $limit_ps] {
+        set inst  [$block findInst $name]
+        set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {$index < 0 || $index == [llength $sizes] - 1} {
+            puts [format "clock driver %s (%s) leaves a sink at %.1f ps" $name [[$inst getMaster] getName] $slew_ps]
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+        incr swapped
+    }
+    return $swapped
+}
+
+# ---------------------------------------------------------------------------
+# repeated trunk lines
+# ---------------------------------------------------------------------------
+proc distance_um {from to} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+# Mean place of nodes given as {name x y}.
+proc node_centroid {nodes} {
+    set x 0.0
+    set y 0.0
+    foreach node $nodes {
+        set x [expr {$x + [lindex $node 1]}]
+        set y [expr {$y + [lindex $node 2]}]
+    }
+    return [list [expr {$x / [llength $nodes]}] [expr {$y / [llength $nodes]}]]
+}
+
+# Repeaters evenly spaced from a source place to a load place, driving the
+# given input pins (odb iterms), nearest the loads first. Returns the input
+# pins that the source must drive and the nets made.
+proc drive_line {name master from to iterms repeats} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set nets {}
+    for {set index $repeats} {$index >= 1} {incr index -1} {
+        set fraction [expr {double($index) / ($repeats + 1)}]
+        set inst [buffer_loads ${name}_$index $master \
+            [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]] $iterms]
+        lappend nets ${name}_$index
+        set iterms [list [$inst findITerm A]]
+    }
+    return [list $iterms $nets]
+}
+
+# A buffer named name_buffer at place that drives each node (given as
+# {instance x y}) through a line of repeaters, every line with the count
+# that the longest needs for repeat_um. Returns the nets made.
+proc drive_level {name master place nodes repeat_um} {
+    set block   [ord::get_db_block]
+    set repeats 0
+    foreach node $nodes {
+        set length  [distance_um $place [lrange $node 1 2]]
+        set repeats [expr {max($repeats, int(ceil($length / $repeat_um)) - 1)}]
+    }
+    set loads {}
+    set nets  {}
+    foreach node $nodes {
+        lassign $node inst x y
+        lassign [drive_line ${inst}_line $master $place [list $x $y] \
+            [list [[$block findInst $inst] findITerm A]] $repeats] first made
+        lappend loads {*}$first
+        lappend nets {*}$made
+    }
+    buffer_loads $name $master $place $loads
+    lappend nets $name
+    return $nets
+}
+
+# Splits the loads of each clock driver that still leaves a sink above
+# limit_ps: a gate is copied once, with half its sinks each, and a buffer's
+# loads are split by place into two halves, each under a new buffer at its
+# middle. The balancing that follows takes up the level added. Returns the
+# number of cells added.
+proc split_slow_clock_nets {limit_ps buffer} {
+    set block [ord::get_db_block]
+    set added 0
+    dict for {name slew_ps} [slow_clock_sinks $limit_ps] {
+        set inst   [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set count [llength [net_loads_iterms [[$inst findITerm GCLK] getNet]]]
+            if {$count >= 2} {
+                incr added [copy_gate $inst 1 [expr {($count + 1) / 2}]]
+            }
+            continue
+        }
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set sinks {}
+        foreach iterm [net_loads_iterms [$output getNet]] {
+            set box [[$iterm getInst] getBBox]
+            lappend sinks [list [$box xMin] [$box yMin] $iterm]
+        }
+        if {[llength $sinks] < 2} {
+            continue
+        }
+        foreach group [split_by_place $sinks [expr {([llength $sinks] + 1) / 2}]] {
+            set iterms [lmap sink $group {lindex $sink 2}]
+            buffer_loads ${name}_split_[incr ::split_serial] $buffer [pin_centroid $iterms] $iterms
+            incr added
+        }
+    }
+    return $added
+}
+
+# ---------------------------------------------------------------------------
+# hold chains at input ports
+# ---------------------------------------------------------------------------
+# Each input port (clocks aside) whose worst hold slack is under margin_ps
+# gets a chain of delay cells behind its input buffer, as many as the miss
+# needs at step_fast_ps a cell and the setup slack allows at step_slow_ps,
+# after setup_margin_ps, and a driver cell for the loads, since a hold
+# buffer is too weak for a partition's pin. Returns the number of cells
+# added.
+proc chain_input_holds {master step_fast_ps step_slow_ps margin_ps setup_margin_ps driver} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {[string match *_clk $name]} {
+            continue
+        }
+        set hold_ps [get_property $port slack_min]
+        if {$hold_ps eq "" || $hold_ps eq "INF" || $hold_ps >= $margin_ps} {
+            continue
+        }
+        set setup_ps [get_property $port slack_max]
+        set count [expr {int(ceil(($margin_ps - $hold_ps) / $step_fast_ps))}]
+        if {$setup_ps ne "" && $setup_ps ne "INF" && $setup_ps < 1e6} {
+            set count [expr {min($count, int(floor(($setup_ps - $setup_margin_ps - $step_slow_ps / 2) / $step_slow_ps)))}]
+        }
+        if {$count <= 0} {
+            continue
+        }
+        # the port's input buffer, whose loads the chain takes over
+        set net [[$block findBTerm $name] getNet]
+        set loads [net_loads_iterms $net]
+        if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            set input_buffer [[lindex $loads 0] getInst]
+            set loads [net_loads_iterms [[$input_buffer findITerm Y] getNet]]
+            set box   [$input_buffer getBBox]
+        } else {
+            set box [[$block findBTerm $name] getBBox]
+        }
+        if {![llength $loads]} {
+            continue
+        }
+        set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+        set base [string map {[ _ ] _} $name]_hold
+        set inst  [buffer_loads ${base}_driver $driver $location $loads]
+        set loads [list [$inst findITerm A]]
+        incr added
+        for {set index 0} {$index < $count} {incr index} {
+            set inst  [buffer_loads ${base}_$index $master $location $loads]
+            set loads [list [$inst findITerm A]]
+            incr added
+        }
+    }
+    return $added
+}
+
+# Each pin whose worst hold slack is under margin_ps gets a chain of delay
+# cells in front of it alone, as many as the miss needs at step_fast_ps a
+# cell and its setup slack allows at step_slow_ps, after setup_margin_ps.
+# A partition's pin is driven by the driver cell. Returns the number of
+# cells added.
+proc chain_pin_holds {pins master step_fast_ps step_slow_ps margin_ps setup_margin_ps {driver ""}} {
+    set added 0
+    foreach pin $pins {
+        set hold_ps [get_property $pin slack_min]
+        if {$hold_ps eq "" || $hold_ps eq "INF" || $hold_ps >= $margin_ps} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            continue
+        }
+        set block_pin [expr {$driver ne "" && [[[$iterm getInst] getMaster] isBlock]}]
+        set count [expr {int(ceil(($margin_ps - $hold_ps) / $step_fast_ps))}]
+        set setup_ps [get_property $pin slack_max]
+        if {$setup_ps ne "" && $setup_ps ne "INF" && $setup_ps < 1e6} {
+            set count [expr {min($count, int(floor(($setup_ps - $setup_margin_ps - $block_pin * $step_slow_ps / 2) \
+                / $step_slow_ps)))}]
+        }
+        if {$count <= 0} {
+            continue
+        }
+        set box   [[$iterm getInst] getBBox]
+        set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+        set loads [list $iterm]
+        if {$block_pin} {
+            set inst  [buffer_loads pin_hold_[incr ::pin_hold_serial] $driver $location $loads]
+            set loads [list [$inst findITerm A]]
+            incr added
+        }
+        for {set index 0} {$index < $count} {incr index} {
+            set inst  [buffer_loads pin_hold_[incr ::pin_hold_serial] $master $location $loads]
+            set loads [list [$inst findITerm A]]
+            incr added
+        }
+    }
+    return $added
+}
+
+# Data pins of the endpoints whose hold slack is under margin_ps.
+proc hold_endpoints {margin_ps} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 1000000 \
+            -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        dict set pins [get_full_name $pin] $pin
+    }
+    return [dict values $pins]
+}

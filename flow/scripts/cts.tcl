@@ -14,6 +14,14 @@ foreach {name value} {
     cts_trunk_buffer       ""
     cts_other_clocks       {}
     cts_balance_percentile 0.9
+    cts_trunk_columns      0
+    cts_trunk_repeat_um    100
+    cts_scan_hold_extra_ps 0
+    cts_trunk_other_clocks {}
+    cts_port_hold_cell     ""
+    cts_endpoint_hold_cell ""
+    cts_scan_hold_cell     HB4xp67_ASAP7_75t_L
+    cts_scan_hold_step_ps  28
 } {
     if {![info exists $name]} {
         set $name $value
@@ -104,6 +112,9 @@ proc copy_gate {inst split limit} {
             set copy $inst
         } else {
             set name [$inst getName]_split_$number
+            while {[$block findInst $name] ne "NULL"} {
+                set name [$inst getName]_split_[incr ::split_serial]
+            }
             set copy [odb::dbInst_create $block $master $name]
             set net  [odb::dbNet_create $block ${name}_clock]
             $net setSigType CLOCK
@@ -125,6 +136,7 @@ proc copy_gate {inst split limit} {
 }
 
 set gate_copies 0
+set ::split_serial 0
 set unit_gates  {}
 set unit_master [[ord::get_db] findMaster $cts_unit_gate_cell]
 foreach inst [$block getInsts] {
@@ -189,6 +201,45 @@ if {$cts_leaf_gate_cell ne ""} {
 }
 
 # ---------------------------------------------------------------------------
+# block clock taps (procedure)
+# ---------------------------------------------------------------------------
+# A buffer at each clock pin of a block for the named clocks, just outside
+# the block's edge, unless the pin has one. Returns the number added.
+proc insert_block_taps {clock_names} {
+    global abstract_blocks cts_block_tap_buffer
+    set block [ord::get_db_block]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $abstract_blocks} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set pin_name [[$iterm getMTerm] getName]
+            set name [$inst getName]_${pin_name}_tap
+            if {$pin_name ni $clock_names || [$iterm getNet] eq "NULL" || [$block findInst $name] ne "NULL"} {
+                continue
+            }
+            set box [$iterm getBBox]
+            insert_buffer -buffer_cell $cts_block_tap_buffer -net [[$iterm getNet] getName] \
+                -load_pins [get_pins [$inst getName]/$pin_name] \
+                -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {[$box yMax] / 1000.0}]] \
+                -buffer_name $name -net_name $name
+            # insert_buffer adds a number to both names, and ignores the net's
+            # name for a single load, so the tap takes its own name here.
+            set net [$iterm getNet]
+            foreach other [$net getITerms] {
+                if {[$other getIoType] eq "OUTPUT"} {
+                    [$other getInst] rename $name
+                }
+            }
+            $net rename $name
+            incr added
+        }
+    }
+    return $added
+}
+
+# ---------------------------------------------------------------------------
 # clock trunk
 # ---------------------------------------------------------------------------
 # The clock port is on the north edge, with five unit gates near it and the
@@ -201,7 +252,8 @@ if {$cts_leaf_gate_cell ne ""} {
 set trunk_nets {}
 set tree_nets  {}
 set branch_heads {}
-if {$cts_trunk_buffer ne ""} {
+set tap_heads  {}
+if {$cts_trunk_buffer ne "" && $cts_trunk_columns == 0} {
     set core   [$block getCoreArea]
     set middle [expr {([$core yMin] + [$core yMax]) / 2}]
     set groups {}
@@ -254,6 +306,98 @@ if {$cts_trunk_buffer ne ""} {
     puts "clock trunk: tree below $tree_nets"
 }
 
+# ---------------------------------------------------------------------------
+# column trunk
+# ---------------------------------------------------------------------------
+# The top is 884 um wide, with the clock port on the west edge, the six
+# partitions' clock pins along the band's south edge and the band's
+# registers above them. A wire of 440 um has some 300 ps of RC delay at
+# 19 ohm/um, and the tree builder's own tree put the top's registers at
+# about 980 ps behind chains of up to 25 buffers, spread over 180 ps at SS.
+# Here the trunk is repeated every cts_trunk_repeat_um or less and
+# balanced by construction: the port drives a line to a centre buffer,
+# which drives a buffer at the middle of each half, which drives the
+# column buffers of its half, every line of one level with the same
+# number of repeaters. A column is one partition wide: its buffer drives
+# the partition's clock tap and one buffer each for the gates and the
+# registers of the band above it, below which the tree builder builds.
+if {$cts_trunk_buffer ne "" && $cts_trunk_columns > 0} {
+    foreach trunk_clock [concat $cts_trunk_clock $cts_trunk_other_clocks] {
+        set prefix [expr {$trunk_clock eq $cts_trunk_clock ? "" : "${trunk_clock}_"}]
+        insert_block_taps [list $trunk_clock]
+        set core  [$block getCoreArea]
+        set left  [expr {[$core xMin] / 1000.0}]
+        set width [expr {([$core xMax] - [$core xMin]) / 1000.0}]
+        array unset column_sinks
+        set block_pins {}
+        foreach iterm [[$block findNet $trunk_clock] getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            lassign [pin_centroid [list $iterm]] x y
+            set column [expr {min($cts_trunk_columns - 1, max(0, int(($x - $left) / $width * $cts_trunk_columns)))}]
+            if {[string match *_tap [$inst getName]]} {
+                set kind taps
+                foreach load [[[$inst findITerm Y] getNet] getITerms] {
+                    if {[$load getIoType] eq "INPUT"} {
+                        dict set tap_heads [$inst getName] "[[$load getInst] getName]/[[$load getMTerm] getName]"
+                    }
+                }
+            } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+                set kind gates
+            } else {
+                set kind registers
+            }
+            lappend column_sinks($column,$kind) $iterm
+        }
+        set column_nodes {}
+        for {set column 0} {$column < $cts_trunk_columns} {incr column} {
+            set loads {}
+            foreach kind {gates registers} {
+                if {[info exists column_sinks($column,$kind)]} {
+                    set sinks $column_sinks($column,$kind)
+                    set head  [buffer_loads ${prefix}clock_${kind}_c$column $cts_trunk_buffer [pin_centroid $sinks] $sinks]
+                    lappend loads [$head findITerm A]
+                    lappend tree_nets ${prefix}clock_${kind}_c$column
+                    dict set branch_heads [$head getName] 1
+                }
+            }
+            if {[info exists column_sinks($column,taps)]} {
+                set place [pin_centroid $column_sinks($column,taps)]
+                lappend loads {*}$column_sinks($column,taps)
+            } elseif {[llength $loads]} {
+                set place [pin_centroid $loads]
+            } else {
+                continue
+            }
+            buffer_loads ${prefix}clock_column_$column $cts_trunk_buffer $place $loads
+            lappend trunk_nets ${prefix}clock_column_$column
+            lappend column_nodes [list ${prefix}clock_column_${column}_buffer {*}$place]
+        }
+        set half [expr {[llength $column_nodes] / 2}]
+        set half_nodes {}
+        foreach side {west east} nodes [list [lrange $column_nodes 0 [expr {$half - 1}]] [lrange $column_nodes $half end]] {
+            if {![llength $nodes]} {
+                continue
+            }
+            set place [node_centroid $nodes]
+            lappend trunk_nets {*}[drive_level ${prefix}clock_half_$side $cts_trunk_buffer $place $nodes $cts_trunk_repeat_um]
+            lappend half_nodes [list ${prefix}clock_half_${side}_buffer {*}$place]
+        }
+        set place [node_centroid $half_nodes]
+        lappend trunk_nets {*}[drive_level ${prefix}clock_centre $cts_trunk_buffer $place $half_nodes $cts_trunk_repeat_um]
+        set port [[$block findBTerm $trunk_clock] getBBox]
+        set port_place [list [expr {([$port xMin] + [$port xMax]) / 2000.0}] [expr {([$port yMin] + [$port yMax]) / 2000.0}]]
+        set repeats [expr {max(0, int(ceil([distance_um $port_place $place] / $cts_trunk_repeat_um)) - 1)}]
+        lassign [drive_line ${prefix}clock_port_line $cts_trunk_buffer $port_place $place \
+            [list [[$block findInst ${prefix}clock_centre_buffer] findITerm A]] $repeats] first nets
+        lappend trunk_nets $trunk_clock {*}$nets
+        puts "column trunk of $trunk_clock: [llength $column_nodes] columns, [dict size $tap_heads] block taps, tree below $tree_nets"
+    }
+    lappend tree_nets {*}$cts_other_clocks
+}
+
 # The design repair would buffer the trunk's long wires, on the clock port's
 # net too, so they are held until the tree is built.
 global_connect
@@ -297,6 +441,34 @@ if {$cts_leaf_gate_cell ne ""} {
     }
     estimate_parasitics -placement
     puts "leaf gates: $strong_gates swapped for $cts_strong_gate_cell"
+}
+
+# The tree builder ended some branches on 15 gate clock pins, whose slew
+# reached 115 ps at TT in the whole sign-off run of fc00acf against a limit
+# of 60 ps. Each clock buffer that drives a sink above cts_sink_slew_ps at
+# SS is swapped for the next size, in two passes. Where the wire, not the
+# driver, sets the slew (up to 116 ps behind a BUFx16f in the first trial
+# of this step), the driver's loads are split in two by place, each half
+# under a buffer of its own, or a gate is copied with half its registers,
+# and the driver is sized again.
+set upsized_drivers 0
+set split_cells     0
+if {[info exists cts_sink_slew_ps]} {
+    foreach pass {1 2} {
+        incr upsized_drivers [upsize_clock_drivers $cts_sink_slew_ps $cts_driver_sizes]
+        estimate_parasitics -placement
+    }
+    foreach pass {1 2} {
+        incr split_cells [split_slow_clock_nets $cts_sink_slew_ps $cts_split_buffer]
+        detailed_placement
+        estimate_parasitics -placement
+        incr upsized_drivers [upsize_clock_drivers $cts_sink_slew_ps $cts_driver_sizes]
+        estimate_parasitics -placement
+    }
+    puts "clock drivers: $upsized_drivers swapped for a larger size, $split_cells cells added by splits"
+    dict for {name slew_ps} [slow_clock_sinks $cts_sink_slew_ps] {
+        puts [format "clock driver %s still leaves a sink at %.1f ps" $name $slew_ps]
+    }
 }
 set tree_buffers [expr {[llength [get_cells *]] - $cells_before_tree}]
 
@@ -392,9 +564,57 @@ if {[llength $branch_heads]} {
         }
     }
     set balance_buffers 0
-    foreach pass {1 2 3} {
-        incr balance_buffers [balance_branches $branch_heads $cts_balance_step_ps $cts_balance_buffer]
-        estimate_parasitics -placement
+    if {[dict size $tap_heads]} {
+        # Column trunk: the blocks' clock pins are delayed to the latest,
+        # then every branch of the band to the blocks' registers, whose
+        # arrival is the pin's plus the insertion that the view gives.
+        foreach pass {1 2} {
+            set arrivals {}
+            set latest   {}
+            dict for {tap pin} $tap_heads {
+                set arrival_ps [mean_arrival_ps [get_pins $pin] slow]
+                set clock [file tail $pin]
+                dict set arrivals $tap [list $clock $arrival_ps]
+                if {![dict exists $latest $clock] || [dict get $latest $clock] < $arrival_ps} {
+                    dict set latest $clock $arrival_ps
+                }
+            }
+            dict for {tap entry} $arrivals {
+                lassign $entry clock arrival_ps
+                set count [expr {int(floor(([dict get $latest $clock] - $arrival_ps) / $cts_balance_step_ps + 0.5))}]
+                if {$count > 0} {
+                    delay_branch $tap $count $cts_balance_buffer
+                    incr balance_buffers $count
+                }
+            }
+            estimate_parasitics -placement
+            dict for {clock latest_ps} $latest {
+                puts [format "block taps of %s: latest pin at %.1f ps, %d buffers so far" $clock $latest_ps $balance_buffers]
+            }
+        }
+        foreach pass {1 2 3} {
+            set target_ps [block_register_mean_ps $cts_trunk_clock slow]
+            set added 0
+            dict for {head mean_ps} [branch_means $branch_heads] {
+                set input [[[$block findInst $head] findITerm A] getNet]
+                if {[upstream_head $input $branch_heads] ne ""} {
+                    continue
+                }
+                set count [expr {int(floor(($target_ps - $mean_ps) / $cts_balance_step_ps + 0.5))}]
+                if {$count > 0} {
+                    delay_branch $head $count $cts_balance_buffer
+                    incr added $count
+                }
+            }
+            incr balance_buffers $added
+            estimate_parasitics -placement
+            puts [format "band branches: block registers at %.1f ps, %d buffers" $target_ps $added]
+        }
+    } else {
+        foreach pass {1 2 3} {
+            incr balance_buffers [balance_branches $branch_heads $cts_balance_step_ps $cts_balance_buffer]
+            estimate_parasitics -placement
+        }
     }
     dict for {head mean_ps} [branch_means $branch_heads] {
         puts [format "branch %-32s %6.1f ps" $head $mean_ps]
@@ -448,35 +668,14 @@ estimate_parasitics -placement
 # The tree builder clustered a block's clock pin with sinks up to 190 um
 # away, and the pin's 28 fF at the end of that wire saw a slew of 344 ps at
 # SS, which the block's view does not model. Each clock pin of a block gets
-# a buffer of its own at the pin, just outside the block's edge.
-set block_taps 0
-if {[llength $abstract_blocks]} {
-    set clock_names {}
-    foreach clock [all_clocks] {
-        lappend clock_names [get_name $clock]
-    }
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ni $abstract_blocks} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set pin_name [[$iterm getMTerm] getName]
-            if {$pin_name ni $clock_names || [$iterm getNet] eq "NULL"} {
-                continue
-            }
-            set box  [$iterm getBBox]
-            set name [$inst getName]_${pin_name}_tap
-            insert_buffer -buffer_cell $cts_block_tap_buffer -net [[$iterm getNet] getName] \
-                -load_pins [get_pins [$inst getName]/$pin_name] \
-                -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {[$box yMax] / 1000.0}]] \
-                -buffer_name $name -net_name $name
-            incr block_taps
-        }
-    }
+# a buffer of its own at the pin, just outside the block's edge. With the
+# column trunk the trunk clock's taps are placed before it, as its leaves.
+set block_taps [insert_block_taps [lmap clock [all_clocks] {get_name $clock}]]
+if {$block_taps} {
     detailed_placement
     estimate_parasitics -placement
-    puts "block clock taps: $block_taps buffers"
 }
+puts "block clock taps: $block_taps buffers"
 
 # ---------------------------------------------------------------------------
 # register delay against the blocks
@@ -588,9 +787,57 @@ write_db $out/6_cts_setup.odb
 # them scan inputs and the cell buffer SRAMs' write data. The default
 # limit of 20% of the instances stopped the repair (RSZ-0060) at 11,814
 # buffers, so it is raised here.
+# The whole sign-off run of fc00acf missed hold by up to 34.6 ps at FF
+# after a repair with no margin, most at scan inputs, whose clocks the
+# routed tree's wires moved against the estimate here. A scan input's
+# setup is free at the 100 MHz shift clock, so each scan input under
+# cts_scan_hold_extra_ps more than the margin gets a chain of the kit's
+# hold buffers in front of it alone, sized from its own slack. Asked of
+# the resizer, through a minimum delay on those pins, the same repair
+# found 13,102 endpoints and made no step in ten minutes.
+set scan_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"] \
+    -filter "direction == input && name == SI"]
+set scan_hold_cells 0
+if {$cts_scan_hold_extra_ps > 0 && [llength $scan_inputs]} {
+    set scan_hold_cells [chain_pin_holds $scan_inputs $cts_scan_hold_cell $cts_scan_hold_step_ps \
+        $cts_scan_hold_step_ps [expr {$cts_hold_margin_ps + $cts_scan_hold_extra_ps}] 0]
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "scan input hold chains: %d cells, hold now %.1f ps" $scan_hold_cells [sta::worst_slack -min]]
+}
 set cells_before_hold [llength [get_cells *]]
-repair_timing -hold -hold_margin $cts_hold_margin_ps -max_utilization 70 \
-    -max_buffer_percent $cts_hold_buffer_pct
+# At the top, some 2,700 receive inputs run straight to the partitions'
+# pins, whose registers sit behind a nanosecond of insertion at SS, and
+# missed hold by about 40 ps each against the top's mean register after
+# the tree. The resizer made no step on them in ten minutes, so each such
+# input first gets a chain of delay cells sized from its own slack, and
+# the resizer repairs what is left.
+set port_hold_cells 0
+if {$cts_port_hold_cell ne ""} {
+    set port_hold_cells [chain_input_holds $cts_port_hold_cell $cts_port_hold_step_fast_ps \
+        $cts_port_hold_step_slow_ps [expr {$cts_hold_margin_ps + 5}] $cts_setup_margin_ps $cts_hold_driver_cell]
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "input hold chains: %d cells, hold now %.1f ps" $port_hold_cells [sta::worst_slack -min]]
+}
+# At the top the resizer's hold repair recomputed the whole design's slack
+# for each buffer, and made no step on 310 endpoints in five minutes. There
+# each endpoint under the margin gets a chain of hold buffers at its own
+# pin, sized from its slack and held to its setup slack, in two passes.
+set endpoint_hold_cells 0
+if {$cts_endpoint_hold_cell ne ""} {
+    foreach pass {1 2} {
+        incr endpoint_hold_cells [chain_pin_holds [hold_endpoints $cts_hold_margin_ps] $cts_endpoint_hold_cell \
+            $cts_port_hold_step_fast_ps $cts_port_hold_step_slow_ps $cts_hold_margin_ps $cts_setup_margin_ps \
+            $cts_hold_driver_cell]
+        detailed_placement
+        estimate_parasitics -placement
+        puts [format "endpoint hold chains: %d cells, hold now %.1f ps" $endpoint_hold_cells [sta::worst_slack -min]]
+    }
+} else {
+    repair_timing -hold -hold_margin $cts_hold_margin_ps -max_utilization 70 \
+        -max_buffer_percent $cts_hold_buffer_pct
+}
 set hold_buffers [expr {[llength [get_cells *]] - $cells_before_hold}]
 detailed_placement
 check_placement -verbose
@@ -630,10 +877,15 @@ puts $file [format "%-24s %d"   gate_copies       $gate_copies]
 puts $file [format "%-24s %d"   unit_gate_copies  $unit_copies]
 puts $file [format "%-24s %d"   enable_buffers    $enable_buffers]
 puts $file [format "%-24s %d"   strong_leaf_gates $strong_gates]
+puts $file [format "%-24s %d"   upsized_drivers   $upsized_drivers]
+puts $file [format "%-24s %d"   split_cells       $split_cells]
 puts $file [format "%-24s %d"   tree_buffers      $tree_buffers]
 puts $file [format "%-24s %d"   balance_buffers   $balance_buffers]
 puts $file [format "%-24s %d"   chain_buffers_removed $chain_buffers_removed]
 puts $file [format "%-24s %d"   block_clock_taps  $block_taps]
+puts $file [format "%-24s %d"   port_hold_cells   $port_hold_cells]
+puts $file [format "%-24s %d"   scan_hold_cells   $scan_hold_cells]
+puts $file [format "%-24s %d"   endpoint_hold_cells $endpoint_hold_cells]
 puts $file [format "%-24s %d"   hold_buffers      $hold_buffers]
 puts $file [format "%-24s %.1f" tree_setup_wns_ps $tree_wns_ps]
 puts $file [format "%-24s %.1f" tree_setup_tns_ps $tree_tns_ps]

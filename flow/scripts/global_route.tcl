@@ -48,7 +48,10 @@ check_antennas -report_file $reports/7_global_route_antennas.txt
 # Repair inside an incremental route stopped on a corrupt edge count
 # (GRT-0228, usage 65526 against 3300), so the repairs work on the first
 # route's parasitics and the design is then routed again whole.
-repair_design -slew_margin 10 -cap_margin 10
+if {![info exists grt_slew_margin_pct]} {
+    set grt_slew_margin_pct 10
+}
+repair_design -slew_margin $grt_slew_margin_pct -cap_margin 10
 if {$grt_setup_repair} {
     repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns 100 -max_utilization 70 \
         -max_passes $grt_repair_passes

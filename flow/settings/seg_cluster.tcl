@@ -64,11 +64,16 @@ set scan_segment_return   {u_port_5 scan_out}
 # ---------------------------------------------------------------------------
 # clock tree
 # ---------------------------------------------------------------------------
-# The top has no SRAM. The tree builder balances the band's registers
-# against the partitions' clock-pin insertion delay, which their timing
-# views carry, and its delay chains are then cut back to the partitions'
-# registers. The top has no unit gates, so every gate is balanced at the
-# second level.
+# The top has no SRAM and no unit gates. core_clk runs on a repeated trunk
+# of BUFx16f, at most 100 um apart, from the west port to a centre buffer,
+# one buffer for each half and one for each of six columns, a partition
+# wide; each column drives its partition's clock tap and a buffer each for
+# the band's gates and registers above it, below which the tree builder
+# builds. The taps are delayed to the latest, and the band's branches to
+# the partitions' registers, whose insertion the views carry. Leaf gates
+# drive their registers directly, as in the partition. aux_clk, which
+# reaches only the partitions, gets a trunk of the same shape: the tree
+# builder's own spread its six clock pins over 244 ps at SS in a trial.
 set cts_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer       BUFx12_ASAP7_75t_L
 set cts_cluster_size      20
@@ -82,6 +87,19 @@ set cts_macro_trim_limit  8
 set cts_gate_split        24
 set cts_gate_sinks        24
 set cts_unit_gate_cell    ICGx4_ASAP7_75t_L
+set cts_leaf_gate_cell    ICGx4_ASAP7_75t_L
+set cts_strong_gate_cell  ICGx5_ASAP7_75t_L
+set cts_leaf_gate_slew_ps 60
+set cts_sink_slew_ps      60
+set cts_driver_sizes      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_split_buffer      BUFx12_ASAP7_75t_L
+set cts_enable_buffer     BUFx4_ASAP7_75t_L
+set cts_trunk_clock       core_clk
+set cts_trunk_buffer      BUFx16f_ASAP7_75t_L
+set cts_trunk_columns     6
+set cts_trunk_repeat_um   100
+set cts_trunk_other_clocks {aux_clk}
+set cts_other_clocks      {}
 set cts_balance_buffer    BUFx2_ASAP7_75t_L
 set cts_balance_step_ps   22
 set cts_balance_levels    {2 2}
@@ -90,6 +108,16 @@ set cts_block_tap_buffer  BUFx12_ASAP7_75t_L
 set cts_chain_min_length  8
 set cts_setup_margin_ps   10
 set cts_hold_margin_ps    0
+# Receive inputs run straight to the partitions and miss hold by about
+# 40 ps after the tree; each gets a chain of HB4xp67 (about 28 ps at FF and
+# 55 ps at SS each, the kit's hold buffer, which the repairs otherwise
+# leave alone). Every other endpoint under the margin then gets one at its
+# own pin, in place of the resizer's hold repair.
+set cts_port_hold_cell          HB4xp67_ASAP7_75t_L
+set cts_endpoint_hold_cell      HB4xp67_ASAP7_75t_L
+set cts_hold_driver_cell        BUFx4_ASAP7_75t_L
+set cts_port_hold_step_fast_ps  28
+set cts_port_hold_step_slow_ps  55
 set cts_hold_buffer_pct   40
 set cts_repair_passes     20
 

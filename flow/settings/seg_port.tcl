@@ -70,7 +70,8 @@ set setup_margin_ps       15
 # enable. The SRAMs hang on copies of their unit gates at the trunk taps,
 # trimmed towards a lead of 50 ps over the registers that drive them,
 # which the macros' 50 ps input hold needs. A trim buffer moves the lead
-# by 40 to 50 ps, so leads up to 95 ps are kept.
+# by 40 to 50 ps, so leads up to 95 ps are kept. A tree buffer that drives
+# a clock sink above 60 ps of slew at SS is swapped for the next size.
 set cts_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer       BUFx12_ASAP7_75t_L
 set cts_cluster_size      20
@@ -90,6 +91,9 @@ set cts_sram_driver       BUFx16f_ASAP7_75t_L
 set cts_leaf_gate_cell    ICGx4_ASAP7_75t_L
 set cts_strong_gate_cell  ICGx5_ASAP7_75t_L
 set cts_leaf_gate_slew_ps 60
+set cts_sink_slew_ps      60
+set cts_driver_sizes      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_split_buffer      BUFx12_ASAP7_75t_L
 set cts_enable_buffer     BUFx4_ASAP7_75t_L
 set cts_trunk_clock       core_clk
 set cts_trunk_buffer      BUFx16f_ASAP7_75t_L
@@ -99,7 +103,14 @@ set cts_balance_step_ps   22
 set cts_balance_levels    {2 2}
 set cts_balance_percentile 0.5
 set cts_setup_margin_ps   15
-set cts_hold_margin_ps    0
+# Hold is repaired here with 10 ps of margin, and scan inputs with 15 ps
+# more, by chains of HB4xp67 (about 28 ps a cell at FF), against the
+# 34.6 ps that the routed tree took from them in the whole sign-off run of
+# fc00acf.
+set cts_hold_margin_ps    10
+set cts_scan_hold_extra_ps 15
+set cts_scan_hold_cell    HB4xp67_ASAP7_75t_L
+set cts_scan_hold_step_ps 28
 set cts_hold_buffer_pct   40
 set cts_repair_passes     20
 
@@ -113,15 +124,21 @@ set cts_repair_passes     20
 set grt_layer_adjustments  {M2 0.45 M3 0.3 M4 0.25 M5 0.25 M6 0.25}
 set grt_region_adjustments {}
 set grt_setup_margin_ps    10
-# Setup repair at global route took 14 minutes on the partition and moved
-# TNS from -39,260 to -5,906 ps but not the worst path, and hold repair
-# then made no step in 21 minutes on 5,213 endpoints. Both are off until
-# the RTL's port-fed enables are fixed, and hold is left to the clock tree
-# stage's repair and to an ECO on the routed database.
-set grt_setup_repair       0
+# With the clock tree stage's repair on placement parasitics alone, the
+# whole sign-off run of fc00acf ended at -73.5 ps of setup (301 endpoints)
+# and -34.6 ps of hold at FF (834 endpoints, most at scan inputs). Setup is
+# repaired here on the global route's parasitics: five passes took the
+# estimate from -80.8 to -62.4 ps in about five minutes. Hold repair here,
+# with a margin of 15 ps, found 10,691 endpoints and made no step in five
+# minutes, so hold takes its margin at the clock tree stage instead, with
+# more at the scan inputs.
+set grt_setup_repair       1
 set grt_hold_repair        0
-set grt_hold_margin_ps     5
+set grt_hold_margin_ps     15
 set grt_hold_buffer_pct    40
+# Four data pins reached 419 ps of slew at SS after extraction, over the
+# 320 ps limit, where the repair had kept 10% of margin on the estimate.
+set grt_slew_margin_pct    25
 set grt_repair_passes      5
 
 # ---------------------------------------------------------------------------

@@ -89,7 +89,7 @@ $(seg_port_views)/seg_port_%.lib $(seg_port_views)/seg_port_%.spef: $(FLOW_BUILD
 
 $(seg_port_views)/seg_port.lef $(seg_port_views)/seg_port.v $(seg_port_views)/seg_port.sdc: $(seg_port_views)/seg_port_slow.lib
 
-seg_cluster_gds_lefs  := $(seg_port_views)/seg_port.lef
+seg_cluster_gds_lefs  := $(abspath $(seg_port_views)/seg_port.lef)
 seg_cluster_gds_merge := $(FLOW_BUILD)/seg_port/9_final.gds
 
 .PHONY: seg_port-views

@@ -53,6 +53,12 @@ yet (no global route means no overflow, no routing means no DRC count).
    2026-12-20  fc00acf     seg_port     clock tree        -29.2     -1,364    -0.5       --        --     --         2026-12-20_seg_port_clock_trunk, 7
    2026-12-20  fc00acf     seg_port     detailed route    -98.3     -8,441    -28.3      0         0      --         2026-12-20_seg_port_clock_trunk, 7
    2026-12-20  fc00acf     seg_port     sign-off, whole   -73.5     --        -34.6      --        0      8,312      2026-12-20_seg_port_signoff, 4
+   2026-12-20  c2c904d     seg_port     clock tree        -31.7     -1,450    +10.0      --        --     --         2026-12-20_second_pass, 1
+   2026-12-20  c2c904d     seg_port     global route      -76.6     -8,050    -11.1      0         --     --         2026-12-20_second_pass, 1
+   2026-12-20  c2c904d     seg_port     detailed route    -76.4     -8,026    -11.1      0         0      --         2026-12-20_second_pass, 3
+   2026-12-20  c2c904d     seg_port     sign-off, whole   -79.3     --        -11.2      --        0      9,584      2026-12-20_second_pass, 3
+   2026-12-20  c2c904d     seg_cluster  clock tree        -106.8    -38,084   -57.0      --        --     --         2026-12-20_second_pass, 2 (trial views)
+   2026-12-20  c2c904d     seg_cluster  global route      -170.5    -63,642   -36.6      0         --     --         2026-12-20_second_pass, 2 (trial views)
    ==========  ==========  ===========  ================  ========  ========  =========  ========  =====  =========  ==================================
 
 The area column is the standard-cell area without macros. The partition

@@ -37,7 +37,7 @@ model = ["sim/fakeregfile_64x64.sv"]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the floorplan swaps every flop for a scan flop and ties the synthesised gates' test enables to test_mode, and the chains are stitched after placement"
+reason = "the floorplan swaps every flop for a scan flop and ties the synthesised gates' test enables to scan_en, and the chains are stitched after placement"
 
 [[allow]]
 what   = "unread_input"

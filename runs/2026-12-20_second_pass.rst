@@ -171,3 +171,38 @@ ends at a gate copy's enable::
 
 The worst hold path is a residue buffer register into a residue SRAM's
 write data, which needs 50 ps of hold. No repair ran after detailed route.
+
+4 Top on the routed partition's views
+=====================================
+
+The top was then built by ``make seg_cluster-finish`` with eight threads
+on the partition's views of ``c2c904d``, from its synthesis onward (commit
+``91f363e``). It placed at +4.2 ps and hold -3.7 ps, with 28,447 cells and
+66.4% utilization.
+
+.. table:: Top stages on the routed partition's views
+
+   ======================  ==========  ==========  ========  ========  =======
+   stage                   WNS (ps)    TNS (ps)    hold      overflow  cells
+   ======================  ==========  ==========  ========  ========  =======
+   placement               +4.2        0           -3.7      --        28,447
+   clock tree, after tree  -204.2      -45,291     -568.5    --        --
+   clock tree, repaired    -268.5      -37,535     -54.5     --        57,480
+   global route            -252.5      -84,308     -33.1     0         57,571
+   ======================  ==========  ==========  ========  ========  =======
+
+The top's registers came out at 1,004.9 ps at SS, spread over 53.8 ps
+(29.8 ps at the port registers), against the partitions' registers at
+about 990 ps. The stage added 7,268 cells at the receive inputs and 709 at
+other endpoints. The setup repair had reached -73.0 ps before the hold
+chains, and one chain then cost 195 ps: the chain for ``core_rst_n`` at
+partition 0's pin was placed at the partition's lower left corner, since
+the procedure took the instance's box for a partition's pin, and its
+HB4xp67 drove some 250 um of wire::
+
+     1    0.6   45.4  357.6 1675.7 ^ pin_hold_443_buffer/Y (HB4xp67_ASAP7_75t_L)
+     1   53.9  116.3   78.9 1754.7 ^ pin_hold_442_buffer/Y (BUFx4_ASAP7_75t_L)
+               616.6  200.5 1955.1 ^ u_port_0/core_rst_n (seg_port)
+
+The procedure now places a partition pin's chain at the pin. That change
+came after this layout and has not been run.

@@ -59,6 +59,9 @@ yet (no global route means no overflow, no routing means no DRC count).
    2026-12-20  c2c904d     seg_port     sign-off, whole   -79.3     --        -11.2      --        0      9,584      2026-12-20_second_pass, 3
    2026-12-20  c2c904d     seg_cluster  clock tree        -106.8    -38,084   -57.0      --        --     --         2026-12-20_second_pass, 2 (trial views)
    2026-12-20  c2c904d     seg_cluster  global route      -170.5    -63,642   -36.6      0         --     --         2026-12-20_second_pass, 2 (trial views)
+   2026-12-20  91f363e     seg_cluster  placement         +4.2      0         -3.7       --        --     --         2026-12-20_second_pass, 4
+   2026-12-20  91f363e     seg_cluster  clock tree        -268.5    -37,535   -54.5      --        --     --         2026-12-20_second_pass, 4
+   2026-12-20  91f363e     seg_cluster  global route      -252.5    -84,308   -33.1      0         --     --         2026-12-20_second_pass, 4
    ==========  ==========  ===========  ================  ========  ========  =========  ========  =====  =========  ==================================
 
 The area column is the standard-cell area without macros. The partition

@@ -614,7 +614,12 @@ proc chain_pin_holds {pins master step_fast_ps step_slow_ps margin_ps setup_marg
         if {$count <= 0} {
             continue
         }
-        set box   [[$iterm getInst] getBBox]
+        # at a partition's pin itself, not at the partition's corner
+        if {$block_pin} {
+            set box [$iterm getBBox]
+        } else {
+            set box [[$iterm getInst] getBBox]
+        }
         set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
         set loads [list $iterm]
         if {$block_pin} {

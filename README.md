@@ -22,32 +22,30 @@ south band, the cell buffer above the two channels.*
 
 The RTL is frozen at commit `fb69a16` and the outlines at `2df7954`
 (specification, section 15). Figures name the run that made them; each is
-recorded in `runs/`. Nothing here is signed off. The partition has been
-routed to GDS three times and run whole through `signoff run`; on the
-layout of `fc00acf` every check passes but slack, clocks and electrical
-(record *seg_port first whole sign-off runs*); the
-top has reached global route on the routed partition's views and has had
-no whole run.
+recorded in `runs/`. Nothing here is signed off. The partition's layout of
+`c2c904d` was built from an empty build folder by make and run whole
+through `signoff run`: every check passes but slack, clocks and electrical
+(record *Second pass of both levels to sign-off*). The top was then built by make on that partition's views, with its own column trunk, and reached detailed route; it has had no whole run yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition -73.5 ps routed and extracted (301 endpoints), no repair after the clock tree | whole run on the layout of `fc00acf` |
-| top, setup at SS with 5% OCV | 889 ps, slack >= 0 | -180.7 ps and hold -131.9 ps after global route without overflow, on the routed partition's views (estimate) | `make seg_cluster-global-route` at `9f44ae1` |
-| hold at SS, TT and FF | slack >= 0 | partition -16.2 ps at SS, -34.6 ps at FF (834 endpoints) | whole run on the layout of `fc00acf` |
-| latency, first TLP beat to first fabric beat | at most 22 cycles | 15 cycles | bench `+test=latency`, `fb69a16` |
-| accepted beats per cycle, lowest port | 1.0 | 1.000, every controller at its latest allowed credit reuse | bench `+test=workload`, `fb69a16` |
-| partition outline | near 2:1 at 46% starting utilization | 133.056 x 250.56 um (1.88:1), 46.1% at floorplan, 49.1% after the clock tree | `scripts/utilization.py`, `2df7954`; clock tree record |
+| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition -79.3 ps routed and extracted (480 endpoints), no repair after detailed route | whole run on the layout of `c2c904d` |
+| top, setup at SS with 5% OCV | 889 ps, slack >= 0 | -252.5 ps after global route without overflow (estimate); the worst path is `core_rst_n` into partition 0 behind a hold chain placed at the partition's corner | `make seg_cluster-global-route` on the layout of `91f363e` |
+| hold at SS, TT and FF | slack >= 0 | partition +14.8 ps at SS, -11.2 ps at FF (247 endpoints); top -33.1 ps after global route (estimate) | whole run on the layout of `c2c904d`; top global route at `91f363e` |
+| latency, first TLP beat to first fabric beat | at most 22 cycles | 15 cycles | bench `+test=latency`, whole run of `c2c904d` |
+| accepted beats per cycle, lowest port | 1.0 | 1.000, every controller at its latest allowed credit reuse | bench `+test=workload`, whole run of `c2c904d` |
+| partition outline | near 2:1 at 46% starting utilization | 133.056 x 250.56 um (1.88:1), 46.1% at floorplan, 53.6% routed | `scripts/utilization.py`, `2df7954`; whole run of `c2c904d` |
 | channels between partitions | at most 12 um | 12.096 um (28 sites) | `make seg_cluster-floorplan` |
-| SLVT share | at most 35% of cells | 0.3% (partition placement) | `5_place_figures.txt`, `2df7954` |
+| SLVT share | at most 35% of cells | 0.5% (partition placement), 0.3% (top placement) | `5_place_figures.txt`, `c2c904d` |
 | flops behind clock gates | at least 92% | 99.7% (partition), 94.7% (top) at synthesis | `scripts/clock_gating.py`, `46cc350` |
-| idle standard-cell power | at most 15% of full load | 10.5% (3.02 of 28.79 mW), routed partition with extracted parasitics | `make idle-power` on the layout of `2990380` |
-| cells per partition, trial estimate | about 24,000 | 45,859 at `DESCRIPTOR_DEPTH` 2; 57,183 routed | `make seg_port-synth`, `fb69a16`; route at `fc00acf` |
-| cells in the top, trial estimate | about 16,000 | 16,639 | `make seg_cluster-synth`, `46cc350` |
-| line and branch coverage | at least 90% | 100% and 100% at both levels, no exclusion | whole run, `fc00acf` |
-| static IR drop | at most 3% per rail, both levels added | partition alone 0.89% at 88.0 mW; top not measured | whole run on the layout of `fc00acf` |
-| skew at port registers | 5% of the period (44.5 ps) | partition 32.3 ps; top 180.1 ps at SS after its tree (estimate) | whole run, `fc00acf`; top clock tree at `9f44ae1` |
-| clock slew at register pins | 60 ps | 16 of 12,091 pins over at TT, worst 115.4 ps | whole run, `fc00acf` |
-| routing, DRC, LVS, antennas | clean | partition clean (the kit has no antenna rules); top not routed | whole run, `fc00acf` |
+| idle standard-cell power | at most 15% of full load | 11.0% (2.53 of 23.06 mW), routed partition with extracted parasitics | `make idle-power` on the layout of `c2c904d` |
+| cells per partition, trial estimate | about 24,000 | 45,859 at `DESCRIPTOR_DEPTH` 2; 64,526 placed after routing, 12,227 of them hold chains at scan inputs | `make seg_port-synth`, `fb69a16`; whole run of `c2c904d` |
+| cells in the top, trial estimate | about 16,000 | 16,639 at synthesis; 57,571 after global route, 7,977 of them hold chains | `make seg_cluster-synth`, `46cc350`; top global route at `91f363e` |
+| line and branch coverage | at least 90% | 100% and 100% at both levels, no exclusion | whole runs |
+| static IR drop | at most 3% per rail, both levels added | partition alone 0.89% at 89.1 mW; top not measured | whole run of `c2c904d` |
+| skew at port registers | 5% of the period (44.5 ps) | partition 61.9 ps at SS (31 of 1,119 port registers over); top 29.8 ps at SS after its tree (estimate) | whole run of `c2c904d`; top clock tree at `91f363e` |
+| clock slew at register pins | 60 ps | partition passes, worst 52.8 ps | whole run of `c2c904d` |
+| routing, DRC, LVS, antennas | clean | partition clean (the kit has no antenna rules); top global route without overflow, detailed route not finished | whole run of `c2c904d`; top global route at `91f363e` |
 
 ## Status
 
@@ -69,39 +67,43 @@ Closed:
   coverage, and mutants: 29 of 30 and 19 of 20 at both levels.
 - Constraints by mode, and the flow through placement at both levels,
   with the partition placed at +15.6 ps on the frozen RTL and outline.
-- The partition from placement to GDS and hand-off views through make:
-  an own clock trunk with leaf-level gates (398 ps of insertion at SS,
-  +0.4 ps after the tree stage's repair on the placement estimate, the
-  cell buffer SRAMs now clocked ahead of their registers), global route
-  without overflow, a detailed route clean in 36 minutes, fill, GDS, and
-  a timing view and SPEF for each corner, each written in a session of
-  its own. The whole sign-off run of the layout of `fc00acf` passes
-  every check but slack, clocks and electrical: lock, design, bench,
-  coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
-  placement, macros, grid, routing, drc, lvs, power (88.0 mW), ir
-  (0.89%), parasitics, corners, sdc, constrained and exceptions.
-- Global route of the top without overflow, and the crossbar's widest cut
-  measured from it (review finding R12: 30% of the tracks).
+- Both levels' flow through make from an empty build folder, with the
+  partition taken to GDS and hand-off views (a timing view and SPEF for
+  each corner, each written in a session of its own). The partition's
+  tree is an own trunk with leaf-level gates, 410 ps of insertion at SS,
+  clock slew within 60 ps after sizing and splitting its slow drivers,
+  and hold chains of the kit's hold buffer at scan inputs. Its detailed
+  route is clean (78 minutes on eight threads), and its whole sign-off
+  run of the layout of `c2c904d` passes every check but slack, clocks and
+  electrical: lock, design, bench, coverage, mutants, gatesim, size,
+  equiv, rtl, structure, crossings, placement, macros, grid, routing,
+  drc, lvs, power (89.1 mW), ir (0.89%), parasitics, corners, sdc,
+  constrained and exceptions.
+- The top's clock trunk, repeated every 100 um and balanced by
+  construction for `core_clk` and `aux_clk`: its registers spread over
+  53.8 ps at SS (180.1 ps with the tree builder's own tree), and the
+  partitions' clock pins within 4 ps of each other. The top's global
+  route ends without overflow, as it did when the crossbar's widest cut
+  was measured from it (review finding R12: 30% of the tracks).
 - The project's own scripts (scan shift, flat timing, idle power, gating,
   SLVT, utilization, IR total) and `make signoff`, each seen to fail on a
-  bad input. Idle power on the routed partition: 10.5% of full load.
+  bad input. Idle power on the routed partition: 11.0% of full load.
 
 Open, with each miss in `signoff/pending`:
 
-- The partition's timing after routing: setup -73.5 ps and hold -34.6 ps
-  in the whole run of `fc00acf`, with no repair after the clock tree
-  stage, 16 register clock pins over the 60 ps clock slew at TT and 4
-  data pins over the slew limit. The routed repair (or an ECO on the
-  routed database) and a tree whose branches end on fewer gate clock pins
-  come next.
-- The top: detailed route, GDS, whole run and the top's tree. On the
-  routed partition's views its global route ends without overflow at
-  -180.7 ps and -131.9 ps of hold, after 16,720 hold buffers. Its
-  registers sit at about 980 ps of insertion behind chains of up to 25
-  BUFx12 and spread over 180 ps at SS, so it needs the partition's
-  own-trunk construction too. A trial detailed route of the top on
-  estimated views had 12,982 violations at 80% of its first pass after 48
-  minutes on three threads.
+- The partition's timing: setup -79.3 ps (480 endpoints, worst at a gate
+  copy's enable) and hold -11.2 ps at FF (247 endpoints, worst at a
+  residue SRAM's write data), with no repair after detailed route; port
+  skew 61.9 ps at SS, where 31 port registers sit below a buffer that the
+  slew splits added; 15 data pins over the slew limit at FF. A scripted
+  ECO on the routed database and a split that keeps port registers
+  balanced come next.
+- The top: its detailed route, GDS, whole run and timing. After global
+  route it reads -252.5 ps and -33.1 ps of hold (estimate). The worst
+  paths run 700 um from a partition's cell outputs to the far end of the
+  crossbar band, and `core_rst_n` into partition 0 passes a hold chain
+  that the clock tree stage placed at the partition's corner instead of
+  at its pin (fixed in the flow after this layout, not yet run).
 - Flat timing, the scan shift on final netlists, gating, SLVT share and
   the IR total, which need the top's final netlist.
 - The partition count is about 1.9 times the requirements' trial estimate
@@ -138,18 +140,11 @@ The test command, which `.ci/run` calls:
 It runs the bench, coverage and mutants at both levels beside the flow
 through global placement of `seg_port` with its constraint, macro and
 supply checks, the early sign-off runs of both levels and the floorplan
-and scan check, and closes with a count of the two groups. A trial from a
-fresh clone of `2df7954`, with 3 flow threads and 2 signoff jobs on a
-loaded machine, passed in 30 minutes. A second, from `08be986`, passed its
-function checks in 34 minutes but failed the floorplan check (aux chain
-ending on a synchronizer's first stage); after the fix of `e38e0db` the
-flow through global placement, the floorplan check and the early runs
-passed in the same clone. CI on the landing of `083c647` passed in 19
-minutes. Since then the bench drives a seventh partition and the shift
-mode's constraint check frees both scan controls; `make ci-flow` and the
-floorplan check pass on `0870f51`, and the function checks ran inside the
-whole sign-off run of `9f44ae1`, but the whole of `make ci` has not been
-run on this commit.
+and scan check, and closes with a count of the two groups. A trial of
+`.ci/run` from a fresh clone of `99669c3`, with an empty HOME, two flow
+threads and one signoff job beside the place-and-route runs, passed in
+59 minutes (`ci: 2 passed, 0 failed`), most of it in the mutant runs.
+CI on the landing of `083c647` passed in 19 minutes.
 
 Other targets:
 

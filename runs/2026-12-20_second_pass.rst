@@ -205,4 +205,7 @@ HB4xp67 drove some 250 um of wire::
                616.6  200.5 1955.1 ^ u_port_0/core_rst_n (seg_port)
 
 The procedure now places a partition pin's chain at the pin. That change
-came after this layout and has not been run.
+came after this layout and has not been run in the flow. Run alone on the
+trial views' repaired tree, it added 401 cells at 311 endpoints and left
+setup at -93.1 ps, where the earlier procedure took it from -93.1 to
+-109.6 ps.

@@ -22,7 +22,13 @@ flow_previous_7_global_route = 6_cts.odb
 flow_previous_8_route        = 7_global_route.odb
 flow_previous_9_finish       = 8_route.odb
 
-flow_timed_stages += 6_cts 7_global_route 8_route
+flow_timed_stages += 6_cts 7_global_route 8_route 8_eco
+
+# Hold chains on the routed database from extracted slack. The stage stands
+# beside the chain for now: finish still reads 8_route.odb.
+flow_inputs_8_eco   = $(flow_scripts)/load.tcl $(flow_scripts)/eco.tcl $(flow_scripts)/clock_tree_procs.tcl
+flow_section_8_eco  = eco
+flow_previous_8_eco = 8_route.odb
 
 # The platform's files are read where they lie, never copied in.
 route_platform  := $(FLOW_HOME)/platforms/asap7
@@ -41,7 +47,7 @@ route_empty     := fake.*
 # rules of one design
 # ---------------------------------------------------------------------------
 define route_design
-$(foreach stage,$(ROUTE_STAGES),$(eval $(call flow_stamp,$(1),$(stage))))
+$(foreach stage,$(ROUTE_STAGES) 8_eco,$(eval $(call flow_stamp,$(1),$(stage))))
 
 $$($(1)_out)/6_cts.odb: $$($(1)_out)/stamps/6_cts.hash
 	$$(call flow_openroad,$(1),6_cts,cts.tcl)
@@ -57,6 +63,9 @@ $$($(1)_out)/7_global_route.odb: $$($(1)_out)/stamps/7_global_route.hash
 $$($(1)_out)/8_route.odb: $$($(1)_out)/stamps/8_route.hash
 	$$(call flow_openroad,$(1),8_route,route.tcl)
 
+$$($(1)_out)/8_eco.odb: $$($(1)_out)/stamps/8_eco.hash
+	$$(call flow_openroad,$(1),8_eco,eco.tcl)
+
 $$($(1)_out)/9_final.gds: $$($(1)_out)/stamps/9_finish.hash
 	$$(call flow_openroad,$(1),9_finish,finish.tcl)
 	$(FLOW_PYTHON) $(flow_scripts)/gds.py $$($(1)_out)/9_final.def $$@ --top $(1) \
@@ -65,10 +74,11 @@ $$($(1)_out)/9_final.gds: $$($(1)_out)/stamps/9_finish.hash
 	    > $$($(1)_out)/logs/9_gds.log 2>&1 || { tail -20 $$($(1)_out)/logs/9_gds.log; exit 1; }
 	$(FLOW_PYTHON) $(flow_scripts)/picture.py $$($(1)_out)/reports/9_final.boxes $$($(1)_out)/reports/9_final.png
 
-.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-finish
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-finish
 $(1)-cts:          $$($(1)_out)/6_cts.odb
 $(1)-global-route: $$($(1)_out)/7_global_route.odb
 $(1)-route:        $$($(1)_out)/8_route.odb
+$(1)-eco:          $$($(1)_out)/8_eco.odb
 $(1)-finish:       $$($(1)_out)/9_final.gds
 endef
 

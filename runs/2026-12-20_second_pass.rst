@@ -209,3 +209,20 @@ came after this layout and has not been run in the flow. Run alone on the
 trial views' repaired tree, it added 401 cells at 311 endpoints and left
 setup at -93.1 ps, where the earlier procedure took it from -93.1 to
 -109.6 ps.
+
+5 Hold ECO on the routed partition
+==================================
+
+A scripted stage, ``make seg_port-eco``, reads the routed database,
+extracts it and reads the parasitics into each corner, adds hold chains
+of HB1xp67 (about 10 ps a cell at FF) at each endpoint under 5 ps of hold,
+held to its setup slack, legalizes, and routes again only the nets of new
+or moved cells. Extraction alone annotated one corner and read +44.5 ps of
+setup, so the stage writes the SPEF and reads it with ``-corner`` for each
+corner, after which its figures equal the whole run's::
+
+    routed: setup -79.3 ps, hold -11.2 ps
+    hold chains: 424 endpoints, 867 cells, 1829 nets to route again
+
+The stage stands beside the chain: finish still reads ``8_route.odb``, so
+no layout in this record contains its chains. Its detailed route was still running when this record was written.

@@ -623,17 +623,29 @@ proc chain_pin_holds {pins master step_fast_ps step_slow_ps margin_ps setup_marg
         set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
         set loads [list $iterm]
         if {$block_pin} {
-            set inst  [buffer_loads pin_hold_[incr ::pin_hold_serial] $driver $location $loads]
+            set inst  [buffer_loads [free_name pin_hold] $driver $location $loads]
             set loads [list [$inst findITerm A]]
             incr added
         }
         for {set index 0} {$index < $count} {incr index} {
-            set inst  [buffer_loads pin_hold_[incr ::pin_hold_serial] $master $location $loads]
+            set inst  [buffer_loads [free_name pin_hold] $master $location $loads]
             set loads [list [$inst findITerm A]]
             incr added
         }
     }
     return $added
+}
+
+# The next prefix_N that names neither a net nor a buffer, since a later
+# stage adds chains to a design that has some.
+proc free_name {prefix} {
+    set block [ord::get_db_block]
+    while 1 {
+        set name ${prefix}_[incr ::pin_hold_serial]
+        if {[$block findNet $name] eq "NULL" && [$block findInst ${name}_buffer] eq "NULL"} {
+            return $name
+        }
+    }
 }
 
 # Data pins of the endpoints whose hold slack is under margin_ps.

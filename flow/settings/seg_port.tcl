@@ -155,3 +155,15 @@ set drt_end_iteration      20
 # The filler placer takes only fillers of a gap's own threshold implant, and
 # stopped at the first SLVT cell with the LVT fillers alone (DPL-0050).
 set fill_cells             {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ---------------------------------------------------------------------------
+# eco
+# ---------------------------------------------------------------------------
+# Hold chains on the routed database, from extracted slack. HB1xp67 takes
+# about 10 ps at FF and 18 ps at SS.
+set eco_hold_margin_ps     5
+set eco_hold_cell          HB1xp67_ASAP7_75t_L
+set eco_hold_step_fast_ps  10
+set eco_hold_step_slow_ps  18
+set eco_setup_margin_ps    5
+set eco_hold_driver_cell   BUFx4_ASAP7_75t_L

@@ -224,5 +224,16 @@ corner, after which its figures equal the whole run's::
     routed: setup -79.3 ps, hold -11.2 ps
     hold chains: 424 endpoints, 867 cells, 1829 nets to route again
 
-The stage stands beside the chain: finish still reads ``8_route.odb``, so
-no layout in this record contains its chains. Its detailed route was still running when this record was written.
+Its detailed route then failed. After nine minutes with no violation at
+20% of the first pass it reported 742,007 at 30%, with 26.5 GB in use, and
+it was stopped so as not to starve the top's route::
+
+    Completing 20% with 0 violations.
+    Completing 30% with 742007 violations.
+
+The cause is not known yet. The candidates are the guides that the
+incremental global route gave every net, the wires of moved cells that
+the stage did not destroy (it compares placements, and legalization may
+flip a cell in place), and cells legalized over existing wires. The stage
+stands beside the chain, finish still reads ``8_route.odb``, and no layout
+in this record contains its chains.

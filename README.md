@@ -96,9 +96,10 @@ Open, with each miss in `signoff/pending`:
   residue SRAM's write data), with no repair after detailed route; port
   skew 61.9 ps at SS, where 31 port registers sit below a buffer that the
   slew splits added; 15 data pins over the slew limit at FF. A hold ECO
-  on the routed database (`make seg_port-eco`) has run once on a copy
-  and is not yet in the chain, and a split that keeps port registers
-  balanced comes next.
+  on the routed database (`make seg_port-eco`) placed 867 cells at 424
+  endpoints on a copy, but its incremental route failed with 742,007
+  violations at 30% of its first pass, so it is not in the chain. That
+  route and a split that keeps port registers balanced come next.
 - The top: its detailed route, GDS, whole run and timing. After global
   route it reads -252.5 ps and -33.1 ps of hold (estimate). The worst
   paths run 700 um from a partition's cell outputs to the far end of the
@@ -153,7 +154,7 @@ Other targets:
 |---|---|
 | `make seg_port-place`, `make seg_cluster-place` | synthesis, floorplan, power grid, placement |
 | `make seg_port-finish`, `make seg_cluster-finish` | clock tree, global and detailed route, fill and GDS, on the placement |
-| `make seg_port-eco` | hold chains on the routed database from extracted slack (beside the chain: finish does not read it yet) |
+| `make seg_port-eco` | hold chains on the routed database from extracted slack; beside the chain, since finish does not read it, and its first route failed (record *Second pass of both levels to sign-off*, section 5) |
 | `make signoff` | every level to GDS, `signoff run` whole at each, then the project's own scripts, one line each |
 | `make bench` | the bench at both levels through `signoff run --only` |
 | `make model` | the Murphi models |

@@ -210,6 +210,19 @@ trial views' repaired tree, it added 401 cells at 311 endpoints and left
 setup at -93.1 ps, where the earlier procedure took it from -93.1 to
 -109.6 ps.
 
+The detailed route started from the global route on eight threads and
+converged slowly, in contrast to the partition's::
+
+    Completing 100% with 15649 violations.     (first pass, 40 minutes)
+    Completing 100% with 5120 violations.      (second pass, 50 minutes)
+    Completing 100% with 4782 violations.      (third pass, 10 minutes)
+
+It was still running when this record was written, so the top has no GDS
+and no whole run. The cause has not been found. The global route's
+congestion map is the first place to look: M2 has 10,826 gcells over
+their adjusted capacity, and the band's M2 a mean demand of 0.37 of its
+tracks, against 0.39 for the earlier top with the tree builder's tree.
+
 5 Hold ECO on the routed partition
 ==================================
 

@@ -25,7 +25,7 @@ The RTL is frozen at commit `fb69a16` and the outlines at `2df7954`
 recorded in `runs/`. Nothing here is signed off. The partition's layout of
 `c2c904d` was built from an empty build folder by make and run whole
 through `signoff run`: every check passes but slack, clocks and electrical
-(record *Second pass of both levels to sign-off*). The top was then built by make on that partition's views, with its own column trunk, and reached detailed route; it has had no whole run yet.
+(record *Second pass of both levels to sign-off*). The top was then built by make on that partition's views, with its own column trunk, and reached detailed route, which was still converging at the end of the session (4,782 violations after its third pass); it has had no whole run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -45,7 +45,7 @@ through `signoff run`: every check passes but slack, clocks and electrical
 | static IR drop | at most 3% per rail, both levels added | partition alone 0.89% at 89.1 mW; top not measured | whole run of `c2c904d` |
 | skew at port registers | 5% of the period (44.5 ps) | partition 61.9 ps at SS (31 of 1,119 port registers over); top 29.8 ps at SS after its tree (estimate) | whole run of `c2c904d`; top clock tree at `91f363e` |
 | clock slew at register pins | 60 ps | partition passes, worst 52.8 ps | whole run of `c2c904d` |
-| routing, DRC, LVS, antennas | clean | partition clean (the kit has no antenna rules); top global route without overflow, detailed route not finished | whole run of `c2c904d`; top global route at `91f363e` |
+| routing, DRC, LVS, antennas | clean | partition clean (the kit has no antenna rules); top global route without overflow; detailed route not finished, 4,782 violations after its third pass | whole run of `c2c904d`; top global route at `91f363e` |
 
 ## Status
 
@@ -100,8 +100,11 @@ Open, with each miss in `signoff/pending`:
   endpoints on a copy, but its incremental route failed with 742,007
   violations at 30% of its first pass, so it is not in the chain. That
   route and a split that keeps port registers balanced come next.
-- The top: its detailed route, GDS, whole run and timing. After global
-  route it reads -252.5 ps and -33.1 ps of hold (estimate). The worst
+- The top: its detailed route, GDS, whole run and timing. Its detailed
+  route converges slowly (15,649, 5,120 and 4,782 violations after its
+  first three passes, in 100 minutes on eight threads), and was still
+  running at the end of the session. After global route it reads
+  -252.5 ps and -33.1 ps of hold (estimate). The worst
   paths run 700 um from a partition's cell outputs to the far end of the
   crossbar band, and `core_rst_n` into partition 0 passes a hold chain
   that the clock tree stage placed at the partition's corner instead of

@@ -25,7 +25,10 @@ The RTL is frozen at commit `fb69a16` and the outlines at `2df7954`
 recorded in `runs/`. Nothing here is signed off. The partition's layout of
 `c2c904d` was built from an empty build folder by make and run whole
 through `signoff run`: every check passes but slack, clocks and electrical
-(record *Second pass of both levels to sign-off*). The top was then built by make on that partition's views, with its own column trunk, and reached detailed route, which was still converging at the end of the session (4,782 violations after its third pass); it has had no whole run.
+(record *Second pass of both levels to sign-off*). The top was then built
+by make on that partition's views, with its own column trunk, and reached
+detailed route, which was still converging at the end of the session
+(4,782 violations after its third pass); it has had no whole run.
 
 | target | limit | measured | run |
 |---|---|---|---|

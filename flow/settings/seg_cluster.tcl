@@ -55,7 +55,12 @@ set pdn_top_pitch         10.8
 # partition 0, and partition 5 returns to the chain outputs.
 set route_layers          {M2 M7}
 set clock_layers          {M4 M7}
-set place_density         0.55
+# The first detailed route of the top stalled at 4,782 violations after
+# three passes (100 minutes), 3,168 of them M2 end-of-line keep-outs, in
+# seven blobs where the placer had packed the crossbar's AO221 trees to the
+# target density while the band stood nearly empty (the top's own cells take
+# about 3% of the free area). A lower target spreads them over more tracks.
+set place_density         0.30
 set place_routability     0
 set setup_margin_ps       0
 set scan_segment_tail     {u_port_0 scan_in}
@@ -124,7 +129,9 @@ set cts_repair_passes     20
 # ---------------------------------------------------------------------------
 # global route
 # ---------------------------------------------------------------------------
-set grt_layer_adjustments  {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# M2 and M3 keep more of their tracks for pin access, as in the partition,
+# where the same adjustments made its detailed route converge.
+set grt_layer_adjustments  {M2 0.45 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set grt_region_adjustments {}
 set grt_setup_margin_ps    5
 # Setup repair at global route took 14 minutes on the partition and moved

@@ -26,7 +26,11 @@ foreach {layers x0 y0 x1 y1 adjustment} $grt_region_adjustments {
 # make then fails the stage on the router's overflow warning (GRT-0115).
 # The extra passes stop at 10, because overflow that outlasts them sits on
 # gcells without capacity, which further passes cannot clear.
-global_route -congestion_iterations 10 -allow_congestion -verbose \
+set route_modes {}
+if {[info exists grt_resistance_aware] && $grt_resistance_aware} {
+    lappend route_modes -resistance_aware
+}
+global_route -congestion_iterations 10 -allow_congestion -verbose {*}$route_modes \
     -congestion_report_file $reports/7_global_route_congestion.rpt
 estimate_parasitics -global_routing
 set routed_wns_ps  [sta::worst_slack -max]
@@ -61,11 +65,18 @@ if {$grt_hold_repair} {
     repair_timing -hold -hold_margin $grt_hold_margin_ps -max_utilization 70 \
         -max_buffer_percent $grt_hold_buffer_pct
 }
+
+# endpoint hold chains
+if {[info exists grt_hold_cell] && $grt_hold_cell ne ""} {
+    source $root/flow/scripts/clock_tree_procs.tcl
+    chain_pin_holds [hold_endpoints $grt_hold_margin_ps] $grt_hold_cell $grt_hold_step_fast_ps \
+        $grt_hold_step_slow_ps $grt_hold_margin_ps $grt_setup_margin_ps $grt_hold_driver_cell
+}
 set hold_buffers [expr {[llength [get_cells *]] - $cells_before_hold}]
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -congestion_iterations 100 -allow_congestion -verbose \
+global_route -congestion_iterations 100 -allow_congestion -verbose {*}$route_modes \
     -congestion_report_file $reports/7_global_route_congestion_repair.rpt
 estimate_parasitics -global_routing
 

@@ -134,14 +134,23 @@ set cts_repair_passes     20
 set grt_layer_adjustments  {M2 0.45 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set grt_region_adjustments {}
 set grt_setup_margin_ps    5
-# Setup repair at global route took 14 minutes on the partition and moved
-# TNS from -39,260 to -5,906 ps but not the worst path, and hold repair
-# then made no step in 21 minutes on 5,213 endpoints. Both are off until
-# the RTL's port-fed enables are fixed, and hold is left to the clock tree
-# stage's repair and to an ECO on the routed database.
-set grt_setup_repair       0
+# The crossbar's wires run up to 700 um, and the plain route left them on
+# M2 to M4 (46 to 20 ohm/um): a partition's cell data took 673 ps to cross
+# the band. Layer assignment by resistance put critical nets on M6 and M7
+# and took the worst estimate from -349.1 to -55.8 ps on the same clock
+# tree database, for 11 minutes a route against one.
+set grt_resistance_aware   1
+set grt_setup_repair       1
+# The resizer's hold repair is too slow here (see the clock tree section),
+# so endpoints under the margin on the routed estimate get chains of the
+# kit's smallest hold buffer (about 10 ps at FF and 18 ps at SS) at their
+# own pins, as at the clock tree stage.
 set grt_hold_repair        0
 set grt_hold_margin_ps     5
+set grt_hold_cell          HB1xp67_ASAP7_75t_L
+set grt_hold_driver_cell   BUFx4_ASAP7_75t_L
+set grt_hold_step_fast_ps  10
+set grt_hold_step_slow_ps  18
 set grt_hold_buffer_pct    40
 set grt_repair_passes      5
 

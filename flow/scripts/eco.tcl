@@ -38,24 +38,37 @@ puts [format "routed: setup %.1f ps, hold %.1f ps" $routed_setup_ps $routed_hold
 # hold chains
 # ---------------------------------------------------------------------------
 # Each endpoint under the margin gets a chain of hold buffers at its own
-# pin, sized from its extracted slack and held to its setup slack. Only the
-# nets of the new cells and of cells that legalization moved are routed
-# again.
-set places {}
+# pin, sized from its extracted slack and held to its setup slack.
+set statuses {}
+set places   {}
 foreach inst [$block getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    dict set places   [$inst getName] [list [$inst getLocation] [$inst getOrient]]
 }
 global_route -start_incremental
 set endpoints [hold_endpoints $eco_hold_margin_ps]
 set hold_cells [chain_pin_holds $endpoints $eco_hold_cell $eco_hold_step_fast_ps $eco_hold_step_slow_ps \
     $eco_hold_margin_ps $eco_setup_margin_ps $eco_hold_driver_cell]
+
+# legalize the new cells only
+# Routed cells that legalization moves or flips keep wires that no longer
+# meet their pins, so every existing cell is locked while the new ones move.
+dict for {name status} $statuses {
+    if {$status eq "PLACED"} {
+        [$block findInst $name] setPlacementStatus LOCKED
+    }
+}
 detailed_placement
+dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+}
 global_connect
 
+# nets to route again
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [$inst getOrient]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -65,14 +78,34 @@ foreach inst [$block getInsts] {
         }
     }
 }
-global_route -end_incremental
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "hold chains: [llength $endpoints] endpoints, $hold_cells cells, [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# guides for the touched nets only
+# The router takes up again every net that has a guide, and the routed
+# database keeps them all: with them, this stage once routed all 65,664
+# nets anew beside their kept wires and reached 742,007 violations at 30%
+# of the first pass. The clock nets with a non-default rule keep their
+# guides, since read back, their tapered pin vias can break the rule's
+# spacing, and only a net with guides can be repaired.
+set guided 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    if {[dict exists $touched [$net getName]] || [$net getNonDefaultRule] ne "NULL"} {
+        incr guided
+    } else {
+        $net clearGuides
+    }
+}
+puts "hold chains: [llength $endpoints] endpoints, $hold_cells cells, [dict size $touched] nets to route again, $guided with guides"
+write_db $out/8_eco_place.odb
 
 # ---------------------------------------------------------------------------
 # detailed route of the touched nets

@@ -119,10 +119,10 @@ signoff:
 rebuild: seg_port-finish seg_cluster-finish views
 
 signoff-seg_port:
-	signoff run signoff/seg_port.toml
+	signoff run signoff/seg_port.toml -j $(SIGNOFF_JOBS)
 
 signoff-seg_cluster:
-	signoff run signoff/seg_cluster.toml
+	signoff run signoff/seg_cluster.toml -j $(SIGNOFF_JOBS)
 
 scan-shift:
 	python3 scripts/scan_shift.py --top $(top_final) --port $(port_final) \

@@ -157,8 +157,12 @@ set grt_repair_passes      5
 # ---------------------------------------------------------------------------
 # detailed route
 # ---------------------------------------------------------------------------
-# Capped as in the partition, so that the stage ends with a routed database.
-set drt_end_iteration      20
+# Two routes of the top have stalled in M2 end-of-line keep-outs: 15,649,
+# 5,120 and 4,782 violations after three passes in 100 minutes, and 18,657
+# after the first pass of the spread placement. Four passes end the stage
+# with a routed database, whatever it still holds, in about an hour and a
+# half; sign-off's DRC then counts what is left.
+set drt_end_iteration      4
 
 # ---------------------------------------------------------------------------
 # finish

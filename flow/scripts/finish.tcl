@@ -16,6 +16,21 @@ global_connect
 check_placement -verbose
 
 # ---------------------------------------------------------------------------
+# net names
+# ---------------------------------------------------------------------------
+# A net named like an instance makes the written netlist ambiguous, since a
+# Verilog reader takes the name for the cell (yosys: "Failed to detect
+# width for identifier"). The top's scan margin buffers and their outputs
+# share names, so such nets are renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+    }
+}
+
+# ---------------------------------------------------------------------------
 # final views
 # ---------------------------------------------------------------------------
 set physical_only {}

@@ -71,6 +71,12 @@ driver = "BUFx4_ASAP7_75t_L"
 # ===========================================================================
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from   = ["core_rst_n", "aux_rst_n"]
-reason = "asserted asynchronously, released in step with the clock and timed to the two-flop reset synchronizers of the top and the partitions"
+to     = ["u_port_*"]
+reason = "each partition synchronizes both resets inside, where its own run judges the crossing"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+reason = "asserted asynchronously, released in step with the clock and timed to the top's two-flop reset synchronizer"

@@ -62,6 +62,12 @@ yet (no global route means no overflow, no routing means no DRC count).
    2026-12-20  91f363e     seg_cluster  placement         +4.2      0         -3.7       --        --     --         2026-12-20_second_pass, 4
    2026-12-20  91f363e     seg_cluster  clock tree        -268.5    -37,535   -54.5      --        --     --         2026-12-20_second_pass, 4
    2026-12-20  91f363e     seg_cluster  global route      -252.5    -84,308   -33.1      0         --     --         2026-12-20_second_pass, 4
+   2026-12-20  c210c32     seg_cluster  placement         +4.6      0         -3.7       --        --     --         2026-12-21_third_pass, 1
+   2026-12-20  c210c32     seg_cluster  clock tree        -100.0    -42,678   -53.5      --        --     --         2026-12-21_third_pass, 3
+   2026-12-21  b8293cf     seg_cluster  global route      -27.6     -178      -29.5      0         --     --         2026-12-21_third_pass, 3
+   2026-12-20  b8293cf     seg_port     sign-off, whole   -79.3     --        -11.2      --        0      9,584      2026-12-21_third_pass, 6
+   2026-12-21  c8736a5     seg_cluster  detailed route    -26.7     -158      -30.1      0         6      --         2026-12-21_third_pass, 4
+   2026-12-21  c8736a5     seg_cluster  sign-off, whole   -323.9    --        -46.9      --        6      --         2026-12-21_third_pass, 7 (unfinished)
    ==========  ==========  ===========  ================  ========  ========  =========  ========  =====  =========  ==================================
 
 The area column is the standard-cell area without macros. The partition

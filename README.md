@@ -18,37 +18,47 @@ packets. The design has 54 SRAM macros, nine in each partition.
 the middle as two mirrored pairs, the context store at the west of the
 south band, the cell buffer above the two channels.*
 
+![seg_cluster routed](runs/seg_cluster_route.png)
+
+*seg_cluster routed and filled (layout of `c8736a5`): six partitions in a
+row over the receive strip, the crossbar's logic spread along the middle
+of the band above them.*
+
 ## Targets and results
 
 The RTL is frozen at commit `fb69a16` and the outlines at `2df7954`
 (specification, section 15). Figures name the run that made them; each is
 recorded in `runs/`. Nothing here is signed off. The partition's layout of
 `c2c904d` was built from an empty build folder by make and run whole
-through `signoff run`: every check passes but slack, clocks and electrical
-(record *Second pass of both levels to sign-off*). The top was then built
-by make on that partition's views, with its own column trunk, and reached
-detailed route, which was still converging at the end of the session
-(4,782 violations after its third pass); it has had no whole run.
+through `signoff run`, last at `b8293cf`: every check passes but slack,
+clocks and electrical. The top was built by make on that partition's views
+to GDS (layout of `c8736a5`, record *Third pass: the top to GDS and its
+whole run*); its detailed route stopped after five passes with 6
+violations. Its first whole run had not finished at the time of writing
+(its DRC was still running); the figures below come from the reports that
+run had written, and its final netlist could not be read by the netlist
+checks until a change in the finish stage (`3294b92`, not yet run in the
+flow).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition -79.3 ps routed and extracted (480 endpoints), no repair after detailed route | whole run on the layout of `c2c904d` |
-| top, setup at SS with 5% OCV | 889 ps, slack >= 0 | -252.5 ps after global route without overflow (estimate); the worst path is `core_rst_n` into partition 0 behind a hold chain placed at the partition's corner | `make seg_cluster-global-route` on the layout of `91f363e` |
-| hold at SS, TT and FF | slack >= 0 | partition +14.8 ps at SS, -11.2 ps at FF (247 endpoints); top -33.1 ps after global route (estimate) | whole run on the layout of `c2c904d`; top global route at `91f363e` |
+| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition -79.3 ps routed and extracted (480 endpoints), no repair after detailed route | partition whole runs on the layout of `c2c904d` |
+| top, setup at SS with 5% OCV | 889 ps, slack >= 0 | -323.9 ps routed and extracted in func (86 endpoints): three of partition 0's scan inputs from the top segment's tail, then clock gate enables from the crossbar's grant at -54.5 ps; passes in shift | top whole run on the layout of `c8736a5` (timing reports) |
+| hold at SS, TT and FF | slack >= 0 | partition +14.8 ps at SS, -11.2 ps at FF (247 endpoints); top -46.9 ps at FF (22 endpoints, the receive window at `rx_tag_valid`, `rx_valid`, `rx_sop`), -8.2 ps at SS | partition whole runs on the layout of `c2c904d`; top whole run of `c8736a5` |
 | latency, first TLP beat to first fabric beat | at most 22 cycles | 15 cycles | bench `+test=latency`, whole run of `c2c904d` |
 | accepted beats per cycle, lowest port | 1.0 | 1.000, every controller at its latest allowed credit reuse | bench `+test=workload`, whole run of `c2c904d` |
-| partition outline | near 2:1 at 46% starting utilization | 133.056 x 250.56 um (1.88:1), 46.1% at floorplan, 53.6% routed | `scripts/utilization.py`, `2df7954`; whole run of `c2c904d` |
+| partition outline | near 2:1 at 46% starting utilization | 133.056 x 250.56 um (1.88:1), 46.1% at floorplan, 53.1% final | `make utilization`, layout of `c2c904d` |
 | channels between partitions | at most 12 um | 12.096 um (28 sites) | `make seg_cluster-floorplan` |
-| SLVT share | at most 35% of cells | 0.5% (partition placement), 0.3% (top placement) | `5_place_figures.txt`, `c2c904d` |
-| flops behind clock gates | at least 92% | 99.7% (partition), 94.7% (top) at synthesis | `scripts/clock_gating.py`, `46cc350` |
+| SLVT share | at most 35% of cells | 2.0% (partition), 4.5% (top), final netlists | `make vt-mix` on the layouts of `c2c904d` and `c8736a5` |
+| flops behind clock gates | at least 92% | 99.5% of the cluster's 75,990 flops (partition 99.7%, top 94.7%), final netlists | `make clock-gating` on the layouts of `c2c904d` and `c8736a5` |
 | idle standard-cell power | at most 15% of full load | 11.0% (2.53 of 23.06 mW), routed partition with extracted parasitics | `make idle-power` on the layout of `c2c904d` |
 | cells per partition, trial estimate | about 24,000 | 45,859 at `DESCRIPTOR_DEPTH` 2; 64,526 placed after routing, 12,227 of them hold chains at scan inputs | `make seg_port-synth`, `fb69a16`; whole run of `c2c904d` |
-| cells in the top, trial estimate | about 16,000 | 16,639 at synthesis; 57,571 after global route, 7,977 of them hold chains | `make seg_cluster-synth`, `46cc350`; top global route at `91f363e` |
+| cells in the top, trial estimate | about 16,000 | 16,639 at synthesis; 36,196 in the final netlist (56,396 placed with taps), after 7,640 hold cells from the clock tree stage | `make seg_cluster-synth`, `46cc350`; layout of `c8736a5` |
 | line and branch coverage | at least 90% | 100% and 100% at both levels, no exclusion | whole runs |
-| static IR drop | at most 3% per rail, both levels added | partition alone 0.89% at 89.1 mW; top not measured | whole run of `c2c904d` |
-| skew at port registers | 5% of the period (44.5 ps) | partition 61.9 ps at SS (31 of 1,119 port registers over); top 29.8 ps at SS after its tree (estimate) | whole run of `c2c904d`; top clock tree at `91f363e` |
+| static IR drop | at most 3% per rail, both levels added | partition alone 0.89% at 89.1 mW; top not yet reported | partition whole runs of `c2c904d` |
+| skew at port registers | 5% of the period (44.5 ps) | partition 61.9 ps at SS (31 of 1,119 port registers over); top not yet reported | partition whole runs of `c2c904d` |
 | clock slew at register pins | 60 ps | partition passes, worst 52.8 ps | whole run of `c2c904d` |
-| routing, DRC, LVS, antennas | clean | partition clean (the kit has no antenna rules); top global route without overflow; detailed route not finished, 4,782 violations after its third pass | whole run of `c2c904d`; top global route at `91f363e` |
+| routing, DRC, LVS, antennas | clean | partition clean (the kit has no antenna rules); top: 6 detailed-route violations after five passes, 2 of them shorts that LVS reports, DRC not yet reported | partition whole runs of `c2c904d`; top whole run of `c8736a5` |
 
 ## Status
 
@@ -83,14 +93,20 @@ Closed:
   drc, lvs, power (89.1 mW), ir (0.89%), parasitics, corners, sdc,
   constrained and exceptions.
 - The top's clock trunk, repeated every 100 um and balanced by
-  construction for `core_clk` and `aux_clk`: its registers spread over
-  53.8 ps at SS (180.1 ps with the tree builder's own tree), and the
-  partitions' clock pins within 4 ps of each other. The top's global
-  route ends without overflow, as it did when the crossbar's widest cut
-  was measured from it (review finding R12: 30% of the tracks).
+  construction for `core_clk` and `aux_clk`: the top's registers and the
+  partitions' registers meet within 19.2 ps at SS and 27.0 ps at FF
+  (means), and the partitions' clock pins within 4 ps of each other.
+- The top built by make to GDS on the partition's views (layout of
+  `c8736a5`): its placement spread at a density of 0.30, its global route
+  assigning layers by resistance (the worst estimate of one database went
+  from -349.1 to -55.8 ps), setup repaired at global route to -27.6 ps
+  (estimate) without overflow, and a detailed route capped at five passes.
 - The project's own scripts (scan shift, flat timing, idle power, gating,
   SLVT, utilization, IR total) and `make signoff`, each seen to fail on a
-  bad input. Idle power on the routed partition: 11.0% of full load.
+  bad input. On the final netlists and layouts: scan shift through all 9
+  chains and 75,964 scan flops, 99.5% of flops behind clock gates, 2.0%
+  and 4.5% SLVT, utilization 53.1% (partition) and 66.5% (top, partitions
+  counted), idle power 11.0% of full load, all PASS.
 
 Open, with each miss in `signoff/pending`:
 
@@ -98,22 +114,30 @@ Open, with each miss in `signoff/pending`:
   copy's enable) and hold -11.2 ps at FF (247 endpoints, worst at a
   residue SRAM's write data), with no repair after detailed route; port
   skew 61.9 ps at SS, where 31 port registers sit below a buffer that the
-  slew splits added; 15 data pins over the slew limit at FF. A hold ECO
-  on the routed database (`make seg_port-eco`) placed 867 cells at 424
-  endpoints on a copy, but its incremental route failed with 742,007
-  violations at 30% of its first pass, so it is not in the chain. That
-  route and a split that keeps port registers balanced come next.
-- The top: its detailed route, GDS, whole run and timing. Its detailed
-  route converges slowly (15,649, 5,120 and 4,782 violations after its
-  first three passes, in 100 minutes on eight threads), and was still
-  running at the end of the session. After global route it reads
-  -252.5 ps and -33.1 ps of hold (estimate). The worst
-  paths run 700 um from a partition's cell outputs to the far end of the
-  crossbar band, and `core_rst_n` into partition 0 passes a hold chain
-  that the clock tree stage placed at the partition's corner instead of
-  at its pin (fixed in the flow after this layout, not yet run).
-- Flat timing, the scan shift on final netlists, gating, SLVT share and
-  the IR total, which need the top's final netlist.
+  slew splits added; 15 data pins over the slew limit at FF, all on one
+  net of 107 pins behind the kit's largest buffer. The hold ECO on the
+  routed database (`make seg_port-eco`) now routes only its own nets, but
+  its router's memory passed 20 GB in the first pass beside the top's
+  route and it was stopped, so it has no routed result and is not in the
+  chain.
+- The top's timing, from its first whole run: setup -323.9 ps at SS in
+  func (86 endpoints), led by three of partition 0's scan inputs driven
+  from the top segment's tail across the die and timed in func, then
+  clock gate enables from the crossbar's grant at -54.5 ps; hold -46.9 ps
+  at FF on the receive inputs `rx_tag_valid`, `rx_valid` and `rx_sop`,
+  whose window at the partition's pin is smaller than 5% OCV on two
+  uncommon clock paths of about a nanosecond (record *Third pass*,
+  section 3); 19 slew pins at SS.
+- The top's layout: 6 violations left by the capped detailed route, 2 of
+  them shorts that LVS reports. The final netlist of the recorded layout
+  has nets named like instances, which the netlist checks could not read;
+  the finish stage now renames them (`3294b92`), and on a renamed copy
+  gatesim, equiv, rtl, structure and crossings passed (with partition 0's
+  scan inputs held in the comparison and the resets into the partitions
+  listed as synchronized inside). The whole run had not finished its DRC
+  at the time of writing, so drc, ir, power, grid, macros, corners,
+  parasitics, clocks and sdc of the top, and the IR total, have no
+  figures here.
 - The partition count is about 1.9 times the requirements' trial estimate
   of 24,000 cells; `DESCRIPTOR_DEPTH` is 2, the nearest allowed value.
 - Neither revision's ECO has been made.
@@ -160,7 +184,7 @@ Other targets:
 |---|---|
 | `make seg_port-place`, `make seg_cluster-place` | synthesis, floorplan, power grid, placement |
 | `make seg_port-finish`, `make seg_cluster-finish` | clock tree, global and detailed route, fill and GDS, on the placement |
-| `make seg_port-eco` | hold chains on the routed database from extracted slack; beside the chain, since finish does not read it, and its first route failed (record *Second pass of both levels to sign-off*, section 5) |
+| `make seg_port-eco` | hold chains on the routed database from extracted slack, routing only their own nets; beside the chain, since finish does not read it, and its route has not yet finished (record *Third pass: the top to GDS and its whole run*, section 5) |
 | `make signoff` | every level to GDS, `signoff run` whole at each, then the project's own scripts, one line each |
 | `make bench` | the bench at both levels through `signoff run --only` |
 | `make model` | the Murphi models |

@@ -278,5 +278,27 @@ could not be read.
    SLVT share    PASS     2.0% (partition), 4.5% (top)
    utilization   PASS     53.1% (partition), 66.5% (top, partitions counted)
    idle power    PASS     2.534 of 23.059 mW (11.0%)
+   flat timing   FAIL     func SS setup -415.0 ps, hold -54.5 ps; FF hold -27.0 ps
    IR total      not run  needs the top's whole run report
    ============  =======  ============================================================
+
+Flat timing read both final netlists, with the partition's SPEF read into
+each of its six copies and the top's SPEF from the whole run. Its first
+run gave -530 ps of hold at the receive inputs: the script read the SDC
+without marking the tree as built, so the port budgets counted from an
+ideal clock while the clocks propagated. It now marks the tree built, as
+the flow and sign-off do, and the receive inputs come out near sign-off's
+figures. Of 6,836 crossings of the partitions' edges in func, 311 miss
+setup at SS and 124 miss hold at FF::
+
+    crossing setup -415.04 fab2_hdr[63]$_DFFE_PP_/QN -> u_port_0/u_header_table.dest[2]$_DFFE_PP_/SI
+    crossing setup -88.51 bus_addr[3]$_DFFE_PP_/QN -> u_port_0/u_cfg_regs.request_index[0]$_DFFE_PP_/D
+    crossing hold -16.29 u_port_3/cell_data[211]$_DFFE_PP_/QN -> fab3_data[211]$_DFFE_PP_/D   (SS)
+    crossing hold -26.97 rx5_tag_valid -> u_port_5/u_ingress.u_tag_port.entry_ahead[13]$_DFFE_PP_/D   (FF)
+
+The scan chain's entry into partition 0 leads, as at the top's own level.
+The configuration bus into the partitions misses by up to 88.5 ps flat,
+where the partition's view showed no miss among the top's worst paths, and
+the partition's cell outputs into the fabric registers miss hold by up to
+16.3 ps at SS. In shift, setup passes and hold misses by 14.9 ps at FF on
+9 crossings.

@@ -44,6 +44,11 @@ if {$port_spef ne ""} {
 # ---------------------------------------------------------------------------
 # constraints
 # ---------------------------------------------------------------------------
+# With propagated clocks the port budgets count from the registers' mean
+# arrival, as in sign-off, and the SDC asks for the built tree to find it.
+if {!$::env(FLAT_IDEAL_CLOCKS)} {
+    set ::clock_tree_built 1
+}
 read_sdc $root/constraints/seg_cluster_$mode.sdc
 if {!$::env(FLAT_IDEAL_CLOCKS)} {
     set_propagated_clock [all_clocks]

@@ -127,7 +127,11 @@ Open, with each miss in `signoff/pending`:
   at FF on the receive inputs `rx_tag_valid`, `rx_valid` and `rx_sop`,
   whose window at the partition's pin is smaller than 5% OCV on two
   uncommon clock paths of about a nanosecond (record *Third pass*,
-  section 3); 19 slew pins at SS.
+  section 3); 19 slew pins at SS. Flat timing across both netlists
+  (`make flat-timing`) fails: setup -415.0 ps at SS on the same chain
+  entry, -88.5 ps on the configuration bus into a partition, which the
+  partition's view did not show, and hold -54.5 ps at SS and -27.0 ps at
+  FF (311 and 124 of 6,836 edge crossings).
 - The top's layout: 6 violations left by the capped detailed route, 2 of
   them shorts that LVS reports. The final netlist of the recorded layout
   has nets named like instances, which the netlist checks could not read;

@@ -230,6 +230,9 @@ was written. The checks that had reported:
    antenna       fail       nothing failed but a stale pending row (no antenna rules)
    placement     fail       nothing failed but a stale pending row
    lvs           fail       2 shorts from the detailed route
+   grid          fail       nothing failed but a stale pending row
+   power         fail       final netlist unreadable (activity comes from it)
+   ir            fail       final netlist unreadable
    ============  =========  ====================================================
 
 The final netlist stopped yosys::

@@ -138,10 +138,11 @@ Open, with each miss in `signoff/pending`:
   the finish stage now renames them (`3294b92`), and on a renamed copy
   gatesim, equiv, rtl, structure and crossings passed (with partition 0's
   scan inputs held in the comparison and the resets into the partitions
-  listed as synchronized inside). The whole run had not finished its DRC
-  at the time of writing, so drc, ir, power, grid, macros, corners,
-  parasitics, clocks and sdc of the top, and the IR total, have no
-  figures here.
+  listed as synchronized inside). Power and IR drop also failed on the
+  unreadable netlist, so the top has no power or IR figure and the IR
+  total did not run. The whole run had not finished its DRC at the time
+  of writing, so drc, macros, corners, parasitics, clocks and sdc of the
+  top have no verdict here.
 - The partition count is about 1.9 times the requirements' trial estimate
   of 24,000 cells; `DESCRIPTOR_DEPTH` is 2, the nearest allowed value.
 - Neither revision's ECO has been made.

@@ -233,6 +233,10 @@ was written. The checks that had reported:
    grid          fail       nothing failed but a stale pending row
    power         fail       final netlist unreadable (activity comes from it)
    ir            fail       final netlist unreadable
+   parasitics    fail       the 20 nets named like instances read none
+   corners       fail       nothing failed but a stale pending row
+   slack         fail       setup -323.9 ps (SS), hold -46.9 ps (FF), both modes
+   electrical    fail       slew: 19 pins at SS, 4 at TT, 3 at FF
    ============  =========  ====================================================
 
 The final netlist stopped yosys::
@@ -265,7 +269,7 @@ the crossbar band to the west margin and back. Thirty clock gate enables
 of the crossbar miss by up to 54.5 ps. At FF, 22 endpoints miss hold, all
 but two of them the receive window of section 3 (worst -46.9 ps at
 ``u_port_5/rx_tag_valid``), and 19 pins exceed the slew limit at SS (worst
-386.7 ps on a band repeater).
+386.7 ps on a band repeater), 4 at TT and 3 at FF.
 
 The project's scripts ran on the final netlists: the partition's from its
 whole run and the top's from the renamed copy, since the recorded one

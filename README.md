@@ -127,7 +127,7 @@ Open, with each miss in `signoff/pending`:
   at FF on the receive inputs `rx_tag_valid`, `rx_valid` and `rx_sop`,
   whose window at the partition's pin is smaller than 5% OCV on two
   uncommon clock paths of about a nanosecond (record *Third pass*,
-  section 3); 19 slew pins at SS. Flat timing across both netlists
+  section 3); 19 slew pins at SS, 4 at TT and 3 at FF. Flat timing across both netlists
   (`make flat-timing`) fails: setup -415.0 ps at SS on the same chain
   entry, -88.5 ps on the configuration bus into a partition, which the
   partition's view did not show, and hold -54.5 ps at SS and -27.0 ps at
@@ -139,10 +139,10 @@ Open, with each miss in `signoff/pending`:
   gatesim, equiv, rtl, structure and crossings passed (with partition 0's
   scan inputs held in the comparison and the resets into the partitions
   listed as synchronized inside). Power and IR drop also failed on the
-  unreadable netlist, so the top has no power or IR figure and the IR
-  total did not run. The whole run had not finished its DRC at the time
-  of writing, so drc, macros, corners, parasitics, clocks and sdc of the
-  top have no verdict here.
+  unreadable netlist, and those 20 nets read no parasitics, so the top
+  has no power or IR figure and the IR total did not run. The whole run
+  had not finished its DRC at the time of writing, so drc, macros, clocks
+  and sdc of the top have no verdict here; corners passed.
 - The partition count is about 1.9 times the requirements' trial estimate
   of 24,000 cells; `DESCRIPTOR_DEPTH` is 2, the nearest allowed value.
 - Neither revision's ECO has been made.

@@ -207,9 +207,9 @@ minutes beside the top's flow, and gave the recorded verdict and figures::
 
 ``signoff run signoff/seg_cluster.toml -j 10 --record`` started on the
 layout of ``c8736a5`` beside nothing else heavy. Its DRC cuts the top's
-GDS, six partitions included, into some 800 windows and runs the deck on
-each, about a minute a window, so the run had not ended when this record
-was written. The checks that had reported:
+GDS, six partitions included, into windows, draws 641 of its 3,204, and
+runs the deck on each in about a minute; it finished after 9,692 s, and
+the run had not ended when this record was last written. The checks that had reported:
 
 .. table:: Top whole run of ``c8736a5``, checks reported so far
 
@@ -237,6 +237,7 @@ was written. The checks that had reported:
    corners       fail       nothing failed but a stale pending row
    slack         fail       setup -323.9 ps (SS), hold -46.9 ps (FF), both modes
    electrical    fail       slew: 19 pins at SS, 4 at TT, 3 at FF
+   drc           fail       nothing failed but a stale pending row (641 of 3,204 windows drawn)
    ============  =========  ====================================================
 
 The final netlist stopped yosys::

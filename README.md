@@ -34,9 +34,9 @@ through `signoff run`, last at `b8293cf`: every check passes but slack,
 clocks and electrical. The top was built by make on that partition's views
 to GDS (layout of `c8736a5`, record *Third pass: the top to GDS and its
 whole run*); its detailed route stopped after five passes with 6
-violations. Its first whole run had not finished at the time of writing
-(its DRC was still running); the figures below come from the reports that
-run had written, and its final netlist could not be read by the netlist
+violations. Its first whole run had not ended at the time of writing
+(its DRC took 9,692 s); the figures below come from the checks and reports
+that run had written, and its final netlist could not be read by the netlist
 checks until a change in the finish stage (`3294b92`, not yet run in the
 flow).
 
@@ -58,7 +58,7 @@ flow).
 | static IR drop | at most 3% per rail, both levels added | partition alone 0.89% at 89.1 mW; top not yet reported | partition whole runs of `c2c904d` |
 | skew at port registers | 5% of the period (44.5 ps) | partition 61.9 ps at SS (31 of 1,119 port registers over); top not yet reported | partition whole runs of `c2c904d` |
 | clock slew at register pins | 60 ps | partition passes, worst 52.8 ps | whole run of `c2c904d` |
-| routing, DRC, LVS, antennas | clean | partition clean (the kit has no antenna rules); top: 6 detailed-route violations after five passes, 2 of them shorts that LVS reports, DRC not yet reported | partition whole runs of `c2c904d`; top whole run of `c8736a5` |
+| routing, DRC, LVS, antennas | clean | partition clean (the kit has no antenna rules); top: 6 detailed-route violations after five passes, 2 of them shorts that LVS reports; DRC passed on 641 of 3,204 windows | partition whole runs of `c2c904d`; top whole run of `c8736a5` |
 
 ## Status
 
@@ -141,8 +141,9 @@ Open, with each miss in `signoff/pending`:
   listed as synchronized inside). Power and IR drop also failed on the
   unreadable netlist, and those 20 nets read no parasitics, so the top
   has no power or IR figure and the IR total did not run. The whole run
-  had not finished its DRC at the time of writing, so drc, macros, clocks
-  and sdc of the top have no verdict here; corners passed.
+  had not ended at the time of writing, so macros, routing, clocks and
+  sdc of the top have no verdict here; corners passed, and DRC passed on
+  the 641 of 3,204 windows that the deck drew.
 - The partition count is about 1.9 times the requirements' trial estimate
   of 24,000 cells; `DESCRIPTOR_DEPTH` is 2, the nearest allowed value.
 - Neither revision's ECO has been made.

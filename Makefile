@@ -16,6 +16,8 @@ include flow/route.mk
 
 SIGNOFF_OUT := build/signoff-runs
 SIGNOFF_JOBS ?= 4
+# --record writes a whole run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 
 bench:
 	signoff run signoff/seg_cluster.toml --only lock,design,bench --out $(SIGNOFF_OUT)/seg_cluster_bench
@@ -119,10 +121,10 @@ signoff:
 rebuild: seg_port-finish seg_cluster-finish views
 
 signoff-seg_port:
-	signoff run signoff/seg_port.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/seg_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-seg_cluster:
-	signoff run signoff/seg_cluster.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/seg_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 scan-shift:
 	python3 scripts/scan_shift.py --top $(top_final) --port $(port_final) \

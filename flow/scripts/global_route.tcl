@@ -55,6 +55,12 @@ check_antennas -report_file $reports/7_global_route_antennas.txt
 if {![info exists grt_slew_margin_pct]} {
     set grt_slew_margin_pct 10
 }
+# A fanout limit for the repair alone (the sign-off SDC sets none): a net
+# of 106 loads behind one BUFx24 read 308 ps of slew at SS once extracted,
+# where the routed estimate had stayed under the repair's margin.
+if {[info exists grt_max_fanout] && $grt_max_fanout > 0} {
+    set_max_fanout $grt_max_fanout [current_design]
+}
 repair_design -slew_margin $grt_slew_margin_pct -cap_margin 10
 if {$grt_setup_repair} {
     repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns 100 -max_utilization 70 \
@@ -79,6 +85,32 @@ global_connect
 global_route -congestion_iterations 100 -allow_congestion -verbose {*}$route_modes \
     -congestion_report_file $reports/7_global_route_congestion_repair.rpt
 estimate_parasitics -global_routing
+
+# Chains chosen on the first route's parasitics miss endpoints whose hold
+# the second route moves (SRAM write data at -5.5 ps after one round in the
+# partition), so later rounds chain what is still under the margin on the
+# latest route and route again.
+if {![info exists grt_hold_rounds]} {
+    set grt_hold_rounds 1
+}
+for {set round 2} {$round <= $grt_hold_rounds && [info exists grt_hold_cell] && $grt_hold_cell ne ""} {incr round} {
+    if {[sta::worst_slack -min] >= $grt_hold_margin_ps} {
+        break
+    }
+    set added [chain_pin_holds [hold_endpoints $grt_hold_margin_ps] $grt_hold_cell $grt_hold_step_fast_ps \
+        $grt_hold_step_slow_ps $grt_hold_margin_ps $grt_setup_margin_ps $grt_hold_driver_cell]
+    puts [format "hold round %d: %d cells, hold %.1f ps before" $round $added [sta::worst_slack -min]]
+    if {!$added} {
+        break
+    }
+    incr hold_buffers $added
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    global_route -congestion_iterations 100 -allow_congestion -verbose {*}$route_modes \
+        -congestion_report_file $reports/7_global_route_congestion_repair.rpt
+    estimate_parasitics -global_routing
+}
 
 # ---------------------------------------------------------------------------
 # reports

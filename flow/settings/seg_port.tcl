@@ -134,11 +134,29 @@ set grt_setup_margin_ps    10
 # more at the scan inputs.
 set grt_setup_repair       1
 set grt_hold_repair        0
-set grt_hold_margin_ps     15
+# The partition routes on M2 to M6 only. Layer assignment by resistance
+# took the routed estimate of the clock tree database of c2c904d from
+# -89.8 to -38.9 ps before repair (the worst path's last net, 8 loads on
+# M2/M3, had 197 ps of slew), and the repair from -76.6 to -12.8 ps.
+set grt_resistance_aware   1
+# What the routed estimate leaves under 10 ps of hold gets chains of the
+# kit's smallest hold buffer at its own pin, as at the top, in two rounds:
+# after one, the residue SRAMs' write data still read -5.5 ps on the
+# second route. The whole run of c2c904d read -11.2 ps at FF there.
+set grt_hold_margin_ps     10
+set grt_hold_cell          HB1xp67_ASAP7_75t_L
+set grt_hold_driver_cell   BUFx4_ASAP7_75t_L
+set grt_hold_step_fast_ps  10
+set grt_hold_step_slow_ps  18
+set grt_hold_rounds        2
 set grt_hold_buffer_pct    40
 # Four data pins reached 419 ps of slew at SS after extraction, over the
 # 320 ps limit, where the repair had kept 10% of margin on the estimate.
+# In the whole runs of c2c904d, 15 loads of one net of 106 behind a BUFx24
+# reached 330.5 ps at FF (308.5 at SS) while the estimate passed, so the
+# repair also splits nets of more than 64 loads.
 set grt_slew_margin_pct    25
+set grt_max_fanout         64
 set grt_repair_passes      5
 
 # ---------------------------------------------------------------------------

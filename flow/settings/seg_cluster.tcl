@@ -161,8 +161,12 @@ set grt_repair_passes      5
 # 5,120 and 4,782 violations after three passes in 100 minutes, and 18,657
 # after the first pass of the spread placement. Four passes end the stage
 # with a routed database, whatever it still holds, in about an hour and a
-# half; sign-off's DRC then counts what is left.
-set drt_end_iteration      4
+# half; sign-off's DRC then counts what is left. The route of c8736a5
+# then went 18,657 -> 4,775 -> 4,261 -> 291 -> 6 in five passes (about 100
+# minutes on ten threads): the plateau was the router's early passes, and
+# the fourth and fifth converged, so later passes are let run to clear the
+# last few.
+set drt_end_iteration      20
 
 # ---------------------------------------------------------------------------
 # finish

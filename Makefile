@@ -88,11 +88,11 @@ top_final   := $(SIGNOFF_RUNS)/seg_cluster/layout/final.v
 port_spef    = $(SIGNOFF_RUNS)/seg_port/parasitics/$(1).spef
 top_spef     = $(SIGNOFF_RUNS)/seg_cluster/parasitics/$(1).spef
 
-signoff_items := rebuild signoff-seg_port signoff-seg_cluster scan-shift flat-timing idle-power clock-gating vt-mix \
-                 utilization ir-total
+signoff_items := rebuild signoff-seg_port signoff-seg_cluster scan-shift scan-links flat-timing idle-power clock-gating \
+                 vt-mix utilization ir-total
 
-.PHONY: signoff rebuild signoff-seg_port signoff-seg_cluster scan-shift flat-timing idle-power clock-gating vt-mix \
-        utilization ir-total
+.PHONY: signoff rebuild signoff-seg_port signoff-seg_cluster scan-shift scan-links flat-timing idle-power clock-gating \
+        vt-mix utilization ir-total
 
 # Every item runs, whatever the one before gave, and each prints one line at
 # the end. signoff exits 0 on OPEN, so its verdict line is read instead.
@@ -104,7 +104,7 @@ signoff:
 	    echo "=== $$item ($(SCRIPTS_OUT)/$$item.log)"; \
 	    $(MAKE) --no-print-directory $$item > $(SCRIPTS_OUT)/$$item.log 2>&1; \
 	    status=$$?; \
-	    verdict=$$(grep -E "^(SIGNOFF|SCAN_SHIFT|FLAT_TIMING|IDLE_POWER|CLOCK_GATING|VT_MIX|UTILIZATION|IR_TOTAL) " $(SCRIPTS_OUT)/$$item.log | tail -1); \
+	    verdict=$$(grep -E "^(SIGNOFF|SCAN_SHIFT|SCAN_LINKS|FLAT_TIMING|IDLE_POWER|CLOCK_GATING|VT_MIX|UTILIZATION|IR_TOTAL) " $(SCRIPTS_OUT)/$$item.log | tail -1); \
 	    echo "$$item $$status $${verdict:-no verdict line}" >> $(SCRIPTS_OUT)/signoff.summary.new; \
 	    word=$$(echo "$$verdict" | cut -d" " -f2); \
 	    if [ $$status -ne 0 ] || { [ $$item != rebuild ] && [ "$$word" != PASS ]; }; then \
@@ -129,6 +129,10 @@ signoff-seg_cluster:
 scan-shift:
 	python3 scripts/scan_shift.py --top $(top_final) --port $(port_final) \
 	    --build $(SCRIPTS_OUT)/scan_shift --threads $(SCRIPT_THREADS)
+
+# The proof behind the functional false path to the partitions' scan inputs.
+scan-links:
+	python3 scripts/scan_links.py --top $(top_final) --port $(port_final)
 
 flat-timing:
 	python3 scripts/flat_timing.py --top $(top_final) --port $(port_final) \

@@ -181,9 +181,9 @@ arc of the view.
 6 Exceptions
 ============
 
-The constraints contain no multicycle path and no false path inside one
-clock. Every exception is listed below with its reason, which the SDC
-repeats above it.
+The constraints contain no multicycle path and one false path inside one
+clock, to the partitions' scan inputs in the top's functional mode. Every
+exception is listed below with its reason, which the SDC repeats above it.
 
 .. table:: Exceptions
 
@@ -197,7 +197,21 @@ repeats above it.
    max delay 889 ps and no hold         partition   asynchronous clocks, crossed only as listed in
    between ``core_clk`` and                         section 7
    ``aux_clk``, both ways
+   false path to ``u_port_*/scan_in``   top,        with ``scan_en`` at 0 no value on these pins is
+                                        ``func``    captured (proof below); ``shift`` times the links
    ===================================  ==========  =======================================================
+
+The false path rests on three facts of the final netlists, which
+``make scan-links`` (``scripts/scan_links.py``) checks. Inside the
+partition, each ``scan_in`` pin reaches only SI pins of scan flops, through
+buffers and hold cells. The SE pin of each of those flops is driven from
+the partition's ``scan_en`` through buffers and an even number of
+inverters. At the top, each partition's ``scan_en`` pin is driven from the
+top's ``scan_en`` port the same way. The functional SDC holds that port at
+0, so every such flop takes D. The partition's timing view has no mode and
+keeps its setup arcs at ``scan_in``, which is why the top's SDC names the
+pins. The flat timing script states the same path through the
+partitions' pins, which are hierarchical there.
 
 Every bound is set with ``-ignore_clock_latency`` and is one core period in
 both modes, so a synchronized level or a bit of the held

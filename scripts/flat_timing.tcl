@@ -54,6 +54,14 @@ if {!$::env(FLAT_IDEAL_CLOCKS)} {
     set_propagated_clock [all_clocks]
 }
 
+# The top's functional false path to the partitions' scan inputs names the
+# blocks' pins, which are endpoints in sign-off's flat layout but only
+# hierarchical pins here, so it is stated again through them. Its proof is
+# scripts/scan_links.py.
+if {$mode eq "func"} {
+    set_false_path -through [get_pins {u_port_*/scan_in[*]}]
+}
+
 # The partition's own constraints are restated here, because the top's SDC
 # knows nothing inside the partitions. Its crossings between core_clk and
 # aux_clk are bounded to 889 ps in both modes with no hold check, as in its SDC.

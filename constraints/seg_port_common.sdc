@@ -78,6 +78,15 @@ set receive_inputs  [get_ports {rx_data* rx_hdr* rx_valid rx_sop rx_eop rx_tag_v
 set receive_outputs [get_ports {rx_cr_* rx_tag_ready}]
 set_input_delay  {*}$core_outside -max 400 $receive_inputs
 set_input_delay  {*}$core_outside -min   0 $receive_inputs
+
+# The top reaches rx_valid, rx_sop and rx_tag_valid over about 1 ns of
+# uncommon clock path, where its OCV takes about 100 ps at SS and 65 ps at FF.
+# These three get a tighter internal budget, so that placement repair
+# shortens the paths behind them and leaves the top room for hold delay.
+# rx_tag_valid gets 50 ps more inside, because its write-select decode
+# and fanout to the four queue entries did not close at 600 ps.
+set_input_delay  {*}$core_outside -max 600 [get_ports {rx_valid rx_sop}]
+set_input_delay  {*}$core_outside -max 550 [get_ports rx_tag_valid]
 set_output_delay {*}$core_outside -max 400 $receive_outputs
 set_output_delay {*}$core_outside -min   0 $receive_outputs
 

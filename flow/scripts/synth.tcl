@@ -105,6 +105,14 @@ renames -wire
 # ---------------------------------------------------------------------------
 # clock gates and flops
 # ---------------------------------------------------------------------------
+# Registers in synth_clockgate_exclude keep their enable as a multiplexer
+# ahead of D. clockgate skips a module that is only partly selected, so
+# their enables are unmapped here instead of left out of its selection.
+foreach register $synth_clockgate_exclude {
+    select -set excluded w:$register {%ci1:+[Q]} t:\$_DFFE_* %i
+    select -assert-min 1 @excluded
+    dffunmap -ce-only @excluded
+}
 clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size $synth_clockgate_min
 dfflibmap -liberty $seq_lib {*}$dont_use_args
 opt

@@ -10,6 +10,7 @@ set synth_parameters      {}
 set synth_blackboxes      {seg_port}
 set synth_vt              {L}
 set synth_clockgate_min   4
+set synth_clockgate_exclude {}
 set synth_period_ps       889
 set abstract_blocks       {seg_port}
 

@@ -74,8 +74,9 @@ flow-checks:
 # ===========================================================================
 
 # Whole runs write to the command's default folders, where the top's levels
-# check finds the partition's run. The scripts read the final netlists and
-# parasitics that those runs write.
+# check finds the partition's run. The scripts read the parasitics that
+# those runs extract, and the flow's final netlists, written from the same
+# databases: a finished run had left its exported netlist folder empty.
 SIGNOFF_RUNS    := build/signoff
 SCRIPTS_OUT     := build/scripts
 SCRIPT_THREADS  ?= 2
@@ -83,8 +84,8 @@ SLOW_CORNER     ?= SS
 FAST_CORNER     ?= FF
 TYPICAL_CORNER  ?= TT
 
-port_final  := $(SIGNOFF_RUNS)/seg_port/layout/final.v
-top_final   := $(SIGNOFF_RUNS)/seg_cluster/layout/final.v
+port_final  := $(FLOW_BUILD)/seg_port/9_final.v
+top_final   := $(FLOW_BUILD)/seg_cluster/9_final.v
 port_spef    = $(SIGNOFF_RUNS)/seg_port/parasitics/$(1).spef
 top_spef     = $(SIGNOFF_RUNS)/seg_cluster/parasitics/$(1).spef
 

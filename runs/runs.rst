@@ -68,6 +68,9 @@ yet (no global route means no overflow, no routing means no DRC count).
    2026-12-20  b8293cf     seg_port     sign-off, whole   -79.3     --        -11.2      --        0      9,584      2026-12-21_third_pass, 6
    2026-12-21  c8736a5     seg_cluster  detailed route    -26.7     -158      -30.1      0         6      --         2026-12-21_third_pass, 4
    2026-12-21  c8736a5     seg_cluster  sign-off, whole   -323.9    --        -46.9      --        6      --         2026-12-21_third_pass, 7 (unfinished)
+   2026-12-21  65961f0     seg_port     global route      -24.3     -908      -2.4       0         --     --         2026-12-21_fourth_pass, 6 (c2c904d tree)
+   2026-12-21  7bcf04b     seg_port     sign-off, whole   -79.3     --        -11.2      --        0      9,584      2026-12-21_fourth_pass, 3
+   2026-12-21  7bcf04b     seg_cluster  sign-off, whole   -338.4    --        -48.7      --        6      --         2026-12-21_fourth_pass, 2 (unfinished)
    ==========  ==========  ===========  ================  ========  ========  =========  ========  =====  =========  ==================================
 
 The area column is the standard-cell area without macros. The partition

@@ -28,23 +28,24 @@ of the band above them.*
 
 The RTL is frozen at commit `fb69a16` and the outlines at `2df7954`
 (specification, section 15). Figures name the run that made them; each is
-recorded in `runs/`. Nothing here is signed off. The partition's layout of
-`c2c904d` was built from an empty build folder by make and run whole
-through `signoff run`, last at `b8293cf`: every check passes but slack,
-clocks and electrical. The top was built by make on that partition's views
-to GDS (layout of `c8736a5`, record *Third pass: the top to GDS and its
-whole run*); its detailed route stopped after five passes with 6
-violations. Its first whole run had not ended at the time of writing
-(its DRC took 9,692 s); the figures below come from the checks and reports
-that run had written, and its final netlist could not be read by the netlist
-checks until a change in the finish stage (`3294b92`, not yet run in the
-flow).
+recorded in `runs/`. Nothing here is signed off. Both levels' layouts are
+those of the third pass: the partition of `c2c904d`, and the top of
+`c8736a5` built by make on that partition's views, with its finish stage
+run again at `3294b92` so that no net shares an instance's name. Both were
+run whole through `signoff run` at `7bcf04b` (record *Fourth pass: the
+top's whole run and the next layout*): the partition's run repeated `SIGNOFF OPEN` (open: slack, clocks,
+electrical), and the top's run was ended by a machine restart after
+about 3 hours 45 minutes, before its verdict and before routing, ir,
+clocks, sdc, constrained, exceptions and levels had reported. The commits after `7bcf04b`
+change the flow and constraints for the next layout of both levels and
+have not yet been carried through a layout; their trial figures are in
+that record.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition -79.3 ps routed and extracted (480 endpoints), no repair after detailed route | partition whole runs on the layout of `c2c904d` |
-| top, setup at SS with 5% OCV | 889 ps, slack >= 0 | -323.9 ps routed and extracted in func (86 endpoints): three of partition 0's scan inputs from the top segment's tail, then clock gate enables from the crossbar's grant at -54.5 ps; passes in shift | top whole run on the layout of `c8736a5` (timing reports) |
-| hold at SS, TT and FF | slack >= 0 | partition +14.8 ps at SS, -11.2 ps at FF (247 endpoints); top -46.9 ps at FF (22 endpoints, the receive window at `rx_tag_valid`, `rx_valid`, `rx_sop`), -8.2 ps at SS | partition whole runs on the layout of `c2c904d`; top whole run of `c8736a5` |
+| top, setup at SS with 5% OCV | 889 ps, slack >= 0 | -338.4 ps routed and extracted in func (92 endpoints): three of partition 0's scan inputs from the top segment's tail (-338.4, -263.8, -248.6 ps), then clock gate enables from the crossbar's grant at -54.5 ps; passes in shift. The scan inputs are cut in func from `c551173` on, with a proof (`make scan-links`) | top whole run at `7bcf04b` (timing reports) |
+| hold at SS, TT and FF | slack >= 0 | partition +14.8 ps at SS, -11.2 ps at FF (247 endpoints); top -48.7 ps at FF (23 endpoints, the receive window at `rx_tag_valid` and `rx_valid`, then `rx_sop`), -25.6 ps at TT (13), -8.2 ps at SS (2) | partition whole runs on the layout of `c2c904d`; top whole run at `7bcf04b` |
 | latency, first TLP beat to first fabric beat | at most 22 cycles | 15 cycles | bench `+test=latency`, whole run of `c2c904d` |
 | accepted beats per cycle, lowest port | 1.0 | 1.000, every controller at its latest allowed credit reuse | bench `+test=workload`, whole run of `c2c904d` |
 | partition outline | near 2:1 at 46% starting utilization | 133.056 x 250.56 um (1.88:1), 46.1% at floorplan, 53.1% final | `make utilization`, layout of `c2c904d` |
@@ -58,7 +59,7 @@ flow).
 | static IR drop | at most 3% per rail, both levels added | partition alone 0.89% at 89.1 mW; top not yet reported | partition whole runs of `c2c904d` |
 | skew at port registers | 5% of the period (44.5 ps) | partition 61.9 ps at SS (31 of 1,119 port registers over); top not yet reported | partition whole runs of `c2c904d` |
 | clock slew at register pins | 60 ps | partition passes, worst 52.8 ps | whole run of `c2c904d` |
-| routing, DRC, LVS, antennas | clean | partition clean (the kit has no antenna rules); top: 6 detailed-route violations after five passes, 2 of them shorts that LVS reports; DRC passed on 641 of 3,204 windows | partition whole runs of `c2c904d`; top whole run of `c8736a5` |
+| routing, DRC, LVS, antennas | clean | partition clean (the kit has no antenna rules); top: 6 detailed-route violations after five passes, 2 of them shorts that LVS reports; DRC passed on the 641 of 3,204 windows that the deck drew | partition whole runs of `c2c904d`; top whole run at `7bcf04b` |
 
 ## Status
 
@@ -120,30 +121,31 @@ Open, with each miss in `signoff/pending`:
   its router's memory passed 20 GB in the first pass beside the top's
   route and it was stopped, so it has no routed result and is not in the
   chain.
-- The top's timing, from its first whole run: setup -323.9 ps at SS in
-  func (86 endpoints), led by three of partition 0's scan inputs driven
-  from the top segment's tail across the die and timed in func, then
-  clock gate enables from the crossbar's grant at -54.5 ps; hold -46.9 ps
-  at FF on the receive inputs `rx_tag_valid`, `rx_valid` and `rx_sop`,
-  whose window at the partition's pin is smaller than 5% OCV on two
-  uncommon clock paths of about a nanosecond (record *Third pass*,
-  section 3); 19 slew pins at SS, 4 at TT and 3 at FF. Flat timing across both netlists
-  (`make flat-timing`) fails: setup -415.0 ps at SS on the same chain
-  entry, -88.5 ps on the configuration bus into a partition, which the
-  partition's view did not show, and hold -54.5 ps at SS and -27.0 ps at
-  FF (311 and 124 of 6,836 edge crossings).
+- The top's timing, from its whole run at `7bcf04b`: setup -338.4 ps
+  at SS in func (92 endpoints), led by three of partition 0's scan
+  inputs driven from the top segment's tail across the die, then clock
+  gate enables from the crossbar's grant at -54.5 ps; hold -48.7 ps at FF
+  on the receive inputs `rx_tag_valid`, `rx_valid` and `rx_sop`, whose
+  window at the partition's pin is smaller than 5% OCV on two uncommon
+  clock paths of about a nanosecond (record *Third pass*, section 3),
+  -25.6 ps at TT and -8.2 ps at SS; 19 slew pins at SS, 4 at TT and 3 at
+  FF. The scan inputs are cut in func from `c551173` on, with the proof
+  of `make scan-links`; the receive registers are kept out of clock
+  gating and the three pins get a tighter budget from `5285798` on. Both
+  changes are untried in a layout. Flat timing across both netlists
+  (`make flat-timing`, with the cut) fails: setup -79.3 ps at SS inside
+  the partitions, and 389 of 6,782 edge crossings, led by the receive
+  window at -38.5 ps and the configuration bus into a partition at -33.7
+  ps; hold -17.5 ps at SS, -34.9 ps at FF (154 crossings) and -43.8 ps at
+  FF in shift.
 - The top's layout: 6 violations left by the capped detailed route, 2 of
-  them shorts that LVS reports. The final netlist of the recorded layout
-  has nets named like instances, which the netlist checks could not read;
-  the finish stage now renames them (`3294b92`), and on a renamed copy
-  gatesim, equiv, rtl, structure and crossings passed (with partition 0's
-  scan inputs held in the comparison and the resets into the partitions
-  listed as synchronized inside). Power and IR drop also failed on the
-  unreadable netlist, and those 20 nets read no parasitics, so the top
-  has no power or IR figure and the IR total did not run. The whole run
-  had not ended at the time of writing, so macros, routing, clocks and
-  sdc of the top have no verdict here; corners passed, and DRC passed on
-  the 641 of 3,204 windows that the deck drew.
+  them shorts that LVS reports; a cap of 21 passes (`bdff389`) has not
+  run. The whole run at `7bcf04b` read the renamed netlist: structure,
+  equiv, rtl, gatesim, crossings, parasitics and power passed, and DRC
+  passed on the 641 of 3,204 windows that the deck drew. It was ended by
+  a machine restart before routing, ir, clocks, sdc, constrained,
+  exceptions and levels reported, so the top has no IR figure and the IR
+  total over both levels has not run.
 - The partition count is about 1.9 times the requirements' trial estimate
   of 24,000 cells; `DESCRIPTOR_DEPTH` is 2, the nearest allowed value.
 - Neither revision's ECO has been made.

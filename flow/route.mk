@@ -21,12 +21,12 @@ flow_section_9_finish       = finish
 flow_previous_6_cts          = 5_place.odb
 flow_previous_7_global_route = 6_cts.odb
 flow_previous_8_route        = 7_global_route.odb
-flow_previous_9_finish       = 8_route.odb
+flow_previous_9_finish       = $(if $(filter $(1),$(FLOW_ECO_DESIGNS)),8_eco.odb,8_route.odb)
 
 flow_timed_stages += 6_cts 7_global_route 8_route 8_eco
 
-# Hold chains on the routed database from extracted slack. The stage stands
-# beside the chain for now: finish still reads 8_route.odb.
+# Setup repair and hold chains on the routed database from extracted
+# slack. Finish reads its result for the designs in FLOW_ECO_DESIGNS.
 flow_inputs_8_eco   = $(flow_scripts)/load.tcl $(flow_scripts)/eco.tcl $(flow_scripts)/clock_tree_procs.tcl
 flow_section_8_eco  = eco
 flow_previous_8_eco = 8_route.odb

@@ -1,5 +1,5 @@
 # ===========================================================================
-# eco.tcl : hold repair on the routed database
+# eco.tcl : setup and hold repair on the routed database
 # ===========================================================================
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 source $root/flow/scripts/clock_tree_procs.tcl
@@ -34,33 +34,62 @@ set routed_setup_ps [sta::worst_slack -max]
 set routed_hold_ps  [sta::worst_slack -min]
 puts [format "routed: setup %.1f ps, hold %.1f ps" $routed_setup_ps $routed_hold_ps]
 
+# Each cell's place, orientation and master before any change: a cell
+# that differs afterwards has pins where its wires no longer reach.
+set statuses {}
+set places   {}
+foreach inst [$block getInsts] {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    dict set places   [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+
+# ---------------------------------------------------------------------------
+# setup repair
+# ---------------------------------------------------------------------------
+# The hold buffers of the earlier stages (the kit's HB cells) are held as
+# they are, and no buffer is removed, so that the repair works on the logic
+# ahead of a chain and not on the chain itself. Pins are not swapped, since
+# a swap changes a cell's nets without moving it.
+set setup_repaired 0
+if {[info exists eco_setup_repair] && $eco_setup_repair && $routed_setup_ps < $eco_setup_margin_ps} {
+    set held [get_cells -quiet -filter "ref_name =~ HB*"]
+    set_dont_touch $held
+    repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_utilization 70 \
+        -max_passes $eco_setup_passes -skip_pin_swap -skip_buffer_removal
+    unset_dont_touch $held
+    set setup_repaired 1
+    puts [format "setup repair: %.1f ps, held %d hold cells" [sta::worst_slack -max] [llength $held]]
+}
+
 # ---------------------------------------------------------------------------
 # hold chains
 # ---------------------------------------------------------------------------
 # Each endpoint under the margin gets a chain of hold buffers at its own
 # pin, sized from its extracted slack and held to its setup slack.
-set statuses {}
-set places   {}
-foreach inst [$block getInsts] {
-    dict set statuses [$inst getName] [$inst getPlacementStatus]
-    dict set places   [$inst getName] [list [$inst getLocation] [$inst getOrient]]
-}
-global_route -start_incremental
 set endpoints [hold_endpoints $eco_hold_margin_ps]
 set hold_cells [chain_pin_holds $endpoints $eco_hold_cell $eco_hold_step_fast_ps $eco_hold_step_slow_ps \
     $eco_hold_margin_ps $eco_setup_margin_ps $eco_hold_driver_cell]
 
-# legalize the new cells only
+# legalize the new and resized cells only
 # Routed cells that legalization moves or flips keep wires that no longer
-# meet their pins, so every existing cell is locked while the new ones move.
+# meet their pins, so every unchanged cell is locked while the new and
+# resized ones move.
 dict for {name status} $statuses {
-    if {$status eq "PLACED"} {
-        [$block findInst $name] setPlacementStatus LOCKED
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    if {$status eq "PLACED" && [[$inst getMaster] getName] eq [lindex [dict get $places $name] 2]} {
+        $inst setPlacementStatus LOCKED
     }
 }
 detailed_placement
 dict for {name status} $statuses {
-    [$block findInst $name] setPlacementStatus $status
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus $status
+    }
 }
 global_connect
 
@@ -68,7 +97,8 @@ global_connect
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [$inst getOrient]]} {
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [$inst getOrient] \
+            [[$inst getMaster] getName]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -130,6 +160,7 @@ if {[file exists $reports/8_eco_drc.rpt]} {
 set file [open $reports/8_eco_figures.txt w]
 puts $file [format "%-24s %.1f" routed_setup_wns_ps $routed_setup_ps]
 puts $file [format "%-24s %.1f" routed_hold_wns_ps  $routed_hold_ps]
+puts $file [format "%-24s %d"   setup_repaired      $setup_repaired]
 puts $file [format "%-24s %d"   hold_endpoints      [llength $endpoints]]
 puts $file [format "%-24s %d"   hold_cells          $hold_cells]
 puts $file [format "%-24s %d"   rerouted_nets       [dict size $touched]]

@@ -3,7 +3,7 @@
 # ===========================================================================
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 
-read_db $out/8_route.odb
+read_db $out/$::env(FLOW_ROUTED).odb
 set reports $out/reports
 
 # ---------------------------------------------------------------------------

@@ -181,8 +181,17 @@ set fill_cells             {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP
 # ---------------------------------------------------------------------------
 # eco
 # ---------------------------------------------------------------------------
-# Hold chains on the routed database, from extracted slack. HB1xp67 takes
-# about 10 ps at FF and 18 ps at SS.
+# Setup repair and hold chains on the routed database, from extracted
+# slack; the finish stage reads its result. The global route of 1853c9a
+# left -35.0 ps of setup (estimate) on residue SRAM write data behind a
+# chain of two HB1xp67 and a BUFx4 (38.7, 26.6 and 36.2 ps at SS, where the
+# chain's sizing assumed 18 ps a cell), whose logic ahead, a BUFx6f with
+# 39 loads and an AO21 at 78.9 ps, the repair at global route had not
+# reached again once the chains were in. The repair here holds the chains
+# as they are. HB1xp67 takes about 10 ps at FF and 18 ps at SS at a light
+# load.
+set eco_setup_repair       1
+set eco_setup_passes       5
 set eco_hold_margin_ps     5
 set eco_hold_cell          HB1xp67_ASAP7_75t_L
 set eco_hold_step_fast_ps  10

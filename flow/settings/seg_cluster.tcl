@@ -154,6 +154,11 @@ set grt_hold_step_fast_ps  10
 set grt_hold_step_slow_ps  18
 set grt_hold_buffer_pct    40
 set grt_repair_passes      5
+# The whole run of the layout of c8736a5 read 19 pins over the 320 ps slew
+# limit at SS after extraction (worst 386.7 ps at a band repeater's input),
+# where the repair had kept the default 10% of margin on the estimate. The
+# partition's repair keeps 25% for the same reason.
+set grt_slew_margin_pct    25
 
 # ---------------------------------------------------------------------------
 # detailed route

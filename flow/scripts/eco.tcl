@@ -48,15 +48,18 @@ global_route -start_incremental
 # setup repair
 # ---------------------------------------------------------------------------
 # The hold buffers of the earlier stages (the kit's HB cells) are held as
-# they are, and no buffer is removed, so that the repair works on the logic
-# ahead of a chain and not on the chain itself. Pins are not swapped, since
-# a swap changes a cell's nets without moving it.
+# they are, so that the repair works on the logic ahead of a chain and not
+# on the chain itself. The repair only sizes cells and swaps their
+# threshold voltage: its buffering rebuilds a net's tree from the global
+# route, which the routed database no longer matches (RSZ-0074 on the
+# first try), and a pin swap changes a cell's nets without moving it.
 set setup_repaired 0
 if {[info exists eco_setup_repair] && $eco_setup_repair && $routed_setup_ps < $eco_setup_margin_ps} {
     set held [get_cells -quiet -filter "ref_name =~ HB*"]
     set_dont_touch $held
     repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_utilization 70 \
-        -max_passes $eco_setup_passes -skip_pin_swap -skip_buffer_removal
+        -max_passes $eco_setup_passes -skip_pin_swap -skip_buffer_removal -skip_buffering \
+        -skip_gate_cloning
     unset_dont_touch $held
     set setup_repaired 1
     puts [format "setup repair: %.1f ps, held %d hold cells" [sta::worst_slack -max] [llength $held]]
@@ -116,25 +119,38 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental
 
-# guides for the touched nets only
-# The router takes up again every net that has a guide, and the routed
-# database keeps them all: with them, this stage once routed all 65,664
-# nets anew beside their kept wires and reached 742,007 violations at 30%
-# of the first pass. The clock nets with a non-default rule keep their
-# guides, since read back, their tapered pin vias can break the rule's
-# spacing, and only a net with guides can be repaired.
+# what the router takes up again
+# With eco_reroute "touched", only the touched nets keep their guides. On
+# this partition that reached 1,707,220 violations at 80% of the first
+# pass (415 nets to route), and keeping every guide with the touched wires
+# destroyed had reached 742,007 at 30% in an earlier version of the stage.
+# With "all", every wire is destroyed and the router routes the whole
+# design again from the guides, which hold the untouched nets' global
+# route, since no unchanged cell has moved. The clock nets with a
+# non-default rule always keep their guides, since read back, their
+# tapered pin vias can break the rule's spacing, and only a net with
+# guides can be repaired.
+if {![info exists eco_reroute]} {
+    set eco_reroute touched
+}
 set guided 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
     }
-    if {[dict exists $touched [$net getName]] || [$net getNonDefaultRule] ne "NULL"} {
+    if {$eco_reroute eq "all"} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr guided
+    } elseif {[dict exists $touched [$net getName]] || [$net getNonDefaultRule] ne "NULL"} {
         incr guided
     } else {
         $net clearGuides
     }
 }
-puts "hold chains: [llength $endpoints] endpoints, $hold_cells cells, [dict size $touched] nets to route again, $guided with guides"
+puts "hold chains: [llength $endpoints] endpoints, $hold_cells cells, [dict size $touched] nets touched, $guided with guides ($eco_reroute)"
 write_db $out/8_eco_place.odb
 
 # ---------------------------------------------------------------------------

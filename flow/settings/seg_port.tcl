@@ -192,6 +192,10 @@ set fill_cells             {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP
 # load.
 set eco_setup_repair       1
 set eco_setup_passes       5
+# The router takes up the whole design again from its guides (see
+# eco.tcl): the touched nets alone left its first pass with 1,707,220
+# violations.
+set eco_reroute            all
 set eco_hold_margin_ps     5
 set eco_hold_cell          HB1xp67_ASAP7_75t_L
 set eco_hold_step_fast_ps  10

@@ -3,7 +3,7 @@
 # ===========================================================================
 SHELL := /bin/bash
 
-.PHONY: all bench function-checks flow-checks early ci fourstate depth-sweep
+.PHONY: all bench function-checks flow-checks early ci fourstate depth-sweep gate-idle
 all: flow
 
 include model/model.mk
@@ -24,10 +24,17 @@ bench:
 	signoff run signoff/seg_port.toml --only lock,design,bench --out $(SIGNOFF_OUT)/seg_port_bench
 
 # The bench, its coverage and its mutants at both levels, one level after
-# the other. Coverage is held from the RTL freeze on.
+# the other, then the unit clock gates in idle. Coverage is held from the
+# RTL freeze on.
 function-checks:
 	signoff run signoff/seg_cluster.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/seg_cluster_function
 	signoff run signoff/seg_port.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/seg_port_function
+	$(MAKE) gate-idle
+
+# The gate watchers reach inside the design, which the sign-off bench may
+# not, so they run in a build of their own on the RTL.
+gate-idle:
+	python3 scripts/gate_idle.py --threads $(SIGNOFF_JOBS)
 
 fourstate:
 	python3 scripts/fourstate.py
@@ -58,7 +65,7 @@ ci:
 	for step in function:$$function_status flow:$$flow_status; do \
 	    name=$${step%%:*}; status=$${step#*:}; \
 	    echo "=== $$name checks (build/ci-$$name.log)"; \
-	    grep -E "^(PASS|FAIL|N/A|SIGNOFF)|^ +(fail|note: survivor)|^ci-flow|Error" build/ci-$$name.log; \
+	    grep -E "^(PASS|FAIL|N/A|SIGNOFF|GATE_IDLE)|^ +(fail|note: survivor)|^ci-flow|Error" build/ci-$$name.log; \
 	    if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); tail -40 build/ci-$$name.log; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
@@ -90,10 +97,10 @@ port_spef    = $(SIGNOFF_RUNS)/seg_port/parasitics/$(1).spef
 top_spef     = $(SIGNOFF_RUNS)/seg_cluster/parasitics/$(1).spef
 
 signoff_items := rebuild signoff-seg_port signoff-seg_cluster scan-shift scan-links flat-timing idle-power clock-gating \
-                 vt-mix utilization ir-total
+                 gate-idle vt-mix utilization ir-total
 
 .PHONY: signoff rebuild signoff-seg_port signoff-seg_cluster scan-shift scan-links flat-timing idle-power clock-gating \
-        vt-mix utilization ir-total
+        gate-idle vt-mix utilization ir-total
 
 # Every item runs, whatever the one before gave, and each prints one line at
 # the end. signoff exits 0 on OPEN, so its verdict line is read instead.
@@ -105,7 +112,7 @@ signoff:
 	    echo "=== $$item ($(SCRIPTS_OUT)/$$item.log)"; \
 	    $(MAKE) --no-print-directory $$item > $(SCRIPTS_OUT)/$$item.log 2>&1; \
 	    status=$$?; \
-	    verdict=$$(grep -E "^(SIGNOFF|SCAN_SHIFT|SCAN_LINKS|FLAT_TIMING|IDLE_POWER|CLOCK_GATING|VT_MIX|UTILIZATION|IR_TOTAL) " $(SCRIPTS_OUT)/$$item.log | tail -1); \
+	    verdict=$$(grep -E "^(SIGNOFF|SCAN_SHIFT|SCAN_LINKS|FLAT_TIMING|IDLE_POWER|CLOCK_GATING|GATE_IDLE|VT_MIX|UTILIZATION|IR_TOTAL) " $(SCRIPTS_OUT)/$$item.log | tail -1); \
 	    echo "$$item $$status $${verdict:-no verdict line}" >> $(SCRIPTS_OUT)/signoff.summary.new; \
 	    word=$$(echo "$$verdict" | cut -d" " -f2); \
 	    if [ $$status -ne 0 ] || { [ $$item != rebuild ] && [ "$$word" != PASS ]; }; then \

@@ -77,6 +77,7 @@ REC_BEATS = 0x35
 REC_PORT_RATE = 0x36
 REC_PLANE_DELAY = 0x37
 REC_CREDITS = 0x38
+REC_GATES_IDLE = 0x39
 
 READ_NO_RESPONSE = 1
 READ_OPTIONAL = 4
@@ -963,6 +964,7 @@ def test_idle():
     t.control(REC_MARK, flags=0)
     t.wait(250)
     t.control(REC_MARK, flags=1)
+    t.control(REC_GATES_IDLE, arg=800)
 
     # an aux reset in idle wakes the partition
     t.cfg_read(0, m.REG_STATUS, expect=idle_status[0], mask=idle_status[1])

@@ -1035,6 +1035,125 @@ module seg_cluster_tb;
     end
 
     // -----------------------------------------------------------------------
+    // Unit clock gates in idle
+    // -----------------------------------------------------------------------
+    // A partition must be idle once IDLE_LIMIT and GATE_IDLE_AUX aux cycles
+    // have passed without activity at its ports, and then every unit gate
+    // stays closed until the next access. Configuration accesses are seen at
+    // the link, so each counts for all six partitions of the cluster, and a
+    // partition's cells count until the planes have them all.
+    int           idle_limit [GATE_PARTITIONS];
+    int           quiet_from [GATE_PARTITIONS];
+    int           gate_idle_cycles [GATE_PARTITIONS];
+    real          gate_lead_ns;
+    logic [63:0]  link_word;
+    bit           link_write;
+
+    initial begin
+        for (int p = 0; p < GATE_PARTITIONS; p++) begin
+            idle_limit[p] = 64;
+            quiet_from[p] = 0;
+            gate_idle_cycles[p] = 0;
+        end
+        gate_lead_ns = -1.0;
+        link_write = 0;
+    end
+
+    function automatic bit port_cells_waiting(int port);
+        for (int q = 8 * port; q < 8 * port + 8; q++) begin
+            if (queue_next[q] < queue_size[q] && cell_phase(queue_cells[q][queue_next[q]]) <= released_phase) begin
+                return 1;
+            end
+        end
+        return 0;
+    endfunction
+
+    always @(negedge core_clk) begin
+        bit link_busy;
+        bit busy;
+
+        // IDLE_LIMIT writes on the link
+        if (!core_rst_n) begin
+            for (int p = 0; p < GATE_PARTITIONS; p++) begin
+                idle_limit[p] = 64;
+            end
+            link_write = 0;
+        end else if (cfg_rx_valid && cfg_rx_sop) begin
+            link_word = cfg_rx_data;
+            link_write = cfg_rx_data[51:48] == 4'd2;
+        end else if (cfg_rx_valid && link_write) begin
+            if (link_word[55:52] < 4'd6 && link_word[11:3] == 9'd1) begin
+                idle_limit[link_word[55:52]] = int'(cfg_rx_data[15:0]);
+            end
+            link_write = 0;
+        end
+        link_busy = cfg_rx_valid || read_word.size() != 0 || second_word;
+
+        for (int p = 0; p < GATE_PARTITIONS; p++) begin
+            if (p < 6) begin
+                busy = link_busy || rx_valid[p] || rx_tag_valid[p] || !port_quiet[p] || port_cells_waiting(p);
+            end else begin
+                busy = partition_rx_valid || partition_cfg_valid || partition_cell_valid || !partition_done
+                       || partition_edge < partition_read_edge;
+            end
+            if (busy || !core_rst_n || !aux_rst_n || test_mode) begin
+                quiet_from[p] = aux_edges;
+                gates_closed[p] = 0;
+            end else if (!gates_closed[p] && aux_edges - quiet_from[p] >= idle_limit[p] + GATE_IDLE_AUX) begin
+                gates_closed[p] = 1;
+                gate_window[p]++;
+                if (gates_watched[p] != 0 && (gate_lead_ns < 0.0 || $realtime - gate_last_edge[p] < gate_lead_ns)) begin
+                    gate_lead_ns = $realtime - gate_last_edge[p];
+                end
+            end
+            gate_idle_cycles[p] += int'(gates_closed[p]);
+        end
+    end
+
+    function automatic void require_gates_idle(int minimum);
+        for (int p = 0; p < GATE_PARTITIONS; p++) begin
+            if (gates_watched[p] != 0 && gate_idle_cycles[p] < minimum) begin
+                fail($sformatf("partition %0d: unit clock gates held to idle for %0d cycles, expected at least %0d",
+                               p, gate_idle_cycles[p], minimum), 1);
+            end
+        end
+    endfunction
+
+    // The gate watchers reach inside the design, so they join the bench
+    // only in the RTL check that names +gates_watched.
+    function automatic void report_gates();
+        int watched;
+        int expected;
+        watched = 0;
+        for (int p = 0; p < GATE_PARTITIONS; p++) begin
+            watched += gates_watched[p];
+            if (gates_watched[p] != 0 && gates_watched[p] != UNIT_GATES) begin
+                fail($sformatf("partition %0d: %0d unit clock gates watched, expected %0d", p, gates_watched[p],
+                               UNIT_GATES), 1);
+            end
+        end
+        if ($value$plusargs("gates_watched=%d", expected) && watched != expected) begin
+            fail($sformatf("%0d unit clock gates watched, expected %0d", watched, expected), 1);
+        end
+        if (watched == 0) begin
+            $display("INFO no unit clock gate watched, so the gates in idle were not checked");
+            return;
+        end
+        if (gate_lead_ns < 0.0) begin
+            $display("INFO %0d unit clock gates watched, no idle window", watched);
+        end else begin
+            $display("INFO %0d unit clock gates watched, the latest closed %0.1f ns before its idle window", watched,
+                     gate_lead_ns);
+        end
+        for (int p = 0; p < GATE_PARTITIONS; p++) begin
+            if (gates_watched[p] != 0) begin
+                $display("INFO partition %0d: unit clock gates held to idle for %0d cycles in %0d windows", p,
+                         gate_idle_cycles[p], gate_window[p]);
+            end
+        end
+    endfunction
+
+    // -----------------------------------------------------------------------
     // Control sequence
     // -----------------------------------------------------------------------
     int           since;
@@ -1271,6 +1390,7 @@ module seg_cluster_tb;
                 end
             end
         end
+        report_gates();
         $display("INFO partition at its own pins: %0d of %0d rounds complete, %0d cells presented on a cell_pending promise",
                  partition_complete, partition_rounds, partition_promised);
         if (partition_complete == 0) begin
@@ -1624,6 +1744,9 @@ module seg_cluster_tb;
                     end else begin
                         $display("FIGURE quiet_from_ns %0.1f", $realtime);
                     end
+                end
+                REC_GATES_IDLE: begin
+                    require_gates_idle(int'(record[223:208]));
                 end
                 REC_TAG_STALLS: begin
                     for (int p = 0; p < 6; p++) begin

@@ -43,6 +43,7 @@ package seg_tb_pkg;
     localparam int REC_PORT_RATE    = 'h36;
     localparam int REC_PLANE_DELAY  = 'h37;
     localparam int REC_CREDITS      = 'h38;
+    localparam int REC_GATES_IDLE   = 'h39;
 
     // TLP record flags
     localparam int FLAG_STRICT      = 160;
@@ -77,7 +78,24 @@ package seg_tb_pkg;
     // the credit ahead of it
     localparam int FOLLOW_EDGES    = 1;
 
+    // Idle may start up to ten aux cycles later than IDLE_LIMIT alone gives.
+    // Four more cover the configuration path, which the bench sees at the
+    // link some cycles before the partition does.
+    localparam int GATE_IDLE_AUX = 14;
+
+    // unit clock gates of u_port_0 to u_port_5 and u_partition
+    localparam int GATE_PARTITIONS = 7;
+    localparam int UNIT_GATES      = 6;
+
     int errors = 0;
+
+    // The bench sets gates_closed[p] between edges when the unit gates of
+    // partition p must pass no edge at the next one. The gate watchers
+    // bound into seg_clock_gate read it.
+    bit  gates_closed [GATE_PARTITIONS];
+    int  gate_window [GATE_PARTITIONS];
+    int  gates_watched [GATE_PARTITIONS];
+    real gate_last_edge [GATE_PARTITIONS];
 
     // Summary checks print even after the first 40 errors.
     function automatic void fail(string message, bit summary = 0);

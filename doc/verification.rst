@@ -38,25 +38,27 @@ The bench units are as follows.
 
 .. table:: Bench units
 
-   ==================  =========================================================
-   unit                function
-   ==================  =========================================================
-   ``seg_tb_port``     controller: sends TLPs under header and beat credits,
-                       reuses a returned credit 1 to 4 cycles later as the run
-                       sets, writes tag contexts on ``rx_tag_*``, checks every
-                       credit return against its beat
-   ``seg_tb_plane``    plane: returns its initial cell credit after reset, then
-                       one credit per cell after a random delay, and holds
-                       credits while the sequence asks
-   ``seg_cluster_tb``  clocks, resets, configuration link, scoreboard, beat
-                       monitor at the ``rx_*`` pins, measurements, named cases
-   ``seg_tb_pkg``      record kinds, initial credits, credit-loop limits,
-                       payload hash shared with the reference model
-   ``u_partition``     a seventh ``seg_port`` with the cluster's clocks and
-                       resets: after every core reset two register reads and
-                       six header-only messages from E3, and a cell port that
-                       holds three of the cells for 2 to 6 cycles
-   ==================  =========================================================
+   ======================  =========================================================
+   unit                    function
+   ======================  =========================================================
+   ``seg_tb_port``         controller: sends TLPs under header and beat credits,
+                           reuses a returned credit 1 to 4 cycles later as the run
+                           sets, writes tag contexts on ``rx_tag_*``, checks every
+                           credit return against its beat
+   ``seg_tb_plane``        plane: returns its initial cell credit after reset, then
+                           one credit per cell after a random delay, and holds
+                           credits while the sequence asks
+   ``seg_cluster_tb``      clocks, resets, configuration link, scoreboard, beat
+                           monitor at the ``rx_*`` pins, measurements, named cases
+   ``seg_tb_pkg``          record kinds, initial credits, credit-loop limits,
+                           payload hash shared with the reference model
+   ``u_partition``         a seventh ``seg_port`` with the cluster's clocks and
+                           resets: after every core reset two register reads and
+                           six header-only messages from E3, and a cell port that
+                           holds three of the cells for 2 to 6 cycles
+   ``seg_tb_gate_watch``   watcher bound into every ``seg_clock_gate``, only in
+                           the gate check of section 1.4
+   ======================  =========================================================
 
 Payload is not stored. Every doubleword is a hash of the run's seed, the
 TLP number and the doubleword's index, so the expected cell names only the
@@ -135,6 +137,67 @@ follows from the rule of section 6 of the interface specification, so a
 design that keeps the rule cannot fail it, and the ordering run reaches
 it.
 
+1.4 Unit clock gates in idle
+----------------------------
+
+Every unit clock gate of a partition closes in idle (*Thasos-SEG design
+specification*, section 9). A partition becomes idle once ``IDLE_LIMIT``
+aux cycles have passed without a beat, a context write, a cell in the
+pipeline or a configuration access, and idle may start up to ten aux
+cycles later than that (interface specification, section 13). The bench
+applies this rule at each partition's ports. A partition counts as active
+while its controller is not quiet and while a released cell of its port
+has not reached a plane. The bench sees configuration accesses only at the
+link, so for the six partitions of the cluster a word on the link or a
+response still due counts as activity of all six. Core reset, aux reset
+and ``test_mode`` count as activity too. ``IDLE_LIMIT`` is followed from
+the writes on the link and returns to 64 at a core reset. Once a partition
+has been quiet for ``IDLE_LIMIT`` plus 14 aux cycles, none of its six unit
+gates may pass a clock edge until its next activity. The four aux cycles
+beyond the specification's ten cover the configuration path, which the
+bench sees some cycles before the partition does.
+
+The gates are watched by ``seg_tb_gate_watch``, which is bound into
+``seg_clock_gate`` and takes its partition from the instance path
+(``u_port_0`` to ``u_port_5``, or ``u_partition``). A gate that passes an
+edge in an idle window fails the run. The sign-off bench must not reach
+inside the design, so the watcher is not in its file list. It joins the
+bench only in ``make gate-idle`` (``scripts/gate_idle.py``), which builds
+the bench on the RTL with the watcher and makes all twelve runs. That
+check fails unless every run passes and watches all 42 gates, six in each
+partition. In the idle run every watched partition must also have been
+held to idle for at least 800 cycles when the idle power window closes.
+Where no gate is watched (the sign-off bench, the mutant runs and the
+netlists), the bench prints one line saying so and checks nothing.
+
+The check passes on the frozen RTL. The cycles held to idle in each run
+are as follows.
+
+.. table:: Cycles held to idle by ``make gate-idle``
+
+   ============================  =====  =====  =====  =====  =====  =====  ===============
+   run                           0      1      2      3      4      5      ``u_partition``
+   ============================  =====  =====  =====  =====  =====  =====  ===============
+   ``+test=workload``            0      0      0      0      0      0      2102
+   ``+test=latency``             1494   1021   642    640    1035   1506   2622
+   ``+test=cell_rate``           0      0      0      0      0      0      158
+   ``+test=completion +seed=3``  0      0      0      0      0      0      20694
+   ``+test=tag_stress``          0      0      0      0      0      0      1294
+   ``+test=config``              0      0      0      0      0      0      6744
+   ``+test=errors +seed=5``      0      0      0      0      0      0      0
+   ``+test=reset +seed=2``       0      0      0      0      0      0      0
+   ``+test=idle``                1398   1354   1320   1287   1230   1207   2672
+   ``+test=ordering +seed=4``    0      2210   2210   0      2210   2210   4187
+   ``+test=long``                2140   936    2058   2140   540    1740   5460
+   ``+test=backpressure``        131    131    0      131    131    131    4212
+   ============================  =====  =====  =====  =====  =====  =====  ===============
+
+The errors run keeps ``test_mode`` high, and the reset run's resets never
+leave a partition quiet for long enough. Over all runs the last edge of
+a gate came at least 47.6 ns, almost five aux cycles, before its window
+opened, so idle began at most about nine aux cycles after ``IDLE_LIMIT``,
+inside the specification's ten.
+
 2 Runs
 ======
 
@@ -180,7 +243,8 @@ interface specification.
                                    read of tag 9 outstanding over the reset, aux
                                    reset in mid-traffic
    ``+test=idle``                  idle entry, first TLP after idle with the awake   R17                   13
-                                   latency, aux reset in idle
+                                   latency, unit gates held to idle (section 1.4),
+                                   aux reset in idle
    ``+test=ordering +seed=4``      mixed traffic with slow planes and every credit   R9                    6
                                    reuse delay, a changed TC map, posted counts
                                    past two wraps (C4)
@@ -243,7 +307,7 @@ back-to-back drops of 64 bytes drain at about 0.5 beat per cycle.
 -----------------------
 
 Each check added for the cases above was run once on a bad input in a
-scratch copy of the bench or the generator, on the RTL before the
+scratch copy of the bench, the generator or the RTL, on the RTL before the
 turn-taking rule (commit ``861c3e0``), or on a mutant of the partition's
 draw (section 5), and failed as follows.
 
@@ -285,6 +349,11 @@ draw (section 5), and failed as follows.
                              stuck low                                    expected 000001000000c600
    partition configuration   mutant 1, the register file's request        cfg_rvalid 0 at E5, response due at E5
    bus                       valid stuck at 0
+   unit clock gates          the test enable of the header-table gate     u_port_5.u_gate_header_table passed a clock
+                             held at ``test_mode | (port_id == 5)``, the  edge in idle with test_mode low, in 5 of the
+                             change of mutant 7 at the top                12 runs
+   unit clock gates, idle    800 cycles in idle raised to 5000            partition 0: unit clock gates held to idle
+   run                                                                    for 1280 cycles, expected at least 5000
    ========================  ===========================================  ============================================
 
 3 Test plan of the first ECO
@@ -362,6 +431,11 @@ this bench and the frozen RTL. The bars are 26 of 30 and 14 of 20.
    ``seg_cluster``  29 of 30       19 of 20
    ===============  =============  ==============
 
+The top's figures were made again with ``-j 2`` on commit ``7c7a095`` and
+on the bench of section 1.4, and both runs gave the same 29 of 30 and 19
+of 20, with mutants 7 and 100 surviving. The partition's mutants were not
+run again for section 1.4, whose watcher is not in the sign-off bench.
+
 Before the checks at ``u_partition`` were added, the partition scored 17
 of 20 in control logic, with mutants 95 and 100 among the survivors. The
 surviving and newly caught mutants are as follows. Numbers are those of
@@ -379,8 +453,8 @@ the default draw.
                         realigner's ``stage1_ready``
    seg_port     109     the enable of ``bytes_left`` in the       equivalent (below)
                         segmenter stuck at 1
-   seg_cluster  7       ``test_enable`` stuck at 1 at the         equivalent (below)
-                        header-table gate of ``u_port_5``
+   seg_cluster  7       ``test_enable`` stuck at 1 at the         survives, caught only by the gate check of
+                        header-table gate of ``u_port_5``         section 1.4 (below)
    seg_cluster  100     the reset condition of                    equivalent under the specified clocks (below)
                         ``idle_synced_last`` inverted in
                         ``u_port_1``
@@ -411,8 +485,14 @@ were proved to change no output.
 Mutant 7 keeps one partition's header-table gate open in idle. Every
 header-table register loads only on a cell write, and a cell is written
 only several cycles after idle has fallen (*Thasos-SEG design
-specification*, section 9), so the extra clock edges load nothing and only
-power changes.
+specification*, section 9), so the extra clock edges load nothing and no
+output changes. It is still a fault, because that section closes every
+unit gate in idle and bounds the idle power, and the gate check of
+section 1.4 fails on its change in 5 of the 12 runs (section 2.3). It
+stays a survivor of the mutant check all the same. The sign-off bench must
+not reach inside the design, so the gate watchers are not part of it, and
+the mutant runs simulate the cluster flattened, with no clock-gate
+instance left to watch. No check at the ports can tell it from the RTL.
 
 Mutant 100 at the top holds ``idle_synced_last`` at zero outside reset,
 so one partition enters idle on a high idle level while quiet, and not only

@@ -155,7 +155,9 @@ Open, with each miss in `signoff/pending`:
   interface leaves the timing free, and the segmenter's byte counter
   reaches no output. At the top, a clock gate's test enable stuck open and
   an idle-entry reset value make no difference at the ports under the
-  specified clocks. The partition's `cfg_rvalid` in reset and
+  specified clocks. The stuck test enable is caught by `make gate-idle`,
+  which watches every unit gate in idle on the RTL, but the mutant runs
+  have no gate left to watch. The partition's `cfg_rvalid` in reset and
   `cell_pending` while beat 0 waits are caught by a seventh copy of
   the partition that the bench drives at its own pins.
 - Rates below one beat per cycle for traffic that does not fill whole
@@ -177,7 +179,8 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the bench, coverage and mutants at both levels beside the flow
+It runs the bench, coverage and mutants at both levels and the unit
+clock gates in idle (`make gate-idle`) beside the flow
 through global placement of `seg_port` with its constraint, macro and
 supply checks, the early sign-off runs of both levels and the floorplan
 and scan check, and closes with a count of the two groups. A trial of
@@ -197,6 +200,7 @@ Other targets:
 | `make bench` | the bench at both levels through `signoff run --only` |
 | `make model` | the Murphi models |
 | `make fourstate` | the Icarus four-state run of the control outputs |
+| `make gate-idle` | the bench on the RTL with a watcher on every unit clock gate, which must stay closed in idle |
 | `make depth-sweep` | the workload at `DESCRIPTOR_DEPTH` 2 and 8 |
 
 Build results go to `build/`, which is not committed.

@@ -11,7 +11,7 @@ flow_inputs_7_global_route = $(flow_scripts)/load.tcl $(flow_scripts)/global_rou
                              $(flow_scripts)/clock_tree_procs.tcl
 flow_inputs_8_route        = $(flow_scripts)/load.tcl $(flow_scripts)/route.tcl
 flow_inputs_9_finish       = $(flow_scripts)/load.tcl $(flow_scripts)/finish.tcl $(flow_scripts)/gds.py \
-                             $(flow_scripts)/layout_boxes.tcl $(flow_scripts)/picture.py
+                             $(flow_scripts)/wire_boxes.py $(flow_scripts)/layout_boxes.tcl $(flow_scripts)/picture.py
 
 flow_section_6_cts          = clock tree
 flow_section_7_global_route = global route
@@ -69,7 +69,9 @@ $$($(1)_out)/8_eco.odb: $$($(1)_out)/stamps/8_eco.hash
 
 $$($(1)_out)/9_final.gds: $$($(1)_out)/stamps/9_finish.hash
 	$$(call flow_openroad,$(1),9_finish,finish.tcl)
-	$(FLOW_PYTHON) $(flow_scripts)/gds.py $$($(1)_out)/9_final.def $$@ --top $(1) \
+	$(OPENROAD) -python -no_init -no_splash $(flow_scripts)/wire_boxes.py $$($(1)_out)/9_final.odb \
+	    $$($(1)_out)/9_final.wires > $$($(1)_out)/logs/9_wires.log 2>&1 || { tail -20 $$($(1)_out)/logs/9_wires.log; exit 1; }
+	$(FLOW_PYTHON) $(flow_scripts)/gds.py $$($(1)_out)/9_final.def $$@ --top $(1) --wires $$($(1)_out)/9_final.wires \
 	    --tech $(route_platform)/KLayout/asap7.lyt --lef $(route_lefs) $$($(1)_gds_lefs) \
 	    --merge $(route_cell_gds) $$($(1)_gds_merge) --allow-empty '$(route_empty)' \
 	    > $$($(1)_out)/logs/9_gds.log 2>&1 || { tail -20 $$($(1)_out)/logs/9_gds.log; exit 1; }

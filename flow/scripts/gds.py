@@ -15,6 +15,7 @@ parser.add_argument("--tech", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--merge", nargs="+", required=True)
 parser.add_argument("--allow-empty", default="")
+parser.add_argument("--wires")
 arguments = parser.parse_args()
 
 # ---------------------------------------------------------------------------
@@ -34,6 +35,36 @@ top_index = layout.cell(arguments.top).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+
+# ---------------------------------------------------------------------------
+# wire ends
+# ---------------------------------------------------------------------------
+# Where the router ends a wire on a short step with an explicit zero
+# extension, the DEF reader stops the metal at that point, while the
+# database keeps the default extension of the point before it, a few nm
+# further. What the database's wires hold beyond the DEF's metal is added.
+if arguments.wires:
+    with open(arguments.tech) as file:
+        layer_map = {name: (int(number), int(datatype)) for name, number, datatype
+                     in re.findall(r"'(M\d+) : (\d+)/(\d+)'", file.read())}
+    boxes = {}
+    with open(arguments.wires) as file:
+        scale = 1.0 / int(file.readline().split()[1])
+        for line in file:
+            name, *corners = line.split()
+            boxes.setdefault(name, []).append(db.DBox(*(int(value) * scale for value in corners)))
+    added = 0
+    for name, layer_boxes in boxes.items():
+        if name not in layer_map:
+            sys.exit(f"gds: error: no GDS layer for {name}")
+        index = layout.layer(db.LayerInfo(*layer_map[name]))
+        wanted = db.Region([box.to_itype(layout.dbu) for box in layer_boxes])
+        missing = (wanted - db.Region(layout.cell(top_index).begin_shapes_rec(index))).merged()
+        layout.cell(top_index).shapes(index).insert(missing)
+        added += missing.count()
+        if missing.count():
+            print(f"gds: {name}: {missing.count()} wire ends added from the database")
+    print(f"gds: {added} wire ends added")
 
 # ---------------------------------------------------------------------------
 # cells and macros

@@ -22,6 +22,15 @@ file mkdir $views
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/${design}_$corner.spef
+
+# The date is left out, so that an unchanged layout gives the same views and
+# the top's stages, which hash them, do not run again.
+set file [open $views/${design}_$corner.spef]
+set text [read $file]
+close $file
+set file [open $views/${design}_$corner.spef w]
+puts -nonewline $file [regsub {\*DATE "[^"]*"} $text {*DATE ""}]
+close $file
 read_spef $views/${design}_$corner.spef
 
 # ---------------------------------------------------------------------------

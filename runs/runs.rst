@@ -71,6 +71,14 @@ yet (no global route means no overflow, no routing means no DRC count).
    2026-12-21  65961f0     seg_port     global route      -24.3     -908      -2.4       0         --     --         2026-12-21_fourth_pass, 6 (c2c904d tree)
    2026-12-21  7bcf04b     seg_port     sign-off, whole   -79.3     --        -11.2      --        0      9,584      2026-12-21_fourth_pass, 3
    2026-12-21  7bcf04b     seg_cluster  sign-off, whole   -338.4    --        -48.7      --        6      --         2026-12-21_fourth_pass, 2 (unfinished)
+   2026-12-21  1853c9a     seg_port     placement         +16.6     0         -11.6      --        --     --         2026-12-21_fifth_pass, 1
+   2026-12-21  1853c9a     seg_port     clock tree        -23.9     -1,640    -21.4      --        --     --         2026-12-21_fifth_pass, 1
+   2026-12-21  1853c9a     seg_port     global route      -35.0     -2,353    +1.2       0         --     --         2026-12-21_fifth_pass, 1
+   2026-12-21  1853c9a     seg_port     detailed route    -34.7     -2,334    +1.1       0         0      --         2026-12-21_fifth_pass, 1
+   2026-12-21  7dbe705     seg_port     eco               -18.7     --        +3.9       --        0      --         2026-12-21_fifth_pass, 2
+   2026-12-21  7dbe705     seg_port     sign-off, part    -25.9     --        pass       --        20849  --         2026-12-21_fifth_pass, 3 (ECO layout)
+   2026-12-21  1b31464     seg_port     sign-off, whole   -24.5     -3,591    +2.0       --        0      9,701      2026-12-21_fifth_pass, 3
+   2026-12-21  1b31464     seg_cluster  placement         +2.7      0         -7.6       --        --     --         2026-12-21_fifth_pass, 5
    ==========  ==========  ===========  ================  ========  ========  =========  ========  =====  =========  ==================================
 
 The area column is the standard-cell area without macros. The partition

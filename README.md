@@ -28,38 +28,38 @@ of the band above them.*
 
 The RTL is frozen at commit `fb69a16` and the outlines at `2df7954`
 (specification, section 15). Figures name the run that made them; each is
-recorded in `runs/`. Nothing here is signed off. Both levels' layouts are
-those of the third pass: the partition of `c2c904d`, and the top of
-`c8736a5` built by make on that partition's views, with its finish stage
-run again at `3294b92` so that no net shares an instance's name. Both were
-run whole through `signoff run` at `7bcf04b` (record *Fourth pass: the
-top's whole run and the next layout*): the partition's run repeated `SIGNOFF OPEN` (open: slack, clocks,
-electrical), and the top's run was ended by a machine restart after
-about 3 hours 45 minutes, before its verdict and before routing, ir,
-clocks, sdc, constrained, exceptions and levels had reported. The commits after `7bcf04b`
-change the flow and constraints for the next layout of both levels and
-have not yet been carried through a layout; their trial figures are in
-that record.
+recorded in `runs/`. Nothing here is signed off. The partition's layout
+is that of the fifth pass, built by make from an empty build folder and
+finished at `1b31464` (record *Fifth pass: the partition's next layout and
+its ECO stage*). Its whole run through `signoff run` gave `SIGNOFF OPEN`
+with 25 checks passed and two open: slack (setup -24.5 ps) and electrical
+(two pins 1.1 ps over the slew limit). The top's last layout (`c8736a5`,
+on the third pass's partition) was lost with the build cache, and its whole
+run at `7bcf04b` was ended by a machine restart before its verdict and
+before routing, ir, clocks, sdc, constrained, exceptions and levels had
+reported (record *Fourth pass: the top's whole run and the next layout*).
+Top figures below come from that run; the top has not yet been rebuilt on
+the new partition.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition -79.3 ps routed and extracted (480 endpoints), no repair after detailed route | partition whole runs on the layout of `c2c904d` |
+| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition -24.5 ps routed and extracted (392 endpoints, 3.59 ns in all), worst at a residue SRAM's write data behind a hold chain | partition whole run on the layout of `1b31464` |
 | top, setup at SS with 5% OCV | 889 ps, slack >= 0 | -338.4 ps routed and extracted in func (92 endpoints): three of partition 0's scan inputs from the top segment's tail (-338.4, -263.8, -248.6 ps), then clock gate enables from the crossbar's grant at -54.5 ps; passes in shift. The scan inputs are cut in func from `c551173` on, with a proof (`make scan-links`) | top whole run at `7bcf04b` (timing reports) |
-| hold at SS, TT and FF | slack >= 0 | partition +14.8 ps at SS, -11.2 ps at FF (247 endpoints); top -48.7 ps at FF (23 endpoints, the receive window at `rx_tag_valid` and `rx_valid`, then `rx_sop`), -25.6 ps at TT (13), -8.2 ps at SS (2) | partition whole runs on the layout of `c2c904d`; top whole run at `7bcf04b` |
-| latency, first TLP beat to first fabric beat | at most 22 cycles | 15 cycles | bench `+test=latency`, whole run of `c2c904d` |
-| accepted beats per cycle, lowest port | 1.0 | 1.000, every controller at its latest allowed credit reuse | bench `+test=workload`, whole run of `c2c904d` |
-| partition outline | near 2:1 at 46% starting utilization | 133.056 x 250.56 um (1.88:1), 46.1% at floorplan, 53.1% final | `make utilization`, layout of `c2c904d` |
+| hold at SS, TT and FF | slack >= 0 | partition passes: +2.0 ps at FF, +11.3 ps at TT, +13.3 ps at SS; top -48.7 ps at FF (23 endpoints, the receive window at `rx_tag_valid` and `rx_valid`, then `rx_sop`), -25.6 ps at TT (13), -8.2 ps at SS (2) | partition whole run on the layout of `1b31464`; top whole run at `7bcf04b` |
+| latency, first TLP beat to first fabric beat | at most 22 cycles | 15 cycles | bench `+test=latency`, partition whole run of `1b31464` |
+| accepted beats per cycle, lowest port | 1.0 | 1.000, every controller at its latest allowed credit reuse | bench `+test=workload`, partition whole run of `1b31464` |
+| partition outline | near 2:1 at 46% starting utilization | 133.056 x 250.56 um (1.88:1), 46.1% at floorplan, 53.9% final | partition whole run of `1b31464` (sign-off's utilization) |
 | channels between partitions | at most 12 um | 12.096 um (28 sites) | `make seg_cluster-floorplan` |
 | SLVT share | at most 35% of cells | 2.0% (partition), 4.5% (top), final netlists | `make vt-mix` on the layouts of `c2c904d` and `c8736a5` |
-| flops behind clock gates | at least 92% | 99.5% of the cluster's 75,990 flops (partition 99.7%, top 94.7%), final netlists | `make clock-gating` on the layouts of `c2c904d` and `c8736a5` |
-| idle standard-cell power | at most 15% of full load | 11.0% (2.53 of 23.06 mW), routed partition with extracted parasitics | `make idle-power` on the layout of `c2c904d` |
-| cells per partition, trial estimate | about 24,000 | 45,859 at `DESCRIPTOR_DEPTH` 2; 64,526 placed after routing, 12,227 of them hold chains at scan inputs | `make seg_port-synth`, `fb69a16`; whole run of `c2c904d` |
+| flops behind clock gates | at least 92% | 99.5% of the cluster's 75,990 flops (partition 99.7%, top 94.7%), final netlists of the third pass; the partition of `1b31464` keeps its receive registers ungated, 96.5% at synthesis, and the script has not run on it | `make clock-gating` on the layouts of `c2c904d` and `c8736a5`; synthesis at `1b31464` |
+| idle standard-cell power | at most 15% of full load | 12.3% (2.86 of 23.18 mW), routed partition with extracted parasitics | `scripts/idle_power.py` on the layout of `1b31464` |
+| cells per partition, trial estimate | about 24,000 | 46,535 at `DESCRIPTOR_DEPTH` 2; 66,023 placed after routing, among them 12,271 hold cells at scan inputs and 668 endpoint hold cells from global route | `make seg_port-synth` and the partition whole run of `1b31464` |
 | cells in the top, trial estimate | about 16,000 | 16,639 at synthesis; 36,196 in the final netlist (56,396 placed with taps), after 7,640 hold cells from the clock tree stage | `make seg_cluster-synth`, `46cc350`; layout of `c8736a5` |
 | line and branch coverage | at least 90% | 100% and 100% at both levels, no exclusion | whole runs |
-| static IR drop | at most 3% per rail, both levels added | partition alone 0.89% at 89.1 mW; top not yet reported | partition whole runs of `c2c904d` |
-| skew at port registers | 5% of the period (44.5 ps) | partition 61.9 ps at SS (31 of 1,119 port registers over); top not yet reported | partition whole runs of `c2c904d` |
-| clock slew at register pins | 60 ps | partition passes, worst 52.8 ps | whole run of `c2c904d` |
-| routing, DRC, LVS, antennas | clean | partition clean (the kit has no antenna rules); top: 6 detailed-route violations after five passes, 2 of them shorts that LVS reports; DRC passed on the 641 of 3,204 windows that the deck drew | partition whole runs of `c2c904d`; top whole run at `7bcf04b` |
+| static IR drop | at most 3% per rail, both levels added | partition alone 0.87% at 89.3 mW; top not yet reported | partition whole run of `1b31464` |
+| skew at port registers | 5% of the period (44.5 ps) | partition 25.3 ps at SS, passes; top not yet reported | partition whole run of `1b31464` |
+| clock slew at register pins | 60 ps | partition passes, worst 49.9 ps | partition whole run of `1b31464` |
+| routing, DRC, LVS, antennas | clean | partition clean (the kit has no antenna rules); top: 6 detailed-route violations after five passes, 2 of them shorts that LVS reports; DRC passed on the 641 of 3,204 windows that the deck drew | partition whole run of `1b31464`; top whole run at `7bcf04b` |
 
 ## Status
 
@@ -87,12 +87,16 @@ Closed:
   tree is an own trunk with leaf-level gates, 410 ps of insertion at SS,
   clock slew within 60 ps after sizing and splitting its slow drivers,
   and hold chains of the kit's hold buffer at scan inputs. Its detailed
-  route is clean (78 minutes on eight threads), and its whole sign-off
-  run of the layout of `c2c904d` passes every check but slack, clocks and
-  electrical: lock, design, bench, coverage, mutants, gatesim, size,
-  equiv, rtl, structure, crossings, placement, macros, grid, routing,
-  drc, lvs, power (89.1 mW), ir (0.89%), parasitics, corners, sdc,
-  constrained and exceptions.
+  route is clean (48 minutes on twelve threads, with global route by
+  resistance and two rounds of endpoint hold chains), and its whole
+  sign-off run of the layout of `1b31464` passes every check but slack
+  and electrical: lock, design, bench, coverage, mutants (96.7%),
+  gatesim, size, equiv, rtl, structure, crossings, placement, macros,
+  grid, routing, drc, lvs, power (89.3 mW), ir (0.87%), parasitics,
+  corners, clocks (port skew 25.3 ps), sdc, constrained and exceptions.
+- The unit clock gates are checked closed in idle on the RTL
+  (`make gate-idle`, in CI), seen to fail with one gate's test enable
+  forced high.
 - The top's clock trunk, repeated every 100 um and balanced by
   construction for `core_clk` and `aux_clk`: the top's registers and the
   partitions' registers meet within 19.2 ps at SS and 27.0 ps at FF
@@ -111,16 +115,18 @@ Closed:
 
 Open, with each miss in `signoff/pending`:
 
-- The partition's timing: setup -79.3 ps (480 endpoints, worst at a gate
-  copy's enable) and hold -11.2 ps at FF (247 endpoints, worst at a
-  residue SRAM's write data), with no repair after detailed route; port
-  skew 61.9 ps at SS, where 31 port registers sit below a buffer that the
-  slew splits added; 15 data pins over the slew limit at FF, all on one
-  net of 107 pins behind the kit's largest buffer. The hold ECO on the
-  routed database (`make seg_port-eco`) now routes only its own nets, but
-  its router's memory passed 20 GB in the first pass beside the top's
-  route and it was stopped, so it has no routed result and is not in the
-  chain.
+- The partition's timing on the layout of `1b31464`: setup -24.5 ps at SS
+  (392 endpoints), worst at a residue SRAM's write data behind a chain of
+  hold buffers whose sizing counted 18 ps a cell where they take 26 to
+  39 ps at SS, then `rx_tag_valid` into the tag queue at -21.1 ps; two
+  pins 1.1 ps over the slew limit at SS. Hold, port skew and clock slew
+  pass. The ECO stage on the routed database (`make seg_port-eco`) sizes
+  cells for setup with the hold chains held, adds hold chains and routes
+  the design again from its guides: it took the extracted setup from
+  -24.5 to -18.7 ps and hold from -0.2 to +3.9 ps, but its reroute left
+  47,438 stacked V1-V2 vias without an M2 end-cap, which sign-off's DRC
+  fails (19,453 V1.M2.EN.2 in 73 windows), so finish still reads the
+  detailed route and the ECO is out of the chain.
 - The top's timing, from its whole run at `7bcf04b`: setup -338.4 ps
   at SS in func (92 endpoints), led by three of partition 0's scan
   inputs driven from the top segment's tail across the die, then clock
@@ -131,9 +137,10 @@ Open, with each miss in `signoff/pending`:
   -25.6 ps at TT and -8.2 ps at SS; 19 slew pins at SS, 4 at TT and 3 at
   FF. The scan inputs are cut in func from `c551173` on, with the proof
   of `make scan-links`; the receive registers are kept out of clock
-  gating and the three pins get a tighter budget from `5285798` on. Both
-  changes are untried in a layout. Flat timing across both netlists
-  (`make flat-timing`, with the cut) fails: setup -79.3 ps at SS inside
+  gating and the three pins get a tighter budget from `5285798` on; the
+  partition's layout of `1b31464` has them, but no top has been built on
+  it. Flat timing across the third pass's netlists (`make flat-timing`,
+  with the cut) fails: setup -79.3 ps at SS inside
   the partitions, and 389 of 6,782 edge crossings, led by the receive
   window at -38.5 ps and the configuration bus into a partition at -33.7
   ps; hold -17.5 ps at SS, -34.9 ps at FF (154 crossings) and -43.8 ps at

@@ -451,12 +451,12 @@ the default draw.
                         stuck at 1                                ``cell_pending`` rises while beat 0 waits
    seg_port     9       ``!stage1_valid`` stuck at 0 in the       survives, not equivalent (below)
                         realigner's ``stage1_ready``
-   seg_port     109     the enable of ``bytes_left`` in the       equivalent (below)
-                        segmenter stuck at 1
+   seg_port     109     the enable of ``bytes_left`` in the       survives, argued equivalent, proof
+                        segmenter stuck at 1                      undecided (below)
    seg_cluster  7       ``test_enable`` stuck at 1 at the         survives, caught only by the gate check of
                         header-table gate of ``u_port_5``         section 1.4 (below)
-   seg_cluster  100     the reset condition of                    equivalent under the specified clocks (below)
-                        ``idle_synced_last`` inverted in
+   seg_cluster  100     the reset condition of                    survives, argued equivalent under the
+                        ``idle_synced_last`` inverted in          specified clocks, proof undecided (below)
                         ``u_port_1``
    ===========  ======  ========================================  ==============================================
 

@@ -16,10 +16,8 @@ OPENROAD          ?= openroad
 FLOW_DESIGNS  := seg_port seg_cluster
 FLOW_STAGES   := 1_synth 2_floorplan 3_pdn 4_global_place 5_place
 FLOW_SDC_seg_port    ?= constraints/seg_port_func.sdc
-# Designs whose finish reads the routed database's ECO (route.mk). None
-# yet: the partition's ECO reroute left 47,438 stacked V1-V2 vias with no
-# M2 beyond the via's own, which sign-off's deck fails (V1.M2.EN.2).
-FLOW_ECO_DESIGNS     ?=
+# Designs whose finish reads the routed database's ECO (route.mk).
+FLOW_ECO_DESIGNS     ?= seg_port
 FLOW_SDC_seg_cluster ?= constraints/seg_cluster_func.sdc
 
 flow_scripts  := flow/scripts

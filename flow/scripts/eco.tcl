@@ -34,6 +34,38 @@ set routed_setup_ps [sta::worst_slack -max]
 set routed_hold_ps  [sta::worst_slack -min]
 puts [format "routed: setup %.1f ps, hold %.1f ps" $routed_setup_ps $routed_hold_ps]
 
+# ---------------------------------------------------------------------------
+# threshold swaps alone
+# ---------------------------------------------------------------------------
+# With eco_mode "threshold", no cell moves and no wire is touched: the
+# swaps of eco_threshold.tcl, then timing from the parasitics read again.
+if {[info exists eco_mode] && $eco_mode eq "threshold"} {
+    source $root/flow/scripts/eco_threshold.tcl
+    foreach corner $corners {
+        read_spef -corner $corner $out/8_route.spef
+    }
+    report_checks -corner slow -path_delay max -group_path_count 10 \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/8_eco_setup_paths.txt
+    report_checks -corner fast -path_delay min -group_path_count 10 -format full_clock_expanded \
+        -digits 1 > $reports/8_eco_hold_paths.txt
+    set file [open $reports/8_eco_figures.txt w]
+    puts $file [format "%-24s %.1f" routed_setup_wns_ps $routed_setup_ps]
+    puts $file [format "%-24s %.1f" routed_hold_wns_ps  $routed_hold_ps]
+    puts $file [format "%-24s %d"   threshold_swaps     $threshold_swaps]
+    puts $file [format "%-24s %d"   threshold_taken_back $threshold_refused]
+    puts $file [format "%-24s %d"   slew_pins_left      $slew_left]
+    puts $file [format "%-24s %.1f" setup_wns_ps        [sta::worst_slack -max]]
+    puts $file [format "%-24s %.1f" setup_tns_ps        [sta::total_negative_slack -max]]
+    puts $file [format "%-24s %.1f" hold_wns_ps         [sta::worst_slack -min]]
+    puts $file [format "%-24s %d"   slvt_cells          [llength [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"]]]
+    puts $file [format "%-24s %d"   cells               [llength [get_cells *]]]
+    close $file
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    write_stage 8_eco
+    exit
+}
+
 # Each cell's place, orientation and master before any change: a cell
 # that differs afterwards has pins where its wires no longer reach.
 set statuses {}

@@ -190,6 +190,12 @@ set fill_cells             {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP
 # reached again once the chains were in. The repair here holds the chains
 # as they are. HB1xp67 takes about 10 ps at FF and 18 ps at SS at a light
 # load.
+# The stage swaps threshold voltage alone (eco_threshold.tcl): its other
+# mode, sizing with hold chains and a reroute, left 47,438 stacked V1-V2
+# vias without an M2 end-cap in the reroute, which sign-off's deck fails.
+set eco_mode               threshold
+set eco_threshold_passes   4
+set eco_slew_limit_ps      310
 set eco_setup_repair       1
 set eco_setup_passes       5
 # The router takes up the whole design again from its guides (see

@@ -27,7 +27,8 @@ flow_timed_stages += 6_cts 7_global_route 8_route 8_eco
 
 # Setup repair and hold chains on the routed database from extracted
 # slack. Finish reads its result for the designs in FLOW_ECO_DESIGNS.
-flow_inputs_8_eco   = $(flow_scripts)/load.tcl $(flow_scripts)/eco.tcl $(flow_scripts)/eco_threshold.tcl \
+flow_inputs_8_eco   = $(flow_scripts)/load.tcl $(flow_scripts)/eco_extract.tcl $(flow_scripts)/eco.tcl \
+                      $(flow_scripts)/eco_threshold.tcl \
                       $(flow_scripts)/clock_tree_procs.tcl
 flow_section_8_eco  = eco
 flow_previous_8_eco = 8_route.odb
@@ -66,6 +67,7 @@ $$($(1)_out)/8_route.odb: $$($(1)_out)/stamps/8_route.hash
 	$$(call flow_openroad,$(1),8_route,route.tcl)
 
 $$($(1)_out)/8_eco.odb: $$($(1)_out)/stamps/8_eco.hash
+	$$(call flow_openroad,$(1),8_eco_extract,eco_extract.tcl)
 	$$(call flow_openroad,$(1),8_eco,eco.tcl)
 
 $$($(1)_out)/9_final.gds: $$($(1)_out)/stamps/9_finish.hash

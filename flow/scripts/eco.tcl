@@ -15,21 +15,13 @@ file mkdir $reports
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------
-# extraction
+# parasitics
 # ---------------------------------------------------------------------------
-# The kit has one set of extraction rules, and the parasitics are read
-# into each corner, since extraction alone annotates only the first.
-proc extract_corners {name} {
-    global platform corners out
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out/$name.spef
-    foreach corner $corners {
-        read_spef -corner $corner $out/$name.spef
-    }
+# The routed database's SPEF comes from eco_extract.tcl, run in a session of
+# its own, and is read into each corner.
+foreach corner $corners {
+    read_spef -corner $corner $out/8_route.spef
 }
-
-define_process_corner -ext_model_index 0 X
-extract_corners 8_route
 set routed_setup_ps [sta::worst_slack -max]
 set routed_hold_ps  [sta::worst_slack -min]
 puts [format "routed: setup %.1f ps, hold %.1f ps" $routed_setup_ps $routed_hold_ps]
@@ -155,7 +147,9 @@ global_route -end_incremental
 # With eco_reroute "touched", only the touched nets keep their guides. On
 # this partition that reached 1,707,220 violations at 80% of the first
 # pass (415 nets to route), and keeping every guide with the touched wires
-# destroyed had reached 742,007 at 30% in an earlier version of the stage.
+# destroyed had reached 742,007 at 30% in an earlier version of the stage,
+# both on wires that extraction in this session had reordered, before
+# eco_extract.tcl took it out.
 # With "all", every wire is destroyed and the router routes the whole
 # design again from the guides, which hold the untouched nets' global
 # route, since no unchanged cell has moved. The clock nets with a
@@ -193,7 +187,15 @@ detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter $drt_end_iter
 # ---------------------------------------------------------------------------
 # reports
 # ---------------------------------------------------------------------------
-extract_corners 8_eco
+# The database is written before the extraction for the figures, which
+# reorders its wires (eco_extract.tcl).
+write_stage 8_eco
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/8_eco.spef
+foreach corner $corners {
+    read_spef -corner $corner $out/8_eco.spef
+}
 report_checks -corner slow -path_delay max -group_path_count 10 \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/8_eco_setup_paths.txt
 report_checks -corner fast -path_delay min -group_path_count 10 -format full_clock_expanded \
@@ -219,4 +221,3 @@ puts $file [format "%-24s %d"   cells               [llength [get_cells *]]]
 close $file
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_stage 8_eco

@@ -190,9 +190,11 @@ set fill_cells             {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP
 # reached again once the chains were in. The repair here holds the chains
 # as they are. HB1xp67 takes about 10 ps at FF and 18 ps at SS at a light
 # load.
-# The stage swaps threshold voltage alone (eco_threshold.tcl): its other
-# mode, sizing with hold chains and a reroute, left 47,438 stacked V1-V2
-# vias without an M2 end-cap in the reroute, which sign-off's deck fails.
+# The stage swaps threshold voltage alone (eco_threshold.tcl). The other
+# mode, sizing with hold chains and a reroute, failed sign-off's DRC on
+# stacked V1-V2 vias without an M2 end-cap; the cause was the extraction in
+# the stage's own session (eco_extract.tcl), and that mode has not been run
+# since.
 set eco_mode               threshold
 set eco_threshold_passes   4
 set eco_slew_limit_ps      310
@@ -200,7 +202,7 @@ set eco_setup_repair       1
 set eco_setup_passes       5
 # The router takes up the whole design again from its guides (see
 # eco.tcl): the touched nets alone left its first pass with 1,707,220
-# violations.
+# violations, on wires that the in-session extraction had reordered.
 set eco_reroute            all
 set eco_hold_margin_ps     5
 set eco_hold_cell          HB1xp67_ASAP7_75t_L

@@ -184,8 +184,12 @@ set fill_cells             {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP
 # ---------------------------------------------------------------------------
 # eco
 # ---------------------------------------------------------------------------
-# Hold chains on the routed database, from extracted slack. HB1xp67 takes
-# about 10 ps at FF and 18 ps at SS.
+# Threshold swaps alone on the routed database (eco_threshold.tcl), as in
+# the partition. The sizing mode's hold chains take HB1xp67 at about 10 ps
+# at FF and 18 ps at SS.
+set eco_mode               threshold
+set eco_threshold_passes   4
+set eco_slew_limit_ps      310
 set eco_hold_margin_ps     5
 set eco_hold_cell          HB1xp67_ASAP7_75t_L
 set eco_hold_step_fast_ps  10

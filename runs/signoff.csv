@@ -14,8 +14,8 @@ seg_port,exceptions,8
 seg_port,hold_slack_ns,0.001992
 seg_port,max_delays_ns,0.889
 seg_port,period_ns,0.889
-seg_port,power_mw,89.3237
-seg_port,setup_slack_ns,-0.024533
+seg_port,power_mw,89.3281
+seg_port,setup_slack_ns,-0.021104
 seg_port,synth_cells,46526
 seg_port,timed_endpoints,52628
 seg_port,wire_length_um,462509

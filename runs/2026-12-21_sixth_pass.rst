@@ -1,0 +1,114 @@
+.. ===========================================================================
+.. 2026-12-21_sixth_pass.rst : threshold ECO, the extraction fault, the top
+.. ===========================================================================
+
+=====================================================================
+Sixth pass: threshold ECO, the extraction fault and the top's rebuild
+=====================================================================
+
+The partition's routed database of ``1b31464`` was taken through a new ECO
+stage that only swaps threshold voltage, and run whole again. Its first
+layout failed DRC exactly as the sizing ECO of the fifth pass had, though
+no wire had been routed, which located that fault in the flow rather than
+in the router. The top was rebuilt from its clock tree on the partition's
+views of ``1b31464``. Slack is at SS with 5% OCV and hold at FF; figures
+before extraction are the flow's own.
+
+1 Threshold ECO on the routed partition
+=======================================
+
+The stage (``eco_mode threshold``, ``flow/scripts/eco_threshold.tcl``)
+swaps LVT cells on the data part of failing paths for their SLVT twins.
+The kit's two cell LEFs differ only in the implant layers (LVTN and LVTP
+against SLVTN and SLVTP), so no cell, pin or wire moves and the detailed
+route stands as it is. A swap is taken back if it leaves a path through
+the cell under the 5 ps hold margin or gains nothing at the cell.
+Registers, clock gates, macros and clock-network cells are left alone, so
+the tree and the partition's views keep their clock arrivals.
+
+.. table:: ECO stage on the detailed route of ``1b31464`` (flow timing, extracted)
+
+   ===================  ===========  ===========
+   figure               before       after
+   ===================  ===========  ===========
+   setup WNS at SS      -24.5 ps     -12.7 ps
+   setup TNS at SS      -2,838 ps    -216 ps
+   hold WNS             -0.2 ps      -0.2 ps
+   swaps                --           279 (0 taken back)
+   SLVT cells           1,823        2,102
+   ===================  ===========  ===========
+
+Three passes made 268, 11 and 0 swaps in about a minute. What is left
+sits behind ``rx_tag_valid``, whose path is SLVT already: the tag queue's
+entries, ``queue_context`` and four clock-gate enables. Within the
+session, the timer's cached worst slack read -1,215 ps after the swaps
+while its paths and a fresh session read -12.7 ps, so the stage judges by
+paths and pins and reads the parasitics again before its figures.
+
+The flow reads rx_tag_valid 8.4 ps better than sign-off does (-12.7
+against -21.1 ps): the port budgets count from the register at the mean
+clock arrival, and the two timers pick different registers
+(``queue_context[14]`` at 438.3 ps, ``cell_hdr[31]`` at 446.7 ps).
+
+2 The ECO layouts' DRC fault
+============================
+
+The first layout from the threshold stage failed sign-off with the same
+classes as the fifth pass's rerouted ECO, though no wire had been
+touched::
+
+    FAIL  routing   ... Min_Area/M2: 19477 ... Corner_Spacing/M3: 3442 ...
+    FAIL  drc       rule/V1.M2.EN.2: 19526 ... rule/M3.S.6: 1192 ... rule/M2.S.6: 149
+
+Both stages had extracted the routed database in their own session and
+then written it. OpenRCX reorders each net's wire in the database into
+continuous paths, and in that form the router's short M2 patches between
+a V1 and a V2 at the same point are gone. Net ``_00062_`` in the two
+databases' DEF shows it::
+
+    8_route:  + ROUTED M2 ( 67473 216495 ) ( 67689 * )
+                NEW M3 ( 66861 217467 ) ( * 217665 )
+                NEW M2 ( 66861 217467 ) ( 67689 * ) ...
+    8_eco:    + ROUTED M1 ( 66861 217665 ) VIA12 VIA23 ( * 217467 ) VIA23 ( 67689 * ) VIA23 ...
+
+The extraction now runs in a session of its own
+(``flow/scripts/eco_extract.tcl``) that writes the SPEF and never the
+database, and the sizing mode writes its database before extracting for
+its figures. After the fix, the ECO database's NETS and SPECIALNETS
+sections equal the detailed route's byte for byte. The same cause very
+likely explains the fifth pass's other ECO findings (1,707,220 violations
+when only the touched nets were rerouted, and the seven M2 wire ends that
+LVS missed), but the sizing mode has not been run again to show it.
+
+3 Partition whole run on the ECO layout
+=======================================
+
+``make signoff-seg_port`` with seven jobs, beside the top's detailed
+route, on the layout of commit ``3d23f01`` (55 minutes)::
+
+    SIGNOFF FAIL seg_port (not signed off): 25 passed; failed: electrical; open: slack
+
+DRC, LVS and routing pass again. Electrical failed only on its pending
+row, since no pin is over the slew limit any more, and the row was
+removed; ``--only electrical,slack`` then gave electrical PASS and slack
+OPEN. The whole run was not repeated, so its verdict with the row gone
+(``SIGNOFF OPEN``, slack alone) is inferred, not run. Idle power on the
+ECO layout (``make idle-power``) is 12.4% (2.865 of 23.184 mW), against
+12.3% before the swaps.
+
+.. table:: Partition whole runs, before and after the ECO
+
+   ==========================  ====================  ====================
+   figure                      ``1b31464``           ``3d23f01``
+   ==========================  ====================  ====================
+   setup at SS, func           -24.5 ps (392)        -21.1 ps (116)
+   TNS at SS                   -3.59 ns              -0.87 ns
+   hold at FF                  +2.0 ps               +2.0 ps
+   slew pins over 320 ps       2 at SS (321.1 ps)    none (313.6 ps worst)
+   power                       89.3 mW               89.3 mW
+   ==========================  ====================  ====================
+
+Every path that still misses starts at ``rx_tag_valid``, whose budget
+inside the partition leaves about 220 ps from the pin to the tag queue
+against the 240 ps that its decode and fanout tree take. Section 6 gives
+the RTL change that this calls for.

@@ -185,8 +185,9 @@ set fill_cells             {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP
 # eco
 # ---------------------------------------------------------------------------
 # Threshold swaps alone on the routed database (eco_threshold.tcl), as in
-# the partition. The sizing mode's hold chains take HB1xp67 at about 10 ps
-# at FF and 18 ps at SS.
+# the partition, for make seg_cluster-eco; finish reads the detailed route
+# until a top layout has been run through it. The sizing mode's hold
+# chains take HB1xp67 at about 10 ps at FF and 18 ps at SS.
 set eco_mode               threshold
 set eco_threshold_passes   4
 set eco_slew_limit_ps      310

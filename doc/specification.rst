@@ -121,12 +121,18 @@ that synthesis puts it behind a clock gate.
 3.1 Receive stage
 -----------------
 
-The receive inputs ``rx_*`` are registered at the pins. Beats then enter
-one receive FIFO of eight entries that serves every class. The header is
-decoded on the receive register (section 3.3), so an entry holds 442 bits:
-the 256 data bits, the TLP's 128-bit header, start and end of packet, the
-2-bit credit class and 54 bits of decode results. Decoding after the
-FIFO's read multiplexer did not fit the cycle. The start flag, kind, tag
+The receive inputs ``rx_*`` are registered at the pins. The receive
+register loads in every cycle, and the registered ``rx_valid`` qualifies
+its contents, so that every receive input reaches its flop directly or
+through one gate and none drives an enable. Beats then enter one receive
+FIFO of eight entries that serves every class. The header is decoded on
+the receive register (section 3.3), so an entry holds 442 bits: the 256
+data bits, the 128-bit header, start and end of packet, the 2-bit credit
+class and 54 bits of decode results. Decoding after the FIFO's read
+multiplexer did not fit the cycle. The header and decode results are used
+only in a TLP's first entry. A later entry holds whatever ``rx_hdr``
+carried with its beat, and takes its credit class from a 2-bit register
+loaded at the TLP's first beat. The start flag, kind, tag
 and block-offset-64 flag of the head entry are also kept in a 12-bit
 register beside the FIFO, because the decode stage starts its SRAM reads
 from them. The FIFO is

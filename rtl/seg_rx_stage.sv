@@ -73,15 +73,13 @@ module seg_rx_stage (
         end
     end
 
+    // Loaded in every cycle and qualified by held_valid, so that no receive
+    // port reaches an enable and each meets its register through one gate.
     always_ff @(posedge receive_clk) begin
-        if (rx_valid) begin
-            held_data <= rx_data;
-            held_sop  <= rx_sop;
-            held_eop  <= rx_eop;
-        end
-        if (rx_valid && rx_sop) begin
-            held_hdr <= rx_hdr;
-        end
+        held_data <= rx_data;
+        held_hdr  <= rx_hdr;
+        held_sop  <= rx_sop;
+        held_eop  <= rx_eop;
     end
 
     assign receive_valid = held_valid;
@@ -90,8 +88,9 @@ module seg_rx_stage (
     // ------------------------------------------------------------------------
     // Header decode
     // ------------------------------------------------------------------------
-    // Later beats of a TLP decode the header held from its first beat, so
-    // every FIFO entry carries its TLP's credit class.
+    // Only a first beat's decode is used downstream. The credit class of the
+    // later beats is taken from the register below, because their held_hdr
+    // is whatever rx_hdr carried with them.
     logic [1:0]              beat_class;
     logic [DECODE_WIDTH-1:0] held_decode;
     logic [1:0]              decode_kind;
@@ -149,12 +148,24 @@ module seg_rx_stage (
     logic                   push;
     logic [1:0]             head_class;
 
+    logic [1:0]             tlp_class;
+    logic [1:0]             entry_class;
+
     // Credits keep the FIFO from overflowing, so a beat is never refused.
     assign push = held_valid;
 
+    // credit class of the TLP in progress
+    always_ff @(posedge clk) begin
+        if (push && held_sop) begin
+            tlp_class <= beat_class;
+        end
+    end
+
+    assign entry_class = held_sop ? beat_class : tlp_class;
+
     always_ff @(posedge clk) begin
         if (push) begin
-            entry[write_pointer] <= {held_data, held_hdr, held_sop, held_eop, beat_class, held_decode};
+            entry[write_pointer] <= {held_data, held_hdr, held_sop, held_eop, entry_class, held_decode};
         end
     end
 

@@ -10,10 +10,7 @@ set synth_parameters      {}
 set synth_blackboxes      {}
 set synth_vt              {L}
 set synth_clockgate_min   4
-# The receive registers take their enables from the ports. Ungated, rx_valid
-# and rx_sop reach a multiplexer ahead of D instead of a gate's enable, whose
-# clock leads the registers' by about 90 ps and which needs 62 ps of setup.
-set synth_clockgate_exclude {u_ingress.u_rx_stage.held_*}
+set synth_clockgate_exclude {}
 set synth_period_ps       889
 set abstract_blocks       {}
 

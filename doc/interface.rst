@@ -250,9 +250,10 @@ up to 12 edges after their beats were sampled, instead of 4.
 Before a read request leaves the port's transmit path, the path writes the
 tag's context on ``rx_tag_*``. A write is taken in a cycle with
 ``rx_tag_valid`` and ``rx_tag_ready`` both high. ``rx_tag_ready`` falls
-while the four-entry context write queue is full. The write queue is
-drained only in cycles in which the completion engine does not use the
-context SRAM.
+while the context write queue is full. The queue holds four writes,
+counting a write taken at the edge before, which joins it one cycle
+later. The write queue is drained only in cycles in which the completion
+engine does not use the context SRAM.
 
 .. table:: rx_tag_context fields
 

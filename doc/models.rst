@@ -371,6 +371,12 @@ realigner stages. The model keeps the following tables and registers.
                                    output
    ==============================  ===========================================
 
+The model writes a context write into the queue at the edge that takes
+it. The RTL holds the write for one cycle in the tag port's input
+register first, with its count formed at that edge (*Thasos-SEG design
+specification*, section 3.2). The model does not include that register
+and has not been run since it was added.
+
 The rules are those of *Thasos-SEG design specification*, sections 3.2
 and 3.6, as follows.
 

@@ -116,7 +116,9 @@ is set.
 The partition is a pipeline from the receive port on its south edge to the
 cell port on its north edge. Its units are described below in data-flow
 order. Every data register loads only when its stage's valid is set, so
-that synthesis puts it behind a clock gate.
+that synthesis puts it behind a clock gate. The two input registers of
+sections 3.1 and 3.2 are the exceptions, because they load in every
+cycle.
 
 3.1 Receive stage
 -----------------
@@ -150,18 +152,25 @@ return stops with it. The credit loop is derived in section 11.2.
 ------------
 
 The port's transmit path writes each tag's context on ``rx_tag_*`` before
-its read request leaves. Writes are taken into a four-entry write queue,
-and ``rx_tag_ready`` falls while the queue is full. The queue drains into
-the context SRAM only in cycles in which the completion engine does not
-use it (section 3.6).
+its read request leaves. A write is taken into an input register, which
+loads in every cycle, and joins a four-entry write queue in the next
+cycle. The tag inputs therefore reach a flop directly or through one
+gate and never the queue's write select. ``rx_tag_ready`` falls while the
+queue and the input register together hold four writes, so the queue
+never overflows. The queue drains into the context SRAM only in cycles in
+which the completion engine does not use it (section 3.6).
 
 A write must not reach the SRAM ahead of a completion of its tag that
 arrived before it, because that completion must still see the old context
 (interface specification, section 4). Each queued write therefore counts
 the TLPs that had reached the receive register when it was taken and have
 not yet left the decode stage, and it may drain only when its count is
-zero. A completion that arrives after a write of its tag waits in decode
-until that write has drained.
+zero. The count is formed at acceptance, and a TLP that leaves decode
+while the write waits in the input register is taken off as the write
+joins the queue. A completion that arrives after a write of its
+tag waits in decode until that write has drained. Such a completion
+reaches decode no earlier than the cycle in which the write joins the
+queue, so the input register needs no tag compare.
 
 3.3 Header decoder
 ------------------
@@ -808,9 +817,11 @@ falls inside the hold. The unit gate enables are as follows.
    and issue
    ===========================================  ==============================================
 
-The receive register and the tag port run on the ungated ``core_clk``
-behind their own data-enable gates, so they take a beat or context write
-at its own edge whatever the idle state. ``receive_pending`` is set while
+The receive register and the tag port run on the ungated ``core_clk``,
+so they take a beat or context write at its own edge whatever the idle
+state. The receive register and the tag port's input register load in
+every cycle and are not gated (sections 3.1 and 3.2), and the tag queue
+sits behind its own data-enable gates. ``receive_pending`` is set while
 the receive register holds a beat or the tag queue holds a write, so the
 ingress gate is open for the beat's FIFO write and for every drain of the
 queue, one edge before idle has fallen. ``config_event`` is the registered

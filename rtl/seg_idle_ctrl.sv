@@ -32,7 +32,8 @@ module seg_idle_ctrl (
     // more than three aux periods, so that the timer always sees it.
     localparam logic [5:0] HOLD_CYCLES = 6'd63;
 
-    logic       receive_event;
+    logic       beat_event;
+    logic       tag_event;
     logic       config_event;
     logic       event_seen;
     logic [5:0] hold_count;
@@ -40,18 +41,21 @@ module seg_idle_ctrl (
 
     // The events are registered beside their ports, because the receive
     // and configuration ports sit on opposite edges and the quiet term
-    // feeds a clock gate's enable.
+    // feeds a clock gate's enable. Each port has its own flop, so that it
+    // meets it through one gate.
     always_ff @(posedge clk) begin
         if (reset) begin
-            receive_event <= 1'b0;
-            config_event  <= 1'b0;
+            beat_event   <= 1'b0;
+            tag_event    <= 1'b0;
+            config_event <= 1'b0;
         end else begin
-            receive_event <= rx_valid | rx_tag_valid;
-            config_event  <= cfg_valid;
+            beat_event   <= rx_valid;
+            tag_event    <= rx_tag_valid;
+            config_event <= cfg_valid;
         end
     end
 
-    assign event_seen = receive_event | config_event;
+    assign event_seen = beat_event | tag_event | config_event;
     assign quiet      = ~event_seen & ~ingress_busy & ~egress_busy & (hold_count == 6'd0);
 
     always_ff @(posedge clk) begin

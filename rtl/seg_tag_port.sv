@@ -29,17 +29,24 @@ module seg_tag_port (
     logic [3:0][46:0] entry_context;
     logic [3:0][3:0]  entry_ahead;
     logic [2:0]       fill;
+    logic [2:0]       occupancy;
     logic [3:0]       in_flight;
     logic             accept;
     logic [3:0]       ahead_now;
+    logic             taken_valid;
+    logic [7:0]       taken_id;
+    logic [46:0]      taken_context;
+    logic [3:0]       taken_ahead;
+    logic [1:0]       slot;
     logic [3:0]       next_valid;
     logic [3:0][7:0]  next_id;
     logic [3:0][46:0] next_context;
     logic [3:0][3:0]  next_ahead;
-    logic [1:0]       slot;
     logic [3:0]       head_age;
 
-    assign rx_tag_ready = !reset && (fill != 3'd4);
+    // writes in the queue and in the taken register
+    assign occupancy    = fill + {2'd0, taken_valid};
+    assign rx_tag_ready = !reset && (occupancy != 3'd4);
     assign accept       = rx_tag_valid && rx_tag_ready;
     assign ahead_now    = in_flight + {3'd0, sop_arrival} - {3'd0, sop_decoded};
 
@@ -55,13 +62,38 @@ module seg_tag_port (
     end
 
     // ------------------------------------------------------------------------
+    // Taken register
+    // ------------------------------------------------------------------------
+    // A write is registered as it is taken, with its count, and joins the
+    // queue in the next cycle. rx_tag_valid then drives one flop, and the
+    // ports never reach the queue's write select or fill. rx_tag_ready is
+    // low in reset, so accept clears taken_valid without a reset term.
+    always_ff @(posedge clk) begin
+        taken_valid   <= accept;
+        taken_id      <= rx_tag_id;
+        taken_context <= rx_tag_context;
+        taken_ahead   <= ahead_now;
+    end
+
+    // ------------------------------------------------------------------------
     // Queue, shifted toward entry 0
     // ------------------------------------------------------------------------
+    // The taken write goes in behind the queued ones before the shift, so it
+    // takes this cycle's decrement with them. It cannot be the head that
+    // drains, because the drain decision comes from the registered queue.
+    assign slot = fill[1:0];
+
     always_comb begin
         next_valid   = entry_valid;
         next_id      = entry_id;
         next_context = entry_context;
         next_ahead   = entry_ahead;
+        if (taken_valid) begin
+            next_valid[slot]   = 1'b1;
+            next_id[slot]      = taken_id;
+            next_context[slot] = taken_context;
+            next_ahead[slot]   = taken_ahead;
+        end
         for (int e = 0; e < 4; e++) begin
             if (sop_decoded && (next_ahead[e] != 4'd0)) begin
                 next_ahead[e] = next_ahead[e] - 4'd1;
@@ -76,13 +108,6 @@ module seg_tag_port (
             end
             next_valid[3] = 1'b0;
         end
-        slot = fill[1:0] - {1'b0, head_drain};
-        if (accept) begin
-            next_valid[slot]   = 1'b1;
-            next_id[slot]      = rx_tag_id;
-            next_context[slot] = rx_tag_context;
-            next_ahead[slot]   = ahead_now;
-        end
     end
 
     always_ff @(posedge clk) begin
@@ -91,12 +116,12 @@ module seg_tag_port (
             fill        <= '0;
         end else begin
             entry_valid <= next_valid;
-            fill        <= fill + {2'd0, accept} - {2'd0, head_drain};
+            fill        <= fill + {2'd0, taken_valid} - {2'd0, head_drain};
         end
     end
 
     always_ff @(posedge clk) begin
-        if (accept || head_drain || (sop_decoded && (fill != 3'd0))) begin
+        if (taken_valid || head_drain || (sop_decoded && (fill != 3'd0))) begin
             entry_id      <= next_id;
             entry_context <= next_context;
             entry_ahead   <= next_ahead;
@@ -136,7 +161,7 @@ module seg_tag_port (
             head_urgent <= 1'b0;
         end else begin
             head_age    <= head_age + {3'd0, !head_urgent};
-            head_urgent <= head_urgent || (head_age == 4'd15) || (fill == 3'd4);
+            head_urgent <= head_urgent || (head_age == 4'd15) || (occupancy == 3'd4);
         end
     end
 

@@ -391,8 +391,9 @@ and prints which it saw.
 
 Coverage is measured by ``signoff run signoff/seg_port.toml --only
 lock,design,coverage`` and the same for ``signoff/seg_cluster.toml``,
-over all twelve runs. The figures below come from those runs on the
-frozen RTL, with ``u_partition`` in the bench.
+over all twelve runs. The figures below come from those runs at commit
+``20f3945``, which registers the receive inputs at their first flops,
+with ``u_partition`` in the bench.
 The limit is 90% of lines and of branches at each level.
 
 .. table:: Coverage
@@ -400,8 +401,8 @@ The limit is 90% of lines and of branches at each level.
    ===============  ====================  ====================
    level            lines                 branches
    ===============  ====================  ====================
-   ``seg_port``     100% (805 of 805)     100% (420 of 420)
-   ``seg_cluster``  100% (1030 of 1030)   100% (528 of 528)
+   ``seg_port``     100% (813 of 813)     100% (420 of 420)
+   ``seg_cluster``  100% (1038 of 1038)   100% (528 of 528)
    ===============  ====================  ====================
 
 No line or branch is excluded. Two points were reached only by cases
@@ -420,7 +421,9 @@ with the default draw. At the partition level every copy of ``seg_port``
 carries the mutant, ``u_partition`` included. At the top the draw covers
 the flattened cluster, so a mutant sits in one placement, and
 ``u_partition`` stays unchanged. The scores below come from those runs on
-this bench and the frozen RTL. The bars are 26 of 30 and 14 of 20.
+this bench and the frozen RTL, and runs at commit ``20f3945`` with
+``-j 3`` gave the same scores and survivors. The bars are 26 of 30 and
+14 of 20.
 
 .. table:: Mutant scores
 

@@ -79,6 +79,8 @@ yet (no global route means no overflow, no routing means no DRC count).
    2026-12-21  7dbe705     seg_port     sign-off, part    -25.9     --        pass       --        20849  --         2026-12-21_fifth_pass, 3 (ECO layout)
    2026-12-21  1b31464     seg_port     sign-off, whole   -24.5     -3,591    +2.0       --        0      9,701      2026-12-21_fifth_pass, 3
    2026-12-21  1b31464     seg_cluster  placement         +2.7      0         -7.6       --        --     --         2026-12-21_fifth_pass, 5
+   2026-12-21  d374ad7     seg_port     placement         +16.6     0         -11.6      --        --     7,901      2026-12-21_receive_window, 2 (before)
+   2026-12-21  20f3945     seg_port     placement         -51.7     -2,331    -11.2      --        --     7,844      2026-12-21_receive_window, 2
    ==========  ==========  ===========  ================  ========  ========  =========  ========  =====  =========  ==================================
 
 The area column is the standard-cell area without macros. The partition

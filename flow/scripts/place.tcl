@@ -24,8 +24,17 @@ estimate_parasitics -placement
 # setup repair
 # ---------------------------------------------------------------------------
 # The slow corner alone sets the repairs here, and hold waits for the tree.
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_utilization 70
-detailed_placement
+# A repair that stops short is run again on the legalized result, up to
+# place_repair_rounds times.
+for {set round 1} {$round <= $place_repair_rounds} {incr round} {
+    repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_utilization 70
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "placement repair round %d: setup %.1f ps" $round [sta::worst_slack -max]]
+    if {[sta::worst_slack -max] >= 0} {
+        break
+    }
+}
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -64,6 +64,7 @@ set clock_layers          {M4 M7}
 set place_density         0.30
 set place_routability     0
 set setup_margin_ps       0
+set place_repair_rounds   2
 set scan_segment_tail     {u_port_0 scan_in}
 set scan_segment_return   {u_port_5 scan_out}
 

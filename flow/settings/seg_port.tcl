@@ -57,6 +57,10 @@ set place_routability     0
 # Setup repair aims 15 ps past zero, because it otherwise stops on the
 # first endpoints that close and leaves their neighbours short.
 set setup_margin_ps       15
+# The receive window change left the partition's first repair at -51.7 ps
+# (72 FIFO destination bits behind the address-map decode), and one more
+# repair on the same placement reached +1.2 ps.
+set place_repair_rounds   2
 
 # ---------------------------------------------------------------------------
 # clock tree

@@ -108,7 +108,84 @@ ECO layout (``make idle-power``) is 12.4% (2.865 of 23.184 mW), against
    power                       89.3 mW               89.3 mW
    ==========================  ====================  ====================
 
-Every path that still misses starts at ``rx_tag_valid``, whose budget
+The worst paths that still miss start at ``rx_tag_valid``, whose budget
 inside the partition leaves about 220 ps from the pin to the tag queue
-against the 240 ps that its decode and fanout tree take. Section 6 gives
-the RTL change that this calls for.
+against the 240 ps that its decode and fanout tree take. The RTL change
+that this calls for is in the record *Receive window: receive inputs at
+their first flops*; section 6 gives its first flow run.
+
+4 Top rebuilt on the partition of ``1b31464``
+=============================================
+
+``make seg_cluster-finish`` with ten threads, from the clock tree on
+(the placement of the fifth pass), on the partition's views of
+``1b31464``, before its ECO. The top's stages are those of commit
+``d374ad7``; the run took 4 hours 6 minutes beside the partition's work.
+
+.. table:: Top stages, commit ``d374ad7``
+
+   =======================  ==========  ==========  ========  ========  =======
+   stage                    WNS (ps)    TNS (ps)    hold      overflow  cells
+   =======================  ==========  ==========  ========  ========  =======
+   placement                +2.7        0           -7.6      --        29,007
+   clock tree, after tree   -200.7      -44,276     -570.5    --        --
+   clock tree, repaired     -161.6      -33,739     -25.6     --        56,444
+   global route             -88.4       -29,075     -35.9     0         --
+   global route, repaired   -5.8        -24.7       +2.9      0         55,999
+   detailed route           -4.9        -21.3       +0.4      --        55,999
+   =======================  ==========  ==========  ========  ========  =======
+
+The clock tree stage added 6,119 hold cells at the partitions' pins and
+329 at other endpoints. Its repair stopped at ``core_rst_n`` into
+partition 5 (-161.6 ps, a 291 ps wire with 875 ps of slew on the
+placement estimate) and the configuration link's inputs (-94.6 ps); the
+global route's repair took both past, to -5.8 ps. The detailed route,
+capped at 20 passes, was clean after nine (19,307, 4,826, 4,418, 262,
+17, 6, 2, 2 and 0 violations) in 1 hour 53 minutes, with a peak of
+16.2 GB; the layout of ``c8736a5`` had stopped at 6 after five.
+
+.. figure:: seg_cluster_route_d374ad7.png
+
+   The top routed and filled: six partitions in a row, the crossbar's
+   logic in the band above them.
+
+5 Top checks on the layout of ``d374ad7``
+=========================================
+
+TOP_CHECKS
+
+6 The partition of the receive window change
+============================================
+
+The receive window change was merged at ``d2c758b`` and the partition
+rebuilt from synthesis with five threads (``make seg_port-views``, commit
+``5fc12e6``), beside the top's checks. Synthesis gave 46,017 cells with
+96.0% of flops gated. Placement repaired setup in two rounds: the first
+stopped at -53.1 ps, as in the change's own trial, and the second reached
+-12.9 ps; the stage ended at -11.1 ps (TNS -93 ps, hold -11.2 ps, 47,233
+cells). The clock tree stage ended at -62.6 ps (TNS -3,817 ps) with hold
+at +9.7 ps, against -23.9 ps in the fifth pass. Global route ended at
+-37.6 ps (TNS -2,262 ps, hold -2.5 ps, 69,504 cells), against -35.0 ps in
+the fifth pass, and its worst paths have moved from the tag queue to the
+header decode::
+
+    u_ingress.u_rx_stage.held_hdr[29] -> u_ingress.u_rx_stage.entry[5][41]   -37.2 ps
+    u_ingress.u_rx_stage.held_hdr[29] -> u_ingress.u_rx_stage.entry[4][47]   -36.7 ps
+
+The run was in its detailed route when this pass landed and was stopped
+there; its stages up to global route are kept in the build folder.
+The header flops still stand away from the south pins, so a placement
+region for the receive register is the next step.
+
+7 Not run or left open
+======================
+
+- DRC and a whole run of the top of ``d374ad7``.
+- The sizing mode of the ECO stage since the extraction fix, and the
+  threshold stage on the top (``make seg_cluster-eco``).
+- The clock tree, routing and sign-off of the receive window change.
+- The whole partition run was not repeated after its electrical row was
+  removed.
+- The partition SDC's comment on the tighter ``rx_tag_valid`` budget still
+  names the write-select decode that the change removed; the budget
+  itself is unchanged.

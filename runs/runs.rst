@@ -81,6 +81,15 @@ yet (no global route means no overflow, no routing means no DRC count).
    2026-12-21  1b31464     seg_cluster  placement         +2.7      0         -7.6       --        --     --         2026-12-21_fifth_pass, 5
    2026-12-21  d374ad7     seg_port     placement         +16.6     0         -11.6      --        --     7,901      2026-12-21_receive_window, 2 (before)
    2026-12-21  20f3945     seg_port     placement         -51.7     -2,331    -11.2      --        --     7,844      2026-12-21_receive_window, 2
+   2026-12-21  57b41f0     seg_port     ECO (threshold)   -12.7     -216      -0.2       --        --     --         2026-12-21_sixth_pass, 1
+   2026-12-21  57b41f0     seg_port     sign-off, whole   -21.1     -875      +2.0       --        19526  --         2026-12-21_sixth_pass, 2 (extraction fault)
+   2026-12-21  3d23f01     seg_port     sign-off, whole   -21.1     -875      +2.0       --        0      9,701      2026-12-21_sixth_pass, 3
+   2026-12-21  d374ad7     seg_cluster  clock tree        -161.6    -33,739   -25.6      --        --     --         2026-12-21_sixth_pass, 4
+   2026-12-21  d374ad7     seg_cluster  global route      -5.8      -25       +2.9       0         --     --         2026-12-21_sixth_pass, 4
+   2026-12-21  d374ad7     seg_cluster  detailed route    -4.9      -21       +0.4       --        0      --         2026-12-21_sixth_pass, 4
+   2026-12-21  5fc12e6     seg_port     placement         -11.1     -93       -11.2      --        --     --         2026-12-21_sixth_pass, 6
+   2026-12-21  5fc12e6     seg_port     clock tree        -62.6     -3,817    +9.7       --        --     --         2026-12-21_sixth_pass, 6
+   2026-12-21  5fc12e6     seg_port     global route      -37.6     -2,262    -2.5       0         --     --         2026-12-21_sixth_pass, 6
    ==========  ==========  ===========  ================  ========  ========  =========  ========  =====  =========  ==================================
 
 The area column is the standard-cell area without macros. The partition

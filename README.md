@@ -26,40 +26,41 @@ of the band above them.*
 
 ## Targets and results
 
-The RTL is frozen at commit `fb69a16` and the outlines at `2df7954`
-(specification, section 15). Figures name the run that made them; each is
-recorded in `runs/`. Nothing here is signed off. The partition's layout
-is that of the fifth pass, built by make from an empty build folder and
-finished at `1b31464` (record *Fifth pass: the partition's next layout and
-its ECO stage*). Its whole run through `signoff run` gave `SIGNOFF OPEN`
-with 25 checks passed and two open: slack (setup -24.5 ps) and electrical
-(two pins 1.1 ps over the slew limit). The top's last layout (`c8736a5`,
-on the third pass's partition) was lost with the build cache, and its whole
-run at `7bcf04b` was ended by a machine restart before its verdict and
-before routing, ir, clocks, sdc, constrained, exceptions and levels had
-reported (record *Fourth pass: the top's whole run and the next layout*).
-Top figures below come from that run; the top has not yet been rebuilt on
-the new partition.
+The RTL was frozen at commit `fb69a16` and the outlines at `2df7954`
+(specification, section 15). One change has come since, with the report
+lines that called for it: the receive inputs reach their first flops
+directly (`de429f7`, `20f3945`; record *Receive window: receive inputs at
+their first flops*). Figures name the run that made them; each is
+recorded in `runs/`. Nothing here is signed off.
+
+The partition's layout is the detailed route of `1b31464` taken through
+the threshold-voltage ECO stage (`3d23f01`, record *Sixth pass*). Its
+whole run gave 25 checks passed, slack open (setup -21.1 ps, all from
+`rx_tag_valid`) and electrical failed only on its stale pending row,
+which has since been removed. The top was rebuilt at `d374ad7` on the
+partition's views of `1b31464` and routed clean; its checks ran in two
+partial runs, DRC left out (TOP_SUMMARY). The layouts of both levels
+predate the receive window change, whose partition is being rebuilt.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition -24.5 ps routed and extracted (392 endpoints, 3.59 ns in all), worst at a residue SRAM's write data behind a hold chain | partition whole run on the layout of `1b31464` |
+| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition -21.1 ps routed and extracted (116 endpoints, 0.87 ns in all), the worst paths all from `rx_tag_valid` into the tag queue; -24.5 ps (392) before the ECO | partition whole run on the ECO layout of `3d23f01` |
 | top, setup at SS with 5% OCV | 889 ps, slack >= 0 | -338.4 ps routed and extracted in func (92 endpoints): three of partition 0's scan inputs from the top segment's tail (-338.4, -263.8, -248.6 ps), then clock gate enables from the crossbar's grant at -54.5 ps; passes in shift. The scan inputs are cut in func from `c551173` on, with a proof (`make scan-links`) | top whole run at `7bcf04b` (timing reports) |
-| hold at SS, TT and FF | slack >= 0 | partition passes: +2.0 ps at FF, +11.3 ps at TT, +13.3 ps at SS; top -48.7 ps at FF (23 endpoints, the receive window at `rx_tag_valid` and `rx_valid`, then `rx_sop`), -25.6 ps at TT (13), -8.2 ps at SS (2) | partition whole run on the layout of `1b31464`; top whole run at `7bcf04b` |
+| hold at SS, TT and FF | slack >= 0 | partition passes: +2.0 ps at FF, +11.3 ps at TT, +13.3 ps at SS; TOP_HOLD | partition whole run on the ECO layout of `3d23f01`; TOP_HOLD_RUN |
 | latency, first TLP beat to first fabric beat | at most 22 cycles | 15 cycles | bench `+test=latency`, partition whole run of `1b31464` |
 | accepted beats per cycle, lowest port | 1.0 | 1.000, every controller at its latest allowed credit reuse | bench `+test=workload`, partition whole run of `1b31464` |
 | partition outline | near 2:1 at 46% starting utilization | 133.056 x 250.56 um (1.88:1), 46.1% at floorplan, 53.9% final | partition whole run of `1b31464` (sign-off's utilization) |
 | channels between partitions | at most 12 um | 12.096 um (28 sites) | `make seg_cluster-floorplan` |
-| SLVT share | at most 35% of cells | 2.0% (partition), 4.5% (top), final netlists | `make vt-mix` on the layouts of `c2c904d` and `c8736a5` |
-| flops behind clock gates | at least 92% | 99.5% of the cluster's 75,990 flops (partition 99.7%, top 94.7%), final netlists of the third pass; the partition of `1b31464` keeps its receive registers ungated, 96.5% at synthesis, and the script has not run on it | `make clock-gating` on the layouts of `c2c904d` and `c8736a5`; synthesis at `1b31464` |
-| idle standard-cell power | at most 15% of full load | 12.3% (2.86 of 23.18 mW), routed partition with extracted parasitics | `scripts/idle_power.py` on the layout of `1b31464` |
+| SLVT share | at most 35% of cells | 2.8% (partition, 1,823 of 66,023 before the ECO; 2,102 cells after it), 5.0% (top), final netlists | `make vt-mix` on the partition of `1b31464` and the top of `d374ad7` |
+| flops behind clock gates | at least 92% | 96.4% of the cluster's 75,996 flops (partition 96.5%, top 94.7%), final netlists; the receive window change leaves the partition at 96.0% at synthesis | `make clock-gating` on the partition of `1b31464` and the top of `d374ad7`; synthesis at `f8c33b6` with the change |
+| idle standard-cell power | at most 15% of full load | 12.4% (2.865 of 23.184 mW), routed partition after the ECO, extracted parasitics | `make idle-power` on the ECO layout of `3d23f01` |
 | cells per partition, trial estimate | about 24,000 | 46,535 at `DESCRIPTOR_DEPTH` 2; 66,023 placed after routing, among them 12,271 hold cells at scan inputs and 668 endpoint hold cells from global route | `make seg_port-synth` and the partition whole run of `1b31464` |
-| cells in the top, trial estimate | about 16,000 | 16,639 at synthesis; 36,196 in the final netlist (56,396 placed with taps), after 7,640 hold cells from the clock tree stage | `make seg_cluster-synth`, `46cc350`; layout of `c8736a5` |
+| cells in the top, trial estimate | about 16,000 | 16,639 at synthesis; 35,799 in the final netlist (55,999 placed with taps), after 6,448 hold cells from the clock tree stage and 149 from global route | `make seg_cluster-synth`, `46cc350`; `make vt-mix` and the flow on the top of `d374ad7` |
 | line and branch coverage | at least 90% | 100% and 100% at both levels, no exclusion | whole runs |
-| static IR drop | at most 3% per rail, both levels added | partition alone 0.87% at 89.3 mW; top not yet reported | partition whole run of `1b31464` |
-| skew at port registers | 5% of the period (44.5 ps) | partition 25.3 ps at SS, passes; top not yet reported | partition whole run of `1b31464` |
+| static IR drop | at most 3% per rail, both levels added | partition alone 0.87% at 89.3 mW; TOP_IR | partition whole run on the ECO layout of `3d23f01`; TOP_IR_RUN |
+| skew at port registers | 5% of the period (44.5 ps) | partition 25.3 ps at SS, passes; TOP_SKEW | partition whole run on the ECO layout of `3d23f01`; TOP_SKEW_RUN |
 | clock slew at register pins | 60 ps | partition passes, worst 49.9 ps | partition whole run of `1b31464` |
-| routing, DRC, LVS, antennas | clean | partition clean (the kit has no antenna rules); top: 6 detailed-route violations after five passes, 2 of them shorts that LVS reports; DRC passed on the 641 of 3,204 windows that the deck drew | partition whole run of `1b31464`; top whole run at `7bcf04b` |
+| routing, DRC, LVS, antennas | clean | partition clean (the kit has no antenna rules); TOP_ROUTING | partition whole run on the ECO layout of `3d23f01`; TOP_ROUTING_RUN |
 
 ## Status
 
@@ -75,7 +76,10 @@ Closed:
   second review of the plan (a channel takes its posted and completion
   heads in turn, and the completion descriptor carries the Completer ID)
   and from the first clock tree and placement runs (no receive port in a
-  clock gate's enable, idle events registered beside their ports).
+  clock gate's enable, idle events registered beside their ports). After
+  the freeze, the receive inputs were taken to flops at the pins
+  (`de429f7`, `20f3945`), called for by the partition's setup miss from
+  `rx_tag_valid` and the top's hold misses at the receive pins.
 - The self-checking testbench, with twelve runs at both levels, each of
   the second review's cases checked at the ports, 100% line and branch
   coverage, and mutants: 29 of 30 and 19 of 20 at both levels.
@@ -88,12 +92,18 @@ Closed:
   clock slew within 60 ps after sizing and splitting its slow drivers,
   and hold chains of the kit's hold buffer at scan inputs. Its detailed
   route is clean (48 minutes on twelve threads, with global route by
-  resistance and two rounds of endpoint hold chains), and its whole
-  sign-off run of the layout of `1b31464` passes every check but slack
-  and electrical: lock, design, bench, coverage, mutants (96.7%),
-  gatesim, size, equiv, rtl, structure, crossings, placement, macros,
-  grid, routing, drc, lvs, power (89.3 mW), ir (0.87%), parasitics,
-  corners, clocks (port skew 25.3 ps), sdc, constrained and exceptions.
+  resistance and two rounds of endpoint hold chains). A threshold-voltage
+  ECO stage on the routed database (279 SLVT swaps, no wire moved) took
+  setup from -24.5 to -21.1 ps and cleared the slew misses, and the
+  whole run of its layout (`3d23f01`) passes every check but slack:
+  lock, design, bench, coverage, mutants (96.7%), gatesim, size, equiv,
+  rtl, structure, crossings, placement, macros, grid, routing, drc, lvs,
+  power (89.3 mW), ir (0.87%), parasitics, corners, clocks (port skew
+  25.3 ps), electrical, sdc, constrained and exceptions.
+- The ECO layouts' DRC fault: extraction reorders the database's wires
+  and drops the router's M2 patches between stacked vias, so a stage
+  that extracted and then wrote its database failed DRC. Extraction for
+  the ECO now runs in a session of its own (`eco_extract.tcl`).
 - The unit clock gates are checked closed in idle on the RTL
   (`make gate-idle`, in CI), seen to fail with one gate's test enable
   forced high.
@@ -101,58 +111,40 @@ Closed:
   construction for `core_clk` and `aux_clk`: the top's registers and the
   partitions' registers meet within 19.2 ps at SS and 27.0 ps at FF
   (means), and the partitions' clock pins within 4 ps of each other.
-- The top built by make to GDS on the partition's views (layout of
-  `c8736a5`): its placement spread at a density of 0.30, its global route
-  assigning layers by resistance (the worst estimate of one database went
-  from -349.1 to -55.8 ps), setup repaired at global route to -27.6 ps
-  (estimate) without overflow, and a detailed route capped at five passes.
+- The top built by make to GDS on the partition's views of `1b31464`
+  (`d374ad7`): setup -5.8 ps and hold +2.9 ps at global route
+  (estimate), no overflow, and a detailed route clean after nine passes
+  (1 hour 53 minutes, 16.2 GB).
 - The project's own scripts (scan shift, flat timing, idle power, gating,
   SLVT, utilization, IR total) and `make signoff`, each seen to fail on a
-  bad input. On the final netlists and layouts: scan shift through all 9
-  chains and 75,964 scan flops, 99.5% of flops behind clock gates, 2.0%
-  and 4.5% SLVT, utilization 53.1% (partition) and 66.5% (top, partitions
-  counted), idle power 11.0% of full load, all PASS.
+  bad input. On the final netlists of the partition of `1b31464` and the
+  top of `d374ad7`: scan shift through all 9 chains and 75,970 scan
+  flops, the functional scan cut proved (`make scan-links`), 96.4% of
+  flops behind clock gates, 2.8% and 5.0% SLVT, utilization 53.5%
+  (partition) and 66.5% (top, partitions counted), all PASS; idle power
+  12.4% on the partition's ECO layout, PASS.
 
 Open, with each miss in `signoff/pending`:
 
-- The partition's timing on the layout of `1b31464`: setup -24.5 ps at SS
-  (392 endpoints), worst at a residue SRAM's write data behind a chain of
-  hold buffers whose sizing counted 18 ps a cell where they take 26 to
-  39 ps at SS, then `rx_tag_valid` into the tag queue at -21.1 ps; two
-  pins 1.1 ps over the slew limit at SS. Hold, port skew and clock slew
-  pass. The ECO stage on the routed database (`make seg_port-eco`) sizes
-  cells for setup with the hold chains held, adds hold chains and routes
-  the design again from its guides: it took the extracted setup from
-  -24.5 to -18.7 ps and hold from -0.2 to +3.9 ps, but its reroute left
-  47,438 stacked V1-V2 vias without an M2 end-cap, which sign-off's DRC
-  fails (19,453 V1.M2.EN.2 in 73 windows), so finish still reads the
-  detailed route and the ECO is out of the chain.
-- The top's timing, from its whole run at `7bcf04b`: setup -338.4 ps
-  at SS in func (92 endpoints), led by three of partition 0's scan
-  inputs driven from the top segment's tail across the die, then clock
-  gate enables from the crossbar's grant at -54.5 ps; hold -48.7 ps at FF
-  on the receive inputs `rx_tag_valid`, `rx_valid` and `rx_sop`, whose
-  window at the partition's pin is smaller than 5% OCV on two uncommon
-  clock paths of about a nanosecond (record *Third pass*, section 3),
-  -25.6 ps at TT and -8.2 ps at SS; 19 slew pins at SS, 4 at TT and 3 at
-  FF. The scan inputs are cut in func from `c551173` on, with the proof
-  of `make scan-links`; the receive registers are kept out of clock
-  gating and the three pins get a tighter budget from `5285798` on; the
-  partition's layout of `1b31464` has them, but no top has been built on
-  it. Flat timing across the third pass's netlists (`make flat-timing`,
-  with the cut) fails: setup -79.3 ps at SS inside
-  the partitions, and 389 of 6,782 edge crossings, led by the receive
-  window at -38.5 ps and the configuration bus into a partition at -33.7
-  ps; hold -17.5 ps at SS, -34.9 ps at FF (154 crossings) and -43.8 ps at
-  FF in shift.
-- The top's layout: 6 violations left by the capped detailed route, 2 of
-  them shorts that LVS reports; a cap of 21 passes (`bdff389`) has not
-  run. The whole run at `7bcf04b` read the renamed netlist: structure,
-  equiv, rtl, gatesim, crossings, parasitics and power passed, and DRC
-  passed on the 641 of 3,204 windows that the deck drew. It was ended by
-  a machine restart before routing, ir, clocks, sdc, constrained,
-  exceptions and levels reported, so the top has no IR figure and the IR
-  total over both levels has not run.
+- The partition's timing on its ECO layout (`3d23f01`): setup -21.1 ps
+  at SS (116 endpoints), the worst paths all from `rx_tag_valid` into the
+  tag queue and `queue_context`, which the receive window change takes
+  to flops at the pin. Hold, port skew, clock slew and slew pass. The ECO
+  stage swaps threshold voltage only and moves no wire; its sizing mode,
+  whose reroute failed DRC because the stage had extracted in its own
+  session, has not been run since that cause was removed.
+- The receive window change (`de429f7`, `20f3945`) has been through the
+  bench, coverage, mutants, the idle gate check and the four-state run,
+  but not through layout. Its placement moved header flops north, and
+  the repair ended at -51.7 ps in one round and at -11.1 ps with a
+  second round; global route ended at -37.6 ps (estimate), led by the
+  header decode from `held_hdr` into the receive FIFO, against -35.0 ps
+  before the change (the partition's rebuild at `5fc12e6`, stopped in its
+  detailed route at this landing). A region for the receive register in
+  the south band is the likely fix.
+- The top of `d374ad7`, on the partition of `1b31464`: TOP_OPEN
+- The top's DRC and a whole run of the top have not run on this layout.
+  A whole run takes about four hours with fourteen jobs, DRC most of it.
 - The partition count is about 1.9 times the requirements' trial estimate
   of 24,000 cells; `DESCRIPTOR_DEPTH` is 2, the nearest allowed value.
 - Neither revision's ECO has been made.
@@ -202,7 +194,7 @@ Other targets:
 |---|---|
 | `make seg_port-place`, `make seg_cluster-place` | synthesis, floorplan, power grid, placement |
 | `make seg_port-finish`, `make seg_cluster-finish` | clock tree, global and detailed route, fill and GDS, on the placement |
-| `make seg_port-eco` | hold chains on the routed database from extracted slack, routing only their own nets; beside the chain, since finish does not read it, and its route has not yet finished (record *Third pass: the top to GDS and its whole run*, section 5) |
+| `make seg_port-eco`, `make seg_cluster-eco` | threshold-voltage swaps on the routed database from its extracted slack, no wire moved; finish reads the partition's (record *Sixth pass*, sections 1 and 2) |
 | `make signoff` | every level to GDS, `signoff run` whole at each, then the project's own scripts, one line each |
 | `make bench` | the bench at both levels through `signoff run --only` |
 | `make model` | the Murphi models |

@@ -152,7 +152,59 @@ capped at 20 passes, was clean after nine (19,307, 4,826, 4,418, 262,
 5 Top checks on the layout of ``d374ad7``
 =========================================
 
-TOP_CHECKS
+The top was judged in two partial runs with their own output folders,
+DRC left out, since it takes most of a whole run (about 2.4 hours with
+fourteen jobs on the last top). The first, with three jobs, took the
+checks that read the RTL and the synthesised netlist; the second, with
+nine jobs, took the rest and was stopped at the landing after 75
+minutes:
+
+.. table:: Top checks on the layout of ``d374ad7``
+
+   ==============================  ========  ===========================================
+   check                           result    note
+   ==============================  ========  ===========================================
+   design, size, bench, coverage   PASS      first run, 18 minutes
+   mutants                         PASS      29 of 30 and 19 of 20, survivors 7 and 100
+   lock, structure, equiv, rtl     PASS      second run
+   gatesim                         PASS      24 of 24
+   placement, grid, macros         PASS
+   crossings                       PASS      ``core_rst_n`` listed with its reason
+   power                           PASS      each partition counted at its own 89.32 mW
+   slack, electrical, clocks, sdc,  not       still running at the landing
+   constrained, exceptions,        reported
+   corners, parasitics, routing,
+   lvs, ir, levels
+   drc                             not run
+   ==============================  ========  ===========================================
+
+The project's scripts ran on the final netlists of the partition of
+``1b31464`` and this top, with the top's parasitics from the second run:
+
+.. table:: Project checks, final netlists of ``1b31464`` and ``d374ad7``
+
+   ============  =======  =================================================================
+   script        result   figure
+   ============  =======  =================================================================
+   scan links    PASS     9 first scan flops, 6 partitions
+   scan shift    PASS     9 chains, 75,970 of 75,970 scan flops, longest 9,473
+   clock gating  PASS     73,289 of 75,996 flops gated (96.4%)
+   SLVT share    PASS     2.8% (partition), 5.0% (top)
+   utilization   PASS     53.5% (partition), 66.5% (top, partitions counted)
+   flat timing   FAIL     func SS setup -117.6 ps, hold -8.1 ps; FF hold -20.7 ps;
+                          shift FF hold -9.8 ps
+   IR total      NOT RUN  no run of the top has reached its IR check
+   ============  =======  =================================================================
+
+Flat timing's worst setup is a scan input of the top's own fabric
+register (``fab4_data[13]/SI``, -117.6 ps), then the crossbar's clock gate
+enables (-60.5 ps, as in the fourth pass). Of 6,626 edge crossings in
+func, 223 miss setup at SS, led by ``core_rst_n`` into partition 5
+(-47.6 ps), ``cfg_rvalid`` into the configuration return (-27.0 ps) and
+receive data into ``held_data`` (-24.5 ps). Hold at FF misses on three
+crossings only, all at ``rx3_tag_valid`` (-20.7 ps at
+``u_tag_port.fill[1]``), against 154 crossings at -34.9 ps in the fourth
+pass; the receive window change removes that path's fanout.
 
 6 The partition of the receive window change
 ============================================

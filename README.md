@@ -35,18 +35,22 @@ recorded in `runs/`. Nothing here is signed off.
 
 The partition's layout is the detailed route of `1b31464` taken through
 the threshold-voltage ECO stage (`3d23f01`, record *Sixth pass*). Its
-whole run gave 25 checks passed, slack open (setup -21.1 ps, all from
+whole run gave 25 checks passed, slack open (setup -21.1 ps, led by
 `rx_tag_valid`) and electrical failed only on its stale pending row,
 which has since been removed. The top was rebuilt at `d374ad7` on the
 partition's views of `1b31464` and routed clean; its checks ran in two
-partial runs, DRC left out (TOP_SUMMARY). The layouts of both levels
-predate the receive window change, whose partition is being rebuilt.
+partial runs, DRC left out: design, size, bench, coverage, mutants, lock,
+structure, equiv, rtl, gatesim, placement, grid, macros, crossings and
+power passed, and the timing and layout checks had not reported when the
+second run was stopped at the landing. The layouts of both levels
+predate the receive window change, whose partition
+rebuild had reached its detailed route at the landing.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition -21.1 ps routed and extracted (116 endpoints, 0.87 ns in all), the worst paths all from `rx_tag_valid` into the tag queue; -24.5 ps (392) before the ECO | partition whole run on the ECO layout of `3d23f01` |
-| top, setup at SS with 5% OCV | 889 ps, slack >= 0 | -338.4 ps routed and extracted in func (92 endpoints): three of partition 0's scan inputs from the top segment's tail (-338.4, -263.8, -248.6 ps), then clock gate enables from the crossbar's grant at -54.5 ps; passes in shift. The scan inputs are cut in func from `c551173` on, with a proof (`make scan-links`) | top whole run at `7bcf04b` (timing reports) |
-| hold at SS, TT and FF | slack >= 0 | partition passes: +2.0 ps at FF, +11.3 ps at TT, +13.3 ps at SS; TOP_HOLD | partition whole run on the ECO layout of `3d23f01`; TOP_HOLD_RUN |
+| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition -21.1 ps routed and extracted (116 endpoints, 0.87 ns in all), the five worst reported paths from `rx_tag_valid` into the tag queue and `queue_context`; -24.5 ps (392) before the ECO | partition whole run on the ECO layout of `3d23f01` |
+| top, setup at SS with 5% OCV | 889 ps, slack >= 0 | not reported by sign-off on the layout of `d374ad7`; flat timing -117.6 ps in func at a top scan input (`fab4_data[13]/SI`), then the crossbar's clock gate enables at -60.5 ps; flow estimate after detailed route -4.9 ps | `make flat-timing` on `1b31464` and `d374ad7`; flow at `d374ad7` |
+| hold at SS, TT and FF | slack >= 0 | partition passes: +2.0 ps at FF, +11.3 ps at TT, +13.3 ps at SS; top not reported by sign-off on its layout of `d374ad7`; flat timing there gives -20.7 ps at FF (3 crossings, all at `rx3_tag_valid`), -8.1 ps at SS, -9.8 ps at FF in shift | partition whole run on the ECO layout of `3d23f01`; `make flat-timing` on `1b31464` and `d374ad7` |
 | latency, first TLP beat to first fabric beat | at most 22 cycles | 15 cycles | bench `+test=latency`, partition whole run of `1b31464` |
 | accepted beats per cycle, lowest port | 1.0 | 1.000, every controller at its latest allowed credit reuse | bench `+test=workload`, partition whole run of `1b31464` |
 | partition outline | near 2:1 at 46% starting utilization | 133.056 x 250.56 um (1.88:1), 46.1% at floorplan, 53.9% final | partition whole run of `1b31464` (sign-off's utilization) |
@@ -57,10 +61,10 @@ predate the receive window change, whose partition is being rebuilt.
 | cells per partition, trial estimate | about 24,000 | 46,535 at `DESCRIPTOR_DEPTH` 2; 66,023 placed after routing, among them 12,271 hold cells at scan inputs and 668 endpoint hold cells from global route | `make seg_port-synth` and the partition whole run of `1b31464` |
 | cells in the top, trial estimate | about 16,000 | 16,639 at synthesis; 35,799 in the final netlist (55,999 placed with taps), after 6,448 hold cells from the clock tree stage and 149 from global route | `make seg_cluster-synth`, `46cc350`; `make vt-mix` and the flow on the top of `d374ad7` |
 | line and branch coverage | at least 90% | 100% and 100% at both levels, no exclusion | whole runs |
-| static IR drop | at most 3% per rail, both levels added | partition alone 0.87% at 89.3 mW; TOP_IR | partition whole run on the ECO layout of `3d23f01`; TOP_IR_RUN |
-| skew at port registers | 5% of the period (44.5 ps) | partition 25.3 ps at SS, passes; TOP_SKEW | partition whole run on the ECO layout of `3d23f01`; TOP_SKEW_RUN |
+| static IR drop | at most 3% per rail, both levels added | partition alone 0.87% at 89.3 mW; top not yet reported | partition whole run on the ECO layout of `3d23f01` |
+| skew at port registers | 5% of the period (44.5 ps) | partition 25.3 ps at SS, passes; top not yet reported | partition whole run on the ECO layout of `3d23f01` |
 | clock slew at register pins | 60 ps | partition passes, worst 49.9 ps | partition whole run of `1b31464` |
-| routing, DRC, LVS, antennas | clean | partition clean (the kit has no antenna rules); TOP_ROUTING | partition whole run on the ECO layout of `3d23f01`; TOP_ROUTING_RUN |
+| routing, DRC, LVS, antennas | clean | partition clean (the kit has no antenna rules); top: the flow's detailed route clean after nine passes, sign-off's routing, DRC and LVS not yet reported on it | partition whole run on the ECO layout of `3d23f01`; flow at `d374ad7` |
 
 ## Status
 
@@ -95,7 +99,9 @@ Closed:
   resistance and two rounds of endpoint hold chains). A threshold-voltage
   ECO stage on the routed database (279 SLVT swaps, no wire moved) took
   setup from -24.5 to -21.1 ps and cleared the slew misses, and the
-  whole run of its layout (`3d23f01`) passes every check but slack:
+  whole run of its layout (`3d23f01`) passes every check but slack
+  (electrical failed there only on its stale pending row, and passed
+  alone once the row was removed):
   lock, design, bench, coverage, mutants (96.7%), gatesim, size, equiv,
   rtl, structure, crossings, placement, macros, grid, routing, drc, lvs,
   power (89.3 mW), ir (0.87%), parasitics, corners, clocks (port skew
@@ -127,9 +133,9 @@ Closed:
 Open, with each miss in `signoff/pending`:
 
 - The partition's timing on its ECO layout (`3d23f01`): setup -21.1 ps
-  at SS (116 endpoints), the worst paths all from `rx_tag_valid` into the
-  tag queue and `queue_context`, which the receive window change takes
-  to flops at the pin. Hold, port skew, clock slew and slew pass. The ECO
+  at SS (116 endpoints), the worst reported paths from `rx_tag_valid`
+  into the tag queue and `queue_context`, which the receive window
+  change takes to flops at the pin. Hold, port skew, clock slew and slew pass. The ECO
   stage swaps threshold voltage only and moves no wire; its sizing mode,
   whose reroute failed DRC because the stage had extracted in its own
   session, has not been run since that cause was removed.
@@ -142,7 +148,14 @@ Open, with each miss in `signoff/pending`:
   before the change (the partition's rebuild at `5fc12e6`, stopped in its
   detailed route at this landing). A region for the receive register in
   the south band is the likely fix.
-- The top of `d374ad7`, on the partition of `1b31464`: TOP_OPEN
+- The top of `d374ad7`, on the partition of `1b31464`: its timing,
+  electrical, clock, constraint, routing, LVS and IR checks had not
+  reported when its partial run was stopped. Flat timing across the two
+  final netlists fails: setup -117.6 ps at SS in func at a scan input of
+  the top's own fabric register, then the crossbar's clock gate enables
+  at -60.5 ps and `core_rst_n` into partition 5 at -47.6 ps (223 of
+  6,626 edge crossings miss setup); hold -20.7 ps at FF on three
+  crossings at `rx3_tag_valid`, -8.1 ps at SS and -9.8 ps at FF in shift.
 - The top's DRC and a whole run of the top have not run on this layout.
   A whole run takes about four hours with fourteen jobs, DRC most of it.
 - The partition count is about 1.9 times the requirements' trial estimate

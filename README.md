@@ -40,8 +40,8 @@ whole run gave 25 checks passed, slack open (setup -21.1 ps, led by
 which has since been removed. The top was rebuilt at `d374ad7` on the
 partition's views of `1b31464` and routed clean; its checks ran in two
 partial runs, DRC left out: design, size, bench, coverage, mutants, lock,
-structure, equiv, rtl, gatesim, placement, grid, macros, crossings and
-power passed, and the timing and layout checks had not reported when the
+structure, equiv, rtl, gatesim, placement, grid, macros, crossings,
+power and LVS passed, and the timing, routing and IR checks had not reported when the
 second run was stopped at the landing. The layouts of both levels
 predate the receive window change, whose partition
 rebuild had reached its detailed route at the landing.
@@ -64,7 +64,7 @@ rebuild had reached its detailed route at the landing.
 | static IR drop | at most 3% per rail, both levels added | partition alone 0.87% at 89.3 mW; top not yet reported | partition whole run on the ECO layout of `3d23f01` |
 | skew at port registers | 5% of the period (44.5 ps) | partition 25.3 ps at SS, passes; top not yet reported | partition whole run on the ECO layout of `3d23f01` |
 | clock slew at register pins | 60 ps | partition passes, worst 49.9 ps | partition whole run of `1b31464` |
-| routing, DRC, LVS, antennas | clean | partition clean (the kit has no antenna rules); top: the flow's detailed route clean after nine passes, sign-off's routing, DRC and LVS not yet reported on it | partition whole run on the ECO layout of `3d23f01`; flow at `d374ad7` |
+| routing, DRC, LVS, antennas | clean | partition clean (the kit has no antenna rules); top: the flow's detailed route clean after nine passes and LVS clean; sign-off's routing and DRC not yet reported on it | partition whole run on the ECO layout of `3d23f01`; flow at `d374ad7` |
 
 ## Status
 
@@ -149,7 +149,7 @@ Open, with each miss in `signoff/pending`:
   detailed route at this landing). A region for the receive register in
   the south band is the likely fix.
 - The top of `d374ad7`, on the partition of `1b31464`: its timing,
-  electrical, clock, constraint, routing, LVS and IR checks had not
+  electrical, clock, constraint, routing and IR checks had not
   reported when its partial run was stopped. Flat timing across the two
   final netlists fails: setup -117.6 ps at SS in func at a scan input of
   the top's own fabric register, then the crossbar's clock gate enables

@@ -83,10 +83,9 @@ set_input_delay  {*}$core_outside -min   0 $receive_inputs
 # uncommon clock path, where its OCV takes about 100 ps at SS and 65 ps at FF.
 # These three get a tighter internal budget, so that placement repair
 # shortens the paths behind them and leaves the top room for hold delay.
-# rx_tag_valid gets 50 ps more inside, because its write-select decode
-# and fanout to the four queue entries did not close at 600 ps.
-set_input_delay  {*}$core_outside -max 600 [get_ports {rx_valid rx_sop}]
-set_input_delay  {*}$core_outside -max 550 [get_ports rx_tag_valid]
+# Each reaches its first register through at most one gate: rx_tag_valid
+# is registered (with rx_tag_ready) before the tag queue's write select.
+set_input_delay  {*}$core_outside -max 600 [get_ports {rx_valid rx_sop rx_tag_valid}]
 set_output_delay {*}$core_outside -max 400 $receive_outputs
 set_output_delay {*}$core_outside -min   0 $receive_outputs
 

@@ -61,6 +61,25 @@ set setup_margin_ps       15
 # (72 FIFO destination bits behind the address-map decode), and one more
 # repair on the same placement reached +1.2 ps.
 set place_repair_rounds   2
+# The address windows' 904 configuration registers are seeded in the south
+# band, in one strip for each window, just under the residue row. Left
+# free, they sat by the configuration port at the north edge, and the
+# window compare between them and the receive register's header bits
+# (south edge) was built there: the receive change's first global route
+# read -37.6 ps on held_hdr -> decode -> FIFO destination bits, with 150 um
+# of wire on the way north and 190 um on the way back.
+set place_seed_box        {21.0 66.0 113.0 82.5}
+set seed_row_step         2
+set place_seed_groups     {}
+for {set window 0} {$window < 8} {incr window} {
+    set names {}
+    foreach {field width} {window_base 52 window_limit 52 window_dest 8 window_enable 1} {
+        for {set bit 0} {$bit < $width} {incr bit} {
+            lappend names [format {u_cfg_regs.%s\[%d\]$_DFFE_PP_} $field [expr {$window * $width + $bit}]]
+        }
+    }
+    lappend place_seed_groups $names
+}
 
 # ---------------------------------------------------------------------------
 # clock tree

@@ -17,3 +17,10 @@ source [file join [file dirname [info script]] seg_cluster_common.sdc]
 # top's whole run of c8736a5 against the partition view's scan_in arcs.
 # Shift mode times every link at the shift clock.
 set_false_path -to [get_pins {u_port_*/scan_in[*]}]
+
+# The top's own scan inputs in functional mode. Each scan_in port reaches
+# only SI pins of the top's first scan flops (whose SE follows scan_en) and
+# partitions' scan_in pins, which scripts/scan_links.py proves too. Timed in
+# func, scan_in[5] read -117.6 ps of setup in flat timing on the top of
+# d374ad7, through the four hold cells that shift mode needs there.
+set_false_path -from [get_ports {scan_in[*]}]

@@ -199,15 +199,19 @@ exception is listed below with its reason, which the SDC repeats above it.
    ``aux_clk``, both ways
    false path to ``u_port_*/scan_in``   top,        with ``scan_en`` at 0 no value on these pins is
                                         ``func``    captured (proof below); ``shift`` times the links
+   false path from ``scan_in`` ports    top,        with ``scan_en`` at 0 no value on these ports is
+                                        ``func``    captured (proof below); ``shift`` times them
    ===================================  ==========  =======================================================
 
-The false path rests on three facts of the final netlists, which
+The false paths rest on four facts of the final netlists, which
 ``make scan-links`` (``scripts/scan_links.py``) checks. Inside the
 partition, each ``scan_in`` pin reaches only SI pins of scan flops, through
 buffers and hold cells. The SE pin of each of those flops is driven from
 the partition's ``scan_en`` through buffers and an even number of
 inverters. At the top, each partition's ``scan_en`` pin is driven from the
-top's ``scan_en`` port the same way. The functional SDC holds that port at
+top's ``scan_en`` port the same way, and each of the top's ``scan_in``
+ports reaches only partitions' ``scan_in`` pins and SI pins of the top's
+own scan flops, whose SE pins are driven from ``scan_en`` in the same way. The functional SDC holds that port at
 0, so every such flop takes D. The partition's timing view has no mode and
 keeps its setup arcs at ``scan_in``, which is why the top's SDC names the
 pins. The flat timing script states the same path through the

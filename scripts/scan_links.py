@@ -2,17 +2,21 @@
 # ===========================================================================
 # scan_links.py : proof behind the functional false path to scan inputs
 # ===========================================================================
-# The top's functional SDC cuts every path to the partitions' scan_in pins.
-# That exception holds when, on the final netlists:
+# The top's functional SDC cuts every path to the partitions' scan_in pins
+# and every path from its own scan_in ports. That holds when, on the final
+# netlists:
 #   1. inside the partition, each scan_in[k] port reaches, through buffers,
 #      delay cells and inverters, nothing but SI pins of scan flops (SDFH);
 #   2. every such flop's SE pin is driven from the partition's scan_en port
 #      through buffers and an even count of inverters;
 #   3. at the top, each partition's scan_en pin is driven from the top's
-#      scan_en port the same way.
+#      scan_en port the same way;
+#   4. at the top, each scan_in[k] port reaches, through the same cells,
+#      nothing but partitions' scan_in pins and SI pins of the top's own
+#      scan flops, whose SE pins are driven from scan_en as in 2.
 # The functional SDC holds the top's scan_en at 0, so every SE pin reads 0,
-# each scan flop takes D, and no value on a scan_in pin is captured. Shift
-# mode times the same links at the shift clock.
+# each scan flop takes D, and no value on a scan_in pin or port is
+# captured. Shift mode times the same links at the shift clock.
 import argparse
 import os
 import sys
@@ -122,6 +126,30 @@ def check_top(module, masters, modules):
         if not good:
             fail(f"seg_cluster {name}/scan_en: {reason}")
     print(f"seg_cluster: scan_en of {len(PARTITIONS)} partitions traced to scan_en")
+    by_name = {instance.name: instance for instance in module.instances}
+    flops = set()
+    for k in range(CORE_CHAINS + AUX_CHAINS):
+        bit = f"scan_in[{k}]"
+        loads, passed = scan_input_loads(connectivity, masters, bit)
+        if not loads:
+            fail(f"seg_cluster {bit} reaches no load")
+        links = 0
+        for instance, pin in loads:
+            if netlist.cell_family(instance.cell) == "SDFH" and pin == "SI":
+                flops.add(instance.name)
+            elif instance.cell == "seg_port" and pin == "scan_in":
+                links += 1
+            else:
+                fail(f"seg_cluster {bit} reaches {instance.name}/{pin} ({instance.cell}), "
+                     "not a scan flop's SI or a partition's scan_in")
+        print(f"seg_cluster {bit}: {len(loads) - links} SI pins and {links} partition scan_in pins "
+              f"through {passed} cells")
+    for name in sorted(flops):
+        good, reason = driven_from_port(connectivity, masters, by_name[name].pins["SE"][0], "scan_en")
+        if not good:
+            fail(f"seg_cluster {name}/SE: {reason}")
+    print(f"seg_cluster: SE of {len(flops)} first flops traced to scan_en")
+    return len(flops)
 
 
 def main():
@@ -138,7 +166,7 @@ def main():
         top = netlist.read([options.top])
         if "seg_cluster" not in top:
             raise netlist.NetlistError(f"no module seg_cluster in {options.top}")
-        check_top(top["seg_cluster"], masters, {"seg_port": modules["seg_port"]})
+        checked += check_top(top["seg_cluster"], masters, {"seg_port": modules["seg_port"]})
     except (netlist.NetlistError, gate_sim.SimError, KeyError) as error:
         fail(f"cannot check: {error}")
     if failures:

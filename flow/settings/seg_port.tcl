@@ -67,10 +67,12 @@ set place_repair_rounds   2
 # window compare between them and the receive register's header bits
 # (south edge) was built there: the receive change's first global route
 # read -37.6 ps on held_hdr -> decode -> FIFO destination bits, with 150 um
-# of wire on the way north and 190 um on the way back.
-set place_seed_box        {21.0 66.0 113.0 82.5}
-set seed_row_step         2
-set place_seed_groups     {}
+# of wire on the way north and 190 um on the way back. The configuration
+# unit's request and read data registers are seeded by the port, where
+# they were placed before: seeded alone, the windows drew them, the idle
+# control and the order queues 100 to 170 um south, and the cell port's
+# input and clock tree with them.
+set window_groups {}
 for {set window 0} {$window < 8} {incr window} {
     set names {}
     foreach {field width} {window_base 52 window_limit 52 window_dest 8 window_enable 1} {
@@ -78,8 +80,26 @@ for {set window 0} {$window < 8} {incr window} {
             lappend names [format {u_cfg_regs.%s\[%d\]$_DFFE_PP_} $field [expr {$window * $width + $bit}]]
         }
     }
-    lappend place_seed_groups $names
+    lappend window_groups $names
 }
+set port_groups [list \
+    {glob:u_cfg_regs.request*} \
+    {glob:cfg_rdata*} \
+    {glob:cfg_rvalid*}]
+# The unit clock gates go where the clock trunk expects them: five by the
+# clock port at the north edge and the ingress gate at the top of the
+# south band's logic, as global placement put them before the seeds.
+set place_seed_cells {
+    u_gate_cfg_regs.u_icg        57.2 222.2
+    u_gate_issue.u_icg           53.9 210.9
+    u_gate_order_queues.u_icg    53.8 206.8
+    u_gate_header_table.u_icg    53.6 202.0
+    u_gate_cell_buffer.u_icg     53.9 200.1
+    u_gate_ingress.u_icg         54.2 169.8
+}
+set place_seeds [list \
+    {21.0 66.0 113.0 82.5} 2 $window_groups \
+    {56.0 228.0 96.0 248.0} 3 $port_groups]
 
 # ---------------------------------------------------------------------------
 # clock tree

@@ -5,6 +5,7 @@ module seg_cfg_regs #(
     parameter int DESCRIPTOR_DEPTH = 4
 ) (
     input  logic             clk,
+    input  logic             window_clk,
     input  logic             reset,
     input  logic [2:0]       port_id,
 
@@ -92,13 +93,19 @@ module seg_cfg_regs #(
     // ------------------------------------------------------------------
     always_ff @(posedge clk) begin
         if (reset) begin
-            idle_limit   <= 16'd64;
+            idle_limit <= 16'd64;
+        end else if (register_write && request_index == INDEX_CONTROL) begin
+            idle_limit <= request_data[15:0];
+        end
+    end
+
+    // The header decode's own controls take the free-running clock, as
+    // the address windows below do.
+    always_ff @(posedge window_clk) begin
+        if (reset) begin
             tc_map       <= 16'hE4E4;
             default_dest <= 8'd0;
         end else if (register_write) begin
-            if (request_index == INDEX_CONTROL) begin
-                idle_limit <= request_data[15:0];
-            end
             if (request_index == INDEX_TC_MAP) begin
                 tc_map <= request_data[15:0];
             end
@@ -111,11 +118,19 @@ module seg_cfg_regs #(
     // ------------------------------------------------------------------
     // Address windows
     // ------------------------------------------------------------------
+    // The windows take the free-running clock: each is written only by a
+    // request held in the request registers, which change only on the
+    // unit's own clock, so a write repeated while that clock is stopped
+    // writes the same value. Their own write enables gate them in
+    // synthesis, and they stay off the unit's gate, which cfg_valid opens
+    // in the cycle it arrives and which must therefore sit by the
+    // configuration port with a short tree: the header decode needs the
+    // windows by the receive FIFO, at the other end of the partition.
     for (genvar window = 0; window < 8; window++) begin : g_window
         localparam logic [8:0] INDEX_BASE  = INDEX_WINDOW + 9'(2 * window);
         localparam logic [8:0] INDEX_LIMIT = INDEX_WINDOW + 9'(2 * window + 1);
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge window_clk) begin
             if (reset) begin
                 window_enable[window] <= 1'b0;
                 window_base[window]   <= 52'd0;
@@ -125,7 +140,7 @@ module seg_cfg_regs #(
             end
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge window_clk) begin
             if (reset) begin
                 window_limit[window] <= 52'd0;
                 window_dest[window]  <= 8'd0;

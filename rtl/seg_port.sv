@@ -184,6 +184,7 @@ module seg_port #(
         .DESCRIPTOR_DEPTH (DESCRIPTOR_DEPTH)
     ) u_cfg_regs (
         .clk           (clk_cfg_regs),
+        .window_clk    (core_clk),
         .reset         (reset),
         .port_id       (port_id),
         .cfg_valid     (cfg_valid),

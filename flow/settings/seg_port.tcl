@@ -61,17 +61,18 @@ set setup_margin_ps       15
 # (72 FIFO destination bits behind the address-map decode), and one more
 # repair on the same placement reached +1.2 ps.
 set place_repair_rounds   2
-# The address windows' 904 configuration registers are seeded in the south
-# band, in one strip for each window, just under the residue row. Left
-# free, they sat by the configuration port at the north edge, and the
-# window compare between them and the receive register's header bits
-# (south edge) was built there: the receive change's first global route
-# read -37.6 ps on held_hdr -> decode -> FIFO destination bits, with 150 um
-# of wire on the way north and 190 um on the way back. The configuration
-# unit's request and read data registers are seeded by the port, where
-# they were placed before: seeded alone, the windows drew them, the idle
-# control and the order queues 100 to 170 um south, and the cell port's
-# input and clock tree with them.
+# The address windows' 904 registers are seeded in the south band, in one
+# strip for each window, just under the residue row. Left by the
+# configuration port at the north edge, they drew the window compare
+# there, and the receive change's first global route read -37.6 ps on
+# held_hdr -> decode -> FIFO destination bits, with 150 um of wire north
+# and 190 um back. The windows take the free-running clock (rtl), so the
+# configuration unit's gate clocks only registers by the port: its
+# request, read data, counter and idle limit registers are seeded there,
+# where they were placed before the change. With the windows on that gate,
+# its tree ran from the north edge to the south band, which put the
+# request registers 110 ps after the clock's mean and left cfg_valid
+# -139.0 ps short of the gate's enable at global route.
 set window_groups {}
 for {set window 0} {$window < 8} {incr window} {
     set names {}
@@ -85,7 +86,9 @@ for {set window 0} {$window < 8} {incr window} {
 set port_groups [list \
     {glob:u_cfg_regs.request*} \
     {glob:cfg_rdata*} \
-    {glob:cfg_rvalid*}]
+    {glob:cfg_rvalid* glob:idle_limit*} \
+    {glob:u_cfg_regs.count*}]
+
 # The unit clock gates go where the clock trunk expects them: five by the
 # clock port at the north edge and the ingress gate at the top of the
 # south band's logic, as global placement put them before the seeds.

@@ -31,12 +31,19 @@ def level_drops(path):
         fail(f"{path}: ir check did not run ({check.get('status')})")
     drops = {}
     for item in check.get("items", []):
+        # A pending row's own item is the run's bookkeeping, not a supply net.
+        if item.get("name", "").startswith("pending/"):
+            continue
         match = re.search(r"(-?\d+(?:\.\d+)?)\s*%", item.get("text", ""))
         if not match:
             fail(f"{path}: cannot read the drop of item {item.get('name')!r}: {item.get('text')!r}")
         drops[item["name"]] = float(match.group(1))
     worst = report.get("figures", {}).get("ir_drop_pct")
-    if worst is None:
+    # A whole run gives the figure as a number, a run of some checks as
+    # an entry with its value.
+    if isinstance(worst, dict):
+        worst = worst.get("value")
+    if not isinstance(worst, (int, float)):
         fail(f"{path}: no ir_drop_pct figure")
     if not drops:
         fail(f"{path}: the ir check lists no supply net")

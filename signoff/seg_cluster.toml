@@ -4,6 +4,12 @@
 include = ["signoff/seg_cluster.limits.toml", "signoff/seg_cluster.timing.toml"]
 design  = "design.json"
 
+# Each timing audit runs on one thread. At SS in shift mode it took 65
+# minutes on the top of 7bcf04b and passed the hour that the default
+# patience allows on the top of d374ad7, which left clocks, sdc,
+# constrained and exceptions unreported; six allows two hours.
+patience = 6
+
 # The build folder, which a trial run may move with -D build=FOLDER.
 [vars]
 build = "build"

@@ -1071,6 +1071,16 @@ receive ports left the ingress gate's enable, the idle events were
 registered beside their ports (section 9), and the issue decision took
 the heads of a channel in turn (section 3.8).
 
+Two changes have come after the freeze, each from the partition's flow
+reports. Every receive input now reaches its first register directly:
+the receive register loads in every cycle and an accepted tag is
+registered before the tag queue (``de429f7``, ``20f3945``). The address
+windows, ``TC_MAP`` and ``DEFAULT_DEST`` take the free-running clock
+instead of the configuration unit's gated clock, since the header decode
+needs them by the receive FIFO while that gate's enable needs it by the
+configuration port (``2a01036``); their own write enables still gate them.
+The bench passes on both without a change to it.
+
 The outlines are fixed with the RTL. Every edge lies on the 0.432 um site
 grid and the 2.16 um row grid, and the partition's outline is the pitch
 at which the top places it.

@@ -90,6 +90,14 @@ yet (no global route means no overflow, no routing means no DRC count).
    2026-12-21  5fc12e6     seg_port     placement         -11.1     -93       -11.2      --        --     --         2026-12-21_sixth_pass, 6
    2026-12-21  5fc12e6     seg_port     clock tree        -62.6     -3,817    +9.7       --        --     --         2026-12-21_sixth_pass, 6
    2026-12-21  5fc12e6     seg_port     global route      -37.6     -2,262    -2.5       0         --     --         2026-12-21_sixth_pass, 6
+   2026-12-22  ce57187     seg_port     placement         +15.6     0         -13.1      --        --     --         2026-12-22_seventh_pass, 2 (A)
+   2026-12-22  ce57187     seg_port     clock tree        -69.8     -841      +6.7       --        --     --         2026-12-22_seventh_pass, 2 (A)
+   2026-12-22  ce57187     seg_port     global route      -30.8     -932      -4.8       --        --     --         2026-12-22_seventh_pass, 2 (A)
+   2026-12-22  04034d2     seg_port     clock tree        -131.7    -196      +5.1       --        --     --         2026-12-22_seventh_pass, 2 (C)
+   2026-12-22  04034d2     seg_port     global route      -139.0    -166      -8.6       --        --     --         2026-12-22_seventh_pass, 2 (C)
+   2026-12-22  2a01036     seg_port     placement         +19.3     0         -12.3      --        --     --         2026-12-22_seventh_pass, 2 (E)
+   2026-12-22  2a01036     seg_port     clock tree        -2.3      -2        +10.0      --        --     --         2026-12-22_seventh_pass, 2 (E)
+   2026-12-22  2a01036     seg_port     global route      -20.3     -301      +2.3       0         --     --         2026-12-22_seventh_pass, 2 (E)
    ==========  ==========  ===========  ================  ========  ========  =========  ========  =====  =========  ==================================
 
 The area column is the standard-cell area without macros. The partition

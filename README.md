@@ -27,44 +27,48 @@ of the band above them.*
 ## Targets and results
 
 The RTL was frozen at commit `fb69a16` and the outlines at `2df7954`
-(specification, section 15). One change has come since, with the report
-lines that called for it: the receive inputs reach their first flops
-directly (`de429f7`, `20f3945`; record *Receive window: receive inputs at
-their first flops*). Figures name the run that made them; each is
-recorded in `runs/`. Nothing here is signed off.
+(specification, section 15). Two changes have come since, each with the
+report lines that called for it: the receive inputs reach their first
+flops directly (`de429f7`, `20f3945`; record *Receive window: receive
+inputs at their first flops*), and the address windows, `TC_MAP` and
+`DEFAULT_DEST` take the free-running clock (`2a01036`; record *Seventh
+pass*, section 3). Figures name the run that made them; each is recorded
+in `runs/`. Nothing here is signed off.
 
-The partition's layout is the detailed route of `1b31464` taken through
-the threshold-voltage ECO stage (`3d23f01`, record *Sixth pass*). Its
-whole run gave 25 checks passed, slack open (setup -21.1 ps, led by
-`rx_tag_valid`) and electrical failed only on its stale pending row,
-which has since been removed. The top was rebuilt at `d374ad7` on the
-partition's views of `1b31464` and routed clean; its checks ran in two
-partial runs, DRC left out: design, size, bench, coverage, mutants, lock,
-structure, equiv, rtl, gatesim, placement, grid, macros, crossings,
-power and LVS passed, and the timing, routing and IR checks had not reported when the
-second run was stopped at the landing. The layouts of both levels
-predate the receive window change, whose partition
-rebuild had reached its detailed route at the landing.
+The partition of `2a01036`, with both changes, is placed from seeds that
+hold the address windows by the receive FIFO and the configuration
+unit's registers and the unit clock gates by the north edge (record
+*Seventh pass*, sections 1 and 2), and is routed clean (PARTITION_ROUTE).
+The partition's last whole run is that of the ECO layout of `3d23f01`,
+before both changes: 25 checks passed and slack was open at -21.1 ps.
+The top was rebuilt at `d374ad7` on the partition's views of `1b31464`
+and routed clean. Three partial runs judged it, DRC left out: design,
+size, bench, coverage, mutants, lock, structure, equiv, rtl, gatesim,
+placement, grid, macros, crossings, power, LVS, routing, IR, corners and
+parasitics pass; slack and electrical are open; clocks, sdc, constrained
+and exceptions did not report, since the shift-mode timing audit ran past
+the hour that the sign-off's default patience allows. The top has not
+been rebuilt on the partition of `2a01036`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition -21.1 ps routed and extracted (116 endpoints, 0.87 ns in all), the five worst reported paths from `rx_tag_valid` into the tag queue and `queue_context`; -24.5 ps (392) before the ECO | partition whole run on the ECO layout of `3d23f01` |
-| top, setup at SS with 5% OCV | 889 ps, slack >= 0 | not reported by sign-off on the layout of `d374ad7`; flat timing -117.6 ps in func at a top scan input (`fab4_data[13]/SI`), then the crossbar's clock gate enables at -60.5 ps; flow estimate after detailed route -4.9 ps | `make flat-timing` on `1b31464` and `d374ad7`; flow at `d374ad7` |
-| hold at SS, TT and FF | slack >= 0 | partition passes: +2.0 ps at FF, +11.3 ps at TT, +13.3 ps at SS; top not reported by sign-off on its layout of `d374ad7`; flat timing there gives -20.7 ps at FF (3 crossings, all at `rx3_tag_valid`), -8.1 ps at SS, -9.8 ps at FF in shift | partition whole run on the ECO layout of `3d23f01`; `make flat-timing` on `1b31464` and `d374ad7` |
+| top, setup at SS with 5% OCV | 889 ps, slack >= 0 | -121.9 ps in func at a top scan input (`scan_in[5]` to `fab4_data[13]/SI`, cut in func since `c2ea7a0`), 122 of 10,267 endpoints, 2.228 ns in all; then the crossbar's select paths and clock gate enables at -60.5 ps | `signoff run --only timing,routing,ir` on the layout of `d374ad7` |
+| hold at SS, TT and FF | slack >= 0 | partition passes: +2.0 ps at FF, +11.3 ps at TT, +13.3 ps at SS; top -21.5 ps at FF (61 endpoints at the receive pins), -16.2 ps at TT, -8.1 ps at SS in func, and -447.7 ps at SS in shift at `scan_in[8]` into partition 0 | partition whole run on the ECO layout of `3d23f01`; top `--only timing,routing,ir` on `d374ad7` |
 | latency, first TLP beat to first fabric beat | at most 22 cycles | 15 cycles | bench `+test=latency`, partition whole run of `1b31464` |
 | accepted beats per cycle, lowest port | 1.0 | 1.000, every controller at its latest allowed credit reuse | bench `+test=workload`, partition whole run of `1b31464` |
 | partition outline | near 2:1 at 46% starting utilization | 133.056 x 250.56 um (1.88:1), 46.1% at floorplan, 53.9% final | partition whole run of `1b31464` (sign-off's utilization) |
 | channels between partitions | at most 12 um | 12.096 um (28 sites) | `make seg_cluster-floorplan` |
 | SLVT share | at most 35% of cells | 2.8% (partition, 1,823 of 66,023 before the ECO; 2,102 cells after it), 5.0% (top), final netlists | `make vt-mix` on the partition of `1b31464` and the top of `d374ad7` |
-| flops behind clock gates | at least 92% | 96.4% of the cluster's 75,996 flops (partition 96.5%, top 94.7%), final netlists; the receive window change leaves the partition at 96.0% at synthesis | `make clock-gating` on the partition of `1b31464` and the top of `d374ad7`; synthesis at `f8c33b6` with the change |
+| flops behind clock gates | at least 92% | 96.4% of the cluster's 75,996 flops (partition 96.5%, top 94.7%), final netlists; both RTL changes leave the partition at 96.0% at synthesis | `make clock-gating` on the partition of `1b31464` and the top of `d374ad7`; synthesis at `2a01036` |
 | idle standard-cell power | at most 15% of full load | 12.4% (2.865 of 23.184 mW), routed partition after the ECO, extracted parasitics | `make idle-power` on the ECO layout of `3d23f01` |
-| cells per partition, trial estimate | about 24,000 | 46,535 at `DESCRIPTOR_DEPTH` 2; 66,023 placed after routing, among them 12,271 hold cells at scan inputs and 668 endpoint hold cells from global route | `make seg_port-synth` and the partition whole run of `1b31464` |
+| cells per partition, trial estimate | about 24,000 | 46,238 at `DESCRIPTOR_DEPTH` 2 (`2a01036`); 69,972 placed after global route of that RTL | `make seg_port-synth` and the flow at `2a01036` |
 | cells in the top, trial estimate | about 16,000 | 16,639 at synthesis; 35,799 in the final netlist (55,999 placed with taps), after 6,448 hold cells from the clock tree stage and 149 from global route | `make seg_cluster-synth`, `46cc350`; `make vt-mix` and the flow on the top of `d374ad7` |
-| line and branch coverage | at least 90% | 100% and 100% at both levels, no exclusion | whole runs |
-| static IR drop | at most 3% per rail, both levels added | partition alone 0.87% at 89.3 mW; top not yet reported | partition whole run on the ECO layout of `3d23f01` |
-| skew at port registers | 5% of the period (44.5 ps) | partition 25.3 ps at SS, passes; top not yet reported | partition whole run on the ECO layout of `3d23f01` |
+| line and branch coverage | at least 90% | 100% and 100% at both levels, no exclusion | `signoff run --only coverage,mutants` at both levels, `2a01036` |
+| static IR drop | at most 3% per rail, both levels added | 2.53% (VSS: partition 0.87% + top 1.66%; VDD 0.83% + 1.61%), top fed over its pin shapes on M7 | `python3 scripts/ir_total.py` on the partition's whole run of `1b31464` and the top's `--only timing,routing,ir` run on `d374ad7` |
+| skew at port registers | 5% of the period (44.5 ps) | partition 25.3 ps at SS, passes; top not reported (its timing audit ran past the default patience) | partition whole run on the ECO layout of `3d23f01` |
 | clock slew at register pins | 60 ps | partition passes, worst 49.9 ps | partition whole run of `1b31464` |
-| routing, DRC, LVS, antennas | clean | partition clean (the kit has no antenna rules); top: the flow's detailed route clean after nine passes and LVS clean; sign-off's routing and DRC not yet reported on it | partition whole run on the ECO layout of `3d23f01`; flow at `d374ad7` |
+| routing, DRC, LVS, antennas | clean | partition clean (the kit has no antenna rules); top: routing and LVS clean, DRC not run | partition whole run on the ECO layout of `3d23f01`; top partial runs on `d374ad7` |
 
 ## Status
 
@@ -128,36 +132,38 @@ Closed:
   flops, the functional scan cut proved (`make scan-links`), 96.4% of
   flops behind clock gates, 2.8% and 5.0% SLVT, utilization 53.5%
   (partition) and 66.5% (top, partitions counted), all PASS; idle power
-  12.4% on the partition's ECO layout, PASS.
+  12.4% on the partition's ECO layout, PASS; IR total 2.53% on the
+  partition of `1b31464` and the top of `d374ad7`, PASS.
 
 Open, with each miss in `signoff/pending`:
 
-- The partition's timing on its ECO layout (`3d23f01`): setup -21.1 ps
-  at SS (116 endpoints), the worst reported paths from `rx_tag_valid`
-  into the tag queue and `queue_context`, which the receive window
-  change takes to flops at the pin. Hold, port skew, clock slew and slew pass. The ECO
-  stage swaps threshold voltage only and moves no wire; its sizing mode,
-  whose reroute failed DRC because the stage had extracted in its own
-  session, has not been run since that cause was removed.
-- The receive window change (`de429f7`, `20f3945`) has been through the
-  bench, coverage, mutants, the idle gate check and the four-state run,
-  but not through layout. Its placement moved header flops north, and
-  the repair ended at -51.7 ps in one round and at -11.1 ps with a
-  second round; global route ended at -37.6 ps (estimate), led by the
-  header decode from `held_hdr` into the receive FIFO, against -35.0 ps
-  before the change (the partition's rebuild at `5fc12e6`, stopped in its
-  detailed route at this landing). A region for the receive register in
-  the south band is the likely fix.
-- The top of `d374ad7`, on the partition of `1b31464`: its timing,
-  electrical, clock, constraint, routing and IR checks had not
-  reported when its partial run was stopped. Flat timing across the two
-  final netlists fails: setup -117.6 ps at SS in func at a scan input of
-  the top's own fabric register, then the crossbar's clock gate enables
-  at -60.5 ps and `core_rst_n` into partition 5 at -47.6 ps (223 of
-  6,626 edge crossings miss setup); hold -20.7 ps at FF on three
-  crossings at `rx3_tag_valid`, -8.1 ps at SS and -9.8 ps at FF in shift.
-- The top's DRC and a whole run of the top have not run on this layout.
-  A whole run takes about four hours with fourteen jobs, DRC most of it.
+- The partition of `2a01036` (both RTL changes) has no whole run yet.
+  Its flow: placement +19.3 ps, clock tree -2.3 ps, global route -20.3 ps
+  (TNS -301 ps, led by the completion engine's tag decode into the
+  residue stores), detailed route clean in five passes. PARTITION_STATUS
+  Its port registers spread over 70.0 ps at the clock tree stage (three
+  outliers; 44.5 ps allowed at sign-off, where the partition of
+  `1b31464` read 25.3 ps against 44.8 ps at the same stage).
+- The partition's last whole run, on the ECO layout of `3d23f01` before
+  both changes, left setup at -21.1 ps at SS (116 endpoints, from
+  `rx_tag_valid`, which the receive change registers at the pin). The
+  ECO stage's sizing mode has not been run since the extraction fault
+  was removed.
+- The top of `d374ad7`, on the partition of `1b31464`, in partial runs:
+  setup -121.9 ps at SS in func at a top scan input (cut in func since
+  `c2ea7a0`), then the crossbar's select paths and clock gate enables
+  (-60.5 ps), the configuration decoder's inputs and partitions'
+  `cell_data` into far fabric registers (122 endpoints in all); hold
+  -21.5 ps at FF at the receive pins and -447.7 ps at SS in shift at
+  `scan_in[8]`, whose input delay counts from an ideal clock because the
+  top has no `aux_clk` register; slew over 320 ps at 22 pins at SS. Its
+  clocks, sdc, constrained and exceptions checks did not report (audit
+  past the hour of the default patience; now 6). Flat timing across the
+  final netlists of `1b31464` and `d374ad7` gives setup -117.6 ps and
+  hold -20.7 ps at FF (record *Sixth pass*).
+- The top's DRC and a whole run of the top have not run; the top has not
+  been rebuilt on the partition of `2a01036`. A whole run takes about
+  four hours with fourteen jobs, DRC most of it.
 - The partition count is about 1.9 times the requirements' trial estimate
   of 24,000 cells; `DESCRIPTOR_DEPTH` is 2, the nearest allowed value.
 - Neither revision's ECO has been made.

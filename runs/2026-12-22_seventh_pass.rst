@@ -180,18 +180,83 @@ reaches one register through one gate.
 6 Partition of ``2a01036``, routed
 ==================================
 
-Detailed route, the threshold ECO, finish and views of trial E, with
-twelve threads: to be filled in from the run.
+``make seg_port-views`` on trial E (``2a01036``). The first detailed
+route, with twelve threads, was stopped by the kernel's out-of-memory
+killer 17 minutes in, when it held 21 GB beside four sessions of the
+top's timing audit; that audit was stopped and the route started again
+with fourteen threads alone. It was clean after five passes (13,068,
+1,788, 1,202, 27 and 0 violations) in 45 minutes, with a peak of 27 GB.
+
+.. table:: Partition of ``2a01036`` after routing (flow timing)
+
+   ====================  ==========  ==========
+   figure                detailed    after the
+                         route       ECO stage
+   ====================  ==========  ==========
+   setup WNS at SS       -14.0 ps    +6.8 ps
+   hold WNS at FF        -6.6 ps     -6.6 ps
+   ====================  ==========  ==========
+
+Both are extracted figures. The threshold ECO made 188 SLVT swaps in one
+pass, none taken back, and swapped 9 slew drivers, leaving 6 nets over
+its 310 ps aim. The hold misses are the residue stores' write data
+(``u_residue_buffer.data -> u_residue_2/wd_in``, -6.6 ps): at FF the
+macros' clocks arrive some 30 ps after the registers that drive them, and
+the macros need 50 ps of hold. The threshold stage adds no delay, so it
+leaves them.
+
+The partition's whole run, ``signoff run signoff/seg_port.toml -j12`` at
+``3b0ccd6`` on this layout, took 29 minutes::
+
+    SIGNOFF FAIL seg_port (not signed off): 24 passed; failed: ir, electrical, record; open: slack
+
+.. table:: Partition whole runs, before and after both RTL changes
+
+   ==========================  ====================  ====================
+   figure                      ``3d23f01``           ``2a01036``
+   ==========================  ====================  ====================
+   setup at SS, func           -21.1 ps (116)        +6.8 ps
+   setup at TT / FF            --                    +65.0 / +92.7 ps
+   hold at SS / TT / FF        +13.3 / +11.3 /       +19.0 / +12.2 /
+                               +2.0 ps               -6.6 ps (15)
+   port skew at SS             25.3 ps               35.5 ps
+   slew pins over 320 ps, SS   none                  7 (worst 471.6 ps)
+   power                       89.3 mW               92.6 mW
+   drop, VSS / VDD             0.87 / 0.83%          1.0109 / 0.83%
+   placed cells                --                    65,088
+   ==========================  ====================  ====================
+
+Lock, design, bench, coverage, size, structure, crossings, mutants,
+placement, equiv, grid, macros, LVS, parasitics, corners, gatesim, power,
+routing, rtl, DRC, exceptions, constrained, clocks and sdc pass. The slew
+pins are single loads behind BUFx2 placement buffers (``place6095``,
+``place6092``, ``place5203``), long wires that only a larger driver
+mends; the worst drop sits at a cell buffer macro's clock trim buffer
+at (17.6, 198.2) um, 0.011 points over the partition's locked share.
+``record`` fails because ``runs/signoff.csv`` holds the whole run of
+``3d23f01``; this run was not made with ``--record``.
+
+.. figure:: seg_port_route_2a01036.png
+
+   The partition of ``2a01036`` routed and filled: the address windows'
+   eight strips under the residue row, the configuration registers seeded
+   by the port at the north edge.
 
 7 Not run or left open
 ======================
 
-- The top was not rebuilt on the new partition, so its layout, its whole
-  run and DRC, flat timing and the IR total remain those of earlier
-  partitions or not run.
+- The top was not rebuilt on the new partition (its views were written),
+  so its layout, its whole run and DRC and flat timing remain those of
+  earlier partitions or not run; the IR total (2.53%) is that of the
+  partition of ``1b31464`` and the top of ``d374ad7``.
+- The top's clocks, sdc, constrained and exceptions checks, whose audit
+  ran past the default patience; a rerun with four jobs beside the
+  partition's detailed route was stopped when that route was killed for
+  memory.
 - The top's shift-mode hold at ``scan_in[8]`` needs an input delay that
   counts from the partitions' aux clock, or a hold chain; neither is
   made.
-- The port registers' spread of trial E (70.0 ps at the clock tree stage)
-  has not been brought under 44.5 ps; its three outliers are named in
-  section 2.
+- The partition's hold at the residue stores' write data, its 7 slew
+  pins and its VSS drop: the ECO stage's sizing mode, not run since the
+  extraction fault was removed, and a denser grid or less power.
+- A whole partition run with ``--record`` on the layout of ``2a01036``.

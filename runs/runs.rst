@@ -98,6 +98,9 @@ yet (no global route means no overflow, no routing means no DRC count).
    2026-12-22  2a01036     seg_port     placement         +19.3     0         -12.3      --        --     --         2026-12-22_seventh_pass, 2 (E)
    2026-12-22  2a01036     seg_port     clock tree        -2.3      -2        +10.0      --        --     --         2026-12-22_seventh_pass, 2 (E)
    2026-12-22  2a01036     seg_port     global route      -20.3     -301      +2.3       0         --     --         2026-12-22_seventh_pass, 2 (E)
+   2026-12-22  2a01036     seg_port     detailed route    -14.0     --        -6.6       --        0      --         2026-12-22_seventh_pass, 6 (extracted)
+   2026-12-22  2a01036     seg_port     ECO (threshold)   +6.8      --        -6.6       --        --     --         2026-12-22_seventh_pass, 6
+   2026-12-22  3b0ccd6     seg_port     sign-off, whole   +6.8      0         -6.6       --        0      9,605      2026-12-22_seventh_pass, 6
    ==========  ==========  ===========  ================  ========  ========  =========  ========  =====  =========  ==================================
 
 The area column is the standard-cell area without macros. The partition

@@ -38,9 +38,11 @@ in `runs/`. Nothing here is signed off.
 The partition of `2a01036`, with both changes, is placed from seeds that
 hold the address windows by the receive FIFO and the configuration
 unit's registers and the unit clock gates by the north edge (record
-*Seventh pass*, sections 1 and 2), and is routed clean (PARTITION_ROUTE).
-The partition's last whole run is that of the ECO layout of `3d23f01`,
-before both changes: 25 checks passed and slack was open at -21.1 ps.
+*Seventh pass*, sections 1, 2 and 6), routed clean and taken through
+the threshold ECO. Its whole run passed 24 checks, setup among them
+(+6.8 ps at SS, port skew 35.5 ps); it failed on slew at 7 pins, on the
+VSS drop (1.0109% against 1.0%) and on the record of the previous
+layout's figures, and left hold open at -6.6 ps at FF on 15 endpoints.
 The top was rebuilt at `d374ad7` on the partition's views of `1b31464`
 and routed clean. Three partial runs judged it, DRC left out: design,
 size, bench, coverage, mutants, lock, structure, equiv, rtl, gatesim,
@@ -52,9 +54,9 @@ been rebuilt on the partition of `2a01036`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition -21.1 ps routed and extracted (116 endpoints, 0.87 ns in all), the five worst reported paths from `rx_tag_valid` into the tag queue and `queue_context`; -24.5 ps (392) before the ECO | partition whole run on the ECO layout of `3d23f01` |
+| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition +6.8 ps routed and extracted, passes (+65.0 ps at TT, +92.7 ps at FF) | partition whole run on the layout of `2a01036` |
 | top, setup at SS with 5% OCV | 889 ps, slack >= 0 | -121.9 ps in func at a top scan input (`scan_in[5]` to `fab4_data[13]/SI`, cut in func since `c2ea7a0`), 122 of 10,267 endpoints, 2.228 ns in all; then the crossbar's select paths and clock gate enables at -60.5 ps | `signoff run --only timing,routing,ir` on the layout of `d374ad7` |
-| hold at SS, TT and FF | slack >= 0 | partition passes: +2.0 ps at FF, +11.3 ps at TT, +13.3 ps at SS; top -21.5 ps at FF (61 endpoints at the receive pins), -16.2 ps at TT, -8.1 ps at SS in func, and -447.7 ps at SS in shift at `scan_in[8]` into partition 0 | partition whole run on the ECO layout of `3d23f01`; top `--only timing,routing,ir` on `d374ad7` |
+| hold at SS, TT and FF | slack >= 0 | partition -6.6 ps at FF (15 endpoints at the residue stores' write data), +12.2 ps at TT, +19.0 ps at SS; top -21.5 ps at FF (61 endpoints at the receive pins), -16.2 ps at TT, -8.1 ps at SS in func, and -447.7 ps at SS in shift at `scan_in[8]` into partition 0 | partition whole run on the layout of `2a01036`; top `--only timing,routing,ir` on `d374ad7` |
 | latency, first TLP beat to first fabric beat | at most 22 cycles | 15 cycles | bench `+test=latency`, partition whole run of `1b31464` |
 | accepted beats per cycle, lowest port | 1.0 | 1.000, every controller at its latest allowed credit reuse | bench `+test=workload`, partition whole run of `1b31464` |
 | partition outline | near 2:1 at 46% starting utilization | 133.056 x 250.56 um (1.88:1), 46.1% at floorplan, 53.9% final | partition whole run of `1b31464` (sign-off's utilization) |
@@ -65,8 +67,8 @@ been rebuilt on the partition of `2a01036`.
 | cells per partition, trial estimate | about 24,000 | 46,238 at `DESCRIPTOR_DEPTH` 2 (`2a01036`); 69,972 placed after global route of that RTL | `make seg_port-synth` and the flow at `2a01036` |
 | cells in the top, trial estimate | about 16,000 | 16,639 at synthesis; 35,799 in the final netlist (55,999 placed with taps), after 6,448 hold cells from the clock tree stage and 149 from global route | `make seg_cluster-synth`, `46cc350`; `make vt-mix` and the flow on the top of `d374ad7` |
 | line and branch coverage | at least 90% | 100% and 100% at both levels, no exclusion | `signoff run --only coverage,mutants` at both levels, `2a01036` |
-| static IR drop | at most 3% per rail, both levels added | 2.53% (VSS: partition 0.87% + top 1.66%; VDD 0.83% + 1.61%), top fed over its pin shapes on M7 | `python3 scripts/ir_total.py` on the partition's whole run of `1b31464` and the top's `--only timing,routing,ir` run on `d374ad7` |
-| skew at port registers | 5% of the period (44.5 ps) | partition 25.3 ps at SS, passes; top not reported (its timing audit ran past the default patience) | partition whole run on the ECO layout of `3d23f01` |
+| static IR drop | at most 3% per rail, both levels added | 2.53% (VSS: partition 0.87% + top 1.66%; VDD 0.83% + 1.61%), top fed over its pin shapes on M7; the partition of `2a01036` alone drops 1.0109% on VSS, over its 1.0% share | `python3 scripts/ir_total.py` on the partition's whole run of `1b31464` and the top's `--only timing,routing,ir` run on `d374ad7` |
+| skew at port registers | 5% of the period (44.5 ps) | partition 35.5 ps at SS, passes; top not reported (its timing audit ran past the default patience) | partition whole run on the layout of `2a01036` |
 | clock slew at register pins | 60 ps | partition passes, worst 49.9 ps | partition whole run of `1b31464` |
 | routing, DRC, LVS, antennas | clean | partition clean (the kit has no antenna rules); top: routing and LVS clean, DRC not run | partition whole run on the ECO layout of `3d23f01`; top partial runs on `d374ad7` |
 
@@ -114,6 +116,12 @@ Closed:
   and drops the router's M2 patches between stacked vias, so a stage
   that extracted and then wrote its database failed DRC. Extraction for
   the ECO now runs in a session of its own (`eco_extract.tcl`).
+- The partition's setup at sign-off: +6.8 ps at SS on the layout of
+  `2a01036`, with port skew 35.5 ps, clocks, sdc, constrained,
+  exceptions, routing, DRC and LVS passing in the same whole run. The
+  address windows are seeded by the receive FIFO and take the
+  free-running clock, and the configuration unit's registers and the
+  unit gates are seeded by the north edge (record *Seventh pass*).
 - The unit clock gates are checked closed in idle on the RTL
   (`make gate-idle`, in CI), seen to fail with one gate's test enable
   forced high.
@@ -137,18 +145,16 @@ Closed:
 
 Open, with each miss in `signoff/pending`:
 
-- The partition of `2a01036` (both RTL changes) has no whole run yet.
-  Its flow: placement +19.3 ps, clock tree -2.3 ps, global route -20.3 ps
-  (TNS -301 ps, led by the completion engine's tag decode into the
-  residue stores), detailed route clean in five passes. PARTITION_STATUS
-  Its port registers spread over 70.0 ps at the clock tree stage (three
-  outliers; 44.5 ps allowed at sign-off, where the partition of
-  `1b31464` read 25.3 ps against 44.8 ps at the same stage).
-- The partition's last whole run, on the ECO layout of `3d23f01` before
-  both changes, left setup at -21.1 ps at SS (116 endpoints, from
-  `rx_tag_valid`, which the receive change registers at the pin). The
-  ECO stage's sizing mode has not been run since the extraction fault
-  was removed.
+- The partition of `2a01036` (both RTL changes), whole run on its
+  threshold-ECO layout (29 minutes with twelve jobs): hold -6.6 ps at FF
+  on 15 endpoints, the residue stores' write data, whose 50 ps macro hold
+  the stores' clock does not cover there; slew over 320 ps at 7 pins
+  (worst 471.6 ps, single loads behind BUFx2 placement buffers); VSS drop
+  1.0109% against the partition's 1.0% at 92.6 mW; and `record`, since
+  `runs/signoff.csv` still holds the figures of `3d23f01`. The first
+  three need the ECO stage's sizing mode (delay cells, larger drivers),
+  which has not been run since the extraction fault was removed, and a
+  little more of the grid or less power for the drop.
 - The top of `d374ad7`, on the partition of `1b31464`, in partial runs:
   setup -121.9 ps at SS in func at a top scan input (cut in func since
   `c2ea7a0`), then the crossbar's select paths and clock gate enables

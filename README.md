@@ -33,7 +33,8 @@ flops directly (`de429f7`, `20f3945`; record *Receive window: receive
 inputs at their first flops*), and the address windows, `TC_MAP` and
 `DEFAULT_DEST` take the free-running clock (`2a01036`; record *Seventh
 pass*, section 3). Figures name the run that made them; each is recorded
-in `runs/`. Nothing here is signed off.
+in `runs/`. Nothing here is signed off. This status was written at the
+landing that follows commit `0f8f2ac`, whose runs it reports.
 
 The partition of `2a01036`, with both changes, is placed from seeds that
 hold the address windows by the receive FIFO and the configuration

@@ -115,3 +115,21 @@ $(foreach design,$(FLOW_DESIGNS),$(eval $(call route_design,$(design))))
 
 .PHONY: views
 views: seg_port-views
+
+# ---------------------------------------------------------------------------
+# power grid variants
+# ---------------------------------------------------------------------------
+# Each variant, M5 pitch:M6 pitch:M5 width in um, rebuilds the grid on the
+# partition's placement and writes its drop at every cell (ir_study.tcl).
+IR_VARIANTS ?= 5.4:5.4:0.12 4.32:5.4:0.12 5.4:4.32:0.12 5.4:5.4:0.168 5.4:5.4:0.24
+
+.PHONY: seg_port-ir-study
+seg_port-ir-study: $(FLOW_BUILD)/seg_port/5_place.odb
+	@for variant in $(IR_VARIANTS); do \
+	    set -- $$(echo $$variant | tr : ' '); \
+	    dir=$(FLOW_BUILD)/seg_port/ir_study/m5_$$1_m6_$$2_w$$3; mkdir -p $$dir; \
+	    $(seg_port_env) IR_ODB=$(CURDIR)/$< IR_M5_PITCH=$$1 IR_M6_PITCH=$$2 IR_M5_WIDTH=$$3 IR_OUT=$(CURDIR)/$$dir \
+	        $(OPENROAD) -no_init -no_splash -exit $(flow_scripts)/ir_study.tcl > $$dir/log 2>&1 \
+	        || { tail -20 $$dir/log; exit 1; }; \
+	    echo "$$variant $$(grep 'Worstcase IR drop' $$dir/log | tr '\n' ' ')"; \
+	done

@@ -54,8 +54,18 @@ if {[info exists eco_mode] && $eco_mode eq "threshold"} {
     close $file
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
-    write_stage 8_eco
-    exit
+    # With eco_repair set, what the swaps leave (a slew miss at a driver
+    # that has no faster twin, an endpoint under the hold margin) goes on
+    # to the repair below, which moves wires; otherwise no wire moves.
+    set hold_after_swaps_ps [sta::worst_slack -min]
+    if {![info exists eco_repair] || !$eco_repair || ($slew_left == 0 && $hold_after_swaps_ps >= $eco_hold_margin_ps)} {
+        write_stage 8_eco
+        exit
+    }
+    puts [format "repair after the swaps: %d slew nets, hold %.1f ps" $slew_left $hold_after_swaps_ps]
+    set routed_setup_ps [sta::worst_slack -max]
+    set routed_hold_ps  $hold_after_swaps_ps
+    set eco_setup_repair 0
 }
 
 # Each cell's place, orientation and master before any change: a cell
@@ -87,6 +97,68 @@ if {[info exists eco_setup_repair] && $eco_setup_repair && $routed_setup_ps < $e
     unset_dont_touch $held
     set setup_repaired 1
     puts [format "setup repair: %.1f ps, held %d hold cells" [sta::worst_slack -max] [llength $held]]
+}
+
+# ---------------------------------------------------------------------------
+# slew
+# ---------------------------------------------------------------------------
+# A net whose load reads over eco_slew_limit_ps once extracted, and whose
+# driver has no faster threshold twin left, takes the driver's next size
+# from eco_slew_ladder, a round at a time, up to eco_slew_rounds. The
+# whole run of the layout of 2a01036 left 7 such pins, up to 471.6 ps at
+# SS, behind BUFx2 placement buffers on single long loads.
+proc next_size {master ladder} {
+    if {![regexp {^(.*)_ASAP7_75t_(L|SL|R)$} [$master getName] -> base flavor]} {
+        return ""
+    }
+    foreach family $ladder {
+        set at [lsearch -exact $family $base]
+        if {$at >= 0 && $at + 1 < [llength $family]} {
+            set bigger [[ord::get_db] findMaster [lindex $family [expr {$at + 1}]]_ASAP7_75t_$flavor]
+            if {$bigger ne "NULL"} {
+                return $bigger
+            }
+        }
+    }
+    return ""
+}
+set slew_upsized {}
+set slew_unsized {}
+if {[info exists eco_slew_ladder] && [info commands slow_nets] ne ""} {
+    for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
+        set nets [slow_nets $eco_slew_limit_ps]
+        if {![llength $nets]} {
+            break
+        }
+        set made 0
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set bigger [next_size [$inst getMaster] $eco_slew_ladder]
+                if {$bigger eq "" || [on_clock_network $inst]} {
+                    dict set slew_unsized [$inst getName] [[$inst getMaster] getName]
+                    continue
+                }
+                swap_cell $inst $bigger
+                dict set slew_upsized [$inst getName] [$bigger getName]
+                incr made
+            }
+        }
+        puts [format "slew round %d: %d nets, %d drivers upsized" $round [llength $nets] $made]
+        if {!$made} {
+            break
+        }
+    }
+    set slew_left [llength [slow_nets $eco_slew_limit_ps]]
+    dict for {name master} $slew_upsized {
+        puts "slew upsized: $name $master"
+    }
+    dict for {name master} $slew_unsized {
+        puts "slew driver without a larger size: $name $master"
+    }
 }
 
 # ---------------------------------------------------------------------------
@@ -211,6 +283,14 @@ set file [open $reports/8_eco_figures.txt w]
 puts $file [format "%-24s %.1f" routed_setup_wns_ps $routed_setup_ps]
 puts $file [format "%-24s %.1f" routed_hold_wns_ps  $routed_hold_ps]
 puts $file [format "%-24s %d"   setup_repaired      $setup_repaired]
+if {[info exists threshold_swaps]} {
+    puts $file [format "%-24s %d"   threshold_swaps     $threshold_swaps]
+    puts $file [format "%-24s %d"   threshold_taken_back $threshold_refused]
+}
+if {[info exists slew_left]} {
+    puts $file [format "%-24s %d"   slew_upsized        [dict size $slew_upsized]]
+    puts $file [format "%-24s %d"   slew_pins_left      $slew_left]
+}
 puts $file [format "%-24s %d"   hold_endpoints      [llength $endpoints]]
 puts $file [format "%-24s %d"   hold_cells          $hold_cells]
 puts $file [format "%-24s %d"   rerouted_nets       [dict size $touched]]

@@ -43,6 +43,11 @@ set cell_buffer_gap       4.32
 # power grid
 # ---------------------------------------------------------------------------
 set pdn_pin_layer         M6
+# The whole run of the layout of 2a01036 read 1.0109% of VSS drop against
+# the partition's 1.0% share. A pitch of 4.32 um on M5 and M6 congested
+# global route (12,792 M2 and 2,868 M5 gcells over capacity on the first
+# route) and left setup at -82.8 ps after repair, against -20.3 ps at
+# 5.4 um, so the grid stays at 5.4 um (record *Eighth pass*).
 set pdn_strap_pitch       5.4
 set pdn_top_layers        {}
 set pdn_top_pitch         0
@@ -239,6 +244,18 @@ set fill_cells             {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP
 # the stage's own session (eco_extract.tcl), and that mode has not been run
 # since.
 set eco_mode               threshold
+# The swaps left 7 slew pins at SS and 15 endpoints under the hold margin
+# at FF in the whole run of the layout of 2a01036 (residue store write
+# data, -6.6 ps), so what they leave goes on to the repair: slew drivers a
+# size up, hold chains at the endpoints, and a reroute of the touched nets
+# alone, with the extraction kept out of the stage's session.
+set eco_repair             1
+set eco_slew_rounds        3
+set eco_slew_ladder        {
+    {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
+    {BUFx4f BUFx6f}
+    {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
 set eco_threshold_passes   4
 set eco_slew_limit_ps      310
 set eco_setup_repair       1
@@ -246,8 +263,10 @@ set eco_setup_passes       5
 # The router takes up the whole design again from its guides (see
 # eco.tcl): the touched nets alone left its first pass with 1,707,220
 # violations, on wires that the in-session extraction had reordered.
-set eco_reroute            all
-set eco_hold_margin_ps     5
+set eco_reroute            touched
+# Hold inside a block reads 4 to 6 ps worse in flat timing than alone,
+# so the block keeps 8 ps.
+set eco_hold_margin_ps     8
 set eco_hold_cell          HB1xp67_ASAP7_75t_L
 set eco_hold_step_fast_ps  10
 set eco_hold_step_slow_ps  18

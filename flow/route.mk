@@ -121,7 +121,7 @@ views: seg_port-views
 # ---------------------------------------------------------------------------
 # Each variant, M5 pitch:M6 pitch:M5 width in um, rebuilds the grid on the
 # partition's placement and writes its drop at every cell (ir_study.tcl).
-IR_VARIANTS ?= 5.4:5.4:0.12 4.32:5.4:0.12 5.4:4.32:0.12 5.4:5.4:0.168 5.4:5.4:0.24
+IR_VARIANTS ?= 5.4:5.4:0.12 4.32:5.4:0.12 5.4:4.32:0.12 5.4:5.4:0.216 5.4:5.4:0.312
 
 .PHONY: seg_port-ir-study
 seg_port-ir-study: $(FLOW_BUILD)/seg_port/5_place.odb

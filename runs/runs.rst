@@ -101,6 +101,11 @@ yet (no global route means no overflow, no routing means no DRC count).
    2026-12-22  2a01036     seg_port     detailed route    -14.0     --        -6.6       --        0      --         2026-12-22_seventh_pass, 6 (extracted)
    2026-12-22  2a01036     seg_port     ECO (threshold)   +6.8      --        -6.6       --        --     --         2026-12-22_seventh_pass, 6
    2026-12-22  3b0ccd6     seg_port     sign-off, whole   +6.8      0         -6.6       --        0      9,605      2026-12-22_seventh_pass, 6
+   2026-12-22  de1584b     seg_port     global route      -82.8     -10,523   +3.5       3         --     --         2026-12-22_eighth_pass, 2 (grid 4.32 um)
+   2026-12-22  de1584b     seg_port     global route      -20.3     -301      +2.3       0         --     --         2026-12-22_eighth_pass, 1 (rebuild)
+   2026-12-22  de1584b     seg_port     detailed route    -14.0     --        -6.6       --        0      --         2026-12-22_eighth_pass, 4 (extracted)
+   2026-12-22  fe0fb9e     seg_port     ECO (threshold)   +6.8      0         -6.6       --        --     --         2026-12-22_eighth_pass, 4
+   2026-12-22  fe0fb9e     seg_port     ECO (repair)      -15.2     --        +4.6       --        2      --         2026-12-22_eighth_pass, 4
    ==========  ==========  ===========  ================  ========  ========  =========  ========  =====  =========  ==================================
 
 The area column is the standard-cell area without macros. The partition

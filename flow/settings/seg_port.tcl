@@ -44,10 +44,12 @@ set cell_buffer_gap       4.32
 # ---------------------------------------------------------------------------
 set pdn_pin_layer         M6
 # The whole run of the layout of 2a01036 read 1.0109% of VSS drop against
-# the partition's 1.0% share. A pitch of 4.32 um on M5 and M6 congested
-# global route (12,792 M2 and 2,868 M5 gcells over capacity on the first
-# route) and left setup at -82.8 ps after repair, against -20.3 ps at
-# 5.4 um, so the grid stays at 5.4 um (record *Eighth pass*).
+# the partition's 1.0% share. A pitch of 4.32 um on M5 and M6 left 3
+# overflows on M5 at the first global route and setup at -82.8 ps after
+# repair, against -20.3 ps at 5.4 um on the same placement, so the grid
+# stays at 5.4 um here. On the placement, M5 at 4.32 um alone halves the
+# VSS drop and M6 at 4.32 um gains 2% (make seg_port-ir-study, record
+# *Eighth pass*, sections 2 and 3).
 set pdn_strap_pitch       5.4
 set pdn_top_layers        {}
 set pdn_top_pitch         0

@@ -34,7 +34,10 @@ inputs at their first flops*), and the address windows, `TC_MAP` and
 `DEFAULT_DEST` take the free-running clock (`2a01036`; record *Seventh
 pass*, section 3). Figures name the run that made them; each is recorded
 in `runs/`. Nothing here is signed off. This status was written at the
-landing that follows commit `0f8f2ac`, whose runs it reports.
+landing that follows commit `fe0fb9e`; the partition's whole-run figures
+below come from the layout of `2a01036` (run at `3b0ccd6`), and the
+eighth pass (record *Eighth pass*) adds a rebuild, a grid trial and an
+ECO repair that no whole run has judged yet.
 
 The partition of `2a01036`, with both changes, is placed from seeds that
 hold the address windows by the receive FIFO and the configuration
@@ -52,6 +55,17 @@ parasitics pass; slack and electrical are open; clocks, sdc, constrained
 and exceptions did not report, since the shift-mode timing audit ran past
 the hour that the sign-off's default patience allows. The top has not
 been rebuilt on the partition of `2a01036`.
+
+The eighth pass rebuilt the partition from an empty build folder on a
+new machine and came to the same figures at every stage up to the
+routed database (global route -20.3 ps, detailed route clean, extracted
+-14.0 ps and -6.6 ps; threshold swaps to +6.8 ps). A 4.32 um grid pitch
+for the drop left -82.8 ps at global route and was not kept; a study of
+grid variants on the placement (`make seg_port-ir-study`) names the M5
+pitch as the lever (VSS drop 3.42 to 1.79 mV there). The ECO stage's new
+repair after the swaps (slew drivers sized up, hold chains, touched nets
+routed again) took hold to +4.6 ps but setup to -15.2 ps, left 3 slew
+nets and 2 M2 shorts, so it is not yet better than the swaps alone.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -153,9 +167,11 @@ Open, with each miss in `signoff/pending`:
   (worst 471.6 ps, single loads behind BUFx2 placement buffers); VSS drop
   1.0109% against the partition's 1.0% at 92.6 mW; and `record`, since
   `runs/signoff.csv` still holds the figures of `3d23f01`. The first
-  three need the ECO stage's sizing mode (delay cells, larger drivers),
-  which has not been run since the extraction fault was removed, and a
-  little more of the grid or less power for the drop.
+  three need the ECO stage's repair and a denser M5 grid. The repair ran
+  in the eighth pass (hold +4.6 ps, setup -15.2 ps, 3 slew nets, 2 M2
+  shorts, record *Eighth pass*, section 4) and needs its hold chains
+  held to the routed setup slack; the M5 grid at 4.32 um, whose study
+  on the placement halves the VSS drop, has not been routed.
 - The top of `d374ad7`, on the partition of `1b31464`, in partial runs:
   setup -121.9 ps at SS in func at a top scan input (cut in func since
   `c2ea7a0`), then the crossbar's select paths and clock gate enables

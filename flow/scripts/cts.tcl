@@ -622,6 +622,16 @@ if {[llength $branch_heads]} {
 }
 
 # ---------------------------------------------------------------------------
+# level's own balancing
+# ---------------------------------------------------------------------------
+# A level may add to the balancing in flow/scripts/hooks/DESIGN_cts.tcl,
+# which the stage's hash then covers.
+set hook $root/flow/scripts/hooks/${design}_cts.tcl
+if {[file exists $hook]} {
+    source $hook
+}
+
+# ---------------------------------------------------------------------------
 # gate balancing
 # ---------------------------------------------------------------------------
 # The tree builder's balancing estimates left the ingress unit, the largest,

@@ -166,9 +166,14 @@ if {[info exists eco_slew_ladder] && [info commands slow_nets] ne ""} {
 # ---------------------------------------------------------------------------
 # Each endpoint under the margin gets a chain of hold buffers at its own
 # pin, sized from its extracted slack and held to its setup slack.
+# A chain is cut to what leaves eco_chain_setup_margin_ps of extracted
+# setup at the endpoint, with eco_hold_step_slow_ps a cell at SS.
+if {![info exists eco_chain_setup_margin_ps]} {
+    set eco_chain_setup_margin_ps $eco_setup_margin_ps
+}
 set endpoints [hold_endpoints $eco_hold_margin_ps]
 set hold_cells [chain_pin_holds $endpoints $eco_hold_cell $eco_hold_step_fast_ps $eco_hold_step_slow_ps \
-    $eco_hold_margin_ps $eco_setup_margin_ps $eco_hold_driver_cell]
+    $eco_hold_margin_ps $eco_chain_setup_margin_ps $eco_hold_driver_cell]
 
 # legalize the new and resized cells only
 # Routed cells that legalization moves or flips keep wires that no longer
@@ -256,6 +261,68 @@ write_db $out/8_eco_place.odb
 # ---------------------------------------------------------------------------
 detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
 
+# Nets named in what the router leaves, the new cells' nets and their
+# neighbours whose guides were cleared, lose their wires and take a new
+# global route, and the router takes them up again with every other net
+# held as it is, for up to eco_short_rounds rounds. The stage of the
+# eighth pass left two M2 shorts between hold chain nets and neighbours
+# that held their wires.
+proc drc_nets {report} {
+    set names {}
+    if {![file exists $report]} {
+        return {}
+    }
+    set file [open $report]
+    foreach {all name} [regexp -all -inline {net:([^\s]+)} [read $file]] {
+        dict set names $name 1
+    }
+    close $file
+    return [dict keys $names]
+}
+if {![info exists eco_short_rounds]} {
+    set eco_short_rounds 0
+}
+set short_rounds 0
+for {set round 1} {$round <= $eco_short_rounds} {incr round} {
+    set nets {}
+    foreach name [drc_nets $reports/8_eco_drc.rpt] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets $net
+        }
+    }
+    if {![llength $nets]} {
+        break
+    }
+    global_route -start_incremental
+    set again {}
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        # a connection made again marks the net for the incremental route
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        dict set again [$net getName] 1
+    }
+    global_route -end_incremental
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        if {![dict exists $again [$net getName]] && [$net getNonDefaultRule] eq "NULL"} {
+            $net clearGuides
+        }
+    }
+    puts "short round $round: [llength $nets] nets routed again"
+    detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
+    incr short_rounds
+}
+
 # ---------------------------------------------------------------------------
 # reports
 # ---------------------------------------------------------------------------
@@ -294,6 +361,7 @@ if {[info exists slew_left]} {
 puts $file [format "%-24s %d"   hold_endpoints      [llength $endpoints]]
 puts $file [format "%-24s %d"   hold_cells          $hold_cells]
 puts $file [format "%-24s %d"   rerouted_nets       [dict size $touched]]
+puts $file [format "%-24s %d"   short_rounds        $short_rounds]
 puts $file [format "%-24s %d"   drc_violations      $violations]
 puts $file [format "%-24s %.1f" setup_wns_ps        [sta::worst_slack -max]]
 puts $file [format "%-24s %.1f" hold_wns_ps         [sta::worst_slack -min]]

@@ -73,10 +73,36 @@ if {$grt_hold_repair} {
 }
 
 # endpoint hold chains
+# grt_pin_hold_extra pairs a pin pattern with the hold (ps) that its
+# endpoints keep over grt_hold_margin_ps, for pins whose extracted hold
+# reads worse than the routed estimate.
+proc chain_extra_holds {} {
+    global grt_pin_hold_extra grt_hold_margin_ps grt_hold_cell grt_hold_step_fast_ps \
+        grt_hold_step_slow_ps grt_setup_margin_ps grt_hold_driver_cell
+    set added 0
+    if {![info exists grt_pin_hold_extra]} {
+        return 0
+    }
+    foreach {pattern extra_ps} $grt_pin_hold_extra {
+        set margin_ps [expr {$grt_hold_margin_ps + $extra_ps}]
+        set pins {}
+        foreach pin [hold_endpoints $margin_ps] {
+            if {[string match $pattern [get_full_name $pin]]} {
+                lappend pins $pin
+            }
+        }
+        set made [chain_pin_holds $pins $grt_hold_cell $grt_hold_step_fast_ps $grt_hold_step_slow_ps \
+            $margin_ps $grt_setup_margin_ps $grt_hold_driver_cell]
+        puts [format "hold extra %s: %d endpoints under %.1f ps, %d cells" $pattern [llength $pins] $margin_ps $made]
+        incr added $made
+    }
+    return $added
+}
 if {[info exists grt_hold_cell] && $grt_hold_cell ne ""} {
     source $root/flow/scripts/clock_tree_procs.tcl
     chain_pin_holds [hold_endpoints $grt_hold_margin_ps] $grt_hold_cell $grt_hold_step_fast_ps \
         $grt_hold_step_slow_ps $grt_hold_margin_ps $grt_setup_margin_ps $grt_hold_driver_cell
+    chain_extra_holds
 }
 set hold_buffers [expr {[llength [get_cells *]] - $cells_before_hold}]
 detailed_placement
@@ -99,6 +125,7 @@ for {set round 2} {$round <= $grt_hold_rounds && [info exists grt_hold_cell] && 
     }
     set added [chain_pin_holds [hold_endpoints $grt_hold_margin_ps] $grt_hold_cell $grt_hold_step_fast_ps \
         $grt_hold_step_slow_ps $grt_hold_margin_ps $grt_setup_margin_ps $grt_hold_driver_cell]
+    incr added [chain_extra_holds]
     puts [format "hold round %d: %d cells, hold %.1f ps before" $round $added [sta::worst_slack -min]]
     if {!$added} {
         break
@@ -110,6 +137,13 @@ for {set round 2} {$round <= $grt_hold_rounds && [info exists grt_hold_cell] && 
     global_route -congestion_iterations 100 -allow_congestion -verbose {*}$route_modes \
         -congestion_report_file $reports/7_global_route_congestion_repair.rpt
     estimate_parasitics -global_routing
+}
+
+# A level may add to the repair in flow/scripts/hooks/DESIGN_global_route.tcl,
+# which the stage's hash then covers.
+set hook $root/flow/scripts/hooks/${design}_global_route.tcl
+if {[file exists $hook]} {
+    source $hook
 }
 
 # ---------------------------------------------------------------------------

@@ -46,11 +46,13 @@ set pdn_pin_layer         M6
 # The whole run of the layout of 2a01036 read 1.0109% of VSS drop against
 # the partition's 1.0% share. A pitch of 4.32 um on M5 and M6 left 3
 # overflows on M5 at the first global route and setup at -82.8 ps after
-# repair, against -20.3 ps at 5.4 um on the same placement, so the grid
-# stays at 5.4 um here. On the placement, M5 at 4.32 um alone halves the
-# VSS drop and M6 at 4.32 um gains 2% (make seg_port-ir-study, record
-# *Eighth pass*, sections 2 and 3).
+# repair, against -20.3 ps at 5.4 um on the same placement. On the
+# placement, M5 at 4.32 um alone halves the VSS drop (3.42 to 1.79 mV)
+# and M6 at 4.32 um gains 2% (make seg_port-ir-study, record *Eighth
+# pass*, sections 2 and 3), so M5 takes the closer pitch and M6, whose
+# straps are wider and block more of the routing, stays at 5.4 um.
 set pdn_strap_pitch       5.4
+set pdn_m5_pitch          4.32
 set pdn_top_layers        {}
 set pdn_top_pitch         0
 
@@ -203,6 +205,12 @@ set grt_hold_driver_cell   BUFx4_ASAP7_75t_L
 set grt_hold_step_fast_ps  10
 set grt_hold_step_slow_ps  18
 set grt_hold_rounds        2
+# The residue stores' write data read -6.6 ps at FF in the whole run of
+# the layout of 2a01036 (15 endpoints, u_residue_2/wd_in) where this
+# stage's estimate had closed at +2.3 ps: the macros' clocks arrive some
+# 30 ps after the registers that drive them, and the macros need 50 ps of
+# hold. Their pins keep 12 ps more here.
+set grt_pin_hold_extra     {*.u_residue_?.u_macro/wd_in* 12}
 set grt_hold_buffer_pct    40
 # Four data pins reached 419 ps of slew at SS after extraction, over the
 # 320 ps limit, where the repair had kept 10% of margin on the estimate.
@@ -252,7 +260,9 @@ set eco_mode               threshold
 # size up, hold chains at the endpoints, and a reroute of the touched nets
 # alone, with the extraction kept out of the stage's session.
 set eco_repair             1
-set eco_slew_rounds        3
+# Three rounds took four BUFx2 drivers to BUFx5 and left 3 nets over the
+# aim in the eighth pass, each round still gaining; six rounds reach BUFx10.
+set eco_slew_rounds        6
 set eco_slew_ladder        {
     {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
     {BUFx4f BUFx6f}
@@ -271,6 +281,15 @@ set eco_reroute            touched
 set eco_hold_margin_ps     8
 set eco_hold_cell          HB1xp67_ASAP7_75t_L
 set eco_hold_step_fast_ps  10
-set eco_hold_step_slow_ps  18
+# The repair of the eighth pass chained 94 endpoints with 185 cells and
+# took setup from +6.8 to -15.2 ps: at SS a chained HB1xp67 takes 26.6 to
+# 38.7 ps with its wire, not 18. A chain now counts 30 ps a cell at SS
+# and keeps 20 ps of setup after it.
+set eco_hold_step_slow_ps  30
+set eco_chain_setup_margin_ps 20
 set eco_setup_margin_ps    5
+# The same repair left two M2 shorts between chain nets and neighbours
+# whose wires were held; up to two rounds route the nets that the router
+# names again.
+set eco_short_rounds       2
 set eco_hold_driver_cell   BUFx4_ASAP7_75t_L

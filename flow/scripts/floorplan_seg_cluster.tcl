@@ -78,3 +78,24 @@ for {set k 0} {$k < 9} {incr k} {
     set box [[$inst findITerm "$pin\[$k\]"] getBBox]
     edge_pin "scan_out\[$k\]" $pin_layer_horizontal $die_right [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
+
+# ---------------------------------------------------------------------------
+# aux_clk scan head
+# ---------------------------------------------------------------------------
+# The top has no register on aux_clk, so the input delay of scan_in[8],
+# which counts from the mean arrival at the top's registers of its clock,
+# counted from an ideal clock, some 530 ps before partition 0's clock pin:
+# the whole run of d374ad7 read -447.7 ps of hold in shift at
+# scan_in[8] -> u_port_0/scan_in[8]. A scan flop on aux_clk heads the aux
+# chain at the top, as the top's own registers head the core_clk chains;
+# the clock tree stage balances its clock to the partitions' aux_clk
+# registers (hooks/seg_cluster_cts.tcl), and scan_stitch.tcl links it like
+# any other top scan flop. In function mode it loads a tie low and drives
+# only partition 0's scan input, which func does not time.
+set aux_head [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] aux_scan_head]
+set aux_tie  [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L] aux_scan_head_tie]
+set aux_low  [odb::dbNet_create $block aux_scan_head_low]
+[$aux_tie findITerm L] connect $aux_low
+[$aux_head findITerm D] connect $aux_low
+[$aux_head findITerm CLK] connect [port_net aux_clk]
+[$aux_head findITerm SE] connect [port_net scan_en]

@@ -17,7 +17,7 @@ FLOW_DESIGNS  := seg_port seg_cluster
 FLOW_STAGES   := 1_synth 2_floorplan 3_pdn 4_global_place 5_place
 FLOW_SDC_seg_port    ?= constraints/seg_port_func.sdc
 # Designs whose finish reads the routed database's ECO (route.mk).
-FLOW_ECO_DESIGNS     ?= seg_port
+FLOW_ECO_DESIGNS     ?= seg_port seg_cluster
 FLOW_SDC_seg_cluster ?= constraints/seg_cluster_func.sdc
 
 flow_scripts  := flow/scripts

@@ -185,16 +185,31 @@ set fill_cells             {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP
 # ---------------------------------------------------------------------------
 # eco
 # ---------------------------------------------------------------------------
-# Threshold swaps alone on the routed database (eco_threshold.tcl), as in
-# the partition, for make seg_cluster-eco; finish reads the detailed route
-# until a top layout has been run through it. The sizing mode's hold
-# chains take HB1xp67 at about 10 ps at FF and 18 ps at SS.
+# Threshold swaps on the routed database (eco_threshold.tcl), then, as in
+# the partition, the repair of what they leave: slew drivers up a size
+# ladder, hold chains at endpoints under the margin where setup keeps room
+# for them, and a route of the touched nets alone. The layout of d374ad7
+# read 22 slew pins over 320 ps at SS (placement buffers, worst 379.6 ps)
+# and -21.5 ps of hold at FF on receive pins into the partitions
+# (rx3_tag_valid, rx4_data), with no ECO stage run at the top.
 set eco_mode               threshold
 set eco_threshold_passes   4
 set eco_slew_limit_ps      310
+set eco_repair             1
+set eco_slew_rounds        6
+set eco_slew_ladder        {
+    {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
+    {BUFx4f BUFx6f}
+    {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+set eco_setup_repair       1
+set eco_setup_passes       5
+set eco_reroute            touched
+set eco_short_rounds       2
 set eco_hold_margin_ps     5
 set eco_hold_cell          HB1xp67_ASAP7_75t_L
 set eco_hold_step_fast_ps  10
-set eco_hold_step_slow_ps  18
+set eco_hold_step_slow_ps  30
+set eco_chain_setup_margin_ps 20
 set eco_setup_margin_ps    5
 set eco_hold_driver_cell   BUFx4_ASAP7_75t_L

@@ -8,7 +8,8 @@ ROUTE_STAGES := 6_cts 7_global_route 8_route 9_finish
 flow_inputs_6_cts          = $(flow_scripts)/load.tcl $(flow_scripts)/cts.tcl $(flow_scripts)/clock_tree_procs.tcl \
                              $(flow_scripts)/clock_report.tcl $(wildcard $(flow_scripts)/hooks/$(1)_cts.tcl)
 flow_inputs_7_global_route = $(flow_scripts)/load.tcl $(flow_scripts)/global_route.tcl $(flow_scripts)/congestion_map.py \
-                             $(flow_scripts)/clock_tree_procs.tcl $(wildcard $(flow_scripts)/hooks/$(1)_global_route.tcl)
+                             $(flow_scripts)/clock_tree_procs.tcl $(flow_scripts)/hold_procs.tcl \
+                             $(wildcard $(flow_scripts)/hooks/$(1)_global_route.tcl)
 flow_inputs_8_route        = $(flow_scripts)/load.tcl $(flow_scripts)/route.tcl
 flow_inputs_9_finish       = $(flow_scripts)/load.tcl $(flow_scripts)/finish.tcl $(flow_scripts)/gds.py \
                              $(flow_scripts)/wire_boxes.py $(flow_scripts)/layout_boxes.tcl $(flow_scripts)/picture.py
@@ -29,7 +30,7 @@ flow_timed_stages += 6_cts 7_global_route 8_route 8_eco
 # slack. Finish reads its result for the designs in FLOW_ECO_DESIGNS.
 flow_inputs_8_eco   = $(flow_scripts)/load.tcl $(flow_scripts)/eco_extract.tcl $(flow_scripts)/eco.tcl \
                       $(flow_scripts)/eco_threshold.tcl \
-                      $(flow_scripts)/clock_tree_procs.tcl
+                      $(flow_scripts)/clock_tree_procs.tcl $(flow_scripts)/hold_procs.tcl
 flow_section_8_eco  = eco
 flow_previous_8_eco = 8_route.odb
 

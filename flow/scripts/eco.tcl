@@ -3,6 +3,7 @@
 # ===========================================================================
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 source $root/flow/scripts/clock_tree_procs.tcl
+source $root/flow/scripts/hold_procs.tcl
 
 read_db $out/8_route.odb
 set ::clock_tree_built 1
@@ -164,16 +165,27 @@ if {[info exists eco_slew_ladder] && [info commands slow_nets] ne ""} {
 # ---------------------------------------------------------------------------
 # hold chains
 # ---------------------------------------------------------------------------
-# Each endpoint under the margin gets a chain of hold buffers at its own
-# pin, sized from its extracted slack and held to its setup slack.
-# A chain is cut to what leaves eco_chain_setup_margin_ps of extracted
-# setup at the endpoint, with eco_hold_step_slow_ps a cell at SS.
+# Each endpoint under the margin gets a chain of hold buffers on its worst
+# hold path, at the pin with the most setup slack through it
+# (hold_procs.tcl), sized from its extracted slack and cut to what leaves
+# eco_chain_setup_margin_ps of setup at that pin, with
+# eco_hold_step_slow_ps a cell at SS; in passes, since an endpoint's next
+# worst path shows once its worst has its chain. The new wires have no
+# parasitics until routed, so a later pass sees the chains as cells alone.
 if {![info exists eco_chain_setup_margin_ps]} {
     set eco_chain_setup_margin_ps $eco_setup_margin_ps
 }
 set endpoints [hold_endpoints $eco_hold_margin_ps]
-set hold_cells [chain_pin_holds $endpoints $eco_hold_cell $eco_hold_step_fast_ps $eco_hold_step_slow_ps \
-    $eco_hold_margin_ps $eco_chain_setup_margin_ps $eco_hold_driver_cell]
+set hold_cells 0
+for {set pass 1} {$pass <= 6} {incr pass} {
+    set made [chain_path_holds $endpoints $eco_hold_cell $eco_hold_step_fast_ps $eco_hold_step_slow_ps \
+        $eco_hold_margin_ps $eco_chain_setup_margin_ps]
+    puts [format "hold chains, pass %d: %d cells" $pass $made]
+    if {!$made} {
+        break
+    }
+    incr hold_cells $made
+}
 
 # legalize the new and resized cells only
 # Routed cells that legalization moves or flips keep wires that no longer

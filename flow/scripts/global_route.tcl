@@ -91,17 +91,34 @@ proc chain_extra_holds {} {
                 lappend pins $pin
             }
         }
-        set made [chain_pin_holds $pins $grt_hold_cell $grt_hold_step_fast_ps $grt_hold_step_slow_ps \
-            $margin_ps $grt_setup_margin_ps $grt_hold_driver_cell]
+        set made [path_hold_passes $pins $margin_ps]
         puts [format "hold extra %s: %d endpoints under %.1f ps, %d cells" $pattern [llength $pins] $margin_ps $made]
+        incr added $made
+    }
+    return $added
+}
+# Each endpoint under its margin gets a chain on its worst hold path, at
+# the pin with the most setup slack (hold_procs.tcl), in passes until no
+# chain is added, since an endpoint's next worst path shows only once its
+# worst has its chain.
+proc path_hold_passes {endpoints margin_ps} {
+    global grt_hold_cell grt_hold_step_fast_ps grt_hold_step_slow_ps grt_setup_margin_ps
+    set added 0
+    for {set pass 1} {$pass <= 6} {incr pass} {
+        set made [chain_path_holds $endpoints $grt_hold_cell $grt_hold_step_fast_ps $grt_hold_step_slow_ps \
+            $margin_ps $grt_setup_margin_ps]
+        puts [format "hold chains, pass %d: %d cells" $pass $made]
+        if {!$made} {
+            break
+        }
         incr added $made
     }
     return $added
 }
 if {[info exists grt_hold_cell] && $grt_hold_cell ne ""} {
     source $root/flow/scripts/clock_tree_procs.tcl
-    chain_pin_holds [hold_endpoints $grt_hold_margin_ps] $grt_hold_cell $grt_hold_step_fast_ps \
-        $grt_hold_step_slow_ps $grt_hold_margin_ps $grt_setup_margin_ps $grt_hold_driver_cell
+    source $root/flow/scripts/hold_procs.tcl
+    path_hold_passes [hold_endpoints $grt_hold_margin_ps] $grt_hold_margin_ps
     chain_extra_holds
 }
 set hold_buffers [expr {[llength [get_cells *]] - $cells_before_hold}]
@@ -123,8 +140,7 @@ for {set round 2} {$round <= $grt_hold_rounds && [info exists grt_hold_cell] && 
     if {[sta::worst_slack -min] >= $grt_hold_margin_ps} {
         break
     }
-    set added [chain_pin_holds [hold_endpoints $grt_hold_margin_ps] $grt_hold_cell $grt_hold_step_fast_ps \
-        $grt_hold_step_slow_ps $grt_hold_margin_ps $grt_setup_margin_ps $grt_hold_driver_cell]
+    set added [path_hold_passes [hold_endpoints $grt_hold_margin_ps] $grt_hold_margin_ps]
     incr added [chain_extra_holds]
     puts [format "hold round %d: %d cells, hold %.1f ps before" $round $added [sta::worst_slack -min]]
     if {!$added} {

@@ -152,7 +152,9 @@ set grt_hold_margin_ps     5
 set grt_hold_cell          HB1xp67_ASAP7_75t_L
 set grt_hold_driver_cell   BUFx4_ASAP7_75t_L
 set grt_hold_step_fast_ps  10
-set grt_hold_step_slow_ps  18
+# A chained HB1xp67 takes 26.6 to 38.7 ps at SS with its wire, so the
+# chains' setup cap counts 30 ps a cell.
+set grt_hold_step_slow_ps  30
 set grt_hold_buffer_pct    40
 set grt_repair_passes      5
 # The whole run of the layout of c8736a5 read 19 pins over the 320 ps slew

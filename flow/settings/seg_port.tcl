@@ -203,13 +203,18 @@ set grt_hold_margin_ps     10
 set grt_hold_cell          HB1xp67_ASAP7_75t_L
 set grt_hold_driver_cell   BUFx4_ASAP7_75t_L
 set grt_hold_step_fast_ps  10
-set grt_hold_step_slow_ps  18
+# A chained HB1xp67 takes 26.6 to 38.7 ps at SS with its wire, so the
+# chains' setup cap counts 30 ps a cell.
+set grt_hold_step_slow_ps  30
 set grt_hold_rounds        2
 # The residue stores' write data read -6.6 ps at FF in the whole run of
 # the layout of 2a01036 (15 endpoints, u_residue_2/wd_in) where this
-# stage's estimate had closed at +2.3 ps: the macros' clocks arrive some
-# 30 ps after the registers that drive them, and the macros need 50 ps of
-# hold. Their pins keep 12 ps more here.
+# stage's estimate had closed at +2.3 ps: the macros need 50 ps of hold.
+# Their pins keep 12 ps more here. Chained at wd_in, the extra margin took
+# this stage's setup from -16.5 to -48.4 ps (ninth pass), since the tag
+# decode's long path ends through the same gate as the data register's
+# short one; the chains now go on the hold path, off the long one
+# (hold_procs.tcl).
 set grt_pin_hold_extra     {*.u_residue_?.u_macro/wd_in* 12}
 set grt_hold_buffer_pct    40
 # Four data pins reached 419 ps of slew at SS after extraction, over the

@@ -11,15 +11,15 @@
 # load, off the long path. Needs clock_tree_procs.tcl (buffer_loads,
 # free_name).
 
-# Input pins of cells along a path, from start to end, with no clock pin.
+# Input pins of cells along a path's data part, from start to end. A
+# level's own ports are left out: the timer's pin properties crash on
+# them (seen on the clock tree database of the ninth pass, at cfg_valid).
 proc hold_path_inputs {path} {
     set pins {}
     foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} {
-            continue
-        }
-        if {[sta::sta_to_db_pin $pin] eq "NULL"} {
+        set pin   [get_property $point pin]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isInputSignal]} {
             continue
         }
         lappend pins $pin

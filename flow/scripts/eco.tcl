@@ -153,6 +153,37 @@ if {[info exists eco_slew_ladder] && [info commands slow_nets] ne ""} {
             break
         }
     }
+    # A net still over the aim once its driver has climbed the ladder is
+    # held by its wire, not its driver: the whole run of the ninth pass
+    # read 490 ps at SS, TT and FF alike at the four loads of a BUFx12 118 um
+    # away (window registers in the south band, fed from the north). Such a
+    # net takes a repeater (eco_slew_repeater) halfway between its driver
+    # and its loads' centroid, driving every load; legalization below moves
+    # it off any macro, and its nets are routed again with the touched ones.
+    set slew_repeaters {}
+    if {[info exists eco_slew_repeater] && $eco_slew_repeater ne ""} {
+        foreach net [slow_nets $eco_slew_limit_ps] {
+            set driver ""
+            set loads  {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                } elseif {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            if {$driver eq "" || ![llength $loads] || [on_clock_network [$driver getInst]]} {
+                continue
+            }
+            lassign [pin_centroid [list $driver]] driver_x driver_y
+            lassign [pin_centroid $loads] load_x load_y
+            set middle [list [expr {($driver_x + $load_x) / 2.0}] [expr {($driver_y + $load_y) / 2.0}]]
+            set repeater [buffer_loads [free_name slew_repeater] $eco_slew_repeater $middle $loads]
+            dict set slew_repeaters [$repeater getName] [$net getName]
+            puts [format "slew repeater: %s on %s at (%.1f, %.1f) um, %d loads" [$repeater getName] [$net getName] \
+                {*}$middle [llength $loads]]
+        }
+    }
     set slew_left [llength [slow_nets $eco_slew_limit_ps]]
     dict for {name master} $slew_upsized {
         puts "slew upsized: $name $master"
@@ -368,6 +399,7 @@ if {[info exists threshold_swaps]} {
 }
 if {[info exists slew_left]} {
     puts $file [format "%-24s %d"   slew_upsized        [dict size $slew_upsized]]
+    puts $file [format "%-24s %d"   slew_repeaters      [dict size $slew_repeaters]]
     puts $file [format "%-24s %d"   slew_pins_left      $slew_left]
 }
 puts $file [format "%-24s %d"   hold_endpoints      [llength $endpoints]]

@@ -199,6 +199,7 @@ set eco_threshold_passes   4
 set eco_slew_limit_ps      310
 set eco_repair             1
 set eco_slew_rounds        6
+set eco_slew_repeater      BUFx4_ASAP7_75t_L
 set eco_slew_ladder        {
     {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
     {BUFx4f BUFx6f}

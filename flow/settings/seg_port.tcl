@@ -268,6 +268,10 @@ set eco_repair             1
 # Three rounds took four BUFx2 drivers to BUFx5 and left 3 nets over the
 # aim in the eighth pass, each round still gaining; six rounds reach BUFx10.
 set eco_slew_rounds        6
+# What the ladder leaves is held by its wire: the net of place5361, BUFx12
+# at the ladder's end, read 490 ps at its loads 118 um south at every
+# corner in the ninth pass's whole run. It takes a repeater halfway.
+set eco_slew_repeater      BUFx4_ASAP7_75t_L
 set eco_slew_ladder        {
     {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
     {BUFx4f BUFx6f}

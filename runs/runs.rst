@@ -106,6 +106,15 @@ yet (no global route means no overflow, no routing means no DRC count).
    2026-12-22  de1584b     seg_port     detailed route    -14.0     --        -6.6       --        0      --         2026-12-22_eighth_pass, 4 (extracted)
    2026-12-22  fe0fb9e     seg_port     ECO (threshold)   +6.8      0         -6.6       --        --     --         2026-12-22_eighth_pass, 4
    2026-12-22  fe0fb9e     seg_port     ECO (repair)      -15.2     --        +4.6       --        2      --         2026-12-22_eighth_pass, 4
+   2026-12-22  0351cf4     seg_port     global route      -48.4     -5,014    -3.1       0         --     --         2026-12-22_ninth_pass, 2 (M5 4.32 um, chains at pins)
+   2026-12-22  0351cf4     seg_port     global route      -64.9     -9,099    +7.8       0         --     --         2026-12-22_ninth_pass, 1 (M5 4.86 um, chains at pins)
+   2026-12-22  61f8f03     seg_port     global route      -7.5      -7.5      +6.3       0         --     --         2026-12-22_ninth_pass, 2 (chains on the hold path)
+   2026-12-22  61f8f03     seg_port     detailed route    -28.6     --        +5.9       --        0      --         2026-12-22_ninth_pass, 3 (extracted)
+   2026-12-22  61f8f03     seg_port     ECO (repair)      +6.4      0         +7.5       --        0      --         2026-12-22_ninth_pass, 3
+   2026-12-22  61f8f03     seg_port     sign-off, whole   +6.4      0         +7.3       --        0      9,655      2026-12-22_ninth_pass, 4
+   2026-12-22  fc2f3fa     seg_port     ECO (repair)      +6.4      0         +7.5       --        0      --         2026-12-22_ninth_pass, 5 (slew repeater)
+   2026-12-22  fc2f3fa     seg_port     sign-off, whole   +6.4      0         +7.3       --        0      9,656      2026-12-22_ninth_pass, 5
+   2026-12-22  07d316e     seg_port     sign-off, whole   +6.4      0         +7.3       --        0      9,656      2026-12-22_ninth_pass, 5 (PASS)
    ==========  ==========  ===========  ================  ========  ========  =========  ========  =====  =========  ==================================
 
 The area column is the standard-cell area without macros. The partition

@@ -15,8 +15,13 @@ source [file join [file dirname [info script]] seg_cluster_common.sdc]
 # proves both on the final netlists (make scan-links). Timed in func, the
 # link from the top's segment to partition 0 read -323.9 ps of setup in the
 # top's whole run of c8736a5 against the partition view's scan_in arcs.
-# Shift mode times every link at the shift clock.
-set_false_path -to [get_pins {u_port_*/scan_in[*]}]
+# Shift mode times every link at the shift clock. The aux_clk chain's
+# inputs (scan_in[8]) stay timed in func at aux_clk's 10 ns: cut as well,
+# they left no path at the top timed against aux_clk in func, which the
+# sign-off's exceptions check fails as a blanket exception (early run on
+# the partition's views of fc2f3fa), and at 10 ns they need no cut.
+set_false_path -to [get_pins {u_port_*/scan_in[0] u_port_*/scan_in[1] u_port_*/scan_in[2] u_port_*/scan_in[3]
+                             u_port_*/scan_in[4] u_port_*/scan_in[5] u_port_*/scan_in[6] u_port_*/scan_in[7]}]
 
 # The top's own scan inputs in functional mode. Each scan_in port reaches
 # only SI pins of the top's first scan flops (whose SE follows scan_en) and

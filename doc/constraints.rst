@@ -198,7 +198,8 @@ exception is listed below with its reason, which the SDC repeats above it.
    between ``core_clk`` and                         section 7
    ``aux_clk``, both ways
    false path to ``u_port_*/scan_in``   top,        with ``scan_en`` at 0 no value on these pins is
-                                        ``func``    captured (proof below); ``shift`` times the links
+   bits 0 to 7                          ``func``    captured (proof below); ``shift`` times the links;
+                                                    the ``aux_clk`` chain's bit 8 stays timed at 10 ns
    false path from ``scan_in`` ports    top,        with ``scan_en`` at 0 no value on these ports is
                                         ``func``    captured (proof below); ``shift`` times them
    ===================================  ==========  =======================================================

@@ -188,7 +188,37 @@ head at 590.9 ps against the partitions' ``aux_clk`` registers at
 665.9 ps and delayed it by 4 balance buffers to 660.1 ps. The rest of the
 top's flow and its whole run did not fit in this pass.
 
-7 Not run, and open
+7 The top's exceptions in func with the partition's views
+=========================================================
+
+``make flow-checks`` on this build (the partition's views of ``fc2f3fa``
+present) failed the top's early run on its synthesis netlist::
+
+    FAIL  exceptions   2 of 3 items passed
+            fail blanket: aux_clk setup in func, aux_clk hold in func: exceptions leave no path inside the clock timed against it (stop an idle clock by case analysis)
+
+Without the views, as in CI, the same run passes. The functional SDC cut
+every path to the partitions' ``scan_in`` pins and from the top's
+``scan_in`` ports, and with the views nothing else at the top is timed
+on ``aux_clk`` in func. The cut to the partitions now covers bits 0 to 7
+(the ``core_clk`` chains, whose tails missed setup at 889 ps) and leaves
+the ``aux_clk`` chain's bit 8 timed at 10 ns (``d4da9cf``); the early run with
+the views then passes exceptions, constrained and sdc. The top's flow was
+started again from global placement on that SDC.
+
+8 Idle power on this machine
+============================
+
+``make idle-power`` on the signed-off partition did not run to a figure:
+Verilator 5.046, the one on the path, stops with an internal error while
+it compiles the bench (``V3Localize.cpp:210: AstVarRef not under
+function`` at ``tb/seg_cluster_tb.sv:35``), and with ``-fno-localize``
+with an internal fault; Debian's Verilator 5.032 builds it, but the
+workload run then reports five planes' outputs active in reset at 2.2 ns
+and fails. The script failed in each case, as it should. The README's
+12.4% is still the figure of the ECO layout of ``3d23f01``.
+
+9 Not run, and open
 ===================
 
 - The top's flow past its clock tree, its views, its whole run (both

@@ -33,45 +33,41 @@ flops directly (`de429f7`, `20f3945`; record *Receive window: receive
 inputs at their first flops*), and the address windows, `TC_MAP` and
 `DEFAULT_DEST` take the free-running clock (`2a01036`; record *Seventh
 pass*, section 3). Figures name the run that made them; each is recorded
-in `runs/`. Nothing here is signed off. This status was written at the
-landing that follows commit `fe0fb9e`; the partition's whole-run figures
-below come from the layout of `2a01036` (run at `3b0ccd6`), and the
-eighth pass (record *Eighth pass*) adds a rebuild, a grid trial and an
-ECO repair that no whole run has judged yet.
+in `runs/`. This status was written at the landing that follows commit
+`d173dac`.
 
-The partition of `2a01036`, with both changes, is placed from seeds that
-hold the address windows by the receive FIFO and the configuration
-unit's registers and the unit clock gates by the north edge (record
-*Seventh pass*, sections 1, 2 and 6), routed clean and taken through
-the threshold ECO. Its whole run passed 24 checks, setup among them
-(+6.8 ps at SS, port skew 35.5 ps); it failed on slew at 7 pins, on the
-VSS drop (1.0109% against 1.0%) and on the record of the previous
-layout's figures, and left hold open at -6.6 ps at FF on 15 endpoints.
-The top was rebuilt at `d374ad7` on the partition's views of `1b31464`
-and routed clean. Three partial runs judged it, DRC left out: design,
-size, bench, coverage, mutants, lock, structure, equiv, rtl, gatesim,
-placement, grid, macros, crossings, power, LVS, routing, IR, corners and
-parasitics pass; slack and electrical are open; clocks, sdc, constrained
-and exceptions did not report, since the shift-mode timing audit ran past
-the hour that the sign-off's default patience allows. The top has not
-been rebuilt on the partition of `2a01036`.
+**The partition `seg_port` is signed off**: `signoff run
+signoff/seg_port.toml` whole, at `07d316e` on the layout of `fc2f3fa`,
+ended `SIGNOFF PASS seg_port: 28 passed` (record *Ninth pass*, section
+5): setup +6.4 ps at SS, hold +7.3 ps at FF, port skew 35.5 ps, worst slew
+306.2 ps, static drop 0.716% on VSS and 0.696% on VDD at 92.6 mW, DRC and
+LVS clean. The ninth pass took it there from the whole run of `2a01036`
+(hold -6.6 ps at FF, 7 slew pins, VSS drop 1.0109%) with three changes:
+M5 straps at 4.32 um with M6 kept at 5.4 um (`pdn_m5_pitch`), hold
+chains placed on the hold path at the pin with the most setup slack
+(`flow/scripts/hold_procs.tcl`, with 12 ps more margin at the residue
+stores' write data), and an ECO stage that repairs what its threshold
+swaps leave (one driver sized up the ladder, a repeater halfway on a
+wire-held net, 5 hold cells, 13 nets routed again).
 
-The eighth pass rebuilt the partition from an empty build folder on a
-new machine and came to the same figures at every stage up to the
-routed database (global route -20.3 ps, detailed route clean, extracted
--14.0 ps and -6.6 ps; threshold swaps to +6.8 ps). A 4.32 um grid pitch
-for the drop left -82.8 ps at global route and was not kept; a study of
-grid variants on the placement (`make seg_port-ir-study`) names the M5
-pitch as the lever (VSS drop 3.42 to 1.79 mV there). The ECO stage's new
-repair after the swaps (slew drivers sized up, hold chains, touched nets
-routed again) took hold to +4.6 ps but setup to -15.2 ps, left 3 slew
-nets and 2 M2 shorts, so it is not yet better than the swaps alone.
+**The top `seg_cluster` is not signed off.** It was last built at
+`d374ad7` on the partition's views of `1b31464` and routed clean; three
+partial runs judged it, DRC left out (design, size, bench, coverage,
+mutants, lock, structure, equiv, rtl, gatesim, placement, grid, macros,
+crossings, power, LVS, routing, IR, corners and parasitics pass; slack
+and electrical open; clocks, sdc, constrained and exceptions did not
+report). This pass added an `aux_clk` scan head register to the top, for
+the -447.7 ps shift hold at `scan_in[8]`, and the ECO stage at the top,
+for its slew and receive-pin hold; the top was started on the signed-off
+partition's views (placement +0.5 ps; the head's clock balanced to
+660.1 ps against the partitions' `aux_clk` registers at 665.9 ps), and
+neither change has been through a routed top or a sign-off run yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition +6.8 ps routed and extracted, passes (+65.0 ps at TT, +92.7 ps at FF) | partition whole run on the layout of `2a01036` |
+| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition +6.4 ps routed and extracted, passes (+88.7 ps at TT, +122.0 ps at FF) | partition whole run at `07d316e` (SIGNOFF PASS) |
 | top, setup at SS with 5% OCV | 889 ps, slack >= 0 | -121.9 ps in func at a top scan input (`scan_in[5]` to `fab4_data[13]/SI`, cut in func since `c2ea7a0`), 122 of 10,267 endpoints, 2.228 ns in all; then the crossbar's select paths and clock gate enables at -60.5 ps | `signoff run --only timing,routing,ir` on the layout of `d374ad7` |
-| hold at SS, TT and FF | slack >= 0 | partition -6.6 ps at FF (15 endpoints at the residue stores' write data), +12.2 ps at TT, +19.0 ps at SS; top -21.5 ps at FF (61 endpoints at the receive pins), -16.2 ps at TT, -8.1 ps at SS in func, and -447.7 ps at SS in shift at `scan_in[8]` into partition 0 | partition whole run on the layout of `2a01036`; top `--only timing,routing,ir` on `d374ad7` |
+| hold at SS, TT and FF | slack >= 0 | partition +20.0 / +14.6 / +7.3 ps, passes; top -21.5 ps at FF (61 endpoints at the receive pins), -16.2 ps at TT, -8.1 ps at SS in func, and -447.7 ps at SS in shift at `scan_in[8]` into partition 0 | partition whole run at `07d316e`; top `--only timing,routing,ir` on `d374ad7` |
 | latency, first TLP beat to first fabric beat | at most 22 cycles | 15 cycles | bench `+test=latency`, partition whole run of `1b31464` |
 | accepted beats per cycle, lowest port | 1.0 | 1.000, every controller at its latest allowed credit reuse | bench `+test=workload`, partition whole run of `1b31464` |
 | partition outline | near 2:1 at 46% starting utilization | 133.056 x 250.56 um (1.88:1), 46.1% at floorplan, 53.9% final | partition whole run of `1b31464` (sign-off's utilization) |
@@ -79,13 +75,13 @@ nets and 2 M2 shorts, so it is not yet better than the swaps alone.
 | SLVT share | at most 35% of cells | 2.8% (partition, 1,823 of 66,023 before the ECO; 2,102 cells after it), 5.0% (top), final netlists | `make vt-mix` on the partition of `1b31464` and the top of `d374ad7` |
 | flops behind clock gates | at least 92% | 96.4% of the cluster's 75,996 flops (partition 96.5%, top 94.7%), final netlists; both RTL changes leave the partition at 96.0% at synthesis | `make clock-gating` on the partition of `1b31464` and the top of `d374ad7`; synthesis at `2a01036` |
 | idle standard-cell power | at most 15% of full load | 12.4% (2.865 of 23.184 mW), routed partition after the ECO, extracted parasitics | `make idle-power` on the ECO layout of `3d23f01` |
-| cells per partition, trial estimate | about 24,000 | 46,238 at `DESCRIPTOR_DEPTH` 2 (`2a01036`); 69,972 placed after global route of that RTL | `make seg_port-synth` and the flow at `2a01036` |
+| cells per partition, trial estimate | about 24,000 | 46,238 at `DESCRIPTOR_DEPTH` 2 (`2a01036`); 66,232 placed in the signed-off layout (71,116 in the flow's count, taps included) | `make seg_port-synth` at `2a01036`; partition whole run at `07d316e` and the flow at `fc2f3fa` |
 | cells in the top, trial estimate | about 16,000 | 16,639 at synthesis; 35,799 in the final netlist (55,999 placed with taps), after 6,448 hold cells from the clock tree stage and 149 from global route | `make seg_cluster-synth`, `46cc350`; `make vt-mix` and the flow on the top of `d374ad7` |
 | line and branch coverage | at least 90% | 100% and 100% at both levels, no exclusion | `signoff run --only coverage,mutants` at both levels, `2a01036` |
-| static IR drop | at most 3% per rail, both levels added | 2.53% (VSS: partition 0.87% + top 1.66%; VDD 0.83% + 1.61%), top fed over its pin shapes on M7; the partition of `2a01036` alone drops 1.0109% on VSS, over its 1.0% share | `python3 scripts/ir_total.py` on the partition's whole run of `1b31464` and the top's `--only timing,routing,ir` run on `d374ad7` |
-| skew at port registers | 5% of the period (44.5 ps) | partition 35.5 ps at SS, passes; top not reported (its timing audit ran past the default patience) | partition whole run on the layout of `2a01036` |
+| static IR drop | at most 3% per rail, both levels added | 2.53% (VSS: partition 0.87% + top 1.66%; VDD 0.83% + 1.61%), top fed over its pin shapes on M7; the signed-off partition alone drops 0.716% on VSS and 0.696% on VDD (share 1.0%); the total has not been run on it | `python3 scripts/ir_total.py` on the partition's whole run of `1b31464` and the top's `--only timing,routing,ir` run on `d374ad7`; partition whole run at `07d316e` |
+| skew at port registers | 5% of the period (44.5 ps) | partition 35.5 ps at SS, passes; top not reported (its timing audit ran past the default patience) | partition whole run at `07d316e` |
 | clock slew at register pins | 60 ps | partition passes, worst 49.9 ps | partition whole run of `1b31464` |
-| routing, DRC, LVS, antennas | clean | partition clean (the kit has no antenna rules); top: routing and LVS clean, DRC not run | partition whole run on the ECO layout of `3d23f01`; top partial runs on `d374ad7` |
+| routing, DRC, LVS, antennas | clean | partition clean (the kit has no antenna rules); top: routing and LVS clean, DRC not run | partition whole run at `07d316e`; top partial runs on `d374ad7` |
 
 ## Status
 
@@ -131,12 +127,14 @@ Closed:
   and drops the router's M2 patches between stacked vias, so a stage
   that extracted and then wrote its database failed DRC. Extraction for
   the ECO now runs in a session of its own (`eco_extract.tcl`).
-- The partition's setup at sign-off: +6.8 ps at SS on the layout of
-  `2a01036`, with port skew 35.5 ps, clocks, sdc, constrained,
-  exceptions, routing, DRC and LVS passing in the same whole run. The
-  address windows are seeded by the receive FIFO and take the
-  free-running clock, and the configuration unit's registers and the
-  unit gates are seeded by the north edge (record *Seventh pass*).
+- The partition, signed off: `SIGNOFF PASS seg_port: 28 passed` in its
+  whole run at `07d316e` on the layout of `fc2f3fa` (record *Ninth
+  pass*). The address windows are seeded by the receive FIFO and take
+  the free-running clock, and the configuration unit's registers and the
+  unit gates are seeded by the north edge (record *Seventh pass*); M5
+  straps at 4.32 um bring the VSS drop to 0.716%; hold chains sit on the
+  hold path, off the long paths into the same gate; the ECO stage sizes
+  slew drivers up a ladder and gives a wire-held net a repeater.
 - The unit clock gates are checked closed in idle on the RTL
   (`make gate-idle`, in CI), seen to fail with one gate's test enable
   forced high.
@@ -160,18 +158,6 @@ Closed:
 
 Open, with each miss in `signoff/pending`:
 
-- The partition of `2a01036` (both RTL changes), whole run on its
-  threshold-ECO layout (29 minutes with twelve jobs): hold -6.6 ps at FF
-  on 15 endpoints, the residue stores' write data, whose 50 ps macro hold
-  the stores' clock does not cover there; slew over 320 ps at 7 pins
-  (worst 471.6 ps, single loads behind BUFx2 placement buffers); VSS drop
-  1.0109% against the partition's 1.0% at 92.6 mW; and `record`, since
-  `runs/signoff.csv` still holds the figures of `3d23f01`. The first
-  three need the ECO stage's repair and a denser M5 grid. The repair ran
-  in the eighth pass (hold +4.6 ps, setup -15.2 ps, 3 slew nets, 2 M2
-  shorts, record *Eighth pass*, section 4) and needs its hold chains
-  held to the routed setup slack; the M5 grid at 4.32 um, whose study
-  on the placement halves the VSS drop, has not been routed.
 - The top of `d374ad7`, on the partition of `1b31464`, in partial runs:
   setup -121.9 ps at SS in func at a top scan input (cut in func since
   `c2ea7a0`), then the crossbar's select paths and clock gate enables
@@ -184,9 +170,23 @@ Open, with each miss in `signoff/pending`:
   past the hour of the default patience; now 6). Flat timing across the
   final netlists of `1b31464` and `d374ad7` gives setup -117.6 ps and
   hold -20.7 ps at FF (record *Sixth pass*).
-- The top's DRC and a whole run of the top have not run; the top has not
-  been rebuilt on the partition of `2a01036`. A whole run takes about
-  four hours with fourteen jobs, DRC most of it.
+- The top's DRC and a whole run of the top have not run. Its rebuild on
+  the signed-off partition's views started in the ninth pass (placement
+  +0.5 ps, clock tree under way at landing) with the `aux_clk` scan head
+  and the ECO stage at the top, neither yet judged by a run. A whole run
+  takes about four hours with fourteen jobs, DRC most of it.
+- Idle power has no figure on the signed-off partition: on this machine
+  Verilator 5.046 stops with an internal error compiling the bench, and
+  Debian's 5.032 builds it but fails the workload run at reset (record
+  *Ninth pass*, section 8); the 12.4% above is the layout of `3d23f01`.
+- The top's functional SDC now keeps the `aux_clk` chain's partition
+  inputs timed (`d4da9cf`), since with the partition's views in place
+  the exceptions check failed on `aux_clk` having no timed path in func;
+  only the top's early run has read it.
+- The project's scripts have not run on the signed-off partition's final
+  netlist with a top built on it: scan shift, scan links, flat timing,
+  gating, SLVT, utilization and IR total still name the runs of
+  `1b31464` and `d374ad7`.
 - The partition count is about 1.9 times the requirements' trial estimate
   of 24,000 cells; `DESCRIPTOR_DEPTH` is 2, the nearest allowed value.
 - Neither revision's ECO has been made.
@@ -236,7 +236,7 @@ Other targets:
 |---|---|
 | `make seg_port-place`, `make seg_cluster-place` | synthesis, floorplan, power grid, placement |
 | `make seg_port-finish`, `make seg_cluster-finish` | clock tree, global and detailed route, fill and GDS, on the placement |
-| `make seg_port-eco`, `make seg_cluster-eco` | threshold-voltage swaps on the routed database from its extracted slack, no wire moved; finish reads the partition's (record *Sixth pass*, sections 1 and 2) |
+| `make seg_port-eco`, `make seg_cluster-eco` | on the routed database, from its extracted slack: threshold-voltage swaps, then what they leave (slew drivers up a size ladder, a repeater on a wire-held net, hold chains on the hold path) with only the touched nets routed again; finish reads it at both levels (records *Sixth pass*, *Eighth pass* and *Ninth pass*) |
 | `make signoff` | every level to GDS, `signoff run` whole at each, then the project's own scripts, one line each |
 | `make bench` | the bench at both levels through `signoff run --only` |
 | `make model` | the Murphi models |

@@ -185,8 +185,26 @@ ended at +0.5 ps (hold -22.7 ps before the tree, 28,862 cells). Scan
 stitching put 430 or 431 flops on each ``core_clk`` chain and
 ``aux_scan_head`` alone on chain 8. The clock tree stage's hook found the
 head at 590.9 ps against the partitions' ``aux_clk`` registers at
-665.9 ps and delayed it by 4 balance buffers to 660.1 ps. The rest of the
-top's flow and its whole run did not fit in this pass.
+665.9 ps and delayed it by 4 balance buffers to 660.1 ps. That build was
+stopped at its global route for the SDC change of section 7 and started
+again from global placement, which came out the same (+0.5 ps); the clock
+tree stage ended at -97.2 ps of setup (``core_rst_n`` into ``u_port_5``,
+then ``cfg_rx_data`` into the configuration decoder) and -32.6 ps of hold,
+with 8,184 port hold cells and 327 endpoint hold cells (58,333 cells).
+
+Its global route ended at -21.1 ps of setup (TNS -398.0 ps; partitions'
+header bits into far fabric registers, fabric output ports and the
+crossbar's clock gate enables) and -26.5 ps of hold, with 33 hold cells:
+the chains on the hold path had skipped the worst endpoints, SI links
+between neighbouring band registers (``fab5_data[207]`` to
+``fab0_data[208]/SI``, -17.5 ps), because the flow leaves SI setup
+untimed and the chains take their cap from a pin's setup slack. A hook
+of the top's global route (``106eae0``) chains such endpoints at the SI
+pin, counted from the margin alone; on the same clock tree database it
+chained 80 SI endpoints with 102 cells, and the stage ended at hold
++0.5 ps and setup -30.6 ps (TNS -449.4 ps, 58,089 cells), the setup cost
+of the route that followed. The top's detailed route was started on it
+at landing; its ECO stage, finish and whole run have not run.
 
 7 The top's exceptions in func with the partition's views
 =========================================================
@@ -220,6 +238,13 @@ and fails. The script failed in each case, as it should. The README's
 
 9 Not run, and open
 ===================
+
+- ``chain_path_holds`` (``hold_procs.tcl``) skips an endpoint whose only
+  input pin on its hold path reads no setup slack, such as an SI pin in
+  the flow; the partition's clock tree stage covers its scan inputs, the
+  top's global route hook covers the top's, and its ECO does not. Fixing
+  the procedure changes the signed-off partition's stage inputs, so it
+  waits for the partition's next rebuild.
 
 - The top's flow past its clock tree, its views, its whole run (both
   modes, DRC among the checks) and the project's scripts on both levels'

@@ -115,6 +115,9 @@ yet (no global route means no overflow, no routing means no DRC count).
    2026-12-22  fc2f3fa     seg_port     ECO (repair)      +6.4      0         +7.5       --        0      --         2026-12-22_ninth_pass, 5 (slew repeater)
    2026-12-22  fc2f3fa     seg_port     sign-off, whole   +6.4      0         +7.3       --        0      9,656      2026-12-22_ninth_pass, 5
    2026-12-22  07d316e     seg_port     sign-off, whole   +6.4      0         +7.3       --        0      9,656      2026-12-22_ninth_pass, 5 (PASS)
+   2026-12-22  d4da9cf     seg_cluster  clock tree        -97.2     --        -32.6      --        --     --         2026-12-22_ninth_pass, 6
+   2026-12-22  d4da9cf     seg_cluster  global route      -21.1     -398      -26.5      0         --     --         2026-12-22_ninth_pass, 6 (no SI chains)
+   2026-12-22  106eae0     seg_cluster  global route      -30.6     -449      +0.5       0         --     --         2026-12-22_ninth_pass, 6 (SI hook)
    ==========  ==========  ===========  ================  ========  ========  =========  ========  =====  =========  ==================================
 
 The area column is the standard-cell area without macros. The partition

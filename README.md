@@ -34,7 +34,7 @@ inputs at their first flops*), and the address windows, `TC_MAP` and
 `DEFAULT_DEST` take the free-running clock (`2a01036`; record *Seventh
 pass*, section 3). Figures name the run that made them; each is recorded
 in `runs/`. This status was written at the landing that follows commit
-`d173dac`.
+`106eae0`.
 
 **The partition `seg_port` is signed off**: `signoff run
 signoff/seg_port.toml` whole, at `07d316e` on the layout of `fc2f3fa`,
@@ -60,8 +60,11 @@ report). This pass added an `aux_clk` scan head register to the top, for
 the -447.7 ps shift hold at `scan_in[8]`, and the ECO stage at the top,
 for its slew and receive-pin hold; the top was started on the signed-off
 partition's views (placement +0.5 ps; the head's clock balanced to
-660.1 ps against the partitions' `aux_clk` registers at 665.9 ps), and
-neither change has been through a routed top or a sign-off run yet.
+660.1 ps against the partitions' `aux_clk` registers at 665.9 ps); its
+global route, with a hook that chains hold at the top's SI pins, ended at
+setup -30.6 ps and hold +0.5 ps (estimate, no overflow), and its detailed
+route was running at landing. None of these changes has been through a
+routed top or a sign-off run yet.
 
 | target | limit | measured | run |
 |---|---|---|---|

@@ -77,15 +77,24 @@ def build(args, masters):
 
     sources = [tracing, models] + gate_sim.macro_models()
     sources += [gates] + rtl + [top] + bench + [wrapper]
+
+    # Verilator 5.046 stops in its localize pass (AstVarRef not under
+    # function) on this traced build, and builds it with the gate pass off.
     return gate_sim.verilate(sources, "seg_power_tb", args.build, args.threads,
-                             extra=["--trace", "--trace-underscore", "-I" + os.path.join(ROOT, "tb")])
+                             extra=["--trace", "--trace-underscore", "-fno-gate", "-I" + os.path.join(ROOT, "tb")])
 
 
 def simulate(binary, name, folder):
     plusargs, start, end = WINDOWS[name]
     dump = os.path.join(folder, f"{name}.vcd")
     log = os.path.join(folder, f"{name}.log")
-    command = [binary, "+verilator+seed+1", "+verilator+rand+reset+2", f"+{plusargs}", "+period_ns=0.889",
+
+    # Every variable starts at one, so the resets that the bench drives low at
+    # time zero fall and clear the RTL synchronizers, and the netlist's, which
+    # hold QN, start asserted. Random values left some released until the
+    # first clock edge, and the planes then carried data in reset. Verilator
+    # 5.032 gives no edge at time zero and leaves the RTL ones released.
+    command = [binary, "+verilator+seed+1", "+verilator+rand+reset+1", f"+{plusargs}", "+period_ns=0.889",
                f"+vcd={dump}"]
     gate_sim.run(command, log, cwd=ROOT, timeout=TIMEOUT_SECONDS)
 

@@ -207,7 +207,11 @@ set eco_slew_ladder        {
 }
 set eco_setup_repair       1
 set eco_setup_passes       5
-set eco_reroute            touched
+# Every wire is routed again from the guides. With only the touched nets
+# (about 600 after the slew repair) the router stopped at 60% of its
+# first pass with DRT-1231 at a scan flop's SE pin on an untouched net
+# (u_cfg_decode.overflow_count[8]), tenth pass.
+set eco_reroute            all
 set eco_short_rounds       2
 set eco_hold_margin_ps     5
 set eco_hold_cell          HB1xp67_ASAP7_75t_L

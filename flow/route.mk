@@ -99,7 +99,13 @@ route_bands_seg_cluster      := band:261.36:352.08
 # routed partition views
 # ---------------------------------------------------------------------------
 # One session a corner, so that each view keeps its own clock-to-output.
-$(seg_port_views)/seg_port_%.lib $(seg_port_views)/seg_port_%.spef: $(FLOW_BUILD)/seg_port/9_final.gds $(flow_scripts)/views.tcl
+# The views follow a content stamp of what they read, as the stages do.
+$(FLOW_BUILD)/seg_port/stamps/views.hash: FORCE $(FLOW_BUILD)/seg_port/9_final.gds
+	@$(FLOW_PYTHON) $(flow_scripts)/stage_hash.py $@ --settings flow/settings/seg_port.tcl --section finish \
+	    --extra "$(FLOW_SDC_seg_port) $(FLOW_HOME)" $(flow_scripts)/load.tcl $(flow_scripts)/views.tcl \
+	    $(seg_port_sdc_files) $(FLOW_BUILD)/seg_port/9_final.odb
+
+$(seg_port_views)/seg_port_%.lib $(seg_port_views)/seg_port_%.spef: $(FLOW_BUILD)/seg_port/stamps/views.hash
 	@mkdir -p $(@D) $(FLOW_BUILD)/seg_port/logs
 	$(seg_port_env) FLOW_CORNER=$* $(OPENROAD) -no_init -no_splash -exit $(flow_scripts)/views.tcl \
 	    > $(FLOW_BUILD)/seg_port/logs/views_$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/seg_port/logs/views_$*.log; exit 1; }

@@ -46,11 +46,12 @@ lib    = { slow = "$build/seg_port/abstract/seg_port_slow.lib", fast = "$build/s
 # Netlist
 # ===========================================================================
 
-# Partition 0's core chain inputs take the tail of the top's own segment
-# instead of the scan_in ports, and the partition reads them only while
-# scan_en is high, so they are held for the comparison.
+# Partition 0's chain inputs take the tail of the top's own segments (the
+# core chains and the aux_clk chain's head) instead of the scan_in ports,
+# and the partition reads them only while scan_en is high, so they are held
+# for the comparison.
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0, "u_port_0/scan_in[0]" = 0, "u_port_0/scan_in[1]" = 0, "u_port_0/scan_in[2]" = 0, "u_port_0/scan_in[3]" = 0, "u_port_0/scan_in[4]" = 0, "u_port_0/scan_in[5]" = 0, "u_port_0/scan_in[6]" = 0, "u_port_0/scan_in[7]" = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_port_0/scan_in[0]" = 0, "u_port_0/scan_in[1]" = 0, "u_port_0/scan_in[2]" = 0, "u_port_0/scan_in[3]" = 0, "u_port_0/scan_in[4]" = 0, "u_port_0/scan_in[5]" = 0, "u_port_0/scan_in[6]" = 0, "u_port_0/scan_in[7]" = 0, "u_port_0/scan_in[8]" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the floorplan swaps every flop for a scan flop and ties the synthesised gates' test enables to scan_en, and the chains are stitched after placement, through the top's segment into partition 0"
+reason = "the floorplan swaps every flop for a scan flop and ties the synthesised gates' test enables to scan_en, and the chains are stitched after placement, through the top's segments (core and aux_clk) into partition 0"

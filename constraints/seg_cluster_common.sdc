@@ -44,6 +44,12 @@ set_load 10 [get_ports {fab*_data* fab*_hdr* fab*_valid fab*_sop}]
 set_load 10 [get_ports cfg_tx_*]
 set_load  5 [get_ports scan_out*]
 
+# The partitions' views carry no transition limit on their input pins, so
+# the resizer left 212 partition pins over 320 ps on the placement of
+# 0c4f247 (1,090 ps at u_port_5/cfg_addr[1]). The design's own limit puts
+# them under repair at every stage.
+set_max_transition 320 [current_design]
+
 # ===========================================================================
 # Derates
 # ===========================================================================

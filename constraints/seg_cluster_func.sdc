@@ -27,5 +27,8 @@ set_false_path -to [get_pins {u_port_*/scan_in[0] u_port_*/scan_in[1] u_port_*/s
 # only SI pins of the top's first scan flops (whose SE follows scan_en) and
 # partitions' scan_in pins, which scripts/scan_links.py proves too. Timed in
 # func, scan_in[5] read -117.6 ps of setup in flat timing on the top of
-# d374ad7, through the four hold cells that shift mode needs there.
-set_false_path -from [get_ports {scan_in[*]}]
+# d374ad7, through the four hold cells that shift mode needs there. Only
+# setup is cut: the flow repairs hold on the func constraints, and with hold
+# cut as well the whole run of 0c4f247 read -89.0 ps of shift hold at SS
+# from scan_in[3] to fab3_data[1]/SI, which no stage had seen.
+set_false_path -setup -from [get_ports {scan_in[*]}]

@@ -149,6 +149,11 @@ set grt_setup_repair       1
 # own pins, as at the clock tree stage.
 set grt_hold_repair        0
 set grt_hold_margin_ps     5
+# SI links between band registers lost 7.5 ps of hold from the global
+# route estimate to the routed and extracted ECO database of 0c4f247
+# (fab2_hdr[24] to gen_slice[8].u_slice.clear[4]/SI, -7.0 ps at FF), so
+# the scan input chains (hook) count from 20 ps.
+set grt_si_hold_margin_ps  20
 set grt_hold_cell          HB1xp67_ASAP7_75t_L
 set grt_hold_driver_cell   BUFx4_ASAP7_75t_L
 set grt_hold_step_fast_ps  10

@@ -8,17 +8,21 @@
 # ended at -26.5 ps of hold at FF on SI links between neighbouring
 # registers of the band (fab5_data[207] to fab0_data[208]/SI, -17.5 ps).
 # Such endpoints take a chain at the SI pin itself, counted from the
-# margin alone, and the design is routed again.
+# margin alone, and the design is routed again. A level can give SI pins a
+# margin of their own (grt_si_hold_margin_ps).
+if {![info exists grt_si_hold_margin_ps]} {
+    set grt_si_hold_margin_ps $grt_hold_margin_ps
+}
 set si_endpoints {}
-foreach pin [hold_endpoints $grt_hold_margin_ps] {
+foreach pin [hold_endpoints $grt_si_hold_margin_ps] {
     if {[string match */SI [get_full_name $pin]]} {
         lappend si_endpoints $pin
     }
 }
 set si_cells [chain_pin_holds $si_endpoints $grt_hold_cell $grt_hold_step_fast_ps $grt_hold_step_slow_ps \
-    $grt_hold_margin_ps $grt_setup_margin_ps ""]
+    $grt_si_hold_margin_ps $grt_setup_margin_ps ""]
 puts [format "scan input hold: %d SI endpoints under %.1f ps, %d cells" [llength $si_endpoints] \
-    $grt_hold_margin_ps $si_cells]
+    $grt_si_hold_margin_ps $si_cells]
 if {$si_cells} {
     incr hold_buffers $si_cells
     detailed_placement

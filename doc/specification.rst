@@ -475,7 +475,13 @@ header bits fan out along the band to the slices, and its valid and
 pending go to the matcher. The matcher sends one 36-bit bundle of next
 plane selects to all slices, and every slice keeps its own registered
 copy of the selects, so the fanout of the selects to the multiplexers
-stays inside the slice. The data path is the partition's output register,
+stays inside the slice. A slice's select copy for a plane loads under a
+clock gate. Its enable is the copy's own nonzero state or a bit of
+the matcher's ``select_load``, set while the plane is open and any
+partition requests. A plane's next select turns nonzero only under that
+term, which comes from the matcher's registers through a few gates. The
+next selects themselves pass both rotating picks and reach the slices too
+late for a gate enable. The data path is the partition's output register,
 one 6:1 multiplexer and the plane's output register, so the top adds two
 cycles when there is no contention.
 
@@ -836,7 +842,11 @@ that depth. The egress units receive their first cell several cycles
 after idle has fallen. Reset opens every gate so that the synchronous
 reset reaches every flop. The idle standard-cell power, with all ports
 trained but quiet, must be at most 15% of the full-load standard-cell
-power, clock tree included.
+power, clock tree included. A quiet port keeps ``rx_valid`` and
+``rx_tag_valid`` low and holds its receive data, header, tag and context
+buses. The receive register loads in every cycle, so a controller that
+drives new values onto an idle bus toggles that register and its fan-out.
+``make idle-power`` reports the power with such buses beside the figure.
 
 10 Test
 =======

@@ -445,6 +445,7 @@ module seg_cluster (
     logic [5:0][CELL_BITS-1:0] cell_bits;
     logic [5:0][CELL_BITS-1:0] plane_bits;
     logic [5:0][5:0]           select_next;
+    logic [5:0]                select_load;
 
     always_comb begin
         for (int port = 0; port < 6; port++) begin
@@ -468,6 +469,7 @@ module seg_cluster (
             .reset       (reset),
             .source_bits (source_bits),
             .select_next (select_next),
+            .select_load (select_load),
             .plane_bits  (slice_bits)
         );
     end
@@ -492,6 +494,7 @@ module seg_cluster (
         .plane_has_credit (plane_has_credit),
         .cell_ready       (cell_ready),
         .select_next      (select_next),
+        .select_load      (select_load),
         .plane_taken      (plane_taken),
         .plane_valid      (plane_valid),
         .plane_sop        (plane_sop)

@@ -9,6 +9,7 @@ module seg_xbar_match (
     input  logic [5:0]      plane_has_credit,
     output logic [5:0]      cell_ready,
     output logic [5:0][5:0] select_next,
+    output logic [5:0]      select_load,
     output logic [5:0]      plane_taken,
     output logic [5:0]      plane_valid,
     output logic [5:0]      plane_sop
@@ -147,6 +148,21 @@ module seg_xbar_match (
             if (plane_hold[plane]) begin
                 select_next[plane] = select_next[plane] | plane_owner[plane];
             end
+        end
+    end
+
+    // A plane's select_next turns nonzero only in a cycle in which the plane
+    // is open and some partition requests, and a held connection keeps the
+    // slices' select copies nonzero. The slices' select clock gates take
+    // this early term as their enable, because select_next comes out of
+    // both rotating picks and missed the gates' enable setup.
+    logic any_request;
+
+    assign any_request = |port_request;
+
+    always_comb begin
+        for (int plane = 0; plane < 6; plane++) begin
+            select_load[plane] = plane_open[plane] && any_request;
         end
     end
 

@@ -8,6 +8,7 @@ module seg_xbar_slice #(
     input  logic                        reset,
     input  logic [5:0][WIDTH-1:0]       source_bits,
     input  logic [5:0][5:0]             select_next,
+    input  logic [5:0]                  select_load,
     output logic [5:0][WIDTH-1:0]       plane_bits
 );
 
@@ -28,10 +29,12 @@ module seg_xbar_slice #(
     end
 
     // Reset joins the load enables below, so these flops can share the
-    // plane's clock gate
+    // plane's clock gate. select_next turns nonzero only under
+    // select_load and stays so while active, so the selects are the same
+    // as with a load on every edge.
     always_ff @(posedge clk) begin
         for (int plane = 0; plane < 6; plane++) begin
-            if (reset || |select_next[plane] || active[plane]) begin
+            if (reset || select_load[plane] || active[plane]) begin
                 select[plane] <= reset ? '0 : select_next[plane];
             end
         end

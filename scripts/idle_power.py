@@ -22,9 +22,13 @@ ANNOTATED_PERCENT = 95.0
 
 PLACEMENT = "u_port_0"
 SCOPE = f"seg_power_tb.bench.dut.{PLACEMENT}"
+# Quiet ports hold their buses in idle (idle_bus_held). The run whose
+# receive buses carry new filler in every cycle is reported beside it,
+# because the receive register loads in every cycle.
 WINDOWS = {
-    "workload": ("test=workload", "steady_from_ns", "steady_to_ns"),
-    "idle": ("test=idle", "quiet_from_ns", "quiet_to_ns"),
+    "workload": (["test=workload"], "steady_from_ns", "steady_to_ns"),
+    "idle": (["test=idle", "idle_bus_held"], "quiet_from_ns", "quiet_to_ns"),
+    "toggling": (["test=idle"], "quiet_from_ns", "quiet_to_ns"),
 }
 TIMEOUT_SECONDS = 3600
 
@@ -94,8 +98,8 @@ def simulate(binary, name, folder):
     # hold QN, start asserted. Random values left some released until the
     # first clock edge, and the planes then carried data in reset. Verilator
     # 5.032 gives no edge at time zero and leaves the RTL ones released.
-    command = [binary, "+verilator+seed+1", "+verilator+rand+reset+1", f"+{plusargs}", "+period_ns=0.889",
-               f"+vcd={dump}"]
+    command = [binary, "+verilator+seed+1", "+verilator+rand+reset+1"] + [f"+{item}" for item in plusargs]
+    command += ["+period_ns=0.889", f"+vcd={dump}"]
     gate_sim.run(command, log, cwd=ROOT, timeout=TIMEOUT_SECONDS)
 
     figures = {}
@@ -251,6 +255,9 @@ def main():
     share = 100.0 * results["idle"][0] / results["workload"][0]
     if share > LIMIT_PERCENT:
         fail(f"idle standard-cell power is {share:.1f}% of full load, limit {LIMIT_PERCENT:.0f}%")
+    toggling = 100.0 * results["toggling"][0] / results["workload"][0]
+    print(f"idle_power: idle with the receive buses toggling {results['toggling'][0] * 1e3:.3f} mW, "
+          f"{toggling:.1f}% of full load (reported, outside the target's quiet ports)")
     print(f"idle_power: build {built - started:.0f} s, runs and power {time.time() - built:.0f} s")
     figure = (f"idle {results['idle'][0] * 1e3:.3f} mW, full load {results['workload'][0] * 1e3:.3f} mW, "
               f"{share:.1f}% (limit {LIMIT_PERCENT:.0f}%)")

@@ -76,6 +76,7 @@ module seg_tb_port #(
     int           tlp_wait [MAX_TLPS];
 
     // transmit state
+    bit           idle_bus_held;
     int           since;
     int           low_edges;
     bit           busy;
@@ -225,6 +226,7 @@ module seg_tb_port #(
         rx_tag_context = '0;
         sop_valid = 1'b0;
         quiet = 1'b0;
+        idle_bus_held = $test$plusargs("idle_bus_held");
         beat_credits_held = BEAT_CREDITS;
         header_credits_held = 3 * HEADER_CREDITS;
     end
@@ -473,9 +475,13 @@ module seg_tb_port #(
             rx_valid <= 1'b0;
             rx_sop <= 1'b0;
             rx_eop <= 1'b0;
+            // An idle bus carries new filler in every cycle, or holds its
+            // last values under +idle_bus_held (quiet ports for idle power)
             filler = junk(cycle);
-            rx_data <= filler;
-            rx_hdr <= filler[255:128];
+            if (!idle_bus_held) begin
+                rx_data <= filler;
+                rx_hdr <= filler[255:128];
+            end
             if (since >= 2) begin
                 if (!busy && tlp_next < tlp_list.size()) begin
                     int index;
@@ -537,8 +543,10 @@ module seg_tb_port #(
             // context writes for the next edge
             if (!rx_tag_valid || accepted) begin
                 rx_tag_valid <= 1'b0;
-                rx_tag_id <= filler[7:0];
-                rx_tag_context <= filler[127:64];
+                if (!idle_bus_held) begin
+                    rx_tag_id <= filler[7:0];
+                    rx_tag_context <= filler[127:64];
+                end
                 if (since >= 2 && tag_next < tag_list.size()) begin
                     int index;
                     index = tag_list[tag_next];

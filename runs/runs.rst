@@ -118,6 +118,9 @@ yet (no global route means no overflow, no routing means no DRC count).
    2026-12-22  d4da9cf     seg_cluster  clock tree        -97.2     --        -32.6      --        --     --         2026-12-22_ninth_pass, 6
    2026-12-22  d4da9cf     seg_cluster  global route      -21.1     -398      -26.5      0         --     --         2026-12-22_ninth_pass, 6 (no SI chains)
    2026-12-22  106eae0     seg_cluster  global route      -30.6     -449      +0.5       0         --     --         2026-12-22_ninth_pass, 6 (SI hook)
+   2026-12-23  de5d36c     seg_cluster  detailed route    -28.8     -395      +0.5       --        0      --         2026-12-23_tenth_pass, 1
+   2026-12-23  0c4f247     seg_cluster  ECO (repair)      -42.3     --        -7.0       --        0      --         2026-12-23_tenth_pass, 1 (extracted)
+   2026-12-23  0c4f247     seg_cluster  sign-off, whole   -40.6     -589      -7.0       --        --     --         2026-12-23_tenth_pass, 3 (unfinished)
    ==========  ==========  ===========  ================  ========  ========  =========  ========  =====  =========  ==================================
 
 The area column is the standard-cell area without macros. The partition

@@ -436,8 +436,11 @@ this bench and the frozen RTL, and runs at commit ``20f3945`` with
 
 The top's figures were made again with ``-j 2`` on commit ``7c7a095`` and
 on the bench of section 1.4, and both runs gave the same 29 of 30 and 19
-of 20, with mutants 7 and 100 surviving. The partition's mutants were not
-run again for section 1.4, whose watcher is not in the sign-off bench.
+of 20, with mutants 7 and 100 surviving. On commit ``47924c3``, whose
+crossbar select enable adds logic to the draw, ``-j 6`` gave 29 of 30 and
+19 of 20 again, and the same idle-entry mutant survives under the number
+101. The partition's mutants were not run again for section 1.4, whose
+watcher is not in the sign-off bench.
 
 Before the checks at ``u_partition`` were added, the partition scored 17
 of 20 in control logic, with mutants 95 and 100 among the survivors. The
@@ -458,7 +461,7 @@ the default draw.
                         segmenter stuck at 1                      undecided (below)
    seg_cluster  7       ``test_enable`` stuck at 1 at the         survives, caught only by the gate check of
                         header-table gate of ``u_port_5``         section 1.4 (below)
-   seg_cluster  100     the reset condition of                    survives, argued equivalent under the
+   seg_cluster  101     the reset condition of                    survives, argued equivalent under the
                         ``idle_synced_last`` inverted in          specified clocks, proof undecided (below)
                         ``u_port_1``
    ===========  ======  ========================================  ==============================================
@@ -497,7 +500,7 @@ not reach inside the design, so the gate watchers are not part of it, and
 the mutant runs simulate the cluster flattened, with no clock-gate
 instance left to watch. No check at the ports can tell it from the RTL.
 
-Mutant 100 at the top holds ``idle_synced_last`` at zero outside reset,
+Mutant 101 at the top (100 before ``47924c3``) holds ``idle_synced_last`` at zero outside reset,
 so one partition enters idle on a high idle level while quiet, and not only
 on its rise. The two differ only in a quiet cycle, not idle, in which the
 idle level is high and was high in the cycle before. A period that is not

@@ -173,6 +173,10 @@ The drivers and loads are as follows.
    top        ``scan_out``                     --                     5 fF     chip scan routing
    =========  ===============================  =====================  =======  =============================
 
+The top sets a transition limit of 320 ps on its own design, because the
+partition's timing views carry no limit on their input pins, and the
+resizer would otherwise leave the long nets to partition pins unrepaired.
+
 A session that writes the partition's timing views for the top sets the
 Tcl variable ``writing_views`` to 1, which leaves out every driving cell,
 because ``write_timing_model`` would add the clock driver's delay to every
@@ -200,8 +204,10 @@ exception is listed below with its reason, which the SDC repeats above it.
    false path to ``u_port_*/scan_in``   top,        with ``scan_en`` at 0 no value on these pins is
    bits 0 to 7                          ``func``    captured (proof below); ``shift`` times the links;
                                                     the ``aux_clk`` chain's bit 8 stays timed at 10 ns
-   false path from ``scan_in`` ports    top,        with ``scan_en`` at 0 no value on these ports is
-                                        ``func``    captured (proof below); ``shift`` times them
+   false setup path from ``scan_in``    top,        with ``scan_en`` at 0 no value on these ports is
+   ports                                ``func``    captured (proof below); ``shift`` times them; hold
+                                                    stays timed, so the flow's hold repair, which reads
+                                                    ``func``, covers the shift links
    ===================================  ==========  =======================================================
 
 The false paths rest on four facts of the final netlists, which

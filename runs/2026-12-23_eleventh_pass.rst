@@ -85,3 +85,58 @@ A controller that drives new values on an idle receive bus would put the
 partition at 27.0%, over the limit. That stays a weakness of the receive
 stage, whose register was taken out of the load enable for the receive
 window's timing (``de429f7``).
+
+4 The top on the rebuilt partition
+==================================
+
+The top ran from its floorplan on the partition's new views with ten
+threads to global route and fourteen from detailed route on
+(``make seg_cluster-global-route FLOW_THREADS=10``, then
+``seg_cluster-finish FLOW_THREADS=14``): 2 hours from floorplan to GDS.
+Its inputs differ from the tenth pass's in the changes of ``917e100`` and
+``47924c3`` only.
+
+.. table:: Top stages, this pass against the tenth pass (``0c4f247``)
+
+   ================  =========  =====================  =====================
+   stage             minutes    this pass              tenth pass
+   ================  =========  =====================  =====================
+   placement         8          +1.9 / -22.6 ps        +0.5 ps
+   clock tree        15         -89.3 / +0.2 ps        -97.2 / -32.6 ps
+   global route      35         -23.7 / -3.3 ps        -30.6 / +0.5 ps
+   detailed route    29         -21.4 / -0.7 ps        -28.8 / +0.5 ps
+   ECO, extracted    33         -13.4 / +3.0 ps        -42.3 / -7.0 ps
+   ================  =========  =====================  =====================
+
+Placement repair found 164 slew and 16 capacitance violations, now that
+the design's transition limit reaches the partition pins, and inserted
+463 buffers in 166 nets; it left no pin over the limit. The clock tree
+stage's chains at the top's input ports took 7,934 cells (6,448 in the
+ninth pass), and 457 more went to endpoints.
+
+Global route first read -82.6 ps of setup and -38.5 ps of hold. The
+SI hook, now at 20 ps of margin, chained 1,424 SI endpoints with 1,943
+cells, against a handful at 5 ps: the band's scan links between
+neighbouring registers are short, and most sit under 20 ps. After the
+repair and the second route the estimate was -23.7 ps (TNS -594.5 ps)
+with hold -3.3 ps and no overflow. The worst paths at that point were
+fabric header outputs (``fab3_hdr[55]``, -23.7 ps), whose registers sit
+in the band and drive 400 ps of buffered wire to the north edge.
+
+The detailed route was clean after eight passes (19,159, 4,930, 4,002,
+361, 13, 3, 3 and 0 violations). On the extracted layout the ECO stage
+read -42.5 ps and -19.1 ps. Its 385 threshold swaps left 3 failing
+endpoints (-6.9 ps); one slew net took a repeater, three drivers were
+sized up, and 57 hold cells went to 46 endpoints. The whole design was
+routed again from the guides in seven passes (19,461 to 0), and the
+stage's re-extracted figures are setup -13.4 ps and hold +3.0 ps, with
+59,212 cells.
+
+The remaining setup misses are the crossbar's far paths from
+``u_port_0``: ``u_port_0/cell_hdr[8]`` leaves the partition at 544 ps,
+runs through six BUFx6f repeaters (about 460 ps) to the multiplexer of
+its slice, and reaches ``fab0_hdr[8]``'s register at -13.4 ps; the same
+bit into planes 5, 4, 3 and 1 reads -8.8 to -6.2 ps. The route after the
+swaps cost 6.5 ps on them. The slew repeater was again placed at a
+partition's centre, (739.4, 199.3) um, since ``pin_centroid`` takes a
+partition pin's place from the instance's box; that net met its limit.

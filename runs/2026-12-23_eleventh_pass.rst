@@ -96,10 +96,10 @@ threads to global route and fourteen from detailed route on
 Its inputs differ from the tenth pass's in the changes of ``917e100`` and
 ``47924c3`` only.
 
-.. table:: Top stages, this pass against the tenth pass (``0c4f247``)
+.. table:: Top stages, this pass against the layout of ``0c4f247`` (ninth and tenth passes)
 
    ================  =========  =====================  =====================
-   stage             minutes    this pass              tenth pass
+   stage             minutes    this pass              ``0c4f247``
    ================  =========  =====================  =====================
    placement         8          +1.9 / -22.6 ps        +0.5 ps
    clock tree        15         -89.3 / +0.2 ps        -97.2 / -32.6 ps

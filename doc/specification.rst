@@ -1089,7 +1089,11 @@ windows, ``TC_MAP`` and ``DEFAULT_DEST`` take the free-running clock
 instead of the configuration unit's gated clock, since the header decode
 needs them by the receive FIFO while that gate's enable needs it by the
 configuration port (``2a01036``); their own write enables still gate them.
-The bench passes on both without a change to it.
+The bench passes on both without a change to it. A third change is at
+the top: the crossbar's select clock gates take the matcher's
+``select_load`` as their enable (``47924c3``, section 5.1), because the
+top's whole run on the layout of ``0c4f247`` read -29.4 ps of setup at
+those enables.
 
 The outlines are fixed with the RTL. Every edge lies on the 0.432 um site
 grid and the 2.16 um row grid, and the partition's outline is the pitch

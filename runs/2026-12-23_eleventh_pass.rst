@@ -140,3 +140,69 @@ bit into planes 5, 4, 3 and 1 reads -8.8 to -6.2 ps. The route after the
 swaps cost 6.5 ps on them. The slew repeater was again placed at a
 partition's centre, (739.4, 199.3) um, since ``pin_centroid`` takes a
 partition pin's place from the instance's box; that net met its limit.
+
+5 The top's whole run
+=====================
+
+``make signoff-seg_cluster SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` ran on
+this layout (files of ``feba15f``) in 1 hour 47 minutes and ended::
+
+    SIGNOFF FAIL seg_cluster (not signed off): 27 passed; failed: electrical; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check reported, for the first time at the top. Equiv and rtl pass
+with ``u_port_0/scan_in[8]`` held; clocks, sdc, constrained, exceptions,
+levels, DRC (641 windows), LVS, routing, power and IR pass.
+
+.. table:: The top's open items
+
+   ============  ======  ========================================================
+   check         result  figure
+   ============  ======  ========================================================
+   slack         OPEN    setup -14.8 ps at SS in func, ``u_port_0/cell_hdr[8]`` to
+                         ``fab0_hdr[8]``, 6 of 10,262 endpoints, 0.059 ns in all;
+                         hold passes in both modes at every corner
+   electrical    FAIL    2 pins over 23.04 fF in every mode and corner:
+                         ``_23692_/Y`` 26.8 fF, ``_23671_/Y`` 25.9 fF (AOI21x1)
+   ============  ======  ========================================================
+
+The slew misses of the tenth pass are gone; the two capacitance pins
+are small AOI21 drivers that the ECO stage's slew ladder does not look
+at, since it judges slew only. The -89.0 ps of shift hold and the SI hold
+misses are closed.
+
+6 The project's scripts
+=======================
+
+The scripts ran on the final netlists of this build, and flat timing and
+the IR total on the parasitics and reports of sections 2 and 5.
+
+.. table:: Project scripts
+
+   ===============  =======  ===============================================
+   script           verdict  figure
+   ===============  =======  ===============================================
+   scan shift       PASS     9 chains, 76,205 scan flops, longest 9,503
+   scan links       PASS     18 first scan flops, 6 partitions
+   clock gating     PASS     96.0% (partition 96.0%, top 94.7%)
+   Vt mix           PASS     SLVT 1.1% partition, 3.9% top
+   utilization      PASS     partition 46.2% / 53.4%
+   idle power       PASS     7.0% on quiet ports (27.0% with toggling buses)
+   IR total         PASS     2.43% (VSS 0.72% + 1.72%), limit 3%
+   flat timing      FAIL     func SS setup -41.8 ps, hold +12.8 ps; func FF
+                             +161.0 / +3.0 ps; shift SS +744.7 / +21.0 ps;
+                             shift FF +814.6 / +3.5 ps
+   ===============  =======  ===============================================
+
+Flat timing's misses are led by ``cell_ready[0]`` into the read enables
+of partition 0's cell buffer macros (-41.8 ps; 1,000 of 5,426 crossings,
+TNS -11.8 ns). The top delivers ``cell_ready`` to the far partition
+later than the partition's 500 ps input budget, which the partition's
+view assumes, so the hierarchical run cannot see it. The budget or the
+ready register's place has to change; neither was tried.
+
+7 Not run or not checked
+========================
+
+- No second ECO pass was run on the top for its 6 setup endpoints and
+  2 capacitance pins.
+- The ECO's slew repeater is still placed at a partition's centre.

@@ -121,6 +121,11 @@ yet (no global route means no overflow, no routing means no DRC count).
    2026-12-23  de5d36c     seg_cluster  detailed route    -28.8     -395      +0.5       --        0      --         2026-12-23_tenth_pass, 1
    2026-12-23  0c4f247     seg_cluster  ECO (repair)      -42.3     --        -7.0       --        0      --         2026-12-23_tenth_pass, 1 (extracted)
    2026-12-23  0c4f247     seg_cluster  sign-off, whole   -40.6     -589      -7.0       --        --     --         2026-12-23_tenth_pass, 3 (unfinished)
+   2026-12-23  e89b5f7     seg_port     sign-off, whole   +6.4      0         +7.3       --        0      9,656      2026-12-23_eleventh_pass, 2 (PASS, rebuild)
+   2026-12-23  47924c3     seg_cluster  global route      -23.7     -595      -3.3       0         --     --         2026-12-23_eleventh_pass, 4
+   2026-12-23  47924c3     seg_cluster  detailed route    -21.4     -491      -0.7       --        0      --         2026-12-23_eleventh_pass, 4
+   2026-12-23  47924c3     seg_cluster  ECO (repair)      -13.4     --        +3.0       --        0      --         2026-12-23_eleventh_pass, 4 (extracted)
+   2026-12-23  47924c3     seg_cluster  sign-off, whole   -14.8     -59       +3.0       --        0      --         2026-12-23_eleventh_pass, 5
    ==========  ==========  ===========  ================  ========  ========  =========  ========  =====  =========  ==================================
 
 The area column is the standard-cell area without macros. The partition

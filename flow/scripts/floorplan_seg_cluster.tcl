@@ -90,8 +90,8 @@ for {set k 0} {$k < 9} {incr k} {
 # chain at the top, as the top's own registers head the core_clk chains;
 # the clock tree stage balances its clock to the partitions' aux_clk
 # registers (hooks/seg_cluster_cts.tcl), and scan_stitch.tcl links it like
-# any other top scan flop. In function mode it loads a tie low and drives
-# only partition 0's scan input, which func does not time.
+# any other top scan flop. In function mode it loads a tie low, and its
+# path to partition 0's scan_in[8] stays timed at aux_clk's period.
 set aux_head [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] aux_scan_head]
 set aux_tie  [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L] aux_scan_head_tie]
 set aux_low  [odb::dbNet_create $block aux_scan_head_low]

@@ -281,9 +281,9 @@ set eco_threshold_passes   4
 set eco_slew_limit_ps      310
 set eco_setup_repair       1
 set eco_setup_passes       5
-# The router takes up the whole design again from its guides (see
-# eco.tcl): the touched nets alone left its first pass with 1,707,220
-# violations, on wires that the in-session extraction had reordered.
+# Only the touched nets keep their guides and are routed again (see
+# eco.tcl), now that the stage reads its parasitics from a file and leaves
+# the routed wires in their order.
 set eco_reroute            touched
 # Hold inside a block reads 4 to 6 ps worse in flat timing than alone,
 # so the block keeps 8 ps.

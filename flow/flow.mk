@@ -112,7 +112,8 @@ flow_openroad = @mkdir -p $($(1)_out)/reports $($(1)_out)/logs; \
 # The top is built on the routed partition's views, which route.mk writes
 # one corner a session, so its floorplan stamp follows them.
 seg_port_views        := $(FLOW_BUILD)/seg_port/abstract
-seg_cluster_abstracts := $(seg_port_views)/seg_port.lef $(seg_port_views)/seg_port.v $(seg_port_views)/seg_port.sdc \
+seg_cluster_abstracts := $(seg_port_views)/seg_port.lef $(seg_port_views)/seg_port.v \
+                         $(foreach mode,func shift,$(seg_port_views)/seg_port_$(mode).sdc) \
                          $(foreach corner,slow fast typical,$(seg_port_views)/seg_port_$(corner).lib \
                                                             $(seg_port_views)/seg_port_$(corner).spef)
 
@@ -129,6 +130,7 @@ flow: seg_port-place seg_cluster-place
 # It reads whatever placement the build holds, and fails without one.
 check-floorplan:
 	$(FLOW_PYTHON) scripts/check_floorplan.py seg_port --stage 4_global_place --build $(FLOW_BUILD)
+	$(FLOW_PYTHON) scripts/check_floorplan.py seg_cluster --stage 4_global_place --build $(FLOW_BUILD)
 
 # The partition through global placement, then the flow's own checks of the
 # placed database: constraints, macros, supplies, floorplan and scan. Under

@@ -39,6 +39,7 @@ TARGETS = {
         ],
         "centred": None,
         "chains": (8, 1),
+        "channel": 12.0,
     },
 }
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -86,6 +87,7 @@ def read_def(path):
     design = {"components": {}, "pins": {}, "nets": {}, "special": [], "rows": []}
     with open(path) as file:
         text = file.read()
+    design["name"] = re.search(r"^DESIGN (\S+)", text, re.M).group(1)
     design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = tuple(int(value) for value in die.groups())
@@ -193,6 +195,19 @@ def check_macros(design, settings, sizes):
             if 0 < distance < 2 * units:
                 fail(f"macro {short}: {distance / units:.3f} um off the {edge} core edge, neither flush nor clear")
     halo = round(float(settings.get("macro_halo", 0)) * units)
+
+    # plain channels between neighbouring partitions
+    if "channel" in TARGETS[design["name"]]:
+        limit = TARGETS[design["name"]]["channel"]
+        row = sorted((box for box in boxes.values() if box[0] == "seg_port"), key=lambda box: box[3])
+        if len(row) < 2:
+            fail(f"channels: {len(row)} partitions placed")
+        for left, right in zip(row, row[1:]):
+            channel = (right[3] - left[5]) / units
+            if channel > limit:
+                fail(f"channels: {channel:.3f} um between partitions at x {left[3] / units:.3f} and {right[3] / units:.3f} um, over {limit} um")
+        if len(row) >= 2:
+            print(f"channels: {len(row) - 1} between partitions, widest {max((b[3] - a[5]) / units for a, b in zip(row, row[1:])):.3f} um")
 
     # Rows are cut around each macro's halo, which keeps the legalizer out.
     row_ys = sorted({row[1] for row in design["rows"]})

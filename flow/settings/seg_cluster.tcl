@@ -17,17 +17,18 @@ set abstract_blocks       {seg_port}
 # ---------------------------------------------------------------------------
 # floorplan
 # ---------------------------------------------------------------------------
-# Six partitions of 133.056 x 250.56 um stand in a row with 12.096 um
-# channels, over an 8.64 um strip for the receive buffers and under a
-# 90.72 um band for the crossbar. Every size is a multiple of 0.432 um in x
-# and 2.16 um in y, so partition pins land on the top's tracks. The west
-# and east margins hold rows for the buffers on the links to the chain pins
-# of the outer partitions, which face those edges.
+# Six partitions of 133.056 x 250.56 um stand in a row with 11.664 um
+# channels (27 sites, under the 12 um limit), over an 8.64 um strip for the
+# receive buffers and under a 90.72 um band for the crossbar. Every size is
+# a multiple of 0.432 um in x and 2.16 um in y, so partition pins land on
+# the top's tracks. The west margin of 11.664 um and the east margin of
+# 11.232 um hold rows for the buffers on the links to the chain pins of the
+# outer partitions, which face those edges.
 set partition_count       6
 set partition_width       133.056
 set partition_height      250.56
-set partition_channel     12.096
-set side_margin           10.368
+set partition_channel     11.664
+set side_margin           11.664
 set receive_strip         8.64
 set crossbar_band         90.72
 set core_width            879.552

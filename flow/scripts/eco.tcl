@@ -123,11 +123,27 @@ proc next_size {master ladder} {
     }
     return ""
 }
+# A macro's or partition's pin is taken where its shapes lie, a cell's at
+# the cell's centre.
+proc pin_place {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+            set box [$iterm getBBox]
+        }
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2000.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2000.0}]
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
 set slew_upsized {}
 set slew_unsized {}
-if {[info exists eco_slew_ladder] && [info commands slow_nets] ne ""} {
+if {[info exists eco_slew_ladder] && [info commands repair_nets] ne ""} {
     for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
-        set nets [slow_nets $eco_slew_limit_ps]
+        set nets [repair_nets $eco_slew_limit_ps]
         if {![llength $nets]} {
             break
         }
@@ -162,7 +178,7 @@ if {[info exists eco_slew_ladder] && [info commands slow_nets] ne ""} {
     # it off any macro, and its nets are routed again with the touched ones.
     set slew_repeaters {}
     if {[info exists eco_slew_repeater] && $eco_slew_repeater ne ""} {
-        foreach net [slow_nets $eco_slew_limit_ps] {
+        foreach net [repair_nets $eco_slew_limit_ps] {
             set driver ""
             set loads  {}
             foreach iterm [$net getITerms] {
@@ -175,8 +191,8 @@ if {[info exists eco_slew_ladder] && [info commands slow_nets] ne ""} {
             if {$driver eq "" || ![llength $loads] || [on_clock_network [$driver getInst]]} {
                 continue
             }
-            lassign [pin_centroid [list $driver]] driver_x driver_y
-            lassign [pin_centroid $loads] load_x load_y
+            lassign [pin_place [list $driver]] driver_x driver_y
+            lassign [pin_place $loads] load_x load_y
             set middle [list [expr {($driver_x + $load_x) / 2.0}] [expr {($driver_y + $load_y) / 2.0}]]
             set repeater [buffer_loads [free_name slew_repeater] $eco_slew_repeater $middle $loads]
             dict set slew_repeaters [$repeater getName] [$net getName]
@@ -184,7 +200,7 @@ if {[info exists eco_slew_ladder] && [info commands slow_nets] ne ""} {
                 {*}$middle [llength $loads]]
         }
     }
-    set slew_left [llength [slow_nets $eco_slew_limit_ps]]
+    set slew_left [llength [repair_nets $eco_slew_limit_ps]]
     dict for {name master} $slew_upsized {
         puts "slew upsized: $name $master"
     }

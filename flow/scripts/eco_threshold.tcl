@@ -167,6 +167,43 @@ proc slow_nets {limit_ps} {
     return [dict values $nets]
 }
 
+# A driver over its Liberty capacitance limit is repaired as a slew miss
+# is, by a size up or a repeater, though its slew may pass.
+proc heavy_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set block [ord::get_db_block]
+    set nets {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        if {[$block findBTerm $name] ne "NULL"} {
+            continue
+        }
+        set slash [string last / $name]
+        set inst  [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+        set iterm NULL
+        if {$slash > 0 && $inst ne "NULL"} {
+            set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "heavy_nets: no driver pin $name"
+        }
+        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+    return [dict values $nets]
+}
+
+proc repair_nets {limit_ps} {
+    set nets {}
+    foreach net [concat [slow_nets $limit_ps] [heavy_nets]] {
+        dict set nets [$net getName] $net
+    }
+    return [dict values $nets]
+}
+
 set slew_swaps 0
 foreach net [slow_nets $eco_slew_limit_ps] {
     foreach iterm [$net getITerms] {
@@ -189,6 +226,6 @@ foreach net [slow_nets $eco_slew_limit_ps] {
         incr slew_swaps
     }
 }
-set slew_left [llength [slow_nets $eco_slew_limit_ps]]
+set slew_left [llength [repair_nets $eco_slew_limit_ps]]
 puts "slew: $slew_swaps drivers swapped, $slew_left nets left over $eco_slew_limit_ps ps"
 set threshold_swaps [dict size $swapped]

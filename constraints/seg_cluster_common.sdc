@@ -31,13 +31,18 @@ if {$test_enable ne ""} {
 # ===========================================================================
 
 # PCIe controllers abut the south edge, fabric planes drive long repeated
-# wires to the north edge, and the chip's own tree drives the clocks.
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {core_clk aux_clk}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {core_rst_n aux_rst_n}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {rx*_data* rx*_hdr* rx*_valid rx*_sop rx*_eop rx*_tag_valid rx*_tag_id* rx*_tag_context*}]
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports fab*_credit]
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports cfg_rx_*]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {scan_en test_mode scan_in*}]
+# wires to the north edge, and the chip's own tree drives the clocks. A
+# session that writes the cluster's timing views sets writing_views and
+# leaves the drivers out, because write_timing_model adds the clock
+# driver's delay to every arc.
+if {![info exists ::writing_views] || !$::writing_views} {
+    set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {core_clk aux_clk}]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {core_rst_n aux_rst_n}]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {rx*_data* rx*_hdr* rx*_valid rx*_sop rx*_eop rx*_tag_valid rx*_tag_id* rx*_tag_context*}]
+    set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports fab*_credit]
+    set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports cfg_rx_*]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {scan_en test_mode scan_in*}]
+}
 
 set_load  3 [get_ports {rx*_cr_* rx*_tag_ready}]
 set_load 10 [get_ports {fab*_data* fab*_hdr* fab*_valid fab*_sop}]

@@ -96,32 +96,51 @@ route_adjustment_seg_cluster := 0.25
 route_bands_seg_cluster      := band:261.36:352.08
 
 # ---------------------------------------------------------------------------
-# routed partition views
+# hand-off views
 # ---------------------------------------------------------------------------
-# One session a corner, so that each view keeps its own clock-to-output.
-# The views follow a content stamp of what they read, as the stages do.
-$(FLOW_BUILD)/seg_port/stamps/views.hash: FORCE $(FLOW_BUILD)/seg_port/9_final.gds
-	@$(FLOW_PYTHON) $(flow_scripts)/stage_hash.py $@ --settings flow/settings/seg_port.tcl --section finish \
-	    --extra "$(FLOW_SDC_seg_port) $(FLOW_HOME)" $(flow_scripts)/load.tcl $(flow_scripts)/views.tcl \
-	    $(seg_port_sdc_files) $(FLOW_BUILD)/seg_port/9_final.odb
+# Both levels: LEF, netlist, Liberty and SPEF of each corner, and the SDC of
+# each sign-off mode. One session a corner, so that each view keeps its own
+# clock-to-output, and one a mode. The views follow a content stamp of what
+# they read, as the stages do.
+VIEW_CORNERS := slow fast typical
+VIEW_MODES   := func shift
 
-$(seg_port_views)/seg_port_%.lib $(seg_port_views)/seg_port_%.spef: $(FLOW_BUILD)/seg_port/stamps/views.hash
-	@mkdir -p $(@D) $(FLOW_BUILD)/seg_port/logs
-	$(seg_port_env) FLOW_CORNER=$* $(OPENROAD) -no_init -no_splash -exit $(flow_scripts)/views.tcl \
-	    > $(FLOW_BUILD)/seg_port/logs/views_$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/seg_port/logs/views_$*.log; exit 1; }
+define views_design
+$(1)_views      := $(FLOW_BUILD)/$(1)/abstract
+$(1)_view_files := $$($(1)_views)/$(1).lef $$($(1)_views)/$(1).v \
+                   $$(foreach mode,$(VIEW_MODES),$$($(1)_views)/$(1)_$$(mode).sdc) \
+                   $$(foreach corner,$(VIEW_CORNERS),$$($(1)_views)/$(1)_$$(corner).lib $$($(1)_views)/$(1)_$$(corner).spef)
 
-$(seg_port_views)/seg_port.lef $(seg_port_views)/seg_port.v $(seg_port_views)/seg_port.sdc: $(seg_port_views)/seg_port_slow.lib
+$(FLOW_BUILD)/$(1)/stamps/views.hash: FORCE $(FLOW_BUILD)/$(1)/9_final.gds
+	@$(FLOW_PYTHON) $(flow_scripts)/stage_hash.py $$@ --settings flow/settings/$(1).tcl --section finish \
+	    --extra "$(FLOW_SDC_$(1)) $(FLOW_HOME)" $(flow_scripts)/load.tcl $(flow_scripts)/views.tcl \
+	    $$($(1)_sdc_files) $(FLOW_BUILD)/$(1)/9_final.odb
+
+$$($(1)_views)/$(1)_%.lib $$($(1)_views)/$(1)_%.spef: $(FLOW_BUILD)/$(1)/stamps/views.hash
+	@mkdir -p $$(@D) $(FLOW_BUILD)/$(1)/logs
+	$$($(1)_env) FLOW_CORNER=$$* $(OPENROAD) -no_init -no_splash -exit $(flow_scripts)/views.tcl \
+	    > $(FLOW_BUILD)/$(1)/logs/views_$$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/views_$$*.log; exit 1; }
+
+$$(foreach mode,$(VIEW_MODES),$$($(1)_views)/$(1)_$$(mode).sdc): $$($(1)_views)/$(1)_%.sdc: $(FLOW_BUILD)/$(1)/stamps/views.hash
+	@mkdir -p $$(@D) $(FLOW_BUILD)/$(1)/logs
+	$$($(1)_env) FLOW_CORNER=slow FLOW_VIEW_MODE=$$* $(OPENROAD) -no_init -no_splash -exit $(flow_scripts)/views.tcl \
+	    > $(FLOW_BUILD)/$(1)/logs/views_$$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/views_$$*.log; exit 1; }
+
+$$($(1)_views)/$(1).lef $$($(1)_views)/$(1).v: $$($(1)_views)/$(1)_slow.lib
+
+.PHONY: $(1)-views
+$(1)-views: $$($(1)_view_files)
+endef
+
+$(foreach design,$(FLOW_DESIGNS),$(eval $(call views_design,$(design))))
 
 seg_cluster_gds_lefs  := $(abspath $(seg_port_views)/seg_port.lef)
 seg_cluster_gds_merge := $(FLOW_BUILD)/seg_port/9_final.gds
 
-.PHONY: seg_port-views
-seg_port-views: $(seg_cluster_abstracts)
-
 $(foreach design,$(FLOW_DESIGNS),$(eval $(call route_design,$(design))))
 
 .PHONY: views
-views: seg_port-views
+views: seg_port-views seg_cluster-views
 
 # ---------------------------------------------------------------------------
 # power grid variants

@@ -1,19 +1,34 @@
 # ===========================================================================
-# views.tcl : hand-off views of the routed partition, one corner
+# views.tcl : hand-off views of a routed design, one corner or mode
 # ===========================================================================
 # Each corner is written in a session of its own, since with several loaded
-# the fast view takes the slow clock-to-output. The SDC leaves out the
-# driving cells, which write_timing_model would add to every arc.
-set ::writing_views 1
+# the fast view takes the slow clock-to-output. The timing view's SDC leaves
+# out the driving cells, which write_timing_model would add to every arc.
+# A mode's SDC view is written from the mode's own file, drivers included.
+set mode ""
+if {[info exists ::env(FLOW_VIEW_MODE)]} {
+    set mode $::env(FLOW_VIEW_MODE)
+}
+set ::writing_views [expr {$mode eq ""}]
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 
 read_db $out/9_final.odb
 set ::clock_tree_built 1
+set views $out/abstract
+file mkdir $views
+
+# ---------------------------------------------------------------------------
+# constraints of one mode, as signed off
+# ---------------------------------------------------------------------------
+if {$mode ne ""} {
+    read_sdc $root/constraints/${design}_$mode.sdc
+    write_sdc -no_timestamp $views/${design}_$mode.sdc
+    exit
+}
+
 read_stage_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set corner $::env(FLOW_CORNER)
-set views  $out/abstract
-file mkdir $views
 
 # ---------------------------------------------------------------------------
 # parasitics
@@ -40,10 +55,9 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
 # ---------------------------------------------------------------------------
-# physical view, netlist and constraints
+# physical view and netlist
 # ---------------------------------------------------------------------------
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
     file copy -force $out/9_final.v $views/$design.v
-    write_sdc -no_timestamp $views/$design.sdc
 }

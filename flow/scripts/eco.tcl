@@ -14,6 +14,7 @@ set_propagated_clock [all_clocks]
 set reports $out/reports
 file mkdir $reports
 set block [ord::get_db_block]
+file delete -force $out/8_eco_swaps.txt
 
 # ---------------------------------------------------------------------------
 # parasitics
@@ -429,3 +430,31 @@ puts $file [format "%-24s %d"   cells               [llength [get_cells *]]]
 close $file
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# ---------------------------------------------------------------------------
+# threshold swaps on the final route
+# ---------------------------------------------------------------------------
+# The route after the repair costs the far crossbar paths a few ps, and a
+# swap moves no wire. The swaps that the final parasitics call for are
+# listed here, and the finish stage makes them on this stage's database,
+# since a session that has extracted must not write it.
+set final_swaps 0
+set file [open $out/8_eco_swaps.txt w]
+if {[info commands threshold_passes] ne "" && [sta::worst_slack -max] < $eco_setup_margin_ps} {
+    set before $swapped
+    threshold_passes $eco_threshold_passes
+    foreach name [dict keys $swapped] {
+        if {![dict exists $before $name]} {
+            puts $file "$name [[[$block findInst $name] getMaster] getName]"
+            incr final_swaps
+        }
+    }
+}
+close $file
+set file [open $reports/8_eco_figures.txt a]
+puts $file [format "%-24s %d"   final_swaps         $final_swaps]
+foreach {kind delay} {setup max hold min} {
+    set path_end [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+    puts $file [format "%-24s %.1f" final_${kind}_wns_ps [expr {[$path_end slack] * 1e12}]]
+}
+close $file

@@ -85,61 +85,67 @@ proc on_clock_network {inst} {
     return 0
 }
 
+# Passes of swaps on the failing paths, each weighed by the shortfall of
+# the paths that a cell is on. Swaps already made or taken back stay so.
+proc threshold_passes {passes} {
+    global swapped refused clocked eco_setup_margin_ps eco_hold_margin_ps
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set path_ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $eco_setup_margin_ps]
+        if {![llength $path_ends]} {
+            break
+        }
+        set weights {}
+        set candidates {}
+        foreach path_end $path_ends {
+            set need [expr {$eco_setup_margin_ps - [$path_end slack] * 1e12}]
+            foreach inst [path_data_insts $path_end] {
+                set name [$inst getName]
+                if {[dict exists $refused $name] || [slvt_master [$inst getMaster]] eq ""} {
+                    continue
+                }
+                if {[dict exists $clocked $name]} {
+                    continue
+                }
+                if {[on_clock_network $inst]} {
+                    dict set clocked $name 1
+                    continue
+                }
+                dict incr weights $name [expr {int(ceil($need * 1000))}]
+                dict set candidates $name $inst
+            }
+        }
+        set order [lsort -stride 2 -index 1 -integer -decreasing $weights]
+        set made 0
+        foreach {name weight} $order {
+            set inst   [dict get $candidates $name]
+            set master [$inst getMaster]
+            set setup_before [cell_slack_ps $inst slack_max]
+            set hold_before  [cell_slack_ps $inst slack_min]
+            swap_cell $inst [slvt_master $master]
+            set setup_after [cell_slack_ps $inst slack_max]
+            set hold_after  [cell_slack_ps $inst slack_min]
+            # A swap that gains nothing at the cell, or that takes a path
+            # through it under the hold margin, is taken back.
+            if {$setup_after <= $setup_before || ($hold_after < $eco_hold_margin_ps && $hold_after < $hold_before)} {
+                swap_cell $inst $master
+                dict set refused $name 1
+                continue
+            }
+            dict set swapped $name 1
+            incr made
+        }
+        puts [format "threshold pass %d: %d failing endpoints, %d swaps" $pass [llength $path_ends] $made]
+        if {!$made} {
+            break
+        }
+    }
+}
+
 set swapped {}
 set refused {}
 set clocked {}
-for {set pass 1} {$pass <= $eco_threshold_passes} {incr pass} {
-    set path_ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-        -slack_max $eco_setup_margin_ps]
-    if {![llength $path_ends]} {
-        break
-    }
-    # Each candidate is weighed by the shortfall of the paths that it is on.
-    set weights {}
-    set candidates {}
-    foreach path_end $path_ends {
-        set need [expr {$eco_setup_margin_ps - [$path_end slack] * 1e12}]
-        foreach inst [path_data_insts $path_end] {
-            set name [$inst getName]
-            if {[dict exists $refused $name] || [slvt_master [$inst getMaster]] eq ""} {
-                continue
-            }
-            if {[dict exists $clocked $name]} {
-                continue
-            }
-            if {[on_clock_network $inst]} {
-                dict set clocked $name 1
-                continue
-            }
-            dict incr weights $name [expr {int(ceil($need * 1000))}]
-            dict set candidates $name $inst
-        }
-    }
-    set order [lsort -stride 2 -index 1 -integer -decreasing $weights]
-    set made 0
-    foreach {name weight} $order {
-        set inst   [dict get $candidates $name]
-        set master [$inst getMaster]
-        set setup_before [cell_slack_ps $inst slack_max]
-        set hold_before  [cell_slack_ps $inst slack_min]
-        swap_cell $inst [slvt_master $master]
-        set setup_after [cell_slack_ps $inst slack_max]
-        set hold_after  [cell_slack_ps $inst slack_min]
-        # A swap that gains nothing at the cell, or that takes a path
-        # through it under the hold margin, is taken back.
-        if {$setup_after <= $setup_before || ($hold_after < $eco_hold_margin_ps && $hold_after < $hold_before)} {
-            swap_cell $inst $master
-            dict set refused $name 1
-            continue
-        }
-        dict set swapped $name 1
-        incr made
-    }
-    puts [format "threshold pass %d: %d failing endpoints, %d swaps" $pass [llength $path_ends] $made]
-    if {!$made} {
-        break
-    }
-}
+threshold_passes $eco_threshold_passes
 set threshold_swaps   [dict size $swapped]
 set threshold_refused [dict size $refused]
 puts [format "threshold swaps: %d made, %d taken back" $threshold_swaps $threshold_refused]

@@ -7,6 +7,31 @@ read_db $out/$::env(FLOW_ROUTED).odb
 set reports $out/reports
 
 # ---------------------------------------------------------------------------
+# threshold swaps of the ECO's final parasitics
+# ---------------------------------------------------------------------------
+# Each line names an instance and its SLVT master. The twin has the same
+# layout but for its implant, so no wire changes.
+set swaps $out/8_eco_swaps.txt
+if {$::env(FLOW_ROUTED) eq "8_eco" && [file exists $swaps]} {
+    set file [open $swaps]
+    set lines [split [string trim [read $file]] "\n"]
+    close $file
+    foreach line $lines {
+        if {$line eq ""} {
+            continue
+        }
+        set space  [string last " " $line]
+        set inst   [[ord::get_db_block] findInst [string range $line 0 [expr {$space - 1}]]]
+        set master [[ord::get_db] findMaster [string range $line [expr {$space + 1}] end]]
+        if {$inst eq "NULL" || $master eq "NULL"} {
+            error "finish: cannot make the swap '$line'"
+        }
+        $inst swapMaster $master
+    }
+    puts "finish: [llength $lines] threshold swaps of the ECO's final parasitics"
+}
+
+# ---------------------------------------------------------------------------
 # fill
 # ---------------------------------------------------------------------------
 # Fillers carry only the rails. Decap cells are left out, because cells

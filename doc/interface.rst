@@ -54,9 +54,11 @@ A reset of ``core_rst_n`` alone clears the whole core domain: receive
 FIFO, pipeline, every tag's valid bit, the context write queue, bypass
 register, residue write buffer, cell buffer free list, queues, sequence
 numbers, counters and registers. The SRAM contents are not cleared, and
-none is read before it is written again. While the reset is asserted no
-credit is returned, ``rx_tag_ready`` is low, and no cell or configuration
-response is issued. The controllers' receive sides, the transmit paths'
+none is read before it is written again. From the second rising edge of
+``core_clk`` after ``core_rst_n`` is asserted until E3, no credit is
+returned, ``rx_tag_ready`` is low, and no cell or configuration response
+is issued; the first edge still samples the outputs registered before the
+reset. This holds at the cluster's pins too (``fab<j>_*``, ``cfg_tx_*``). The controllers' receive sides, the transmit paths'
 tag ports, the fabric planes' receive sides and the configuration link
 partner are reset with the cluster, so a TLP, cell or packet cut by the
 reset is discarded at both ends. After the reset the controller starts
@@ -189,7 +191,8 @@ The design sorts TLPs into three kinds.
    ===============  ============================================  ============  ===========
 
 Every TLP's channel is ``TC_MAP[TC]`` (section 9). A completion's channel
-comes from its own TC, never from its tag's context.
+comes from its own TC, never from its tag's context. TLPs arrive without a
+digest (TD 0), and completions carry 8-bit tags (T9 and T8 zero).
 
 3.3 Credits
 -----------
@@ -228,7 +231,9 @@ and each returns one credit to the shared pool. The credit outputs come
 from registers.
 
 The credit loop is at most eight cycles, split between the two ends. A
-beat sampled at edge N, with the pipeline not stalled, returns its credit
+beat sampled at edge N, with the pipeline not stalled (whole-block writes
+and completions while every cell is taken in the cycle in which it is
+presented), returns its credit
 on ``rx_cr_*`` no later than the cycle that follows edge N+3. The
 controller must be able to send a beat on that credit so that it is
 sampled no later than edge N+8. Eight beat credits then sustain one beat
@@ -242,7 +247,8 @@ Dropped completions are slower. Each drop writes its tag's context back
 in the cycle after it (design specification, section 3.6), so a run of
 dropped 64-byte completions leaves the FIFO at about half a beat per
 cycle. Their credits, and those of the TLP right behind them, can return
-up to 12 edges after their beats were sampled, instead of 4.
+up to 12 edges after their beats were sampled, instead of 4. This holds
+for a drop with at most one other drop ahead of it in the receive FIFO.
 
 4 Tag context interface
 =======================
@@ -271,7 +277,7 @@ engine does not use the context SRAM.
 While the write queue is full, ``rx_tag_ready`` is low for at most four
 consecutive cycles once every TLP whose first beat was sampled at or
 before the edge that took the oldest queued write has returned its header
-credit. A completion that waits only for a context write of its own tag
+credit, counted from the cycle after that credit. A completion that waits only for a context write of its own tag
 returns its first credit in the cycle after the credit of the beat ahead
 of it.
 
@@ -321,11 +327,15 @@ received, whatever the byte enables or the lower address say.
    [14]      first       the cell's first byte is its TLP's first byte
    [15]      last        the cell's last byte is its TLP's last byte
    [27:16]   seq         sequence number of the cell in its channel
-   [32:28]   dw_offset   block doubleword of the cell's first doubleword
+   [32:28]   dw_offset   block doubleword of the cell's first doubleword, 0 in
+                         a header-only cell
    [38:33]   dw_count    doublewords carried, 0 to 32 (0: header only)
    [40:39]   kind        0 memory write, 1 completion, 2 other request
    [63:41]   --          zero
    ========  ==========  =====================================================
+
+For a completion cell, a byte's TLP is the received completion that
+carried it.
 
 ``seq`` counts the cells issued on a channel, both classes together, from
 zero after reset, wrapping at 4096. The far end restores the channel's
@@ -333,7 +343,8 @@ order from it, because the cells of one channel can take different planes.
 
 The cell TLP header is a well-formed TLP header for exactly the bytes that
 the cell carries, in the layout of section 3.2, as detailed below.
-Fields not named below are copied from the received header.
+Fields not named below are copied from the received header, and so is
+DW3 of a 3DW header.
 
 5.2 Memory writes
 -----------------
@@ -380,7 +391,9 @@ expected (``remaining``), starting at the context's ``count``.
 The bytes of a completion are ``4 * Length - LowerAddress[1:0]``, but no
 more than its Byte Count. After it, ``remaining`` falls by that number, to
 no less than zero. When it reaches zero the tag retires and is no longer
-valid.
+valid. When a completion has more bytes than remaining, the tag retires,
+and the Byte Count of its cells after the one in which remaining reaches
+zero is free.
 
 A completion is dropped and counted when:
 
@@ -410,9 +423,10 @@ would have sent for exactly that cell's bytes:
   tag's context. All else comes from the completion that supplied the
   cell's last byte.
 
-A completion without data (Type 01010, Fmt 000) ends its request: it
-passes as a header-only cell with its header unchanged, to the tag's
-``dest``, and the tag retires. For a tag that is not valid it is dropped
+A completion without data (Type 01010 or 01011, Fmt 000) ends its
+request: it passes as a header-only cell with its header unchanged, to the
+tag's ``dest``, and the tag retires, discarding any residue parked for
+it. For a tag that is not valid it is dropped
 and counted in ``DROP_TAG``.
 
 6 Ordering and issue
@@ -466,6 +480,8 @@ into the register at ``cfg_addr``. A read sampled at edge N returns
 and only then; ``cfg_rdata`` is zero in other cycles. Addresses are byte
 addresses of 64-bit registers, bits 2:0 are ignored, and unused addresses
 read zero and ignore writes. The top issues one access at a time.
+Accesses can come in consecutive cycles, and each sees the writes before
+it.
 
 9 Partition registers
 =====================
@@ -494,6 +510,10 @@ read zero and ignore writes. The top issues one access at a time.
    0x110          DROP_UNROUTED  RO      requests that hit no window
    0x118          DROP_LONG      RO      other requests with over 32 doublewords
    =============  =============  ======  ==============================================
+
+Bits that the table does not name read zero and ignore writes. A cell
+holds a free cell slot from its first write into the cell buffer until its
+beat 3 is on ``cell_*``.
 
 An address hits window w when the window is enabled and its 4 KB page
 lies between WIN_BASE and WIN_LIMIT, both included. The lowest hit window
@@ -568,7 +588,8 @@ after beat 3 with ``cell_pending`` reaches it one cycle after.
 
 A packet is one or two 64-bit words on ``cfg_rx_data`` with
 ``cfg_rx_valid``; ``cfg_rx_sop`` marks word 0. A read is one word and a
-write two.
+write two, whose data word may follow word 0 after any number of idle
+cycles.
 
 .. table:: Packet word 0
 
@@ -600,7 +621,9 @@ is discarded and counted in ``CFG_DISCARD``. A read response starts no
 later than 12 cycles after the request's word 0 when the queue was empty.
 
 The order between a configuration write and traffic is given in section 9.
-A read and a write to one register are served in arrival order.
+An access whose last word is sampled at edge N, with the queue empty,
+reaches the partition's bus at edge N+3, from which section 9 counts. A
+read and a write to one register are served in arrival order.
 
 .. table:: seg_cluster registers (target 8)
 
@@ -612,6 +635,9 @@ A read and a write to one register are served in arrival order.
    0x010 + 8j     CREDIT        RO      [15:0] credit count of plane j
    =============  ============  ======  =========================================
 
+Bits 2:0 of the address are ignored, other addresses read zero, and writes
+to target 8 change nothing.
+
 13 Idle
 =======
 
@@ -622,7 +648,8 @@ closes the unit-level clock gates. The activity level is held for 63 core
 cycles after the last event and crosses two synchronizers each way, so
 idle starts up to ten aux cycles later than ``IDLE_LIMIT`` alone gives. A
 configuration access is activity too, so STATUS bit 0 reads 1 when the
-partition was idle up to the access. Idle
+partition was idle up to the access. A read sampled one or two edges after
+a beat, context write or cell event may still return 1. Idle
 changes no behaviour at the ports: a beat that arrives in idle is accepted
 in the same cycle, and the first cell after idle leaves with the same
 latency as any other.

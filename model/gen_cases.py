@@ -1107,8 +1107,21 @@ C1_TAG = 0x21
 C2_TAG = 0x42
 C5_TAG = 0x63
 FENCE_TAG = 0x33
+REUSE_PARK_TAG = 0xAD
 STALL_FILLERS = 60
 STALL_HOLD = 300
+
+# At DESCRIPTOR_DEPTH 2 the stalled cluster takes 52 writes of 128 bytes
+# and three beats of the next, so 54 leave one write and the completion in
+# the receive FIFO. Each further descriptor takes one more write.
+TIMEOUT_WRITES = 54
+
+# A completion timeout is at least 50 us (56,250 cycles), which is past the
+# bench's 40,000-cycle watchdog. Cells in the buffer keep the stalled
+# partition out of idle, and it keeps no time for a tag, so 5 us stands in.
+TIMEOUT_CYCLES = 5625
+TIMEOUT_REQUEST_GAP = 1125
+TIMEOUT_RELEASE = 100
 
 
 def start_case(t, name, port):
@@ -1239,6 +1252,48 @@ def c5_case(t, name, port, delay):
     end_case(t, port, phase)
 
 
+def c2_reuse_case(t, name, port):
+    """A request whose first completion parked the lower half of a block is
+    abandoned, and its tag is written again in the cycle after that beat.
+    The new request parks a lower half of its own at once and merges it,
+    so the merge must take the new residue and none of the old."""
+    phase = start_case(t, name, port)
+    t.tag(port, REUSE_PARK_TAG, case_context(port, 0xC8, 512, 40))
+    abandoned = case_completion(t, port, REUSE_PARK_TAG, 40, 512, 24, gap=1)
+    t.tag(port, REUSE_PARK_TAG, case_context(port, 0xC9, 128, 0), tlp_dep=abandoned)
+    case_completion(t, port, REUSE_PARK_TAG, 0x00, 128, 64)
+    case_completion(t, port, REUSE_PARK_TAG, 0x40, 64, 64)
+    end_case(t, port, phase)
+
+
+def c2_timeout_case(t, name, port):
+    """A completion that parks waits in the receive FIFO behind 128-byte
+    writes while the planes hold their credits. Its request times out, the
+    tag is written again and the new request's two 64-byte completions are
+    sent, all before the planes release. The merged cell must carry none of
+    the timed-out request's bytes."""
+    phase = start_case(t, name, port)
+
+    # the completion's beat follows the writes' beats
+    stall = 4 * TIMEOUT_WRITES + TIMEOUT_CYCLES
+    t.plane_hold(stall + TIMEOUT_REQUEST_GAP + TIMEOUT_RELEASE)
+    for n in range(TIMEOUT_WRITES):
+        t.tlp(port, m.write_header(0x8000 + 0x80 * n, 32, tc=0, reqid=0x0100 + port))
+    t.tag(port, REUSE_PARK_TAG, case_context(port, 0xD0, 512, 52))
+    parked = case_completion(t, port, REUSE_PARK_TAG, 52, 512, 12)
+    t.release(phase)
+    t.wait(stall)
+
+    # one write and the parking completion stopped in the receive FIFO
+    t.control(REC_BEATS, flags=port, arg=5, arg2=2)
+    phase = t.new_phase()
+    t.tag(port, REUSE_PARK_TAG, case_context(port, 0xD1, 128, 0), tlp_dep=parked, held=True,
+          stalled=True)
+    case_completion(t, port, REUSE_PARK_TAG, 0x00, 128, 64, gap=TIMEOUT_REQUEST_GAP)
+    case_completion(t, port, REUSE_PARK_TAG, 0x40, 64, 64)
+    end_case(t, port, phase)
+
+
 def engine_cases(t):
     for delay in range(1, 13):
         c1_case(t, "c1_rewrite_d%02d" % delay, delay % 6, delay, False)
@@ -1256,6 +1311,8 @@ def engine_cases(t):
     c2_stale_case(t, "c2_stale_buffer", 4, False)
     for delay in range(1, 5):
         c5_case(t, "c5_reuse_d%d" % delay, delay, delay)
+    c2_reuse_case(t, "c2_reuse_abandoned", 0)
+    c2_timeout_case(t, "c2_reuse_timeout", 0)
     t.wait_quiet()
     residue_cases(t)
 

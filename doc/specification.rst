@@ -279,6 +279,14 @@ chosen. Because every drain loads the bypass register, a completion that waits i
 leaves decode in the cycle of the drain and takes the new context from the
 bypass register without a read. A context write also removes a residue of
 its tag from the write buffer, so a reused tag never sees a stale copy.
+Its drain ends the tag's previous request, so every write-buffer entry of
+the tag that no completion holds, filling or whole, is cleared, and a park
+of the tag still in the engine stage or a realigner stage is marked
+discarded: its lower beat takes no entry, and no later completion waits
+for it or claims it. A park that a merge has already claimed goes on,
+which is always the oldest park of the tag in flight. The drain waits for
+none of this, so the 19-cycle drain bound above and the ``rx_tag_ready``
+bound hold.
 
 A completion at block offset 64 whose park is still ahead of it, in the
 engine stage or the two realigner stages, claims the buffer entry that
@@ -1112,7 +1120,8 @@ The partition's outline is near 2:1 (1.88:1). With the freeze's synthesis
 the first outline, 257.04 um high, started at 44.2% utilization, so the
 core was cut by five rows to start at 46% (``scripts/utilization.py`` on
 the floorplan).
-The top's core holds six partitions with five 12.096 um channels and two
-10.368 um side margins in its width, and the 8.64 um receive strip, the
-partitions and the 90.72 um crossbar band in its height.
+The top's core holds six partitions with five 11.664 um channels (27
+sites), an 11.664 um west margin and an 11.232 um east margin in its
+width, and the 8.64 um receive strip, the partitions and the 90.72 um
+crossbar band in its height.
 

@@ -37,6 +37,9 @@ module seg_cpl_engine (
     input  logic [7:0]   stage1_park_tag,
     input  logic         stage2_park,
     input  logic [7:0]   stage2_park_tag,
+    output logic         engine_discard,
+    output logic         stage1_discard_set,
+    output logic         stage2_discard_set,
     input  logic         merge_done,
     input  logic         park_valid,
     input  logic         park_half,
@@ -362,9 +365,12 @@ module seg_cpl_engine (
     logic         engine_same_tag;
     logic         engine_parks;
     logic         park_ahead;
+    logic         claim_valid;
+    logic [7:0]   claim_tag;
+    logic         park_discarded;
 
     assign engine_same_tag = engine_busy && (engine_tag == decode_tag);
-    assign engine_parks    = !fresh && held_park;
+    assign engine_parks    = !fresh && held_park && !park_discarded;
     assign park_ahead      = (engine_same_tag && engine_parks)
                            || (stage1_park && (stage1_park_tag == decode_tag))
                            || (stage2_park && (stage2_park_tag == decode_tag))
@@ -375,11 +381,46 @@ module seg_cpl_engine (
     assign pin_forward     = take && decode_candidate && (lookup_hit || park_ahead);
     assign pin_fetch       = take && decode_candidate && !lookup_hit && !park_ahead;
 
+    // ------------------------------------------------------------------------
+    // Parks of a request ended by a context write
+    // ------------------------------------------------------------------------
+    // A drain ends the tag's previous request, so a park of that tag still in
+    // the engine or the realigner can only be one that no completion will
+    // merge, unless a merge has claimed it. The claim is always on the oldest
+    // such park, so that one goes on and every later one is discarded.
+    logic drain_stage2;
+    logic drain_stage1;
+    logic drain_engine;
+    logic drain_claimed;
+    logic engine_discard_set;
+
+    assign drain_stage2  = queue_drain && stage2_park && (stage2_park_tag == queue_tag);
+    assign drain_stage1  = queue_drain && stage1_park && (stage1_park_tag == queue_tag);
+    assign drain_engine  = queue_drain && engine_busy && engine_parks && (engine_tag == queue_tag);
+    assign drain_claimed = claim_valid && (claim_tag == queue_tag);
+
+    assign stage2_discard_set = drain_stage2 && !drain_claimed;
+    assign stage1_discard_set = drain_stage1 && !(drain_claimed && !drain_stage2);
+    assign engine_discard_set = drain_engine && !(drain_claimed && !drain_stage2 && !drain_stage1);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            park_discarded <= 1'b0;
+        end else if (take) begin
+            park_discarded <= 1'b0;
+        end else if (engine_discard_set) begin
+            park_discarded <= 1'b1;
+        end
+    end
+
+    assign engine_discard = park_discarded || engine_discard_set;
+
     seg_residue_buffer u_residue_buffer (
         .clk            (clk),
         .reset          (reset),
         .park_valid     (park_valid),
         .park_half      (park_half),
+        .park_discard   (stage2_discard_set && !park_half),
         .park_tag       (stage2_park_tag),
         .park_data      (park_data),
         .park_ready     (park_ready),
@@ -390,6 +431,8 @@ module seg_cpl_engine (
         .park_ahead     (park_ahead),
         .fetch_ok       (fetch_ok),
         .pinned_any     (pinned_any),
+        .claim_valid    (claim_valid),
+        .claim_tag      (claim_tag),
         .pin_forward    (pin_forward),
         .pin_fetch      (pin_fetch),
         .fetch_data     (residue_read_data),

@@ -189,6 +189,9 @@ module seg_ingress (
     logic [7:0]   stage1_park_tag;
     logic         stage2_park;
     logic [7:0]   stage2_park_tag;
+    logic         engine_discard;
+    logic         stage1_discard_set;
+    logic         stage2_discard_set;
     logic         merge_done;
     logic         park_valid;
     logic         park_half;
@@ -227,6 +230,9 @@ module seg_ingress (
         .stage1_park_tag      (stage1_park_tag),
         .stage2_park          (stage2_park),
         .stage2_park_tag      (stage2_park_tag),
+        .engine_discard       (engine_discard),
+        .stage1_discard_set   (stage1_discard_set),
+        .stage2_discard_set   (stage2_discard_set),
         .merge_done           (merge_done),
         .park_valid           (park_valid),
         .park_half            (park_half),
@@ -348,6 +354,7 @@ module seg_ingress (
         .lane_valid            (lane_valid),
         .emit_kill             (emit_kill),
         .emit_park             (emit_park),
+        .emit_discard          (engine_discard),
         .emit_merge            (emit_merge),
         .emit_beat             (emit_beat),
         .emit_tag              (emit_tag),
@@ -369,6 +376,8 @@ module seg_ingress (
         .stage2_park           (stage2_park),
         .stage1_park_tag       (stage1_park_tag),
         .stage2_park_tag       (stage2_park_tag),
+        .stage1_discard_set    (stage1_discard_set),
+        .stage2_discard_set    (stage2_discard_set),
         .park_valid            (park_valid),
         .park_half             (park_half),
         .park_data             (park_data),

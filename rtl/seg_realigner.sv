@@ -14,6 +14,7 @@ module seg_realigner (
     input  logic [7:0]   lane_valid,
     input  logic         emit_kill,
     input  logic         emit_park,
+    input  logic         emit_discard,
     input  logic         emit_merge,
     input  logic [1:0]   emit_beat,
     input  logic [7:0]   emit_tag,
@@ -37,6 +38,8 @@ module seg_realigner (
     output logic         stage2_park,
     output logic [7:0]   stage1_park_tag,
     output logic [7:0]   stage2_park_tag,
+    input  logic         stage1_discard_set,
+    input  logic         stage2_discard_set,
     output logic         park_valid,
     output logic         park_half,
     output logic [255:0] park_data,
@@ -99,6 +102,7 @@ module seg_realigner (
     logic                        stage1_valid;
     logic [255:0]                stage1_data;
     logic                        stage1_park_beat;
+    logic                        stage1_discard;
     logic                        stage1_merge;
     logic [1:0]                  stage1_beat;
     logic [7:0]                  stage1_tag;
@@ -108,6 +112,7 @@ module seg_realigner (
     logic                        stage2_valid;
     logic [255:0]                stage2_data;
     logic                        stage2_park_beat;
+    logic                        stage2_discard;
     logic [1:0]                  stage2_beat;
     logic [7:0]                  stage2_tag;
     logic [DESCRIPTOR_WIDTH-1:0] stage2_descriptor;
@@ -127,6 +132,19 @@ module seg_realigner (
         end
     end
 
+    // A park beat marked discarded belongs to a request that a context write
+    // of its tag has ended. Its lower beat takes no buffer entry, and no
+    // later completion waits for it.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            stage1_discard <= 1'b0;
+        end else if (emit && stage1_ready) begin
+            stage1_discard <= emit_park && emit_discard;
+        end else if (stage1_discard_set) begin
+            stage1_discard <= 1'b1;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (emit && stage1_ready) begin
             stage1_data       <= masked;
@@ -139,7 +157,7 @@ module seg_realigner (
     end
 
     assign merge_done      = stage1_move && stage1_merge && stage1_beat[0];
-    assign stage1_park     = stage1_valid && stage1_park_beat;
+    assign stage1_park     = stage1_valid && stage1_park_beat && !stage1_discard;
     assign stage1_park_tag = stage1_tag;
 
     // ------------------------------------------------------------------------
@@ -154,6 +172,16 @@ module seg_realigner (
     end
 
     always_ff @(posedge clk) begin
+        if (reset) begin
+            stage2_discard <= 1'b0;
+        end else if (stage1_move) begin
+            stage2_discard <= stage1_discard || stage1_discard_set;
+        end else if (stage2_discard_set) begin
+            stage2_discard <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
         if (stage1_move) begin
             stage2_data       <= stage1_merge ? residue_data[{stage1_beat[0], 8'd0} +: 256] : stage1_data;
             stage2_park_beat  <= stage1_park_beat;
@@ -163,9 +191,9 @@ module seg_realigner (
         end
     end
 
-    assign stage2_park     = stage2_valid && stage2_park_beat;
+    assign stage2_park     = stage2_valid && stage2_park_beat && !stage2_discard;
     assign stage2_park_tag = stage2_tag;
-    assign park_valid      = stage2_park;
+    assign park_valid      = stage2_valid && stage2_park_beat && !(stage2_discard && !stage2_beat[0]);
     assign park_half       = stage2_beat[0];
     assign park_data       = stage2_data;
 

@@ -6,6 +6,7 @@ module seg_residue_buffer (
     input  logic         reset,
     input  logic         park_valid,
     input  logic         park_half,
+    input  logic         park_discard,
     input  logic [7:0]   park_tag,
     input  logic [255:0] park_data,
     output logic         park_ready,
@@ -16,6 +17,8 @@ module seg_residue_buffer (
     input  logic         park_ahead,
     output logic         fetch_ok,
     output logic         pinned_any,
+    output logic         claim_valid,
+    output logic [7:0]   claim_tag,
     input  logic         pin_forward,
     input  logic         pin_fetch,
     input  logic [511:0] fetch_data,
@@ -59,8 +62,7 @@ module seg_residue_buffer (
     logic [1:0]         release_slot;
     logic [1:0]         consume_slot;
     logic               pinned_index;
-    logic               claim_valid;
-    logic [7:0]         claim_tag;
+    logic               park_take;
     logic               claim_new;
     logic               claim_now;
     logic               claim_taken;
@@ -87,13 +89,17 @@ module seg_residue_buffer (
     // Allocation
     // ------------------------------------------------------------------------
     // parking takes the lowest free entry, a fetch the highest
+    // A park that a context write of its tag discards in this cycle takes no
+    // entry. Ready and fetch_ok still count it, because the drain decision
+    // depends on them through decode.
     assign park_allocate = park_valid && !park_half;
+    assign park_take     = park_allocate && !park_discard;
     assign park_ready    = park_half || (|free);
     assign park_slot     = free[0] ? 2'b01 : (free[1] ? 2'b10 : 2'b00);
     assign park_fill     = (park_valid && park_half) ? filling : 2'b00;
     assign fetch_ok      = (free == 2'b11) || ((free != 2'b00) && !park_allocate);
     assign fetch_slot    = free[1] ? 2'b10 : 2'b01;
-    assign allocate_hit  = park_allocate && (park_tag == lookup_tag);
+    assign allocate_hit  = park_take && (park_tag == lookup_tag);
     assign forward_slot  = lookup_filling ? filling_hit
                          : (allocate_hit ? park_slot : (park_ahead ? 2'b00 : (hit[1] ? 2'b10 : 2'b01)));
 
@@ -104,7 +110,7 @@ module seg_residue_buffer (
     // pinned like a buffered one. A release before the lower beat arrives
     // withdraws the claim.
     assign claim_new   = pin_forward && park_ahead && !lookup_filling && !allocate_hit;
-    assign claim_taken = park_allocate && claim_valid && (park_tag == claim_tag);
+    assign claim_taken = park_take && claim_valid && (park_tag == claim_tag);
     assign claim_now   = claim_taken && !release_pin;
 
     always_ff @(posedge clk) begin
@@ -142,8 +148,9 @@ module seg_residue_buffer (
 
     always_comb begin
         for (int e = 0; e < 2; e++) begin
-            clear_slot[e]   = dirty[e] && !pinned[e]
-                            && ((clear_valid && (tag[e] == clear_tag)) || (park_allocate && (tag[e] == park_tag)));
+            clear_slot[e]   = !pinned[e]
+                            && ((clear_valid && (dirty[e] || filling[e]) && (tag[e] == clear_tag))
+                                || (dirty[e] && park_take && (tag[e] == park_tag)));
             release_slot[e] = release_pin && pinned[e];
             consume_slot[e] = consume_pin && pinned[e];
         end
@@ -166,18 +173,19 @@ module seg_residue_buffer (
                 if ((writeback && writeback_slot[e]) || clear_slot[e] || consume_slot[e]
                     || (release_slot[e] && fetched[e])) begin
                     used[e]    <= 1'b0;
+                    filling[e] <= 1'b0;
                     dirty[e]   <= 1'b0;
                     pinned[e]  <= 1'b0;
                     fetched[e] <= 1'b0;
                 end else if (release_slot[e]) begin
                     pinned[e] <= 1'b0;
                 end
-                if (park_allocate && park_slot[e]) begin
+                if (park_take && park_slot[e]) begin
                     used[e]    <= 1'b1;
                     filling[e] <= 1'b1;
                     pinned[e]  <= claim_now;
                 end
-                if (park_fill[e]) begin
+                if (park_fill[e] && !clear_slot[e]) begin
                     filling[e] <= 1'b0;
                     dirty[e]   <= 1'b1;
                 end

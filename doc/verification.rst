@@ -31,8 +31,13 @@ writes for each port, configuration accesses, and control records that
 release phases of traffic, wait for quiet, hold the planes' credits, reset
 a domain or run a measurement. A control record can also open a named
 case, whose errors are counted apart and reported at the end of the run.
-A run passes when its last line is ``BENCH PASS``. A watchdog ends every
-run at 40,000 cycles.
+Another marks a TLP that is sent only from a given ``DESCRIPTOR_DEPTH``
+up. The bench takes the depth from the ID register, read earlier in the
+run, and drops the cells of an unsent TLP from the expected ones, so that
+a stall reaches the same point at every depth from 2 to 8. A run passes
+when its last line is ``BENCH PASS``. A watchdog ends every run at
+100,000 cycles, about 25% above the longest run (the completion run,
+79,512 cycles at depth 8).
 
 The bench units are as follows.
 
@@ -170,8 +175,7 @@ held to idle for at least 800 cycles when the idle power window closes.
 Where no gate is watched (the sign-off bench, the mutant runs and the
 netlists), the bench prints one line saying so and checks nothing.
 
-The check passes on the frozen RTL. The cycles held to idle in each run
-are as follows.
+The check passes. The cycles held to idle in each run are as follows.
 
 .. table:: Cycles held to idle by ``make gate-idle``
 
@@ -181,7 +185,7 @@ are as follows.
    ``+test=workload``            0      0      0      0      0      0      2102
    ``+test=latency``             1494   1021   642    640    1035   1506   2622
    ``+test=cell_rate``           0      0      0      0      0      0      158
-   ``+test=completion +seed=3``  0      0      0      0      0      0      20694
+   ``+test=completion +seed=3``  0      56888  56888  56888  56888  56888  78556
    ``+test=tag_stress``          0      0      0      0      0      0      1294
    ``+test=config``              0      0      0      0      0      0      6744
    ``+test=errors +seed=5``      0      0      0      0      0      0      0
@@ -226,9 +230,13 @@ interface specification.
                                    256-byte writes at offset 0x20
    ``+test=completion +seed=3``    interleaved 64-byte split completions,            R2, R3, R4, R5, R23   4, 5.4
                                    alternating tags, completions before unaligned
-                                   writes, immediate tag reuse, and the named cases
+                                   writes, immediate tag reuse, the named cases
                                    C1, C2, C5, fence, residue and merge-behind-park
-                                   cases
+                                   cases, and the reuse of a tag whose abandoned
+                                   request left a parked residue, at once
+                                   (``c2_reuse_abandoned``) and behind stalled
+                                   planes after a 50 us completion timeout
+                                   (``c2_reuse_timeout``)
    ``+test=tag_stress``            context writes against completions on all ports,  R7, R22               4
                                    and the urgent drain of a full write queue
    ``+test=config``                reset values, every writable register, read-only  R8                    8, 9, 12
@@ -308,7 +316,8 @@ back-to-back drops of 64 bytes drain at about 0.5 beat per cycle.
 
 Each check added for the cases above was run once on a bad input in a
 scratch copy of the bench, the generator or the RTL, on the RTL before the
-turn-taking rule (commit ``861c3e0``), or on a mutant of the partition's
+turn-taking rule (commit ``861c3e0``) or before a context write discarded
+its tag's parks (commit ``e4b087a``), or on a mutant of the partition's
 draw (section 5), and failed as follows.
 
 .. table:: Bad inputs
@@ -354,6 +363,12 @@ draw (section 5), and failed as follows.
                              change of mutant 7 at the top                12 runs
    unit clock gates, idle    800 cycles in idle raised to 5000            partition 0: unit clock gates held to idle
    run                                                                    for 1280 cycles, expected at least 5000
+   ``c2_reuse_abandoned``    the RTL of ``e4b087a``                       data dword 0 is 00000000 expected e460cc6d
+   ``c2_reuse_timeout``      the RTL of ``e4b087a``, at depths 2 and 8    data dword 0 is 00000000 expected e06bcb59
+   TLPs marked for a depth   the ID register not read before the writes   DESCRIPTOR_DEPTH not read before TLP 2307,
+                             of ``c2_reuse_timeout``                      which depends on it
+   watchdog                  30,000 more cycles of wait in                watchdog: run longer than 100000 cycles
+                             ``c2_reuse_timeout``
    ========================  ===========================================  ============================================
 
 3 Test plan of the first ECO

@@ -35,6 +35,8 @@ import seg_model as m  # noqa: E402
 #   case       [247:240] port   [191:0] name, ASCII, first character on top
 #   control    [223:208] argument   [207:192] second argument
 #              [191:128] A   [127:64] B   [63:0] C
+#   depth      [247:240] port   [223:208] TLP sent only when the port's
+#              DESCRIPTOR_DEPTH is at least [207:192]
 # Expected cells, 384 bits a line, line 0 the count:
 #   [383:376] port   [375:368] channel   [367:360] class   [359:344] phase
 #   [343:328] TLP that completes the cell   [327:312] completion cell: posted
@@ -78,6 +80,7 @@ REC_PORT_RATE = 0x36
 REC_PLANE_DELAY = 0x37
 REC_CREDITS = 0x38
 REC_GATES_IDLE = 0x39
+REC_DEPTH = 0x3A
 
 READ_NO_RESPONSE = 1
 READ_OPTIONAL = 4
@@ -112,6 +115,7 @@ class Test:
 
     # record packing
     def control(self, kind, flags=0, phase=0, arg=0, arg2=0, a=0, b=0, c=0):
+        assert 0 <= arg < 1 << 16 and 0 <= arg2 < 1 << 16
         word = (kind << 248) | (flags << 240) | (phase << 224) | (arg << 208) | (arg2 << 192)
         word |= (a << 128) | (b << 64) | c
         self.records.append(word)
@@ -167,6 +171,9 @@ class Test:
         word |= context
         self.records.append(word)
         return index
+
+    def depth_only(self, port, tlp, depth):
+        self.control(REC_DEPTH, flags=port, arg=tlp, arg2=depth)
 
     def case(self, name, port):
         text = int.from_bytes(name.encode("ascii").ljust(24, b"\0"), "big")
@@ -1111,15 +1118,16 @@ REUSE_PARK_TAG = 0xAD
 STALL_FILLERS = 60
 STALL_HOLD = 300
 
-# At DESCRIPTOR_DEPTH 2 the stalled cluster takes 52 writes of 128 bytes
-# and three beats of the next, so 54 leave one write and the completion in
-# the receive FIFO. Each further descriptor takes one more write.
-TIMEOUT_WRITES = 54
+# The stalled cluster takes 50 + DESCRIPTOR_DEPTH writes of 128 bytes and
+# three beats of the next, so 52 + DESCRIPTOR_DEPTH writes leave the last
+# write and the completion in the receive FIFO. The writes past
+# 52 + MIN_DEPTH are sent only at the depths that take them.
+TIMEOUT_WRITES = 52
+MIN_DEPTH = 2
+MAX_DEPTH = 8
 
-# A completion timeout is at least 50 us (56,250 cycles), which is past the
-# bench's 40,000-cycle watchdog. Cells in the buffer keep the stalled
-# partition out of idle, and it keeps no time for a tag, so 5 us stands in.
-TIMEOUT_CYCLES = 5625
+# shortest completion timeout, 50 us
+TIMEOUT_CYCLES = 56250
 TIMEOUT_REQUEST_GAP = 1125
 TIMEOUT_RELEASE = 100
 
@@ -1274,11 +1282,20 @@ def c2_timeout_case(t, name, port):
     the timed-out request's bytes."""
     phase = start_case(t, name, port)
 
-    # the completion's beat follows the writes' beats
-    stall = 4 * TIMEOUT_WRITES + TIMEOUT_CYCLES
+    # the ID register gives the depth before the writes
+    t.cfg_read(port, m.REG_ID)
+    t.wait_cfg()
+
+    # At depths below MAX_DEPTH the last writes are not sent, so the wait
+    # from the completion's beat to the context write runs up to 24 cycles
+    # past TIMEOUT_CYCLES.
+    writes = TIMEOUT_WRITES + MAX_DEPTH
+    stall = 4 * writes + TIMEOUT_CYCLES
     t.plane_hold(stall + TIMEOUT_REQUEST_GAP + TIMEOUT_RELEASE)
-    for n in range(TIMEOUT_WRITES):
-        t.tlp(port, m.write_header(0x8000 + 0x80 * n, 32, tc=0, reqid=0x0100 + port))
+    for n in range(writes):
+        write = t.tlp(port, m.write_header(0x8000 + 0x80 * n, 32, tc=0, reqid=0x0100 + port))
+        if n >= TIMEOUT_WRITES + MIN_DEPTH:
+            t.depth_only(port, write, n - TIMEOUT_WRITES + 1)
     t.tag(port, REUSE_PARK_TAG, case_context(port, 0xD0, 512, 52))
     parked = case_completion(t, port, REUSE_PARK_TAG, 52, 512, 12)
     t.release(phase)

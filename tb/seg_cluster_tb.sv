@@ -246,6 +246,7 @@ module seg_cluster_tb;
     int            ready_wait [6];
     int            follow_gap [6];
     int            credit_delay [6];
+    int            descriptor_depth [6];
     logic          report_valid [6];
     int            report_tlp [6];
     int            report_gap [6];
@@ -268,6 +269,7 @@ module seg_cluster_tb;
             .released_phase (released_phase),
             .seed           (seed),
             .credit_delay   (credit_delay[i]),
+            .descriptor_depth (descriptor_depth[i]),
             .stalled        (plane_hold),
             .rx_data        (rx_data[i]),
             .rx_hdr         (rx_hdr[i]),
@@ -650,6 +652,7 @@ module seg_cluster_tb;
     int           queue_size [48];
     int           queue_next [48];
     int           cell_seen [MAX_CELLS];
+    bit           cell_skipped [MAX_CELLS];
     int           tlp_sop [MAX_TLPS];
     int           latency [MAX_TLPS];
     int           seq_next [6][4];
@@ -659,6 +662,7 @@ module seg_cluster_tb;
     int           posted_wait_worst;
     int           cells_checked;
     int           flushed_cells;
+    int           skipped_cells;
     int           tlp_gap [MAX_TLPS];
     int           tlp_wait [MAX_TLPS];
 
@@ -688,6 +692,10 @@ module seg_cluster_tb;
             queue_cells[q][queue_size[q]] = index;
             queue_size[q]++;
             cell_seen[index] = -1;
+            cell_skipped[index] = 0;
+        end
+        for (int p = 0; p < 6; p++) begin
+            descriptor_depth[p] = 0;
         end
         for (int t = 0; t < MAX_TLPS; t++) begin
             tlp_sop[t] = -1;
@@ -699,6 +707,7 @@ module seg_cluster_tb;
         posted_wait_worst = 0;
         cells_checked = 0;
         flushed_cells = 0;
+        skipped_cells = 0;
     end
 
     function automatic int queue_of(int index);
@@ -731,12 +740,41 @@ module seg_cluster_tb;
         reset_order();
     endfunction
 
+    // A write that the port's depth leaves unsent counts as issued right
+    // after the posted cell ahead of it, so the completions enqueued behind
+    // it in the model still wait for every posted cell that was sent.
+    function automatic void pass_skipped(int q);
+        while (queue_next[q] < queue_size[q] && cell_skipped[queue_cells[q][queue_next[q]]]) begin
+            if (q % 2 == 0) begin
+                posted_seen[q / 8][(q / 2) % 4]++;
+            end
+            queue_next[q]++;
+        end
+    endfunction
+
+    function automatic void skip_tlp(int port, int tlp, int depth);
+        int count;
+        count = 0;
+        for (int q = 8 * port; q < 8 * port + 8; q++) begin
+            for (int k = queue_next[q]; k < queue_size[q]; k++) begin
+                if (int'(cells[queue_cells[q][k]][343:328]) == tlp) begin
+                    cell_skipped[queue_cells[q][k]] = 1;
+                    count++;
+                end
+            end
+            pass_skipped(q);
+        end
+        skipped_cells += count;
+        $display("INFO port %0d: TLP %0d not sent at DESCRIPTOR_DEPTH %0d, %0d cells dropped from the expected", port, tlp,
+                 depth, count);
+    endfunction
+
     function automatic int cells_outstanding();
         int count;
         count = 0;
         for (int q = 0; q < 48; q++) begin
             for (int k = queue_next[q]; k < queue_size[q]; k++) begin
-                if (cell_phase(queue_cells[q][k]) <= released_phase) begin
+                if (cell_phase(queue_cells[q][k]) <= released_phase && !cell_skipped[queue_cells[q][k]]) begin
                     count++;
                 end
             end
@@ -925,6 +963,7 @@ module seg_cluster_tb;
             posted_mark[port][channel] = completion_seen[port][channel];
             posted_seen[port][channel]++;
         end
+        pass_skipped(queue);
 
         // latency from the TLP's first beat
         if (cells[index][304]) begin
@@ -1026,6 +1065,7 @@ module seg_cluster_tb;
                 end
                 if (response_request[55:52] < 4'd6 && response_request[51:48] == 4'd1 && response_request[11:3] == 9'd0) begin
                     $display("INFO port %0d DESCRIPTOR_DEPTH %0d", response_request[55:52], cfg_tx_data[15:12]);
+                    descriptor_depth[response_request[55:52]] = int'(cfg_tx_data[15:12]);
                 end
                 second_word = 0;
                 responses++;
@@ -1357,9 +1397,9 @@ module seg_cluster_tb;
 
     task automatic finish_run();
         case_summary();
-        if (errors == 0 && cells_checked + flushed_cells < cell_count) begin
-            fail($sformatf("%0d of %0d expected cells were never checked", cell_count - cells_checked - flushed_cells,
-                           cell_count));
+        if (errors == 0 && cells_checked + flushed_cells + skipped_cells < cell_count) begin
+            fail($sformatf("%0d of %0d expected cells were never checked",
+                           cell_count - cells_checked - flushed_cells - skipped_cells, cell_count));
         end
         begin
             int loop;
@@ -1748,6 +1788,17 @@ module seg_cluster_tb;
                 REC_GATES_IDLE: begin
                     require_gates_idle(int'(record[223:208]));
                 end
+                REC_DEPTH: begin
+                    int port;
+                    port = int'(record[247:240]);
+                    if (descriptor_depth[port] == 0) begin
+                        fail($sformatf("port %0d: DESCRIPTOR_DEPTH not read before TLP %0d, which depends on it", port,
+                                       int'(record[223:208])), 1);
+                    end
+                    if (descriptor_depth[port] < int'(record[207:192])) begin
+                        skip_tlp(port, int'(record[223:208]), descriptor_depth[port]);
+                    end
+                end
                 REC_TAG_STALLS: begin
                     for (int p = 0; p < 6; p++) begin
                         $display("INFO port %0d: %0d cycles of context writes held by rx_tag_ready", p, tag_stalls[p]);
@@ -1777,9 +1828,13 @@ module seg_cluster_tb;
     // -----------------------------------------------------------------------
     // Watchdog
     // -----------------------------------------------------------------------
+    // The completion run is the longest, about 79,500 cycles, of which
+    // 56,250 wait out a completion timeout.
+    localparam int WATCHDOG_CYCLES = 100000;
+
     always @(posedge core_clk) begin
-        if (cycle > 40000) begin
-            fail("watchdog: run longer than 40000 cycles");
+        if (cycle > WATCHDOG_CYCLES) begin
+            fail($sformatf("watchdog: run longer than %0d cycles", WATCHDOG_CYCLES));
             report_missing();
             $display("BENCH FAIL");
             $finish;

@@ -44,6 +44,7 @@ package seg_tb_pkg;
     localparam int REC_PLANE_DELAY  = 'h37;
     localparam int REC_CREDITS      = 'h38;
     localparam int REC_GATES_IDLE   = 'h39;
+    localparam int REC_DEPTH        = 'h3A;
 
     // TLP record flags
     localparam int FLAG_STRICT      = 160;

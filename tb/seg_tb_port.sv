@@ -12,6 +12,7 @@ module seg_tb_port #(
     input  int           released_phase,
     input  logic [31:0]  seed,
     input  int           credit_delay,
+    input  int           descriptor_depth,
     input  logic         stalled,
     output logic [255:0] rx_data,
     output logic [127:0] rx_hdr,
@@ -56,6 +57,7 @@ module seg_tb_port #(
     int           tag_next;
     bit           tag_accepted [MAX_RECORDS];
     bit           sop_seen [MAX_TLPS];
+    int           tlp_depth [MAX_TLPS];
 
     // credits held by the controller
     int           header_credits [3];
@@ -183,12 +185,17 @@ module seg_tb_port #(
         int count;
         $readmemh(stim_file(), records);
         count = int'(records[0]);
+        for (int tlp = 0; tlp < MAX_TLPS; tlp++) begin
+            tlp_depth[tlp] = 0;
+        end
         for (int index = 1; index <= count; index++) begin
             if (records[index][247:240] == 8'(PORT)) begin
                 if (records[index][255:248] == 8'(REC_TLP)) begin
                     tlp_list.push_back(index);
                 end else if (records[index][255:248] == 8'(REC_TAG)) begin
                     tag_list.push_back(index);
+                end else if (records[index][255:248] == 8'(REC_DEPTH)) begin
+                    tlp_depth[int'(records[index][223:208])] = int'(records[index][207:192]);
                 end
             end
         end
@@ -483,6 +490,11 @@ module seg_tb_port #(
                 rx_hdr <= filler[255:128];
             end
             if (since >= 2) begin
+                // writes for a deeper queue than this port's are not sent
+                while (!busy && tlp_next < tlp_list.size() && released(tlp_list[tlp_next])
+                       && descriptor_depth < tlp_depth[tlp_of(tlp_list[tlp_next])]) begin
+                    tlp_next++;
+                end
                 if (!busy && tlp_next < tlp_list.size()) begin
                     int index;
                     index = tlp_list[tlp_next];

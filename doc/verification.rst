@@ -265,6 +265,15 @@ interface specification.
                                    completions
    ==============================  ================================================  ====================  ============
 
+The runs are generated for ``DESCRIPTOR_DEPTH`` 2, the depth that is laid
+out, and ``make depth-sweep`` runs only the workload at depths 2 and 8. A
+copy of the RTL at depth 8 fails ``+test=long``: its stall groups 1 and 2
+find no TLP of 6 stopped inside for 16 cycles (longest 1). The cause was
+not examined; a deeper descriptor queue that takes more TLPs before the
+stall reaches them would give this. The
+completion run passes at every depth from 2 to 8. The other runs have
+not been run at other depths.
+
 2.2 Back pressure cases
 -----------------------
 

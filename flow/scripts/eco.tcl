@@ -235,6 +235,44 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     incr hold_cells $made
 }
 
+# A chain at a macro's pin starts at the macro's corner, since
+# chain_path_holds places it from the instance's box, and its first cell
+# then drives the wire along the macro's edge to the pin: on the layout of
+# 14b6460 an HB1xp67 took 142 ps to reach the cell buffer's ren_in from
+# cell_ready (-33.8 ps after the route). Every cell of such a chain moves
+# to the pin, and legalization below takes it out of the halo.
+foreach inst [$block getInsts] {
+    if {[dict exists $places [$inst getName]] || ![string match path_hold* [$inst getName]]} {
+        continue
+    }
+    set current $inst
+    set load    ""
+    while {$load eq ""} {
+        set next ""
+        foreach iterm [[[$current findITerm Y] getNet] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set owner [$iterm getInst]
+            if {![dict exists $places [$owner getName]] && [string match path_hold* [$owner getName]]} {
+                set next $owner
+            } else {
+                set load $iterm
+            }
+        }
+        if {$load eq "" && $next eq ""} {
+            break
+        }
+        if {$load eq ""} {
+            set current $next
+        }
+    }
+    if {$load ne "" && [[[$load getInst] getMaster] getType] eq "BLOCK"} {
+        lassign [pin_place [list $load]] x y
+        $inst setLocation [expr {int($x * 1000)}] [expr {int($y * 1000)}]
+    }
+}
+
 # legalize the new and resized cells only
 # Routed cells that legalization moves or flips keep wires that no longer
 # meet their pins, so every unchanged cell is locked while the new and

@@ -281,10 +281,11 @@ set eco_threshold_passes   4
 set eco_slew_limit_ps      310
 set eco_setup_repair       1
 set eco_setup_passes       5
-# Only the touched nets keep their guides and are routed again (see
-# eco.tcl), now that the stage reads its parasitics from a file and leaves
-# the routed wires in their order.
-set eco_reroute            touched
+# Every wire is routed again from the guides (see eco.tcl), as at the top.
+# With the touched nets alone, the 693 hold cells of the layout of 14b6460
+# left 43 violations (EOL keep-out and shorts on M2 and M3, in the channel
+# west of residue 1) after both short rounds.
+set eco_reroute            all
 # Hold inside a block reads 4 to 6 ps worse in flat timing than alone,
 # so the block keeps 8 ps.
 set eco_hold_margin_ps     8

@@ -147,27 +147,33 @@ lengths must be taken from the second revision's netlist.
 6 Hand-off views
 ================
 
-The Makefile builds the hand-off views from a clean checkout, and its
-targets are named in the Makefile itself. The views are built for both
-levels and both revisions, as follows.
+``make views`` builds the hand-off views of both levels from the routed
+databases, and ``make rebuild`` builds them from a clean checkout. Each
+level's views are written to ``build/<level>/abstract``, one OpenROAD
+session for each corner and one for each mode, as follows.
 
 .. table:: Hand-off views
 
-   =========  =============================  ==========================================
-   view       kind                           per
-   =========  =============================  ==========================================
-   GDS        layout                         level and revision
-   LEF        abstract: size, pins and       level and revision
+   =========  ====================================  ============================================
+   view       kind                                  files
+   =========  ====================================  ============================================
+   GDS        layout                                ``build/<level>/9_final.gds``
+   LEF        abstract: size, pins and              ``<level>.lef``
               obstructions
-   Liberty    timing model                   level, revision and corner (SS at 0.63 V
-                                             and 100 C, and FF)
-   netlist    final Verilog                  level and revision
-   SPEF       parasitics of the routed       level and revision
-              layout
-   SDC        constraints                    level, revision and mode (``func`` and
-                                             ``shift``)
-   =========  =============================  ==========================================
+   Liberty    timing model, from the ``func``       ``<level>_slow.lib``, ``<level>_fast.lib``,
+              constraints with both scan controls   ``<level>_typical.lib`` (SS, FF and TT)
+              free
+   netlist    final Verilog                         ``<level>.v``
+   SPEF       parasitics of the routed layout,      ``<level>_slow.spef``,
+              one extraction rule set for every     ``<level>_fast.spef``,
+              corner                                ``<level>_typical.spef``
+   SDC        constraints of a sign-off mode, as    ``<level>_func.sdc``, ``<level>_shift.sdc``
+              the mode's file reads
+   =========  ====================================  ============================================
 
-The sign-off configurations of each level stand beside the views, in
-``signoff/``, and each ECO has its own configuration with a table of the
-frozen items.
+The Liberty views leave out the input drivers, because the timing model
+would add the clock driver's delay to every arc, and carry the level's
+clock insertion delay in their arcs. The views of a revision are built
+the same way from that revision's routed database; neither revision's
+ECO has been made, so only the base layout has views. The sign-off
+configurations of each level stand beside the views, in ``signoff/``.

@@ -25,16 +25,16 @@ seg_port,bench_quiet_to_ns,2930.6
 seg_port,bench_rx_beats_per_cycle,1
 seg_port,bench_steady_from_ns,459.2
 seg_port,bench_steady_to_ns,1348.2
-seg_port,cell_area_um2,9655.59
+seg_port,cell_area_um2,9696.02
 seg_port,core_area_um2,31700
 seg_port,die_area_um2,33338.5
 seg_port,excepted_endpoints,104
 seg_port,exceptions,8
-seg_port,hold_slack_ns,0.007282
+seg_port,hold_slack_ns,0.001513
 seg_port,max_delays_ns,0.889
 seg_port,period_ns,0.889
-seg_port,power_mw,92.6059
-seg_port,setup_slack_ns,0.006448
-seg_port,synth_cells,46229
-seg_port,timed_endpoints,52804
-seg_port,wire_length_um,501273
+seg_port,power_mw,92.7688
+seg_port,setup_slack_ns,0.005782
+seg_port,synth_cells,46227
+seg_port,timed_endpoints,52832
+seg_port,wire_length_um,506864

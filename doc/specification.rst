@@ -611,8 +611,8 @@ top's trunk taps them.
 ---------------
 
 The top places the six partitions in one row along its south edge, all in
-R0, with a plain channel of 12 um between neighbours, the widest that the
-specification allows. An 8 um strip south of the partitions
+R0, with a plain channel of 11.664 um (27 sites) between neighbours, under
+the specification's limit of 12 um. An 8 um strip south of the partitions
 holds the receive port buffers. Above the partitions lies a band of 90 um
 for the crossbar slices, the plane registers and the configuration
 decoder. The margins at the west, east and north edges hold those edges'
@@ -625,8 +625,8 @@ fixed, and it adds up as follows.
    item                                   width   height
    =====================================  ======  ========
    six partitions                         696 um  231 um
-   five channels of 12 um                 60 um
-   west and east margins of 10 um         20 um
+   five channels of 11.664 um             58 um
+   west and east margins of 11 um         22 um
    receive strip                                  8 um
    crossbar band                                  90 um
    north margin                                   16 um
@@ -1089,7 +1089,7 @@ receive ports left the ingress gate's enable, the idle events were
 registered beside their ports (section 9), and the issue decision took
 the heads of a channel in turn (section 3.8).
 
-Two changes have come after the freeze, each from the partition's flow
+Two changes have come after the freeze from the partition's flow
 reports. Every receive input now reaches its first register directly:
 the receive register loads in every cycle and an accepted tag is
 registered before the tag queue (``de429f7``, ``20f3945``). The address
@@ -1101,7 +1101,11 @@ The bench passes on both without a change to it. A third change is at
 the top: the crossbar's select clock gates take the matcher's
 ``select_load`` as their enable (``47924c3``, section 5.1), because the
 top's whole run on the layout of ``0c4f247`` read -29.4 ps of setup at
-those enables.
+those enables. A fourth change mends a fault that two cases of the
+completion run found: a context write's drain now clears its tag's
+filling entries and discards its parks still in the engine or the
+realigner (``14b6460``, section 3.6), since a merge after the tag was
+written again took the abandoned request's parked bytes.
 
 The outlines are fixed with the RTL. Every edge lies on the 0.432 um site
 grid and the 2.16 um row grid, and the partition's outline is the pitch

@@ -36,8 +36,8 @@ up. The bench takes the depth from the ID register, read earlier in the
 run, and drops the cells of an unsent TLP from the expected ones, so that
 a stall reaches the same point at every depth from 2 to 8. A run passes
 when its last line is ``BENCH PASS``. A watchdog ends every run at
-100,000 cycles, about 25% above the longest run (the completion run,
-79,512 cycles at depth 8).
+100,000 cycles, about 22% above the longest run (the completion run,
+81,667 cycles at depth 8).
 
 The bench units are as follows.
 
@@ -236,7 +236,12 @@ interface specification.
                                    request left a parked residue, at once
                                    (``c2_reuse_abandoned``) and behind stalled
                                    planes after a 50 us completion timeout
-                                   (``c2_reuse_timeout``)
+                                   (``c2_reuse_timeout``), a context write that
+                                   drains while the abandoned request's park is
+                                   in the engine stage, either realigner stage or
+                                   a filling buffer entry (``c2_discard_*``), and
+                                   one that drains while a merge holds its
+                                   request's park (``c2_claimed_*``)
    ``+test=tag_stress``            context writes against completions on all ports,  R7, R22               4
                                    and the urgent drain of a full write queue
    ``+test=config``                reset values, every writable register, read-only  R8                    8, 9, 12

@@ -1115,6 +1115,8 @@ C2_TAG = 0x42
 C5_TAG = 0x63
 FENCE_TAG = 0x33
 REUSE_PARK_TAG = 0xAD
+DISCARD_TAG = 0xB7
+CLAIM_TAG = 0x5C
 STALL_FILLERS = 60
 STALL_HOLD = 300
 
@@ -1311,6 +1313,45 @@ def c2_timeout_case(t, name, port):
     end_case(t, port, phase)
 
 
+def discard_completion(t, port, lower, size, beat_gap):
+    hdr = m.completion_header(DISCARD_TAG, lower, 512, size // 4, reqid=0x0100 + port,
+                              completer=0x0300 + port)
+    return t.tlp(port, hdr, beat_gap=beat_gap)
+
+
+def c2_discard_case(t, name, port, lower, size, beat_gap, delay):
+    """The only completion of an abandoned request parks the lower half of
+    a block, with beat_gap idle cycles between its beats, and the tag is
+    written again delay cycles after its first beat. The drain then finds
+    the park in the engine stage or in a realigner stage, and must discard
+    it. The new request's park and merge follow at once and reach the
+    engine right behind the discarded park, so their merged cell must take
+    the new residue and none of the old."""
+    phase = start_case(t, name, port)
+    t.tag(port, DISCARD_TAG, case_context(port, 0xE0, 512, lower))
+    abandoned = discard_completion(t, port, lower, size, beat_gap)
+    t.tag(port, DISCARD_TAG, case_context(port, 0xE1, 128, 0), gap=delay - 1, tlp_dep=abandoned)
+    case_completion(t, port, DISCARD_TAG, 0x00, 128, 64)
+    case_completion(t, port, DISCARD_TAG, 0x40, 64, 64)
+    end_case(t, port, phase)
+
+
+def c2_claimed_case(t, name, port, delay):
+    """A park is followed at once by its request's last completion, which
+    claims the park while its beats are still in the realigner. The tag is
+    written again delay cycles after that completion's first beat. The
+    claimed park must still merge, and the new request's park and merge
+    follow at once."""
+    phase = start_case(t, name, port)
+    t.tag(port, CLAIM_TAG, case_context(port, 0xE8, 96, 0))
+    case_completion(t, port, CLAIM_TAG, 0x00, 96, 64)
+    last = case_completion(t, port, CLAIM_TAG, 0x40, 32, 32)
+    t.tag(port, CLAIM_TAG, case_context(port, 0xE9, 128, 0), gap=delay - 1, tlp_dep=last)
+    case_completion(t, port, CLAIM_TAG, 0x00, 128, 64)
+    case_completion(t, port, CLAIM_TAG, 0x40, 64, 64)
+    end_case(t, port, phase)
+
+
 def engine_cases(t):
     for delay in range(1, 13):
         c1_case(t, "c1_rewrite_d%02d" % delay, delay % 6, delay, False)
@@ -1330,6 +1371,13 @@ def engine_cases(t):
         c5_case(t, "c5_reuse_d%d" % delay, delay, delay)
     c2_reuse_case(t, "c2_reuse_abandoned", 0)
     c2_timeout_case(t, "c2_reuse_timeout", 0)
+    # a 64-byte park, and a 192-byte completion that parks after a whole cell
+    for delay in range(1, 13):
+        c2_discard_case(t, "c2_discard_d%02d" % delay, delay % 6, 0x00, 64, 8, delay)
+    for delay in range(1, 9):
+        c2_discard_case(t, "c2_discard_cell_d%02d" % delay, (delay + 3) % 6, 0x00, 192, 4, delay)
+    for delay in range(1, 9):
+        c2_claimed_case(t, "c2_claimed_d%02d" % delay, delay % 6, delay)
     t.wait_quiet()
     residue_cases(t)
 

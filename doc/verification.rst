@@ -185,7 +185,7 @@ The check passes. The cycles held to idle in each run are as follows.
    ``+test=workload``            0      0      0      0      0      0      2102
    ``+test=latency``             1494   1021   642    640    1035   1506   2622
    ``+test=cell_rate``           0      0      0      0      0      0      158
-   ``+test=completion +seed=3``  0      56888  56888  56888  56888  56888  78556
+   ``+test=completion +seed=3``  0      56888  56888  56888  56888  56888  80711
    ``+test=tag_stress``          0      0      0      0      0      0      1294
    ``+test=config``              0      0      0      0      0      0      6744
    ``+test=errors +seed=5``      0      0      0      0      0      0      0

@@ -126,6 +126,15 @@ yet (no global route means no overflow, no routing means no DRC count).
    2026-12-23  47924c3     seg_cluster  detailed route    -21.4     -491      -0.7       --        0      --         2026-12-23_eleventh_pass, 4
    2026-12-23  47924c3     seg_cluster  ECO (repair)      -13.4     --        +3.0       --        0      --         2026-12-23_eleventh_pass, 4 (extracted)
    2026-12-23  47924c3     seg_cluster  sign-off, whole   -14.8     -59       +3.0       --        0      --         2026-12-23_eleventh_pass, 5
+   2026-12-24  14b6460     seg_port     global route      -1.0      -2        +3.6       0         --     --         2026-12-24_twelfth_pass, 2
+   2026-12-24  14b6460     seg_port     detailed route    -36.9     --        -10.2      --        0      --         2026-12-24_twelfth_pass, 2 (extracted)
+   2026-12-24  14b6460     seg_port     ECO, touched      --        --        --         --        43     --         2026-12-24_twelfth_pass, 2 (stopped)
+   2026-12-24  14b6460     seg_port     ECO, every wire   -33.8     --        +1.9       --        0      --         2026-12-24_twelfth_pass, 2 (extracted)
+   2026-12-24  5e4bbe3     seg_port     ECO, pin chains   +8.8      0         +1.5       --        0      --         2026-12-24_twelfth_pass, 2 (extracted)
+   2026-12-24  5e4bbe3     seg_port     sign-off, whole   +5.8      0         +1.5       --        0      9,696      2026-12-24_twelfth_pass, 3 (PASS)
+   2026-12-24  5e4bbe3     seg_cluster  global route      -14.2     -170      +4.5       0         --     --         2026-12-24_twelfth_pass, 6
+   2026-12-24  5e4bbe3     seg_cluster  detailed route    -67.7     --        -14.6      --        0      --         2026-12-24_twelfth_pass, 6 (extracted)
+   2026-12-24  5e4bbe3     seg_cluster  ECO swaps         -22.0     --        -14.6      --        --     --         2026-12-24_twelfth_pass, 6 (before repair)
    ==========  ==========  ===========  ================  ========  ========  =========  ========  =====  =========  ==================================
 
 The area column is the standard-cell area without macros. The partition

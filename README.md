@@ -27,49 +27,53 @@ of the band above them.*
 ## Targets and results
 
 The RTL was frozen at commit `fb69a16` and the outlines at `2df7954`
-(specification, section 15). Three changes have come since, each with the
-report lines that called for it: the receive inputs reach their first
-flops directly (`de429f7`, `20f3945`), the address windows, `TC_MAP` and
-`DEFAULT_DEST` take the free-running clock (`2a01036`), and the
+(specification, section 15). Four changes have come since, each with the
+report lines or failing test that called for it: the receive inputs reach
+their first flops directly (`de429f7`, `20f3945`), the address windows,
+`TC_MAP` and `DEFAULT_DEST` take the free-running clock (`2a01036`), the
 crossbar's select clock gates take the matcher's `select_load` as their
-enable (`47924c3`). Figures name the run that made them; each is recorded
-in `runs/`. This status was written at the landing that follows commit
-`47924c3`; the layouts are those of that commit (record *Eleventh pass*).
+enable (`47924c3`), and a context write's drain discards its tag's parks
+still in flight (`14b6460`). Figures name the run that made them; each is
+recorded in `runs/`. This status was written at the landing that follows
+commit `48eea6f`. The partition's layout is that of `14b6460` (flow files
+of `5e4bbe3`), the top's is built on it (record *Twelfth pass*); figures
+marked *eleventh pass* are of the previous layouts (`e89b5f7`, `47924c3`)
+and were not measured again.
 
-**The partition `seg_port` is signed off**: `signoff run
-signoff/seg_port.toml` whole ended `SIGNOFF PASS seg_port` at `07d316e`
-on the layout of `fc2f3fa`, and again on its rebuild from an empty build
-folder in the eleventh pass (27 passed): setup +6.4 ps at SS, hold
-+7.3 ps at FF, port skew 35.5 ps, worst slew 306.2 ps, static drop
-0.716% on VSS and 0.696% on VDD at 92.6 mW, DRC and LVS clean.
+**The partition `seg_port` is signed off** on the mended RTL: `make
+signoff-seg_port` whole ended `SIGNOFF PASS seg_port` (27 passed) on the
+layout of `14b6460`: setup +5.8 ps at SS, hold +1.5 ps at FF, port skew
+42.3 ps, static drop 0.78%, 92.8 mW, DRC and LVS clean.
 
-**The top `seg_cluster` is not signed off.** Its first whole run in
-which every check reported, on the layout of `47924c3`, ended `SIGNOFF
-FAIL seg_cluster: 27 passed; failed: electrical; open: slack`. Setup
-misses by 14.8 ps at SS on 6 wire-bound crossbar paths from partition 0
-(`u_port_0/cell_hdr[8]` to `fab0_hdr[8]`), and two AOI21x1 drivers carry
-26.8 and 25.9 fF against 23.04 fF. Hold passes in both modes at every
-corner, and equiv, rtl, clocks, sdc, constrained, exceptions, levels,
-DRC, LVS, routing, power and IR pass.
+**The top `seg_cluster` is not signed off.** Its last whole run, on the layout of `47924c3`,
+ended `SIGNOFF FAIL seg_cluster: 27 passed; failed: electrical; open:
+slack`: setup -14.8 ps at SS on 6 wire-bound crossbar paths from
+partition 0, and two AOI21x1 drivers over 23.04 fF. On the new partition
+the top was laid out again with 11.664 um channels; its detailed route is clean, and its ECO stage read -67.7 ps of setup
+and -14.6 ps of hold on the route's extraction and -22.0 ps after its
+threshold swaps, but had not ended at this landing. Its ECO
+stage now repairs drivers over their capacitance limit and makes
+threshold swaps judged on its final parasitics; neither has run at the
+top yet, and no whole run was made on the new layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition +6.4 ps, passes; top -14.8 ps (6 of 10,262 endpoints) | partition whole runs at `07d316e` and of the eleventh pass; top whole run of the eleventh pass |
-| hold at SS, TT and FF | slack >= 0 | partition +20.0 / +14.6 / +7.3 ps; top passes in func and shift (+3.0 ps at FF) | the same runs |
-| flat timing across the hierarchy | slack >= 0 | func SS setup -41.8 ps (`cell_ready[0]` into partition 0's macros, over its 500 ps input budget; 1,000 of 5,426 crossings), hold +12.8 ps SS, +3.0 ps FF; shift passes | `make flat-timing`, eleventh pass |
+| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition +5.8 ps, passes; top -14.8 ps on the layout of `47924c3` (6 of 10,262 endpoints); the new layout read -22.0 ps after the ECO's threshold swaps, before its repair and route | partition whole run of the twelfth pass; top whole run of the eleventh pass |
+| hold at SS, TT and FF | slack >= 0 | partition +17.0 / +12.2 / +1.5 ps; top passed in func and shift (+3.0 ps at FF) on the layout of `47924c3` | the same runs |
+| flat timing across the hierarchy | slack >= 0 | func SS setup -41.8 ps (`cell_ready[0]` into partition 0's macros, over its 500 ps input budget), hold +12.8 ps SS, +3.0 ps FF; shift passes | `make flat-timing`, eleventh pass |
 | latency, first TLP beat to first fabric beat | at most 22 cycles | 15 cycles | bench `+test=latency` |
 | accepted beats per cycle, lowest port | 1.0 | 1.000 | bench `+test=workload` |
-| partition outline | near 2:1 at 46% starting utilization | 133.056 x 250.56 um (1.88:1), 46.2% at floorplan, 53.4% final | `make utilization`, eleventh pass |
-| channels between partitions | at most 12 um | 12.096 um (28 sites) | `make seg_cluster-floorplan` |
+| partition outline | near 2:1 at 46% starting utilization | 133.056 x 250.56 um (1.88:1), 46.2% at floorplan, 53.9% final | `make utilization`, eleventh pass; partition whole run of the twelfth pass |
+| channels between partitions | at most 12 um | 11.664 um (27 sites) | `make check-floorplan`, twelfth pass |
 | SLVT share | at most 35% of cells | 1.1% (partition), 3.9% (top) | `make vt-mix`, eleventh pass |
-| flops behind clock gates | at least 92% | 96.0% of 76,231 flops (partition 96.0%, top 94.7%) | `make clock-gating`, eleventh pass |
-| idle standard-cell power | at most 15% of full load | 7.0% (1.831 of 26.157 mW) on quiet ports; 27.0% if the controller toggles its idle receive buses | `make idle-power`, eleventh pass |
-| cells per partition, trial estimate | about 24,000 | 46,238 at `DESCRIPTOR_DEPTH` 2; 66,232 placed | `make seg_port-synth` at `2a01036`; `make vt-mix` |
+| flops behind clock gates | at least 92% | 96.0% of 76,231 flops (partition 96.0%, top 94.7%) | `make clock-gating`, eleventh pass; synthesis of the twelfth pass gives 96.0% and 94.7% again |
+| idle standard-cell power | at most 15% of full load | 7.0% (1.841 of 26.322 mW) on quiet ports; 27.2% if the controller toggles its idle receive buses | `make idle-power`, twelfth pass |
+| cells per partition, trial estimate | about 24,000 | 46,236 at `DESCRIPTOR_DEPTH` 2; 66,939 placed | `make seg_port-synth` and the partition's whole run, twelfth pass |
 | cells in the top, trial estimate | about 16,000 | 16,639 at synthesis; 39,012 in the final netlist | `make seg_cluster-synth`; `make vt-mix`, eleventh pass |
-| line and branch coverage | at least 90% | 100% and 100% at both levels, no exclusion | whole runs of the eleventh pass |
-| static IR drop | at most 3% per rail, both levels added | 2.43% (VSS 0.72% + 1.72%), 2.37% (VDD) | `make ir-total`, eleventh pass |
-| skew at port registers | 5% of the period (44.5 ps) | partition 35.5 ps at SS; top clocks check passes | whole runs of the eleventh pass |
-| routing, DRC, LVS, antennas | clean | clean at both levels (the kit has no antenna rules) | whole runs of the eleventh pass |
+| line and branch coverage | at least 90% | partition 100% and 100% on the bench of `01cd8ef` (99.3% and 99.3% in its whole run, on the bench of `77634b5`); top 100% and 100% | `signoff run --only` coverage, twelfth pass |
+| static IR drop | at most 3% per rail, both levels added | 2.43% (VSS 0.72% + 1.72%), 2.37% (VDD); the partition's own drop is now 0.78% | `make ir-total`, eleventh pass |
+| skew at port registers | 5% of the period (44.5 ps) | partition 42.3 ps at SS; top clocks check passed in the eleventh pass | partition whole run of the twelfth pass |
+| routing, DRC, LVS, antennas | clean | partition clean (the kit has no antenna rules); top clean in the eleventh pass | partition whole run of the twelfth pass |
 
 ## Status
 
@@ -78,35 +82,47 @@ Closed:
 - Specification, interface, review table, verification plan,
   constraints datasheet and integration notes, all in `doc/`; the Murphi
   models (`make model`, outside CI).
-- The RTL at full size, frozen at `fb69a16`, with the three later
+- The RTL at full size, frozen at `fb69a16`, with the four later
   changes above.
 - The self-checking testbench, 100% line and branch coverage, mutants
-  29 of 30 and 19 of 20 at both levels.
-- The partition, signed off, and rebuilt from an empty build folder by
-  make with the same figures at every stage (1 hour 18 minutes).
-- The top built by make on the partition's views to GDS in 2 hours, with
-  a transition limit on its design, hold timed at its scan inputs, 20 ps
-  of SI hold margin, and an ECO stage on the routed database (threshold
-  swaps, slew ladder, hold chains, route again).
-- The project's scripts on the final netlists: scan shift, scan links,
-  clock gating, SLVT, utilization, idle power and IR total PASS.
+  29 of 30 at both levels, control 20 of 20 at the partition and 19 of 20
+  at the top. The completion run holds the cases of the stale residue on
+  a reused tag, tight, behind a stalled port with a 50 us completion
+  timeout, and with the drain meeting the park in the engine or the
+  realigner.
+- The partition, signed off on the mended RTL, laid out by make from an
+  empty build folder.
+- Hand-off views of both levels by `make views`: LEF, netlist, Liberty and
+  SPEF per corner and SDC per sign-off mode (integration notes,
+  section 6). The top's views have not been written:
+  its new layout did not reach GDS in this pass.
+- Channels of 11.664 um between partitions, under the 12 um limit, with
+  a check in `make check-floorplan`.
 
 Open, with each miss in `signoff/pending`:
 
-- Top setup -14.8 ps on 6 crossbar paths from partition 0, and 2
-  capacitance pins (electrical). No second ECO pass was run.
-- Flat timing fails at `cell_ready` into partition 0 (-41.8 ps): the top
-  delivers it later than the partition's 500 ps budget.
-- Idle power is 27.0% if a controller drives new values on an idle
-  receive bus, because the receive register loads in every cycle
-  (`de429f7`); the target's quiet ports give 7.0%.
-- The ECO stage places a slew repeater for a partition pin at the
-  partition's centre (`pin_centroid` reads the instance's box).
+- The top is not signed off: its last whole run (layout of `47924c3`)
+  failed electrical (2 capacitance pins) with setup open at -14.8 ps; the
+  layout on the new partition read -22.0 ps after the ECO's swaps,
+  and its ECO, finish and whole run were not finished in this pass.
+- The top's hand-off views (make views writes them) were not written,
+  since its new layout did not reach GDS in this pass.
+- Flat timing failed at `cell_ready` into partition 0 (-41.8 ps) on the
+  eleventh pass's layouts: the top delivers it later than the
+  partition's 500 ps budget. Not run on this pass's layouts.
+- Idle power is 27.2% if a controller drives new values
+  on an idle receive bus, because the receive register loads in every
+  cycle (`de429f7`); the target's quiet ports pass.
 - The partition count is about 1.9 times the trial estimate;
   `DESCRIPTOR_DEPTH` is 2, the nearest allowed value.
-- Neither revision's ECO has been made.
-- Surviving mutants 7 and 101 at the top, and 9 and 109 at the
-  partition (*Thasos-SEG verification*, section 5).
+- Neither revision's ECO has been made, so no revision has views.
+- A copy of the RTL at `DESCRIPTOR_DEPTH` 8 fails `+test=long`; the
+  other runs but the completion run were not run at other depths
+  (*Thasos-SEG verification*, section 2.1).
+- The claimed-park cases of the completion run pass on the RTL before
+  the mend as well, so they have not been seen to fail on a bad input.
+- Surviving mutants 7 and 101 at the top, and 9 at the partition
+  (*Thasos-SEG verification*, section 5).
 
 ## Tools
 
@@ -138,7 +154,9 @@ Other targets:
 |---|---|
 | `make seg_port-place`, `make seg_cluster-place` | synthesis, floorplan, power grid, placement |
 | `make seg_port-finish`, `make seg_cluster-finish` | clock tree, global and detailed route, fill and GDS, on the placement |
-| `make seg_port-eco`, `make seg_cluster-eco` | on the routed database, from its extracted slack: threshold-voltage swaps, then what they leave (slew drivers up a size ladder, a repeater on a wire-held net, hold chains on the hold path) with only the touched nets routed again; finish reads it at both levels (records *Sixth pass*, *Eighth pass* and *Ninth pass*) |
+| `make seg_port-eco`, `make seg_cluster-eco` | on the routed database, from its extracted slack: threshold-voltage swaps, then what they leave (slew and capacitance drivers up a size ladder, a repeater on a wire-held net, hold chains on the hold path, moved to a macro pin) with every wire routed again from the guides, and threshold swaps judged on its final parasitics, which finish makes; finish reads it at both levels (records *Sixth pass* to *Twelfth pass*) |
+| `make views` | the hand-off views of both levels: LEF, netlist, Liberty and SPEF per corner, SDC per sign-off mode, in `build/<level>/abstract` |
+| `make check-floorplan` | the floorplan, macro, pin, channel and scan check of both levels' placement |
 | `make signoff` | every level to GDS, `signoff run` whole at each, then the project's own scripts, one line each |
 | `make bench` | the bench at both levels through `signoff run --only` |
 | `make model` | the Murphi models |

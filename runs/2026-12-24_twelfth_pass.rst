@@ -182,6 +182,7 @@ partition's new views.
    clock tree        13         -99.5 / +0.1 ps        -89.3 / +0.2 ps
    global route      37         -14.2 / +4.5 ps        -23.7 / -3.3 ps
    detailed route    39         -67.7 / -14.6 ps       -42.5 / -19.1 ps
+   ECO, extracted    36         -22.9 / -1.4 ps        -13.4 / +3.0 ps
    ================  =========  =====================  =====================
 
 The clock tree stage chained the top's input ports with 6,965 cells
@@ -198,17 +199,20 @@ pass). The slew ladder sized drivers up over six rounds and put seven
 repeaters on nets that stayed over 310 ps; these now stand in the band
 between driver and loads, (161.8, 262.0) to (483.2, 269.5) um, where the
 eleventh pass had put its one at a partition's centre.
-After the slew repair it chained the hold endpoints and routed every wire
-again from the guides; that route had not ended when this record was
-written, so the stage's extracted figures, the final swaps, finish and the
-top's views and whole run are not part of this pass.
+It then chained 95 hold endpoints with 180 cells and routed every wire
+again from the guides, clean after six passes (20,606 to 0). On its own
+extraction the stage read -22.9 ps of setup and -1.4 ps of hold; the
+final swap pass made 66 swaps, which left the worst path, ``u_port_5`` to
+``fab3_data[44]`` (a far crossbar path from the east partition), at
+-22.9 ps. Finish wrote the GDS (``runs/seg_cluster_route.png``). The
+top's views and whole run were not made in this pass.
 
 7 Not run or not checked
 ========================
 
 - The top's whole run on the new layout, and therefore its sign-off,
-  its hand-off views and the check of the ECO's capacitance repair at
-  the top; the session's time ran out in the top's ECO and finish.
+  its hand-off views and sign-off's check of the ECO's capacitance
+  repair at the top; the session's time ran out with the top's finish.
 - Flat timing, scan shift, scan links, clock gating on the final
   netlists, SLVT share, utilization and the IR total on this pass's
   layouts; their figures in the README are of the eleventh pass.

@@ -134,7 +134,7 @@ yet (no global route means no overflow, no routing means no DRC count).
    2026-12-24  5e4bbe3     seg_port     sign-off, whole   +5.8      0         +1.5       --        0      9,696      2026-12-24_twelfth_pass, 3 (PASS)
    2026-12-24  5e4bbe3     seg_cluster  global route      -14.2     -170      +4.5       0         --     --         2026-12-24_twelfth_pass, 6
    2026-12-24  5e4bbe3     seg_cluster  detailed route    -67.7     --        -14.6      --        0      --         2026-12-24_twelfth_pass, 6 (extracted)
-   2026-12-24  5e4bbe3     seg_cluster  ECO swaps         -22.0     --        -14.6      --        --     --         2026-12-24_twelfth_pass, 6 (before repair)
+   2026-12-24  5e4bbe3     seg_cluster  ECO (repair)      -22.9     --        -1.4       --        0      --         2026-12-24_twelfth_pass, 6 (extracted)
    ==========  ==========  ===========  ================  ========  ========  =========  ========  =====  =========  ==================================
 
 The area column is the standard-cell area without macros. The partition

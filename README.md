@@ -20,8 +20,8 @@ south band, the cell buffer above the two channels.*
 
 ![seg_cluster routed](runs/seg_cluster_route.png)
 
-*seg_cluster routed and filled (layout of `47924c3`): six partitions in a
-row over the receive strip, the crossbar's logic spread along the middle
+*seg_cluster routed and filled (layout on the partition of `14b6460`,
+flow files of `5e4bbe3`): six partitions in a row over the receive strip, the crossbar's logic spread along the middle
 of the band above them.*
 
 ## Targets and results
@@ -49,16 +49,16 @@ layout of `14b6460`: setup +5.8 ps at SS, hold +1.5 ps at FF, port skew
 ended `SIGNOFF FAIL seg_cluster: 27 passed; failed: electrical; open:
 slack`: setup -14.8 ps at SS on 6 wire-bound crossbar paths from
 partition 0, and two AOI21x1 drivers over 23.04 fF. On the new partition
-the top was laid out again with 11.664 um channels; its detailed route is clean, and its ECO stage read -67.7 ps of setup
-and -14.6 ps of hold on the route's extraction and -22.0 ps after its
-threshold swaps, but had not ended at this landing. Its ECO
-stage now repairs drivers over their capacitance limit and makes
-threshold swaps judged on its final parasitics; neither has run at the
-top yet, and no whole run was made on the new layout.
+the top was laid out again to GDS with 11.664 um channels. Its ECO stage,
+which now also repairs drivers over their capacitance limit and makes
+threshold swaps judged on its final parasitics, ended clean at -22.9 ps
+of setup (`u_port_5` to `fab3_data[44]`, a far crossbar path) and -1.4 ps
+of hold on its own extraction, so the top still misses timing. No whole
+run was made on the new layout, and its views were not written.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition +5.8 ps, passes; top -14.8 ps on the layout of `47924c3` (6 of 10,262 endpoints); the new layout read -22.0 ps after the ECO's threshold swaps, before its repair and route | partition whole run of the twelfth pass; top whole run of the eleventh pass |
+| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition +5.8 ps, passes; top -14.8 ps on the layout of `47924c3` (6 of 10,262 endpoints); the new layout reads -22.9 ps at its ECO stage, extracted (flow figure) | partition whole run of the twelfth pass; top whole run of the eleventh pass |
 | hold at SS, TT and FF | slack >= 0 | partition +17.0 / +12.2 / +1.5 ps; top passed in func and shift (+3.0 ps at FF) on the layout of `47924c3` | the same runs |
 | flat timing across the hierarchy | slack >= 0 | func SS setup -41.8 ps (`cell_ready[0]` into partition 0's macros, over its 500 ps input budget), hold +12.8 ps SS, +3.0 ps FF; shift passes | `make flat-timing`, eleventh pass |
 | latency, first TLP beat to first fabric beat | at most 22 cycles | 15 cycles | bench `+test=latency` |
@@ -94,8 +94,7 @@ Closed:
   empty build folder.
 - Hand-off views of both levels by `make views`: LEF, netlist, Liberty and
   SPEF per corner and SDC per sign-off mode (integration notes,
-  section 6). The top's views have not been written:
-  its new layout did not reach GDS in this pass.
+  section 6). The top's views have not been written.
 - Channels of 11.664 um between partitions, under the 12 um limit, with
   a check in `make check-floorplan`.
 
@@ -103,10 +102,10 @@ Open, with each miss in `signoff/pending`:
 
 - The top is not signed off: its last whole run (layout of `47924c3`)
   failed electrical (2 capacitance pins) with setup open at -14.8 ps; the
-  layout on the new partition read -22.0 ps after the ECO's swaps,
-  and its ECO, finish and whole run were not finished in this pass.
-- The top's hand-off views (make views writes them) were not written,
-  since its new layout did not reach GDS in this pass.
+  layout on the new partition reached GDS at -22.9 ps setup and -1.4 ps hold
+  (ECO stage, extracted), and was not run whole.
+- The top's hand-off views (make views writes them) were not written in
+  this pass; its layout reached GDS at the end of the session.
 - Flat timing failed at `cell_ready` into partition 0 (-41.8 ps) on the
   eleventh pass's layouts: the top delivers it later than the
   partition's 500 ps budget. Not run on this pass's layouts.

@@ -35,7 +35,7 @@ crossbar's select clock gates take the matcher's `select_load` as their
 enable (`47924c3`), and a context write's drain discards its tag's parks
 still in flight (`14b6460`). Figures name the run that made them; each is
 recorded in `runs/`. This status was written at the landing that follows
-commit `48eea6f`. The partition's layout is that of `14b6460` (flow files
+commit `0175df6`. The partition's layout is that of `14b6460` (flow files
 of `5e4bbe3`), the top's is built on it (record *Twelfth pass*); figures
 marked *eleventh pass* are of the previous layouts (`e89b5f7`, `47924c3`)
 and were not measured again.

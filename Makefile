@@ -74,7 +74,6 @@ ci:
 flow-checks:
 	$(MAKE) ci-flow
 	$(MAKE) early
-	$(MAKE) check-floorplan
 
 # ===========================================================================
 # Sign-off of both levels and the project's own checks
@@ -96,7 +95,7 @@ top_final   := $(FLOW_BUILD)/seg_cluster/9_final.v
 port_spef    = $(SIGNOFF_RUNS)/seg_port/parasitics/$(1).spef
 top_spef     = $(SIGNOFF_RUNS)/seg_cluster/parasitics/$(1).spef
 
-signoff_items := rebuild signoff-seg_port signoff-seg_cluster scan-shift scan-links flat-timing idle-power clock-gating \
+signoff_items := rebuild check-floorplan signoff-seg_port signoff-seg_cluster scan-shift scan-links flat-timing idle-power clock-gating \
                  gate-idle vt-mix utilization ir-total
 
 .PHONY: signoff rebuild signoff-seg_port signoff-seg_cluster scan-shift scan-links flat-timing idle-power clock-gating \
@@ -112,7 +111,7 @@ signoff:
 	    echo "=== $$item ($(SCRIPTS_OUT)/$$item.log)"; \
 	    $(MAKE) --no-print-directory $$item > $(SCRIPTS_OUT)/$$item.log 2>&1; \
 	    status=$$?; \
-	    verdict=$$(grep -E "^(SIGNOFF|SCAN_SHIFT|SCAN_LINKS|FLAT_TIMING|IDLE_POWER|CLOCK_GATING|GATE_IDLE|VT_MIX|UTILIZATION|IR_TOTAL) " $(SCRIPTS_OUT)/$$item.log | tail -1); \
+	    verdict=$$(grep -E "^(SIGNOFF|FLOORPLAN|SCAN_SHIFT|SCAN_LINKS|FLAT_TIMING|IDLE_POWER|CLOCK_GATING|GATE_IDLE|VT_MIX|UTILIZATION|IR_TOTAL) " $(SCRIPTS_OUT)/$$item.log | tail -1); \
 	    echo "$$item $$status $${verdict:-no verdict line}" >> $(SCRIPTS_OUT)/signoff.summary.new; \
 	    word=$$(echo "$$verdict" | cut -d" " -f2); \
 	    if [ $$status -ne 0 ] || { [ $$item != rebuild ] && [ "$$word" != PASS ]; }; then \

@@ -127,10 +127,14 @@ FORCE:
 
 flow: seg_port-place seg_cluster-place
 
-# It reads whatever placement the build holds, and fails without one.
+# It reads whatever placement the build holds, and fails without one. The
+# top is placed on the routed partition's views, so CI, which places the
+# partition alone, checks the partition's floorplan in ci-flow, and this
+# check of both levels is an item of make signoff.
 check-floorplan:
 	$(FLOW_PYTHON) scripts/check_floorplan.py seg_port --stage 4_global_place --build $(FLOW_BUILD)
 	$(FLOW_PYTHON) scripts/check_floorplan.py seg_cluster --stage 4_global_place --build $(FLOW_BUILD)
+	@echo "FLOORPLAN PASS (seg_port and seg_cluster)"
 
 # The partition through global placement, then the flow's own checks of the
 # placed database: constraints, macros, supplies, floorplan and scan. Under

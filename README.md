@@ -155,7 +155,7 @@ Other targets:
 | `make seg_port-finish`, `make seg_cluster-finish` | clock tree, global and detailed route, fill and GDS, on the placement |
 | `make seg_port-eco`, `make seg_cluster-eco` | on the routed database, from its extracted slack: threshold-voltage swaps, then what they leave (slew and capacitance drivers up a size ladder, a repeater on a wire-held net, hold chains on the hold path, moved to a macro pin) with every wire routed again from the guides, and threshold swaps judged on its final parasitics, which finish makes; finish reads it at both levels (records *Sixth pass* to *Twelfth pass*) |
 | `make views` | the hand-off views of both levels: LEF, netlist, Liberty and SPEF per corner, SDC per sign-off mode, in `build/<level>/abstract` |
-| `make check-floorplan` | the floorplan, macro, pin, channel and scan check of both levels' placement |
+| `make check-floorplan` | the floorplan, macro, pin, channel and scan check of both levels' placement; an item of `make signoff`, since the top is placed only on the routed partition's views (CI checks the partition's in `ci-flow`) |
 | `make signoff` | every level to GDS, `signoff run` whole at each, then the project's own scripts, one line each |
 | `make bench` | the bench at both levels through `signoff run --only` |
 | `make model` | the Murphi models |

@@ -16,8 +16,10 @@ OPENROAD          ?= openroad
 FLOW_DESIGNS  := seg_port seg_cluster
 FLOW_STAGES   := 1_synth 2_floorplan 3_pdn 4_global_place 5_place
 FLOW_SDC_seg_port    ?= constraints/seg_port_func.sdc
-# Designs whose finish reads the routed database's ECO (route.mk).
+# Designs whose finish reads the routed database's ECO (route.mk), and
+# those whose finish reads the closing round after it (close.tcl).
 FLOW_ECO_DESIGNS     ?= seg_port seg_cluster
+FLOW_CLOSE_DESIGNS   ?= seg_cluster
 FLOW_SDC_seg_cluster ?= constraints/seg_cluster_func.sdc
 
 flow_scripts  := flow/scripts
@@ -57,7 +59,7 @@ $(1)_out := $(FLOW_BUILD)/$(1)
 $(1)_env := FLOW_ROOT=$(CURDIR) FLOW_OUT=$(CURDIR)/$(FLOW_BUILD)/$(1) FLOW_DESIGN=$(1) \
             FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) FLOW_SDC=$(CURDIR)/$(FLOW_SDC_$(1)) \
             FLOW_PLACE_TIMING=$(FLOW_PLACE_TIMING) \
-            FLOW_ROUTED=$(if $(filter $(1),$(FLOW_ECO_DESIGNS)),8_eco,8_route)
+            FLOW_ROUTED=$(if $(filter $(1),$(FLOW_CLOSE_DESIGNS)),8_close,$(if $(filter $(1),$(FLOW_ECO_DESIGNS)),8_eco,8_route))
 $(1)_sdc_files = $(sort $(wildcard constraints/$(1)_*.sdc))
 
 $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stamp,$(1),$(stage))))

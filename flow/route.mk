@@ -22,9 +22,9 @@ flow_section_9_finish       = finish
 flow_previous_6_cts          = 5_place.odb
 flow_previous_7_global_route = 6_cts.odb
 flow_previous_8_route        = 7_global_route.odb
-flow_previous_9_finish       = $(if $(filter $(1),$(FLOW_ECO_DESIGNS)),8_eco.odb,8_route.odb)
+flow_previous_9_finish       = $(if $(filter $(1),$(FLOW_CLOSE_DESIGNS)),8_close.odb,$(if $(filter $(1),$(FLOW_ECO_DESIGNS)),8_eco.odb,8_route.odb))
 
-flow_timed_stages += 6_cts 7_global_route 8_route 8_eco
+flow_timed_stages += 6_cts 7_global_route 8_route 8_eco 8_close
 
 # Setup repair and hold chains on the routed database from extracted
 # slack. Finish reads its result for the designs in FLOW_ECO_DESIGNS.
@@ -33,6 +33,15 @@ flow_inputs_8_eco   = $(flow_scripts)/load.tcl $(flow_scripts)/eco_extract.tcl $
                       $(flow_scripts)/clock_tree_procs.tcl $(flow_scripts)/hold_procs.tcl
 flow_section_8_eco  = eco
 flow_previous_8_eco = 8_route.odb
+
+# A closing round on the ECO's database, judged on its final parasitics:
+# sizing, slew drivers, useful skew at the last setup misses and hold
+# chains, with every wire routed again. Finish reads it for the designs in
+# FLOW_CLOSE_DESIGNS.
+flow_inputs_8_close   = $(flow_scripts)/load.tcl $(flow_scripts)/close.tcl $(flow_scripts)/clock_tree_procs.tcl \
+                        $(flow_scripts)/hold_procs.tcl $(flow_scripts)/clock_report.tcl
+flow_section_8_close  = close
+flow_previous_8_close = 8_eco.odb
 
 # The platform's files are read where they lie, never copied in.
 route_platform  := $(FLOW_HOME)/platforms/asap7
@@ -51,7 +60,7 @@ route_empty     := fake.*
 # rules of one design
 # ---------------------------------------------------------------------------
 define route_design
-$(foreach stage,$(ROUTE_STAGES) 8_eco,$(eval $(call flow_stamp,$(1),$(stage))))
+$(foreach stage,$(ROUTE_STAGES) 8_eco 8_close,$(eval $(call flow_stamp,$(1),$(stage))))
 
 $$($(1)_out)/6_cts.odb: $$($(1)_out)/stamps/6_cts.hash
 	$$(call flow_openroad,$(1),6_cts,cts.tcl)
@@ -71,6 +80,9 @@ $$($(1)_out)/8_eco.odb: $$($(1)_out)/stamps/8_eco.hash
 	$$(call flow_openroad,$(1),8_eco_extract,eco_extract.tcl)
 	$$(call flow_openroad,$(1),8_eco,eco.tcl)
 
+$$($(1)_out)/8_close.odb: $$($(1)_out)/stamps/8_close.hash
+	$$(call flow_openroad,$(1),8_close,close.tcl)
+
 $$($(1)_out)/9_final.gds: $$($(1)_out)/stamps/9_finish.hash
 	$$(call flow_openroad,$(1),9_finish,finish.tcl)
 	$(OPENROAD) -python -no_init -no_splash $(flow_scripts)/wire_boxes.py $$($(1)_out)/9_final.odb \
@@ -81,11 +93,12 @@ $$($(1)_out)/9_final.gds: $$($(1)_out)/stamps/9_finish.hash
 	    > $$($(1)_out)/logs/9_gds.log 2>&1 || { tail -20 $$($(1)_out)/logs/9_gds.log; exit 1; }
 	$(FLOW_PYTHON) $(flow_scripts)/picture.py $$($(1)_out)/reports/9_final.boxes $$($(1)_out)/reports/9_final.png
 
-.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-finish
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-close $(1)-finish
 $(1)-cts:          $$($(1)_out)/6_cts.odb
 $(1)-global-route: $$($(1)_out)/7_global_route.odb
 $(1)-route:        $$($(1)_out)/8_route.odb
 $(1)-eco:          $$($(1)_out)/8_eco.odb
+$(1)-close:        $$($(1)_out)/8_close.odb
 $(1)-finish:       $$($(1)_out)/9_final.gds
 endef
 

@@ -226,3 +226,25 @@ set eco_hold_step_slow_ps  30
 set eco_chain_setup_margin_ps 20
 set eco_setup_margin_ps    5
 set eco_hold_driver_cell   BUFx4_ASAP7_75t_L
+# ---------------------------------------------------------------------------
+# close
+# ---------------------------------------------------------------------------
+# A closing round on the ECO's database (close.tcl). The ECO of the layout
+# of 14b6460 ended at -22.9 ps of setup (u_port_5 to fab3_data[44], a
+# crossbar path 600 um long, on SLVT repeaters that the threshold swaps
+# could not speed), -1.4 ps of hold (u_cfg_decode) and, read on its own
+# final parasitics, two load pins at 330.9 and 329.1 ps against the 320 ps
+# limit, which it had judged before its route: a BUFx4 slew repeater and a
+# partition input. Sizing alone took the setup miss to -11.1 ps on those
+# parasitics. The band's output registers at the ends of such paths keep
+# 148 to 240 ps of setup to their output ports and 62 to 96 ps of hold at
+# their data pins, so the rest is taken by a later clock at the register,
+# in BUFx2 steps of about 17 ps at SS and 9 ps at FF, within 40 ps of the
+# port registers' mean arrival (sign-off's rule: 5% of the period, 44.45
+# ps). Slew is judged at 305 ps, under the limit by the 15 ps that the
+# route of a resized driver's pins may add.
+set close_setup_margin_ps  8
+set close_slew_limit_ps    305
+set close_skew_cell        BUFx2_ASAP7_75t_L
+set close_skew_cells       3
+set close_port_offset_ps   40

@@ -59,7 +59,11 @@ which is the specification's on-chip variation. The three SRAM macros
 a typical Liberty view, so their cell delays are derated by 10% each way
 (0.90 and 1.10) at every corner. Slack that rests on these views is an
 estimate. The top has no SRAM of its own. It times each partition by the
-partition's timing view, which carries the partition's derates.
+partition's timing view, which does not carry the partition's derates:
+OpenROAD's ``write_timing_model`` builds the view's arcs from delays
+without them, so ``cell_ready``'s setup arc reads -102.1 ps at SS where
+the derated path to the cell buffer's ``ren_in`` gives -77.0 ps. Flat
+timing, which derates every cell, is the check of the crossings.
 
 3 Top port budgets
 ==================

@@ -173,7 +173,12 @@ session for each corner and one for each mode, as follows.
 
 The Liberty views leave out the input drivers, because the timing model
 would add the clock driver's delay to every arc, and carry the level's
-clock insertion delay in their arcs. The views of a revision are built
+clock insertion delay in their arcs. They carry no on-chip variation: the
+timing model is built from delays without the 5% and 10% derates of
+*Thasos-SEG timing constraints*, section 2, so an input's setup arc can be some
+25 ps lighter than the level's own derated path. A chip that times the
+cluster by these views keeps that margin at the cluster's inputs, or
+times it flat. The views of a revision are built
 the same way from that revision's routed database; neither revision's
 ECO has been made, so only the base layout has views. The sign-off
 configurations of each level stand beside the views, in ``signoff/``.

@@ -135,6 +135,9 @@ yet (no global route means no overflow, no routing means no DRC count).
    2026-12-24  5e4bbe3     seg_cluster  global route      -14.2     -170      +4.5       0         --     --         2026-12-24_twelfth_pass, 6
    2026-12-24  5e4bbe3     seg_cluster  detailed route    -67.7     --        -14.6      --        0      --         2026-12-24_twelfth_pass, 6 (extracted)
    2026-12-24  5e4bbe3     seg_cluster  ECO (repair)      -22.9     --        -1.4       --        0      --         2026-12-24_twelfth_pass, 6 (extracted)
+   2026-12-24  5e4bbe3     seg_cluster  sign-off, timing  -24.1     -38.9     -1.4       --        --     --         2026-12-24_thirteenth_pass, 2 (--only)
+   2026-12-24  7d5510e     seg_cluster  closing round     +4.4      0         +5.0       --        0      --         2026-12-24_thirteenth_pass, 3 (extracted)
+   2026-12-24  7d5510e     seg_cluster  sign-off, whole   +3.3      0         +0.7       --        0      4,717     2026-12-24_thirteenth_pass, 4 (PASS)
    ==========  ==========  ===========  ================  ========  ========  =========  ========  =====  =========  ==================================
 
 The area column is the standard-cell area without macros. The partition

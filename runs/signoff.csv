@@ -6,18 +6,18 @@ seg_cluster,bench_quiet_to_ns,2930.6
 seg_cluster,bench_rx_beats_per_cycle,1
 seg_cluster,bench_steady_from_ns,459.2
 seg_cluster,bench_steady_to_ns,1348.2
-seg_cluster,cell_area_um2,4810.8
+seg_cluster,cell_area_um2,4716.88
 seg_cluster,core_area_um2,307773
 seg_cluster,die_area_um2,313103
 seg_cluster,excepted_endpoints,57
 seg_cluster,exceptions,4
-seg_cluster,hold_slack_ns,0.003
+seg_cluster,hold_slack_ns,0.000702
 seg_cluster,period_ns,0.889
-seg_cluster,power_mw,583.287
-seg_cluster,setup_slack_ns,-0.014763
+seg_cluster,power_mw,584.575
+seg_cluster,setup_slack_ns,0.003285
 seg_cluster,synth_cells,16587
-seg_cluster,timed_endpoints,24683
-seg_cluster,wire_length_um,1.15203e+06
+seg_cluster,timed_endpoints,24681
+seg_cluster,wire_length_um,1.1695e+06
 seg_port,bench_cycles,3034
 seg_port,bench_latency_cycles,15
 seg_port,bench_quiet_from_ns,2708.4

@@ -21,7 +21,7 @@ south band, the cell buffer above the two channels.*
 ![seg_cluster routed](runs/seg_cluster_route.png)
 
 *seg_cluster routed and filled (layout on the partition of `14b6460`,
-flow files of `5e4bbe3`): six partitions in a row over the receive strip, the crossbar's logic spread along the middle
+flow files of `7d5510e`): six partitions in a row over the receive strip, the crossbar's logic spread along the middle
 of the band above them.*
 
 ## Targets and results
@@ -35,45 +35,45 @@ crossbar's select clock gates take the matcher's `select_load` as their
 enable (`47924c3`), and a context write's drain discards its tag's parks
 still in flight (`14b6460`). Figures name the run that made them; each is
 recorded in `runs/`. This status was written at the landing that follows
-commit `0175df6`. The partition's layout is that of `14b6460` (flow files
-of `5e4bbe3`), the top's is built on it (record *Twelfth pass*); figures
-marked *eleventh pass* are of the previous layouts (`e89b5f7`, `47924c3`)
-and were not measured again.
+commit `HEADCOMMIT`. The partition's layout is that of `14b6460` (flow
+files of `5e4bbe3`, record *Twelfth pass*); the top's is built on it,
+through the ECO and a closing round (flow files of `7d5510e`, record
+*Thirteenth pass*).
 
-**The partition `seg_port` is signed off** on the mended RTL: `make
-signoff-seg_port` whole ended `SIGNOFF PASS seg_port` (27 passed) on the
-layout of `14b6460`: setup +5.8 ps at SS, hold +1.5 ps at FF, port skew
-42.3 ps, static drop 0.78%, 92.8 mW, DRC and LVS clean.
+**Both levels are signed off.** `make signoff-seg_port` whole ended
+`SIGNOFF PASS seg_port` (27 passed) on the partition's layout: setup
++5.8 ps at SS, hold +1.5 ps at FF, port skew 42.3 ps, static drop 0.78%,
+92.8 mW, DRC and LVS clean. `make signoff-seg_cluster` whole ended
+`SIGNOFF PASS seg_cluster` (29 passed) on the top's layout: setup +3.3 ps at SS
+(`u_port_4` to `cfg_tx_data[19]`), hold +0.7 ps at FF, no slew or
+capacitance pin over its limit, port skew 29.3 ps, static drop 1.72%,
+584.6 mW with the six partitions, DRC and LVS clean. Both levels' hand-off
+views are written by `make views`.
 
-**The top `seg_cluster` is not signed off.** Its last whole run, on the layout of `47924c3`,
-ended `SIGNOFF FAIL seg_cluster: 27 passed; failed: electrical; open:
-slack`: setup -14.8 ps at SS on 6 wire-bound crossbar paths from
-partition 0, and two AOI21x1 drivers over 23.04 fF. On the new partition
-the top was laid out again to GDS with 11.664 um channels. Its ECO stage,
-which now also repairs drivers over their capacitance limit and makes
-threshold swaps judged on its final parasitics, ended clean at -22.9 ps
-of setup (`u_port_5` to `fab3_data[44]`, a far crossbar path) and -1.4 ps
-of hold on its own extraction, so the top still misses timing. No whole
-run was made on the new layout, and its views were not written.
+**Flat timing across the hierarchy fails** at -38.4 ps (SS, `func`) on
+227 of 5,426 crossings into the partitions: the partition's timing views
+are built without the constraints' on-chip-variation derates, so the top
+closed against input arcs up to about 25 ps lighter than the partition's
+own derated paths (*Thasos-SEG timing constraints*, section 2).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition +5.8 ps, passes; top -14.8 ps on the layout of `47924c3` (6 of 10,262 endpoints); the new layout reads -22.9 ps at its ECO stage, extracted (flow figure) | partition whole run of the twelfth pass; top whole run of the eleventh pass |
-| hold at SS, TT and FF | slack >= 0 | partition +17.0 / +12.2 / +1.5 ps; top passed in func and shift (+3.0 ps at FF) on the layout of `47924c3` | the same runs |
-| flat timing across the hierarchy | slack >= 0 | func SS setup -41.8 ps (`cell_ready[0]` into partition 0's macros, over its 500 ps input budget), hold +12.8 ps SS, +3.0 ps FF; shift passes | `make flat-timing`, eleventh pass |
+| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | partition +5.8 ps; top +3.3 ps | whole runs, twelfth (partition) and thirteenth (top) passes |
+| hold at SS, TT and FF | slack >= 0 | partition +17.0 / +12.2 / +1.5 ps; top +24.0 / +13.3 / +0.7 ps, func and shift | the same runs |
+| flat timing across the hierarchy | slack >= 0 | **missed**: func SS setup -38.4 ps (`cell_ready[0]` into partition 0's macros), 227 of 5,426 crossings; hold +17.0 ps SS, +1.5 ps FF; shift passes | `make flat-timing`, thirteenth pass |
 | latency, first TLP beat to first fabric beat | at most 22 cycles | 15 cycles | bench `+test=latency` |
 | accepted beats per cycle, lowest port | 1.0 | 1.000 | bench `+test=workload` |
-| partition outline | near 2:1 at 46% starting utilization | 133.056 x 250.56 um (1.88:1), 46.2% at floorplan, 53.9% final | `make utilization`, eleventh pass; partition whole run of the twelfth pass |
+| partition outline | near 2:1 at 46% starting utilization | 133.056 x 250.56 um (1.88:1), 46.2% at floorplan, 53.5% final | `make utilization`, thirteenth pass |
 | channels between partitions | at most 12 um | 11.664 um (27 sites) | `make check-floorplan`, twelfth pass |
-| SLVT share | at most 35% of cells | 1.1% (partition), 3.9% (top) | `make vt-mix`, eleventh pass |
-| flops behind clock gates | at least 92% | 96.0% of 76,231 flops (partition 96.0%, top 94.7%) | `make clock-gating`, eleventh pass; synthesis of the twelfth pass gives 96.0% and 94.7% again |
+| SLVT share | at most 35% of cells | 0.9% (partition), 4.5% (top) | `make vt-mix`, thirteenth pass |
+| flops behind clock gates | at least 92% | 96.0% of 76,255 flops (partition 96.0%, top 94.7%) | `make clock-gating`, thirteenth pass |
 | idle standard-cell power | at most 15% of full load | 7.0% (1.841 of 26.322 mW) on quiet ports; 27.2% if the controller toggles its idle receive buses | `make idle-power`, twelfth pass |
 | cells per partition, trial estimate | about 24,000 | 46,236 at `DESCRIPTOR_DEPTH` 2; 66,939 placed | `make seg_port-synth` and the partition's whole run, twelfth pass |
-| cells in the top, trial estimate | about 16,000 | 16,639 at synthesis; 39,012 in the final netlist | `make seg_cluster-synth`; `make vt-mix`, eleventh pass |
+| cells in the top, trial estimate | about 16,000 | 16,639 at synthesis; 37,687 in the final netlist | `make seg_cluster-synth`; `make vt-mix`, thirteenth pass |
 | line and branch coverage | at least 90% | partition 100% and 100% on the bench of `01cd8ef` (99.3% and 99.3% in its whole run, on the bench of `77634b5`); top 100% and 100% | `signoff run --only` coverage, twelfth pass |
-| static IR drop | at most 3% per rail, both levels added | 2.43% (VSS 0.72% + 1.72%), 2.37% (VDD); the partition's own drop is now 0.78% | `make ir-total`, eleventh pass |
-| skew at port registers | 5% of the period (44.5 ps) | partition 42.3 ps at SS; top clocks check passed in the eleventh pass | partition whole run of the twelfth pass |
-| routing, DRC, LVS, antennas | clean | partition clean (the kit has no antenna rules); top clean in the eleventh pass | partition whole run of the twelfth pass |
+| static IR drop | at most 3% per rail, both levels added | 2.50% on VDD (partition 0.78% + top 1.72%), 2.43% on VSS (0.72% + 1.71%) | `make ir-total`, thirteenth pass |
+| skew at port registers | 5% of the period (44.5 ps) | partition 42.3 ps at SS; top 29.3 ps | whole runs, twelfth and thirteenth passes |
+| routing, DRC, LVS, antennas | clean | both levels clean (the kit has no antenna rules) | whole runs, twelfth and thirteenth passes |
 
 ## Status
 
@@ -92,26 +92,29 @@ Closed:
   realigner.
 - The partition, signed off on the mended RTL, laid out by make from an
   empty build folder.
+- The top, signed off on that partition, through its ECO and the closing
+  round of `7d5510e` (sizing, slew drivers, useful skew at one crossbar
+  output register, hold chains).
 - Hand-off views of both levels by `make views`: LEF, netlist, Liberty and
-  SPEF per corner and SDC per sign-off mode (integration notes,
-  section 6). The top's views have not been written.
+  SPEF per corner, each corner in a session of its own, and SDC per
+  sign-off mode (*Thasos-SEG integration notes*, section 6), written for
+  both levels on these layouts.
 - Channels of 11.664 um between partitions, under the 12 um limit, with
   a check in `make check-floorplan`.
+- Scan shift and links, clock gating, SLVT share and utilization on these
+  layouts (record *Thirteenth pass*, section 6).
 
 Open, with each miss in `signoff/pending`:
 
-- The top is not signed off: its last whole run (layout of `47924c3`)
-  failed electrical (2 capacitance pins) with setup open at -14.8 ps; the
-  layout on the new partition reached GDS at -22.9 ps setup and -1.4 ps hold
-  (ECO stage, extracted), and was not run whole.
-- The top's hand-off views (make views writes them) were not written in
-  this pass; its layout reached GDS at the end of the session.
-- Flat timing failed at `cell_ready` into partition 0 (-41.8 ps) on the
-  eleventh pass's layouts: the top delivers it later than the
-  partition's 500 ps budget. Not run on this pass's layouts.
+- Flat timing misses by 38.4 ps at SS on the partitions' inputs
+  (`cell_ready`, the receive headers): OpenROAD's `write_timing_model`
+  builds the views' arcs without the SDC's derates, so hierarchical
+  sign-off, which times the partitions by those views, passes paths that
+  flat timing fails. A mend is a view that carries the derates and a top
+  laid out again on it.
 - Idle power is 27.2% if a controller drives new values
   on an idle receive bus, because the receive register loads in every
-  cycle (`de429f7`); the target's quiet ports pass.
+  cycle (`de429f7`); the target's quiet ports pass (7.0%, twelfth pass).
 - The partition count is about 1.9 times the trial estimate;
   `DESCRIPTOR_DEPTH` is 2, the nearest allowed value.
 - Neither revision's ECO has been made, so no revision has views.
@@ -122,6 +125,9 @@ Open, with each miss in `signoff/pending`:
   the mend as well, so they have not been seen to fail on a bad input.
 - Surviving mutants 7 and 101 at the top, and 9 at the partition
   (*Thasos-SEG verification*, section 5).
+- The top's hold is +0.7 ps at FF (`cfg_rx_data[21]` into
+  `u_cfg_decode`), and flat timing reads +1.5 ps: little margin for the
+  chip's own variation.
 
 ## Tools
 
@@ -141,11 +147,10 @@ It runs the bench, coverage and mutants at both levels and the unit
 clock gates in idle (`make gate-idle`) beside the flow
 through global placement of `seg_port` with its constraint, macro and
 supply checks, the early sign-off runs of both levels and the floorplan
-and scan check, and closes with a count of the two groups. A trial of
-`.ci/run` from a fresh clone of `99669c3`, with an empty HOME, two flow
-threads and one signoff job beside the place-and-route runs, passed in
-59 minutes (`ci: 2 passed, 0 failed`), most of it in the mutant runs.
-CI on the landing of `083c647` passed in 19 minutes.
+and scan check of the partition, and closes with a count of the two
+groups. A trial of `.ci/run` from a fresh clone of `0cce6a8`, with an
+empty HOME, beside a sign-off run, passed in 16 minutes (`ci: 2 passed,
+0 failed`).
 
 Other targets:
 
@@ -154,6 +159,7 @@ Other targets:
 | `make seg_port-place`, `make seg_cluster-place` | synthesis, floorplan, power grid, placement |
 | `make seg_port-finish`, `make seg_cluster-finish` | clock tree, global and detailed route, fill and GDS, on the placement |
 | `make seg_port-eco`, `make seg_cluster-eco` | on the routed database, from its extracted slack: threshold-voltage swaps, then what they leave (slew and capacitance drivers up a size ladder, a repeater on a wire-held net, hold chains on the hold path, moved to a macro pin) with every wire routed again from the guides, and threshold swaps judged on its final parasitics, which finish makes; finish reads it at both levels (records *Sixth pass* to *Twelfth pass*) |
+| `make seg_cluster-close` | the top's closing round on the ECO's database, judged on its final parasitics: sizing, slew drivers, up to three clock buffers at a register whose outgoing setup, input hold and port-skew room allow, hold chains, every wire routed again (`close.tcl`, record *Thirteenth pass*) |
 | `make views` | the hand-off views of both levels: LEF, netlist, Liberty and SPEF per corner, SDC per sign-off mode, in `build/<level>/abstract` |
 | `make check-floorplan` | the floorplan, macro, pin, channel and scan check of both levels' placement; an item of `make signoff`, since the top is placed only on the routed partition's views (CI checks the partition's in `ci-flow`) |
 | `make signoff` | every level to GDS, `signoff run` whole at each, then the project's own scripts, one line each |

@@ -35,7 +35,7 @@ crossbar's select clock gates take the matcher's `select_load` as their
 enable (`47924c3`), and a context write's drain discards its tag's parks
 still in flight (`14b6460`). Figures name the run that made them; each is
 recorded in `runs/`. This status was written at the landing that follows
-commit `HEADCOMMIT`. The partition's layout is that of `14b6460` (flow
+commit `b09152a`. The partition's layout is that of `14b6460` (flow
 files of `5e4bbe3`, record *Twelfth pass*); the top's is built on it,
 through the ECO and a closing round (flow files of `7d5510e`, record
 *Thirteenth pass*).

@@ -193,3 +193,9 @@ partition and the RTL are those of the twelfth pass, whose figures stand
   other than the completion run at depths other than 2 (the long run
   fails at depth 8).
 - The trial of section 2 was stopped before its clocks and routing items.
+- ``close.tcl`` repeats code of other stages: the legalize-and-route
+  block and the size ladder of ``eco.tcl``, and the swap reader of
+  ``finish.tcl`` (``duplicates`` lists them). Moving them into a shared
+  file changes ``eco.tcl`` and ``finish.tcl``, whose content the
+  partition's stage stamps hash, so it waits for the partition's next
+  layout.

@@ -125,6 +125,10 @@ Open, with each miss in `signoff/pending`:
   the mend as well, so they have not been seen to fail on a bad input.
 - Surviving mutants 7 and 101 at the top, and 9 at the partition
   (*Thasos-SEG verification*, section 5).
+- `flow/scripts/close.tcl` repeats the legalize-and-route block and size
+  ladder of `eco.tcl` and the swap reader of `finish.tcl`; sharing them
+  changes files that the partition's stage stamps hash, so it waits for
+  the partition's next layout.
 - The top's hold is +0.7 ps at FF (`cfg_rx_data[21]` into
   `u_cfg_decode`), and flat timing reads +1.5 ps: little margin for the
   chip's own variation.

@@ -152,9 +152,9 @@ clock gates in idle (`make gate-idle`) beside the flow
 through global placement of `seg_port` with its constraint, macro and
 supply checks, the early sign-off runs of both levels and the floorplan
 and scan check of the partition, and closes with a count of the two
-groups. A trial of `.ci/run` from a fresh clone of `0cce6a8`, with an
-empty HOME, beside a sign-off run, passed in 16 minutes (`ci: 2 passed,
-0 failed`).
+groups. Trials of `.ci/run` from fresh clones with an empty HOME passed
+(`ci: 2 passed, 0 failed`): of `0cce6a8` in 16 minutes beside a sign-off
+run, and of `4f18941` in 14 minutes.
 
 Other targets:
 

@@ -81,6 +81,7 @@ REC_PLANE_DELAY = 0x37
 REC_CREDITS = 0x38
 REC_GATES_IDLE = 0x39
 REC_DEPTH = 0x3A
+REC_CREDIT_STEP = 0x3B
 
 READ_NO_RESPONSE = 1
 READ_OPTIONAL = 4
@@ -850,6 +851,7 @@ def test_errors():
     read_counters(t)
     read_status(t)
     window_base_case(t)
+    window_top_page_case(t)
     split_drop_merge_cases(t)
     t.wait_quiet()
     t.end()
@@ -1418,6 +1420,7 @@ def posted_wrap_case(t, ports=(0, 3), writes=540):
 PAIR_TAGS = 0x80
 READ_TAGS = 0xC0
 RESIDUE_SETTLE = 24
+SAME_TAG_WAIT_TAG = 0xE4
 STATUS_FREE = 0x1F << 4
 
 
@@ -1479,9 +1482,9 @@ def residue_read_case(t, name, count, order):
 def merge_behind_park_case(t, pairs=4):
     """A completion that parks is followed, after 0 to 3 idle cycles, by a
     merging completion of another tag, whose residue was written to the
-    residue SRAMs long before. A merge waits only behind a completion of
-    its own tag, so the merge's beat returns its credit as in a running
-    pipeline."""
+    residue SRAMs long before. A park of another tag holds no buffer
+    entry, so the merge does not wait behind it, and the merge's beat
+    returns its credit as in a running pipeline."""
     phase = start_case(t, "merge_behind_park", 0)
     stored = [READ_TAGS + 2 * k for k in range(pairs)]
     parking = [PAIR_TAGS + 2 * k for k in range(pairs)]
@@ -1503,6 +1506,44 @@ def merge_behind_park_case(t, pairs=4):
     end_storage_case(t, phase)
 
 
+def same_tag_wait_case(t, name, port, first_size, second_size):
+    """A completion at block offset 64 does not leave decode while a
+    completion of its own tag that does not park is in the engine stage: it
+    leaves in the cycle after that completion has left the engine, where one
+    of another tag leaves in that completion's last engine cycle. The
+    same-tag pair is a request that ends at block offset 64 and retires its
+    tag (first_size bytes, no park, so no write-buffer entry is held) and the
+    tag's next request, which starts there (second_size bytes); its context
+    write is taken behind the first beat of the first. The reference pair
+    repeats it on two tags whose contexts are written beforehand. The last
+    beat of the same-tag pair's second completion returns its credit one
+    cycle later after that of the first than in the reference pair."""
+    phase = start_case(t, name, port)
+    tag = SAME_TAG_WAIT_TAG
+    t.tag(port, tag, case_context(port, 0xE0, first_size, 64 - first_size))
+    first = case_completion(t, port, tag, 64 - first_size, first_size, first_size, gap=RESIDUE_SETTLE)
+    t.tag(port, tag, case_context(port, 0xE1, second_size, 0x40), tlp_dep=first)
+    same = case_completion(t, port, tag, 0x40, second_size, second_size)
+    t.release(phase)
+    t.wait_quiet()
+    phase = t.new_phase()
+    t.tag(port, tag + 1, case_context(port, 0xE2, first_size, 64 - first_size))
+    t.tag(port, tag + 2, case_context(port, 0xE3, second_size, 0x40))
+    reference = case_completion(t, port, tag + 1, 64 - first_size, first_size, first_size,
+                                gap=RESIDUE_SETTLE)
+    other = case_completion(t, port, tag + 2, 0x40, second_size, second_size)
+    end_case(t, port, phase)
+    t.control(REC_CREDIT_STEP, arg=first, arg2=same, b=(reference << 16) | other, c=1)
+
+
+def same_tag_wait_cases(t):
+    for k, (first_size, second_size) in enumerate(((64, 64), (32, 32), (64, 32), (32, 64))):
+        for port in range(6):
+            if (port + k) % 2 == 0:
+                same_tag_wait_case(t, "same_tag_wait_%d_%d" % (first_size, second_size), port,
+                                   first_size, second_size)
+
+
 def residue_cases(t):
     for sizes in ((64, 64), (32, 32), (64, 32), (32, 64)):
         for order in ("second", "first"):
@@ -1512,6 +1553,7 @@ def residue_cases(t):
     residue_read_case(t, "residue_reads_4", 4, lambda tags: tags)
     residue_read_case(t, "residue_reads_6_rev", 6, lambda tags: tags[::-1])
     merge_behind_park_case(t)
+    same_tag_wait_cases(t)
     t.wait_quiet()
 
 
@@ -1651,6 +1693,28 @@ def window_base_case(t):
         other_request(t, p, "read64", address=window_base(7) - 0x800)
         other_request(t, p, "read64", address=window_base(3) - 0x800)
         other_request(t, p, "message_data", length=40)
+    end_storage_case(t, phase)
+
+
+TOP_PAGE = 0x8000_0000_0000_0000
+
+
+def window_top_page_case(t):
+    """Window 0 covers pages with address bit 63 set, above every other
+    window, and the windows of window_base_case stay as they are. A write
+    and a 64-bit read at bit 63 plus 0x1000 take window 0; with bit 63 lost
+    they would hit no window. A write at bit 63 plus an address inside the
+    nested windows hits no window; with bit 63 lost it would take one."""
+    phase = start_case(t, "window_top_page", 4)
+    for p in range(6):
+        t.cfg_write(p, m.REG_WIN_BASE, TOP_PAGE | 1)
+        t.cfg_write(p, m.REG_WIN_LIMIT, (TOP_PAGE + 0xFFFF_F000) | (0xE0 + p))
+    t.wait(24)
+    for p in range(6):
+        t.tlp(p, m.write_header(TOP_PAGE + 0x1000, 8, reqid=0x0100 + p))
+        t.tlp(p, m.write_header(TOP_PAGE + window_base(2) + 0x80, 4, reqid=0x0100 + p))
+        other_request(t, p, "read64", address=TOP_PAGE + 0x2000)
+        t.tlp(p, m.write_header(TOP_PAGE + 0xFFFF_FFC0, 16, reqid=0x0100 + p))
     end_storage_case(t, phase)
 
 

@@ -251,6 +251,7 @@ module seg_cluster_tb;
     int            report_tlp [6];
     int            report_gap [6];
     int            report_wait [6];
+    int            report_credit [6];
     int            hold_until;
     logic          plane_hold;
     int            plane_credits [6];
@@ -302,7 +303,8 @@ module seg_cluster_tb;
             .report_valid   (report_valid[i]),
             .report_tlp     (report_tlp[i]),
             .report_gap     (report_gap[i]),
-            .report_wait    (report_wait[i])
+            .report_wait    (report_wait[i]),
+            .report_credit  (report_credit[i])
         );
     end
 
@@ -665,6 +667,7 @@ module seg_cluster_tb;
     int           skipped_cells;
     int           tlp_gap [MAX_TLPS];
     int           tlp_wait [MAX_TLPS];
+    int           tlp_credit [MAX_TLPS];
 
     assign plane_hold = cycle < hold_until;
 
@@ -682,6 +685,15 @@ module seg_cluster_tb;
             $display("BENCH FAIL");
             $finish;
         end
+        // TLP numbers index the bench's per-TLP arrays
+        for (int index = 1; index <= record_count; index++) begin
+            if (int'(records[index][255:248]) == REC_TLP && int'(records[index][223:208]) >= MAX_TLPS) begin
+                $display("ERROR: TLP %0d of test %s is past the bench's %0d TLPs", int'(records[index][223:208]),
+                         test, MAX_TLPS);
+                $display("BENCH FAIL");
+                $finish;
+            end
+        end
         for (int q = 0; q < 48; q++) begin
             queue_size[q] = 0;
             queue_next[q] = 0;
@@ -689,6 +701,11 @@ module seg_cluster_tb;
         for (int index = 1; index <= cell_count; index++) begin
             int q;
             q = queue_of(index);
+            if (queue_size[q] >= MAX_QUEUE) begin
+                $display("ERROR: queue %0d of test %s holds more than the bench's %0d cells", q, test, MAX_QUEUE);
+                $display("BENCH FAIL");
+                $finish;
+            end
             queue_cells[q][queue_size[q]] = index;
             queue_size[q]++;
             cell_seen[index] = -1;
@@ -702,6 +719,7 @@ module seg_cluster_tb;
             latency[t] = -1;
             tlp_gap[t] = -1;
             tlp_wait[t] = -1;
+            tlp_credit[t] = -1;
         end
         reset_order();
         posted_wait_worst = 0;
@@ -814,6 +832,7 @@ module seg_cluster_tb;
             if (report_valid[p]) begin
                 tlp_gap[report_tlp[p]] = report_gap[p];
                 tlp_wait[report_tlp[p]] = report_wait[p];
+                tlp_credit[report_tlp[p]] = report_credit[p];
             end
         end
         for (int j = 0; j < 6; j++) begin
@@ -1763,6 +1782,33 @@ module seg_cluster_tb;
                     if (latency[awake] < 0 || latency[woken] != latency[awake]) begin
                         fail($sformatf("TLP %0d after idle took %0d cycles, awake TLP %0d took %0d", woken,
                                        latency[woken], awake, latency[awake]));
+                    end
+                end
+                REC_CREDIT_STEP: begin
+                    // The last-beat data credit of TLP b against that of TLP a,
+                    // and the same for the reference pair c and d: the first
+                    // gap must exceed the second by the record's step.
+                    int a;
+                    int b;
+                    int c;
+                    int d;
+                    int step;
+                    a = int'(record[223:208]);
+                    b = int'(record[207:192]);
+                    c = int'(record[95:80]);
+                    d = int'(record[79:64]);
+                    step = int'($signed(record[15:0]));
+                    if (tlp_credit[a] < 0 || tlp_credit[b] < 0 || tlp_credit[c] < 0 || tlp_credit[d] < 0) begin
+                        fail($sformatf("no last-beat data credit seen for TLP %0d, %0d, %0d or %0d", a, b, c, d), 1);
+                    end else begin
+                        $display("INFO credit of TLP %0d %0d cycles after TLP %0d's, reference TLP %0d %0d cycles after TLP %0d's, step %0d, expected %0d",
+                                 b, tlp_credit[b] - tlp_credit[a], a, d, tlp_credit[d] - tlp_credit[c], c,
+                                 (tlp_credit[b] - tlp_credit[a]) - (tlp_credit[d] - tlp_credit[c]), step);
+                        if ((tlp_credit[b] - tlp_credit[a]) - (tlp_credit[d] - tlp_credit[c]) != step) begin
+                            fail($sformatf("credit of TLP %0d %0d cycles after TLP %0d's, reference TLP %0d %0d cycles after TLP %0d's: step %0d, expected %0d",
+                                           b, tlp_credit[b] - tlp_credit[a], a, d, tlp_credit[d] - tlp_credit[c], c,
+                                           (tlp_credit[b] - tlp_credit[a]) - (tlp_credit[d] - tlp_credit[c]), step), 1);
+                        end
                     end
                 end
                 REC_CREDIT_LOOP: begin

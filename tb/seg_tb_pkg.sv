@@ -8,7 +8,7 @@ package seg_tb_pkg;
     // sizes
     localparam int MAX_RECORDS = 16384;
     localparam int MAX_CELLS   = 8192;
-    localparam int MAX_TLPS    = 4096;
+    localparam int MAX_TLPS    = 8192;
     localparam int MAX_QUEUE   = 2048;
     localparam int NONE        = 'hFFFF;
 
@@ -45,6 +45,7 @@ package seg_tb_pkg;
     localparam int REC_CREDITS      = 'h38;
     localparam int REC_GATES_IDLE   = 'h39;
     localparam int REC_DEPTH        = 'h3A;
+    localparam int REC_CREDIT_STEP  = 'h3B;
 
     // TLP record flags
     localparam int FLAG_STRICT      = 160;

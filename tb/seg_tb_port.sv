@@ -45,7 +45,8 @@ module seg_tb_port #(
     output logic         report_valid,
     output int           report_tlp,
     output int           report_gap,
-    output int           report_wait
+    output int           report_wait,
+    output int           report_credit
 );
 
     import seg_tb_pkg::*;
@@ -218,6 +219,7 @@ module seg_tb_port #(
         report_tlp = 0;
         report_gap = 0;
         report_wait = 0;
+        report_credit = 0;
         for (int tlp = 0; tlp < MAX_TLPS; tlp++) begin
             tlp_wait[tlp] = 0;
         end
@@ -399,6 +401,7 @@ module seg_tb_port #(
                             report_tlp <= beat_tlp[0];
                             report_gap <= return_gap;
                             report_wait <= tlp_wait[beat_tlp[0]];
+                            report_credit <= cycle;
                         end
                         void'(beat_class.pop_front());
                         void'(beat_last.pop_front());

@@ -23,12 +23,13 @@ bench:
 	signoff run signoff/seg_cluster.toml --only lock,design,bench --out $(SIGNOFF_OUT)/seg_cluster_bench
 	signoff run signoff/seg_port.toml --only lock,design,bench --out $(SIGNOFF_OUT)/seg_port_bench
 
-# The bench, its coverage and its mutants at both levels, one level after
+# The bench, its coverage, its mutants and the planted faults of the
+# [[fault]] entries at both levels, one level after
 # the other, then the unit clock gates in idle. Coverage is held from the
 # RTL freeze on.
 function-checks:
-	signoff run signoff/seg_cluster.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/seg_cluster_function
-	signoff run signoff/seg_port.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/seg_port_function
+	signoff run signoff/seg_cluster.toml --only lock,design,bench,coverage,mutants,faults -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/seg_cluster_function
+	signoff run signoff/seg_port.toml --only lock,design,bench,coverage,mutants,faults -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/seg_port_function
 	$(MAKE) gate-idle
 
 # The gate watchers reach inside the design, which the sign-off bench may

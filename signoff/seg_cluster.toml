@@ -55,3 +55,17 @@ hold   = { scan_en = 0, test_mode = 0, "u_port_0/scan_in[0]" = 0, "u_port_0/scan
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the floorplan swaps every flop for a scan flop and ties the synthesised gates' test enables to scan_en, and the chains are stitched after placement, through the top's segments (core and aux_clk) into partition 0"
+
+# ===========================================================================
+# Faults
+# ===========================================================================
+
+# One-line faults of the partition's RTL that had passed every run, each
+# with the case that now catches it (Thasos-SEG verification, section 2.4).
+[[fault]]
+patch = "tests/faults/residue_hold_pins.patch"
+fails = "bench:run/test=completion,seed=3"
+
+[[fault]]
+patch = "tests/faults/page_high_bit.patch"
+fails = "bench:run/test=errors,seed=5"

@@ -52,3 +52,17 @@ names  = ["rx_tag_context[47]", "rx_tag_context[48]", "rx_tag_context[49]", "rx_
           "rx_tag_context[59]", "rx_tag_context[60]", "rx_tag_context[61]", "rx_tag_context[62]",
           "rx_tag_context[63]"]
 reason = "bits 63:47 of the tag context are reserved and written as zero (Thasos-SEG ports, formats and registers, section 4)"
+
+# ===========================================================================
+# Faults
+# ===========================================================================
+
+# One-line faults of the partition's RTL that had passed every run, each
+# with the case that now catches it (Thasos-SEG verification, section 2.4).
+[[fault]]
+patch = "tests/faults/residue_hold_pins.patch"
+fails = "bench:run/test=completion,seed=3"
+
+[[fault]]
+patch = "tests/faults/page_high_bit.patch"
+fails = "bench:run/test=errors,seed=5"

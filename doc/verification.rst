@@ -34,10 +34,13 @@ case, whose errors are counted apart and reported at the end of the run.
 Another marks a TLP that is sent only from a given ``DESCRIPTOR_DEPTH``
 up. The bench takes the depth from the ID register, read earlier in the
 run, and drops the cells of an unsent TLP from the expected ones, so that
-a stall reaches the same point at every depth from 2 to 8. A run passes
+a stall reaches the same point at every depth from 2 to 8. The bench
+refuses a stimulus that numbers a TLP past its per-TLP arrays (8,192 TLPs)
+or puts more cells in one queue than its queue arrays hold (2,048): the
+run prints an error and ``BENCH FAIL`` before any traffic. A run passes
 when its last line is ``BENCH PASS``. A watchdog ends every run at
-100,000 cycles, about 22% above the longest run (the completion run,
-81,667 cycles at depth 8).
+100,000 cycles, about 20% above the longest run (the completion run,
+83,431 cycles at depth 8).
 
 The bench units are as follows.
 
@@ -241,7 +244,12 @@ interface specification.
                                    in the engine stage, either realigner stage or
                                    a filling buffer entry (``c2_discard_*``), and
                                    one that drains while a merge holds its
-                                   request's park (``c2_claimed_*``)
+                                   request's park (``c2_claimed_*``), and a
+                                   completion at block offset 64 right behind
+                                   a retiring completion of its own tag, whose
+                                   credit must come one cycle later than
+                                   behind one of another tag
+                                   (``same_tag_wait_*``, section 2.4)
    ``+test=tag_stress``            context writes against completions on all ports,  R7, R22               4
                                    and the urgent drain of a full write queue
    ``+test=config``                reset values, every writable register, read-only  R8                    8, 9, 12
@@ -250,8 +258,10 @@ interface specification.
                                    discarded words, queued reads, queue overflow
    ``+test=errors +seed=5``        test mode on, a malformed split completion,       R16                   5.2 to 5.4,
                                    unknown and retired tags, unroutable and long                           9
-                                   requests, window priority, a window's base, and
-                                   a split drop over a parked residue
+                                   requests, window priority, a window's base, a
+                                   window of pages with address bit 63 set
+                                   (``window_top_page``), and a split drop over a
+                                   parked residue
    ``+test=reset +seed=2``         core reset in mid-traffic, accesses at E3, a      R14, R25              1, 5.4
                                    read of tag 9 outstanding over the reset, aux
                                    reset in mid-traffic
@@ -332,7 +342,8 @@ Each check added for the cases above was run once on a bad input in a
 scratch copy of the bench, the generator or the RTL, on the RTL before the
 turn-taking rule (commit ``861c3e0``) or before a context write discarded
 its tag's parks (commit ``e4b087a``), or on a mutant of the partition's
-draw (section 5), and failed as follows.
+draw (section 5), or with a planted fault of ``tests/faults/``
+(section 2.4), and failed as follows.
 
 .. table:: Bad inputs
 
@@ -383,7 +394,79 @@ draw (section 5), and failed as follows.
                              of ``c2_reuse_timeout``                      which depends on it
    watchdog                  30,000 more cycles of wait in                watchdog: run longer than 100000 cycles
                              ``c2_reuse_timeout``
+   ``same_tag_wait_*``       fault ``residue_hold_pins``                  credit of TLP 4185 6 cycles after TLP 4184's,
+                                                                          reference TLP 4187 6 cycles after TLP
+                                                                          4186's: step 0, expected 1
+   ``window_top_page``       fault ``page_high_bit``                      routing word 000000080012c4a4 expected
+                                                                          000000100000c4e4
+   TLP numbers               the completion run (4,232 TLPs) on arrays    TLP 4096 of test completion is past the
+                             of 4,096 TLPs                                bench's 4096 TLPs
+   planted faults            both faults, on the bench and cases          no item of the named run went from pass to
+                             without the two cases                        fail, for both
    ========================  ===========================================  ============================================
+
+2.4 Planted faults
+------------------
+
+Each sign-off configuration lists two one-line faults of the partition's
+RTL as ``[[fault]]`` entries, with a patch in ``tests/faults/``. The
+sign-off command's ``faults`` check plants each in a copy of the project
+and requires the named run of the bench to go from pass to fail. It is
+part of ``make function-checks``, and so of CI. Both faults had passed
+every run, and each has the case that now catches it.
+
+.. table:: Planted faults
+
+   ===========================  ==========================================  ======================  ===================
+   fault                        change                                      case                    run
+   ===========================  ==========================================  ======================  ===================
+   ``residue_hold_pins.patch``  ``rtl/seg_cpl_engine.sv`` line 378: the     ``same_tag_wait_*``     ``+test=completion
+                                same-tag wait of ``residue_hold`` ANDed                             +seed=3``
+                                with ``pinned_any`` instead of ORed
+   ``page_high_bit.patch``      ``rtl/seg_hdr_decode.sv`` line 75: the      ``window_top_page``     ``+test=errors
+                                4-DW page built from ``header[94:64]``,                             +seed=5``
+                                which loses address bit 63
+   ===========================  ==========================================  ======================  ===================
+
+The first fault changes only when a completion at block offset 64 leaves
+decode. With it, such a completion waits behind a completion of its own
+tag that does not park only while the write buffer holds an entry, and no
+longer while it holds none, so it may leave in the last engine cycle of
+the one ahead. The model ``cpl_rtl`` of ``make model`` was run with the
+same change, as a scratch copy at its default constants and at
+``TAGS=3 SHAPES=1``, ``TAGS=3 SHAPES=1 QUEUE_DEPTH=3 URGENT_AGE=6`` and
+``TAGS=3 SHAPES=2``, and found no error: no cell, residue or context goes
+wrong, and one write-buffer entry at most is held. Within the model's
+bounds the fault therefore shows only in time, as a receive credit
+returned one cycle early, which no run checked. Every output of the
+cluster was compared cycle by cycle between scratch builds of the RTL and
+of the fault over the twelve runs as they stood before the case: the fault
+moved only the completion credits of port 4 in the completion run's
+``c2_stale_buffer`` case, by one cycle. The case
+``same_tag_wait_*`` checks the wait of *Thasos-SEG design
+specification*, section 3.6, exactly. Each of the four sizes runs on three
+ports: a request that ends at block offset 64 and retires its tag (32 or
+64 bytes, no park, so no buffer entry is held and only the same-tag wait
+can keep the next completion), a context write of the tag taken behind its
+first beat, and the completion of the tag's next request at offset 64 (32
+or 64 bytes); then a reference pair of two tags whose contexts were
+written beforehand. A control record takes the cycle of the last-beat data
+credit of each pair's second completion, counted from that of the pair's
+first, and the same-tag pair's must be exactly one cycle longer. A design
+that lets the same-tag completion leave in the last engine cycle gives
+0, and one that waits a cycle more gives 2. On the RTL the two pairs give
+7 and 6 cycles (64 then 64 bytes), 5 and 4 (32, 32), 4 and 3 (64, 32) and
+8 and 7 (32, 64).
+
+The second fault loses address bit 63 of a 4-DW request before the
+address map. No run had an address with bit 63 set. In
+``window_top_page`` window 0 of every partition covers the pages from
+0x8000_0000_0000_0000 to 0x8000_0000_FFFF_F000, above every other window,
+while windows 1 to 7 keep the nested windows of ``window_below_base``. A
+write and a 64-bit read at bit 63 plus 0x1000 and 0x2000, and a write that
+ends at the window's last byte, must take window 0; with bit 63 lost they
+hit no window. A write at bit 63 plus an address inside the nested
+windows must hit no window; with bit 63 lost it would take one.
 
 3 Test plan of the first ECO
 ============================
@@ -420,9 +503,9 @@ and prints which it saw.
 
 Coverage is measured by ``signoff run signoff/seg_port.toml --only
 lock,design,coverage`` and the same for ``signoff/seg_cluster.toml``,
-over all twelve runs. The figures below come from those runs at commit
-``20f3945``, which registers the receive inputs at their first flops,
-with ``u_partition`` in the bench.
+over all twelve runs. The figures below come from ``make
+function-checks`` on the RTL of ``14b6460`` and the bench with the cases
+of section 2.4 (record *Planted faults*).
 The limit is 90% of lines and of branches at each level.
 
 .. table:: Coverage
@@ -430,8 +513,8 @@ The limit is 90% of lines and of branches at each level.
    ===============  ====================  ====================
    level            lines                 branches
    ===============  ====================  ====================
-   ``seg_port``     100% (813 of 813)     100% (420 of 420)
-   ``seg_cluster``  100% (1038 of 1038)   100% (528 of 528)
+   ``seg_port``     100% (837 of 837)     100% (433 of 433)
+   ``seg_cluster``  100% (1065 of 1065)   100% (541 of 541)
    ===============  ====================  ====================
 
 No line or branch is excluded. Two points were reached only by cases
@@ -469,7 +552,13 @@ of 20, with mutants 7 and 100 surviving. On commit ``47924c3``, whose
 crossbar select enable adds logic to the draw, ``-j 6`` gave 29 of 30 and
 19 of 20 again, and the same idle-entry mutant survives under the number
 101. The partition's mutants were not run again for section 1.4, whose
-watcher is not in the sign-off bench.
+watcher is not in the sign-off bench. ``make function-checks`` with
+``-j 12`` on the RTL of ``14b6460`` and the bench with the cases of
+section 2.4 (record *Planted faults*) gave 29 of 30 and 20 of 20 at the
+partition, with mutant 9 surviving, and 29 of 30 and 19 of 20 at the top,
+with mutants 7 and 101 surviving. The draw of the partition has moved
+since the table below: its number 109 is now another mutant, which is
+caught.
 
 Before the checks at ``u_partition`` were added, the partition scored 17
 of 20 in control logic, with mutants 95 and 100 among the survivors. The

@@ -34,8 +34,10 @@ their first flops directly (`de429f7`, `20f3945`), the address windows,
 crossbar's select clock gates take the matcher's `select_load` as their
 enable (`47924c3`), and a context write's drain discards its tag's parks
 still in flight (`14b6460`). Figures name the run that made them; each is
-recorded in `runs/`. This status was written at the landing that follows
-commit `b09152a`. The partition's layout is that of `14b6460` (flow
+recorded in `runs/`. This status was written at the landing that
+follows the commit that added the planted faults (record *Planted
+faults*); the layout and sign-off figures are those of `b09152a`, and no
+layout was built since. The partition's layout is that of `14b6460` (flow
 files of `5e4bbe3`, record *Twelfth pass*); the top's is built on it,
 through the ECO and a closing round (flow files of `7d5510e`, record
 *Thirteenth pass*).
@@ -70,7 +72,7 @@ own derated paths (*Thasos-SEG timing constraints*, section 2).
 | idle standard-cell power | at most 15% of full load | 7.0% (1.841 of 26.322 mW) on quiet ports; 27.2% if the controller toggles its idle receive buses | `make idle-power`, twelfth pass |
 | cells per partition, trial estimate | about 24,000 | 46,236 at `DESCRIPTOR_DEPTH` 2; 66,939 placed | `make seg_port-synth` and the partition's whole run, twelfth pass |
 | cells in the top, trial estimate | about 16,000 | 16,639 at synthesis; 37,687 in the final netlist | `make seg_cluster-synth`; `make vt-mix`, thirteenth pass |
-| line and branch coverage | at least 90% | partition 100% and 100% on the bench of `01cd8ef` (99.3% and 99.3% in its whole run, on the bench of `77634b5`); top 100% and 100% | `signoff run --only` coverage, twelfth pass |
+| line and branch coverage | at least 90% | partition 100% and 100% (837 lines, 433 branches); top 100% and 100% (1,065 and 541) | `make function-checks`, record *Planted faults* |
 | static IR drop | at most 3% per rail, both levels added | 2.50% on VDD (partition 0.78% + top 1.72%), 2.43% on VSS (0.72% + 1.71%) | `make ir-total`, thirteenth pass |
 | skew at port registers | 5% of the period (44.5 ps) | partition 42.3 ps at SS; top 29.3 ps | whole runs, twelfth and thirteenth passes |
 | routing, DRC, LVS, antennas | clean | both levels clean (the kit has no antenna rules) | whole runs, twelfth and thirteenth passes |
@@ -86,10 +88,18 @@ Closed:
   changes above.
 - The self-checking testbench, 100% line and branch coverage, mutants
   29 of 30 at both levels, control 20 of 20 at the partition and 19 of 20
-  at the top. The completion run holds the cases of the stale residue on
-  a reused tag, tight, behind a stalled port with a 50 us completion
-  timeout, and with the drain meeting the park in the engine or the
-  realigner.
+  at the top (record *Planted faults*). The completion run holds the cases
+  of the stale residue on a reused tag, tight, behind a stalled port with
+  a 50 us completion timeout, and with the drain meeting the park in the
+  engine or the realigner.
+- Two one-line faults of the partition's RTL that had passed every run
+  (the same-tag wait of a merge candidate, and address bit 63 of a 4-DW
+  request) are planted by the sign-off command's `faults` check
+  (`[[fault]]` entries, patches in `tests/faults/`), and each fails the
+  run that its new case is in: `same_tag_wait_*` in the completion run,
+  `window_top_page` in the errors run (*Thasos-SEG verification*,
+  section 2.4). The bench's per-TLP arrays hold 8,192 TLPs, and it refuses
+  a stimulus past them.
 - The partition, signed off on the mended RTL, laid out by make from an
   empty build folder.
 - The top, signed off on that partition, through its ECO and the closing
@@ -106,6 +116,16 @@ Closed:
 
 Open, with each miss in `signoff/pending`:
 
+- The whole sign-off runs of both levels, and so their gate-level runs of
+  the bench on the final netlists, were made on the bench of `b09152a`.
+  The bench has since gained the cases of the planted faults and a larger
+  TLP range, which have run on the RTL only: no layout was rebuilt.
+- The residue-store comment in `rtl/seg_cpl_engine.sv` says that a
+  merge candidate waits only behind a completion of its tag that does not
+  park; it also waits while a write-buffer entry is held and, when it must
+  read, for a free entry, as *Thasos-SEG design specification*, section
+  3.6, states. The RTL file was left unchanged, since any edit of it
+  reruns both signed-off layouts.
 - Flat timing misses by 38.4 ps at SS on the partitions' inputs
   (`cell_ready`, the receive headers): OpenROAD's `write_timing_model`
   builds the views' arcs without the SDC's derates, so hierarchical
@@ -147,8 +167,8 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the bench, coverage and mutants at both levels and the unit
-clock gates in idle (`make gate-idle`) beside the flow
+It runs the bench, coverage, mutants and planted faults at both levels
+and the unit clock gates in idle (`make gate-idle`) beside the flow
 through global placement of `seg_port` with its constraint, macro and
 supply checks, the early sign-off runs of both levels and the floorplan
 and scan check of the partition, and closes with a count of the two
@@ -168,6 +188,7 @@ Other targets:
 | `make check-floorplan` | the floorplan, macro, pin, channel and scan check of both levels' placement; an item of `make signoff`, since the top is placed only on the routed partition's views (CI checks the partition's in `ci-flow`) |
 | `make signoff` | every level to GDS, `signoff run` whole at each, then the project's own scripts, one line each |
 | `make bench` | the bench at both levels through `signoff run --only` |
+| `make function-checks` | the bench, coverage, mutants and planted faults at both levels, then `make gate-idle` |
 | `make model` | the Murphi models |
 | `make fourstate` | the Icarus four-state run of the control outputs |
 | `make gate-idle` | the bench on the RTL with a watcher on every unit clock gate, which must stay closed in idle |
@@ -184,6 +205,7 @@ Build results go to `build/`, which is not committed.
 | `tb/` | the top-level testbench, its activity wrapper and the four-state bench |
 | `model/` | the Python reference model, the case generator and the Murphi models |
 | `tests/cases/` | stimulus and expected cells written by `model/gen_cases.py` |
+| `tests/faults/` | one-line faults that the sign-off command plants (`[[fault]]`), each a patch |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts and their settings |
 | `signoff/` | sign-off configurations and the pending list |

@@ -294,9 +294,9 @@ the park will fill, and its merge beats follow the park's beats through
 the realigner. Otherwise it takes the tag's entry from the buffer or reads
 the residue SRAMs into a free entry, which it reserves at the read. It
 stays in decode while a completion of its tag that does not park is in the
-engine stage, and leaves in the cycle after that completion has left the
-engine, where a completion of another tag leaves in the last engine cycle
-of the one ahead. It also stays while the buffer holds an entry for a
+engine stage, so it leaves no earlier than the cycle after that
+completion has left the engine, where a completion of another tag may
+leave in the last engine cycle of the one ahead. It also stays while the buffer holds an entry for a
 completion ahead of it, so that one entry at most is held at a time, and, when it must
 read, until an entry is free. A 64-byte
 park followed by its merge needs six engine cycles for four beats, so such

@@ -35,8 +35,9 @@ crossbar's select clock gates take the matcher's `select_load` as their
 enable (`47924c3`), and a context write's drain discards its tag's parks
 still in flight (`14b6460`). Figures name the run that made them; each is
 recorded in `runs/`. This status was written at the landing that
-follows the commit that added the planted faults (record *Planted
-faults*); the layout and sign-off figures are those of `b09152a`, and no
+follows commit `677ad86` (record *Planted faults*), whose bench, coverage,
+mutant and fault figures come from `make function-checks` on the bench of
+`ad757f6`; the layout and sign-off figures are those of `b09152a`, and no
 layout was built since. The partition's layout is that of `14b6460` (flow
 files of `5e4bbe3`, record *Twelfth pass*); the top's is built on it,
 through the ECO and a closing round (flow files of `7d5510e`, record
@@ -174,7 +175,7 @@ supply checks, the early sign-off runs of both levels and the floorplan
 and scan check of the partition, and closes with a count of the two
 groups. Trials of `.ci/run` from fresh clones with an empty HOME passed
 (`ci: 2 passed, 0 failed`): of `0cce6a8` in 16 minutes beside a sign-off
-run, and of `4f18941` in 14 minutes.
+run, of `4f18941` in 14 minutes, and of `677ad86` in 17 minutes.
 
 Other targets:
 

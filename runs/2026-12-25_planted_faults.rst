@@ -122,3 +122,10 @@ sign-off figures of both levels are those of the twelfth and thirteenth
 passes, whose whole runs simulated the bench of that time on the final
 netlists (``gatesim``). The two new cases and the larger TLP range have
 run on the RTL only.
+
+7 CI
+====
+
+``.ci/run`` on a fresh clone of ``677ad86`` with an empty home folder
+ended ``ci: 2 passed, 0 failed`` in 16 minutes 46 seconds, the planted
+faults passing at both levels (``PASS  faults  2 of 2 items passed``).

@@ -420,30 +420,38 @@ every run, and each has the case that now catches it.
    ===========================  ==========================================  ======================  ===================
    fault                        change                                      case                    run
    ===========================  ==========================================  ======================  ===================
-   ``residue_hold_pins.patch``  ``rtl/seg_cpl_engine.sv`` line 378: the     ``same_tag_wait_*``     ``+test=completion
-                                same-tag wait of ``residue_hold`` ANDed                             +seed=3``
-                                with ``pinned_any`` instead of ORed
+   ``residue_hold_pins.patch``  ``rtl/seg_cpl_engine.sv`` line 378:         ``same_tag_wait_*``     ``+test=completion
+                                ``residue_hold``'s term for a held                                  +seed=3``
+                                write-buffer entry (``pinned_any``)
+                                ANDed with its same-tag wait instead of
+                                ORed
    ``page_high_bit.patch``      ``rtl/seg_hdr_decode.sv`` line 75: the      ``window_top_page``     ``+test=errors
                                 4-DW page built from ``header[94:64]``,                             +seed=5``
                                 which loses address bit 63
    ===========================  ==========================================  ======================  ===================
 
-The first fault changes only when a completion at block offset 64 leaves
-decode. With it, such a completion waits behind a completion of its own
-tag that does not park only while the write buffer holds an entry, and no
-longer while it holds none, so it may leave in the last engine cycle of
-the one ahead. The model ``cpl_rtl`` of ``make model`` was run with the
-same change, as a scratch copy at its default constants and at
-``TAGS=3 SHAPES=1``, ``TAGS=3 SHAPES=1 QUEUE_DEPTH=3 URGENT_AGE=6`` and
-``TAGS=3 SHAPES=2``, and found no error: no cell, residue or context goes
-wrong, and one write-buffer entry at most is held. Within the model's
-bounds the fault therefore shows only in time, as a receive credit
-returned one cycle early, which no run checked. Every output of the
-cluster was compared cycle by cycle between scratch builds of the RTL and
-of the fault over the twelve runs as they stood before the case: the fault
-moved only the completion credits of port 4 in the completion run's
-``c2_stale_buffer`` case, by one cycle. The case
-``same_tag_wait_*`` checks the wait of *Thasos-SEG design
+The first fault removes two waits of a merge candidate, a completion at
+block offset 64 in decode (*Thasos-SEG design specification*, section
+3.6): its wait while the write buffer holds an entry for a completion
+ahead of it, and its wait behind a completion of its own tag that does not
+park while no entry is held. With it, three parked tags whose merges
+follow back to back can leave their cells in the partition: three reads
+of 24 bytes at Lower Address 56 on three tags, answered first by a
+one-beat completion of 8 bytes on each tag, back to back, each of which
+parks, and then by a one-beat completion of 16 bytes at offset 64 on each
+tag, back to back, each of which merges its tag's park, give no cell with
+the fault, where the RTL gives three. Two tags, or the same shape on five
+tags, drain. No run of the bench loses a cell to the fault;
+``same_tag_wait_*`` catches it through the timing of its second wait. The model ``cpl_rtl`` of
+``make model`` was run with the same change, as a scratch copy at its
+default constants and at ``TAGS=3 SHAPES=1``, ``TAGS=3 SHAPES=1
+QUEUE_DEPTH=3 URGENT_AGE=6`` and ``TAGS=3 SHAPES=2``, and reached no
+failing check. Those runs do not show that nothing is lost: the model does
+not catch a cycle of states that never drains (*Thasos-SEG protocol
+models*, section 3.5), and its runs with three tags have only the request
+of three beats from offset 0.
+
+The case ``same_tag_wait_*`` checks the same-tag wait of *Thasos-SEG design
 specification*, section 3.6, exactly. Each of the four sizes runs on three
 ports: a request that ends at block offset 64 and retires its tag (32 or
 64 bytes, no park, so no buffer entry is held and only the same-tag wait

@@ -35,9 +35,10 @@ crossbar's select clock gates take the matcher's `select_load` as their
 enable (`47924c3`), and a context write's drain discards its tag's parks
 still in flight (`14b6460`). Figures name the run that made them; each is
 recorded in `runs/`. This status was written at the landing that
-follows commit `677ad86` (record *Planted faults*), whose bench, coverage,
-mutant and fault figures come from `make function-checks` on the bench of
-`ad757f6`; the layout and sign-off figures are those of `b09152a`, and no
+corrects the account of the first planted fault (record *First planted
+fault*; documents and the patch's description line only). The bench,
+coverage, mutant and fault figures come from `make function-checks` at
+`677ad86` on the bench of `ad757f6` (record *Planted faults*); the layout and sign-off figures are those of `b09152a`, and no
 layout was built since. The partition's layout is that of `14b6460` (flow
 files of `5e4bbe3`, record *Twelfth pass*); the top's is built on it,
 through the ECO and a closing round (flow files of `7d5510e`, record
@@ -94,13 +95,13 @@ Closed:
   a 50 us completion timeout, and with the drain meeting the park in the
   engine or the realigner.
 - Two one-line faults of the partition's RTL that had passed every run
-  (the same-tag wait of a merge candidate, and address bit 63 of a 4-DW
-  request) are planted by the sign-off command's `faults` check
-  (`[[fault]]` entries, patches in `tests/faults/`), and each fails the
-  run that its new case is in: `same_tag_wait_*` in the completion run,
-  `window_top_page` in the errors run (*Thasos-SEG verification*,
-  section 2.4). The bench's per-TLP arrays hold 8,192 TLPs, and it refuses
-  a stimulus past them.
+  (the hold of a merge candidate while a write-buffer entry is held, and
+  address bit 63 of a 4-DW request) are planted by the sign-off command's
+  `faults` check (`[[fault]]` entries, patches in `tests/faults/`), and
+  each fails the run that its new case is in: `same_tag_wait_*` in the
+  completion run, `window_top_page` in the errors run (*Thasos-SEG
+  verification*, section 2.4). The bench's per-TLP arrays hold 8,192
+  TLPs, and it refuses a stimulus past them.
 - The partition, signed off on the mended RTL, laid out by make from an
   empty build folder.
 - The top, signed off on that partition, through its ECO and the closing

@@ -442,17 +442,17 @@ parks, and then by a one-beat completion of 16 bytes at offset 64 on each
 tag, back to back, each of which merges its tag's park, give no cell with
 the fault, where the RTL gives three. Two tags, or the same shape on five
 tags, drain. No run of the bench loses a cell to the fault;
-``same_tag_wait_*`` catches it through the timing of its second wait. The model ``cpl_rtl`` of
-``make model`` was run with the same change, as a scratch copy at its
-default constants and at ``TAGS=3 SHAPES=1``, ``TAGS=3 SHAPES=1
-QUEUE_DEPTH=3 URGENT_AGE=6`` and ``TAGS=3 SHAPES=2``, and reached no
-failing check. Those runs do not show that nothing is lost: the model does
+``same_tag_wait_*`` catches it through the timing of its second wait.
+The model ``cpl_rtl`` of ``make model`` was run with the same change, as
+a scratch copy at its default constants and at ``TAGS=3 SHAPES=1``,
+``TAGS=3 SHAPES=1 QUEUE_DEPTH=3 URGENT_AGE=6`` and ``TAGS=3 SHAPES=2``,
+and reached no failing check. Those runs do not show that nothing is lost: the model does
 not catch a cycle of states that never drains (*Thasos-SEG protocol
 models*, section 3.5), and its runs with three tags have only the request
 of three beats from offset 0.
 
-The case ``same_tag_wait_*`` checks the same-tag wait of *Thasos-SEG design
-specification*, section 3.6, exactly. Each of the four sizes runs on three
+The case ``same_tag_wait_*`` checks the same-tag wait of *Thasos-SEG
+design specification*, section 3.6, exactly. Each of the four sizes runs on three
 ports: a request that ends at block offset 64 and retires its tag (32 or
 64 bytes, no park, so no buffer entry is held and only the same-tag wait
 can keep the next completion), a context write of the tag taken behind its

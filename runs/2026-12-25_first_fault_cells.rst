@@ -82,3 +82,12 @@ changed patch::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  faults       2 of 2 items passed, 46 s
+
+4 CI
+====
+
+``.ci/run`` on a fresh clone of ``4ed9845`` with an empty home folder
+ended ``ci: 2 passed, 0 failed`` in about 16 minutes, the planted faults
+passing at both levels (``PASS  faults  2 of 2 items passed``).
+``27c5893`` after it rewraps one paragraph of section 2.4 and changes no
+words.
